@@ -1,0 +1,17 @@
+// Integrated clock gate with scan_en on its test enable
+
+module scf_clock_gate (
+  input  clk,
+  input  enable,
+  input  test_enable,
+  output gclk
+);
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gclk)
+  );
+
+endmodule

@@ -1,0 +1,41 @@
+// 128x64 single-port SRAM with its BIST collar
+
+module scf_sram_128x64 (
+  input         clk,
+  input         ce,
+  input         we,
+  input  [6:0]  addr,
+  input  [63:0] wdata,
+  output [63:0] rdata,
+  input  [15:0] bist_ctl,
+  output        bist_fail
+);
+
+  wire        macro_ce;
+  wire        macro_we;
+  wire [6:0]  macro_addr;
+  wire [63:0] macro_wdata;
+
+  scf_bist_collar #(
+    .WIDTH     (64),
+    .ADDR_BITS (7),
+    .TWO_PORT  (0)
+  ) u_collar (
+    .clk        (clk),
+    .bist_ctl   (bist_ctl),
+    .func_pins  ({ce, we, addr, wdata}),
+    .macro_pins ({macro_ce, macro_we, macro_addr, macro_wdata}),
+    .read_data  (rdata),
+    .bist_fail  (bist_fail)
+  );
+
+  fakeram7_128x64 u_macro (
+    .clk     (clk),
+    .ce_in   (macro_ce),
+    .we_in   (macro_we),
+    .addr_in (macro_addr),
+    .wd_in   (macro_wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule

@@ -1,0 +1,49 @@
+// 128x64 register file (one read, one write port) with its BIST collar
+
+module scf_sram_rf128x64 (
+  input         clk,
+  input         ren,
+  input  [6:0]  raddr,
+  output [63:0] rdata,
+  input         wen,
+  input  [6:0]  waddr,
+  input  [63:0] wdata,
+  input  [63:0] wmask,
+  input  [15:0] bist_ctl,
+  output        bist_fail
+);
+
+  wire        macro_ren;
+  wire [6:0]  macro_raddr;
+  wire        macro_wen;
+  wire [6:0]  macro_waddr;
+  wire [63:0] macro_wdata;
+  wire [63:0] macro_wmask;
+
+  scf_bist_collar #(
+    .WIDTH     (64),
+    .ADDR_BITS (7),
+    .TWO_PORT  (1)
+  ) u_collar (
+    .clk        (clk),
+    .bist_ctl   (bist_ctl),
+    .func_pins  ({ren, raddr, wen, waddr, wdata, wmask}),
+    .macro_pins ({macro_ren, macro_raddr, macro_wen, macro_waddr, macro_wdata, macro_wmask}),
+    .read_data  (rdata),
+    .bist_fail  (bist_fail)
+  );
+
+  // Both ports run on the core clock
+  fakeregfile_128x64 u_macro (
+    .rclk      (clk),
+    .ren_in    (macro_ren),
+    .raddr_in  (macro_raddr),
+    .rdata_out (rdata),
+    .wclk      (clk),
+    .wen_in    (macro_wen),
+    .waddr_in  (macro_waddr),
+    .wdata_in  (macro_wdata),
+    .wmask_in  (macro_wmask)
+  );
+
+endmodule
