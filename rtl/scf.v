@@ -300,6 +300,7 @@ module scf (
     .rst             (unit_rst),
     .port_rst        (unit_port_rst),
     .scan_en         (scan_en),
+    .init_done       (init_done),
     .inv_valid       (inv_valid),
     .inv_ready       (inv_ready),
     .inv_unit        (inv_unit),
