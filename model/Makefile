@@ -1,0 +1,59 @@
+# Protocol models: make -C model
+
+OUT ?= $(abspath ../build/model)
+RUMUR ?= rumur
+CC ?= cc
+CFLAGS ?= -std=gnu11 -O2 -mcx16
+THREADS ?= 2
+LIMIT ?= 300
+
+# weakened variants, each expected to fail
+FOLD_VARIANTS := COUNT_PIPELINE_SETS GUARD_COVERS_INVALIDATIONS
+BANK_VARIANTS := FORWARD_QUEUED HOLD_ON_FULL_REPORTS SQUASH_AT_OPEN
+
+RUMUR_FLAGS := --threads $(THREADS) --pack-state off
+fold_FLAGS := --deadlock-detection stuck
+bank_FLAGS := --deadlock-detection off
+
+PASS := $(OUT)/fold.pass $(OUT)/bank.pass
+FAIL := $(FOLD_VARIANTS:%=$(OUT)/fold-%.fail) $(BANK_VARIANTS:%=$(OUT)/bank-%.fail)
+
+.PHONY: all clean
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+all: $(PASS) $(FAIL)
+	@echo "models: $(words $(PASS)) passed, $(words $(FAIL)) variants failed as expected"
+
+$(OUT):
+	mkdir -p $@
+
+# Verifiers
+$(OUT)/%: $(OUT)/%.m | $(OUT)
+	$(RUMUR) $(RUMUR_FLAGS) $($(firstword $(subst -, ,$*))_FLAGS) --output $@.c $<
+	$(CC) $(CFLAGS) -o $@ $@.c -lpthread
+
+$(OUT)/fold.m $(OUT)/bank.m: $(OUT)/%.m: %.m | $(OUT)
+	cp $< $@
+
+# A variant turns one switch off; the copy must differ from the model
+$(OUT)/fold-%.m: fold.m | $(OUT)
+	sed 's/^  $*: true;/  $*: false;/' $< > $@
+	grep -q '^  $*: false;' $@
+
+$(OUT)/bank-%.m: bank.m | $(OUT)
+	sed 's/^  $*: true;/  $*: false;/' $< > $@
+	grep -q '^  $*: false;' $@
+
+# Runs
+$(OUT)/%.pass: $(OUT)/%
+	timeout $(LIMIT) $< > $(OUT)/$*.log 2>&1 || { tail -40 $(OUT)/$*.log; exit 1; }
+	grep -q 'No error found' $(OUT)/$*.log
+	grep -A2 'State Space Explored' $(OUT)/$*.log | tail -1 | tee $@
+
+$(OUT)/%.fail: $(OUT)/%
+	timeout $(LIMIT) $< > $(OUT)/$*.log 2>&1; test $$? -eq 1 || { echo "$*: expected a counterexample"; exit 1; }
+	grep -E -m1 'Assertion failed|invariant .* failed|deadlock|liveness' $(OUT)/$*.log | tee $@
+
+clean:
+	rm -rf $(OUT)
