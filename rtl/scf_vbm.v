@@ -2,7 +2,8 @@
 // across them. This level registers the invalidation port and holds inv_ready low while
 // any bank queue could overflow, steers sets, rechecks and invalidations to their banks,
 // and collects the recheck bit, the scan capture and the decrement reports, which it
-// serves round-robin one a cycle.
+// serves round-robin one a cycle. A report for a stripe that is opened again is dropped
+// here, wherever it is when the open comes.
 
 module scf_vbm (
   input              clk,
@@ -29,7 +30,7 @@ module scf_vbm (
   output     [7:0]   win_set_changed,
   output     [7:0]   win_inv_changed,
   output     [7:0]   win_inv_slot,
-  output reg         dec_valid,
+  output             dec_valid,
   output reg [7:0]   dec_stripe,
 
   input              scan_valid,
@@ -70,6 +71,10 @@ module scf_vbm (
       inv_held_unit <= inv_unit;
   end
 
+  // Drop a held invalidation of the stripe being opened. It was taken before the open, so
+  // it belongs to the previous use.
+  wire        inv_push = inv_held & ~(open_valid & (inv_held_unit[17:10] == open_stripe));
+
   // Scan row
   reg  [7:0]  scan_row;
   reg         scan_active;
@@ -95,6 +100,7 @@ module scf_vbm (
   wire [7:0]  bank_rck_hit;
   wire [7:0]  dec_request;
   wire [63:0] dec_row;
+  wire [7:0]  dec_drop;
   wire [7:0]  dec_pop;
 
   genvar b;
@@ -107,6 +113,7 @@ module scf_vbm (
       // bank, besides the one held at the port and the one being taken now. Only the bank
       // decode of the incoming unit sits behind the input port.
       wire       held_here = inv_held & (inv_held_unit[2:0] == BANK);
+      wire       push_here = inv_push & (inv_held_unit[2:0] == BANK);
       wire       take_here = inv_take & (inv_unit[2:0] == BANK);
       wire [2:0] level = queue_count[b*3 +: 3] + {2'b00, held_here};
       assign bank_room[b] = take_here ? (level <= 3'd2) : (level <= 3'd3);
@@ -129,12 +136,13 @@ module scf_vbm (
         .win_set_changed (win_set_changed[b]),
         .win_inv_changed (win_inv_changed[b]),
         .win_inv_slot    (win_inv_slot[b]),
-        .inv_push        (held_here),
+        .inv_push        (push_here),
         .inv_stripe      (inv_held_unit[17:10]),
         .inv_bit         (inv_held_unit[9:3]),
         .queue_count     (queue_count[b*3 +: 3]),
         .dec_request     (dec_request[b]),
         .dec_row         (dec_row[b*8 +: 8]),
+        .dec_drop        (dec_drop[b]),
         .dec_pop         (dec_pop[b]),
         .rck_valid       (rck_valid & (rck_unit[2:0] == BANK)),
         .rck_stripe      (rck_unit[17:10]),
@@ -178,13 +186,19 @@ module scf_vbm (
 
   assign dec_pop = {7'd0, dec_any} << dec_pick;
 
+  reg         dec_loaded;
+
+  // A registered report for the stripe being opened is masked in the open cycle itself,
+  // because alloc would otherwise pass it on after the stripe has entered the window.
+  assign dec_valid = dec_loaded & ~(open_valid & (dec_stripe == open_stripe));
+
   always @(posedge clk) begin
     if (rst) begin
-      dec_valid <= 1'b0;
+      dec_loaded <= 1'b0;
       dec_stripe <= 8'd0;
       dec_first <= 3'd0;
     end else begin
-      dec_valid <= dec_any;
+      dec_loaded <= |(dec_pop & ~dec_drop);
       if (dec_any) begin
         dec_stripe <= dec_row[{dec_pick, 3'b000} +: 8];
         dec_first <= dec_pick + 3'd1;

@@ -4,7 +4,8 @@
 // rows read the row, clear the bit into the pending word and write it back when the port
 // is free. Recheck and scan reads take the pending word in place of the SRAM word when the
 // rows match and clear the bit of every queued invalidation of that row. The port order
-// therefore never changes what a read returns.
+// therefore never changes what a read returns. When a stripe is opened again, all work
+// still held for its previous use is dropped.
 
 module scf_vbm_bank (
   input          clk,
@@ -33,6 +34,7 @@ module scf_vbm_bank (
 
   output         dec_request,
   output [7:0]   dec_row,
+  output         dec_drop,
   input          dec_pop,
 
   input          rck_valid,
@@ -54,12 +56,14 @@ module scf_vbm_bank (
   reg  [7:0]   queue_stripe [0:3];
   reg  [6:0]   queue_bit [0:3];
   reg  [3:0]   queue_valid;
+  reg  [3:0]   queue_live;
   reg  [1:0]   head;
   reg  [1:0]   tail;
   reg  [7:0]   head_stripe;
   reg  [6:0]   head_bit;
 
   wire         head_valid = queue_valid[head];
+  wire         head_live = queue_live[head];
   wire [1:0]   head_next = head + 2'd1;
 
   assign queue_count = {2'b00, queue_valid[0]} + {2'b00, queue_valid[1]} + {2'b00, queue_valid[2]} + {2'b00, queue_valid[3]};
@@ -81,6 +85,7 @@ module scf_vbm_bank (
   // Decrement reports
   reg  [7:0]   dec_entry [0:1];
   reg  [1:0]   dec_held;
+  reg  [1:0]   dec_dead;
   reg          dec_write;
   reg          dec_read;
   wire         dec_full = &dec_held;
@@ -98,7 +103,7 @@ module scf_vbm_bank (
   wire [127:0] set_mask = 128'd1 << set_bit;
   wire [127:0] head_mask = 128'd1 << head_bit;
 
-  wire         window_inv = head_valid & ~read_inv & (|head_hit);
+  wire         window_inv = head_live & ~read_inv & (|head_hit);
   wire         retire_any = |slot_retire;
   wire         retire_sel = ~slot_retire[0];
   wire         retire_go;
@@ -192,7 +197,7 @@ module scf_vbm_bank (
   // Order: recheck, scan read, pending write, retire write, invalidation read. The pending
   // write goes before a retire to avoid a late write of a reused stripe's old row landing
   // on the row that the retire has just written.
-  wire         head_sram = head_valid & ~read_inv & ~(|head_hit) & ~dec_full;
+  wire         head_sram = head_live & ~read_inv & ~(|head_hit) & ~dec_full;
   wire         port_free = ~rck_valid & ~scan_wait;
   wire         scan_go = ~rck_valid & scan_wait;
   wire         pending_go = port_free & pending_valid;
@@ -227,14 +232,16 @@ module scf_vbm_bank (
   // empty and never takes the forward.
   wire [3:0]   scan_match;
   wire [3:0]   unit_match;
+  wire [3:0]   queue_stale;
   wire         forward_rck = pending_valid & (pending_tag == rck_stripe);
   wire         forward_scan = pending_valid & (pending_tag == scan_row);
 
   genvar e;
   generate
     for (e = 0; e < 4; e = e + 1) begin : g_entry
-      assign scan_match[e] = queue_valid[e] & (queue_stripe[e] == scan_row);
-      assign unit_match[e] = queue_valid[e] & (queue_stripe[e] == rck_stripe) & (queue_bit[e] == rck_bit);
+      assign scan_match[e] = queue_live[e] & (queue_stripe[e] == scan_row);
+      assign unit_match[e] = queue_live[e] & (queue_stripe[e] == rck_stripe) & (queue_bit[e] == rck_bit);
+      assign queue_stale[e] = open_valid & queue_valid[e] & (queue_stripe[e] == open_stripe);
     end
   endgenerate
 
@@ -278,7 +285,11 @@ module scf_vbm_bank (
 
   // Read-modify-write
   // Only a change needs the write. The entry being merged is still the queue head, whose
-  // decoder serves here too.
+  // decoder serves here too. A merge for a row that has been opened again since the read
+  // was issued is dropped.
+  wire         merge_keep = head_live & ~queue_stale[head];
+  wire         merge_change = read_inv & read_bit & merge_keep;
+  wire         pending_stale = open_valid & (pending_tag == open_stripe);
   wire         pending_clk;
 
   scf_clock_gate u_pending_gate (
@@ -301,13 +312,14 @@ module scf_vbm_bank (
     if (rst)
       pending_valid <= 1'b0;
     else if (read_inv)
-      pending_valid <= read_bit;
-    else if (pending_go)
+      pending_valid <= merge_change;
+    else if (pending_go | pending_stale)
       pending_valid <= 1'b0;
   end
 
   // Queue push and pop
-  wire queue_pop = window_inv | read_inv;
+  // A dropped entry leaves when it reaches the head, without using the port
+  wire queue_pop = window_inv | read_inv | (head_valid & ~head_live);
 
   always @(posedge clk) begin
     if (inv_push) begin
@@ -334,29 +346,46 @@ module scf_vbm_bank (
   always @(posedge clk) begin
     if (rst) begin
       queue_valid <= 4'd0;
+      queue_live <= 4'd0;
       head <= 2'd0;
       tail <= 2'd0;
     end else begin
+      queue_live <= queue_live & ~queue_stale;
       if (inv_push) begin
         queue_valid[tail] <= 1'b1;
+        queue_live[tail] <= 1'b1;
         tail <= tail + 2'd1;
       end
       if (queue_pop) begin
         queue_valid[head] <= 1'b0;
+        queue_live[head] <= 1'b0;
         head <= head + 2'd1;
       end
     end
   end
 
   // Report queue
-  wire dec_push = read_inv & read_bit;
+  // A report for a row that is opened again stays in place and is marked, and the
+  // round-robin drops it when it is served. This keeps the pointers in order.
+  wire       dec_push = merge_change;
+  wire [1:0] dec_stale;
+
+  assign dec_stale[0] = open_valid & dec_held[0] & (dec_entry[0] == open_stripe);
+  assign dec_stale[1] = open_valid & dec_held[1] & (dec_entry[1] == open_stripe);
 
   assign dec_request = dec_held[dec_read];
   assign dec_row = dec_entry[dec_read];
+  assign dec_drop = dec_dead[dec_read] | dec_stale[dec_read];
 
   always @(posedge clk) begin
     if (dec_push)
       dec_entry[dec_write] <= head_stripe;
+  end
+
+  always @(posedge clk) begin
+    dec_dead <= dec_dead | dec_stale;
+    if (dec_push)
+      dec_dead[dec_write] <= 1'b0;
   end
 
   always @(posedge clk) begin
