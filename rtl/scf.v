@@ -71,8 +71,9 @@ module scf (
   output [15:0] scan_out
 );
 
-  // Gather width W, chosen at the first synthesis
-  localparam GATHER_WIDTH = 8;
+  // Gather width W. Four of the accepted 4 to 16 brings the cell count
+  // nearest the planned 50,000 (runs/trial_synthesis.rst).
+  localparam GATHER_WIDTH = 4;
 
   // Resets
   wire core_port_rst;
