@@ -1,0 +1,821 @@
+=================
+SCF specification
+=================
+
+SCF is the SLC cache write stager and fold scheduler of a DRAM-less QLC SSD
+controller. Host writes land first in a 1 GiB static SLC cache of 256 stripes,
+each of 1,024 units of 4 KiB. The block gives every host write descriptor a
+unit, sends it to one of four flash channels for programming, tracks which
+units are still valid, and refolds the survivors of the oldest stripe into
+128 KiB QLC program units of 32 units. It moves descriptors and addresses,
+never data.
+
+The block is one flat ASAP7 level (top module ``scf``) with 18 SRAM macros,
+a planned 45,000 to 50,000 cells, a 900 MHz core clock ``clk`` and a 200 MHz
+register ring clock ``ring_clk``. The ports, fields and ordering rules are
+specified in *SCF interface*, the ring registers in *SCF register map*, and
+what the chip team needs in *SCF integration notes*.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 40
+
+   * - Unit
+     - Module and instance
+     - Memory
+     - Job
+   * - Allocator
+     - ``scf_alloc``, ``u_alloc``
+     - none
+     - Takes host descriptors, assigns units in ring order, pushes each
+       descriptor to its channel's program queue, and keeps the programming
+       window and its counters.
+   * - Program queue (4)
+     - ``scf_progq``, ``g_progq[N].u_progq``
+     - ``fakeram7_128x64`` (1RW)
+     - Per-channel FIFO of descriptors with a prefetch buffer. Drives
+       ``chN_prog_*`` under credits and regenerates the unit address on the
+       read side.
+   * - Validity bitmap
+     - ``scf_vbm``, ``u_vbm``, banks ``g_bank[0..7].u_bank``
+     - ``fakeram_256x128`` (1RW) per bank
+     - One bit per unit. Serves sets, invalidations, scans and rechecks, and
+       reports every bit that changed.
+   * - Age list
+     - ``scf_age``, ``u_age``
+     - ``fakeregfile_128x64`` (1R1W)
+     - Valid count per stripe, the stripe pool, fold policy, scan issue,
+       record counts of stripes in fold, and guard timers.
+   * - Gather extractor
+     - ``scf_gather``, ``u_gather``
+     - none
+     - Extracts the valid units of a captured row, W a cycle, and numbers
+       them into program units.
+   * - Fold engine
+     - ``scf_fold``, ``u_fold``, slices ``g_chan[0..3].u_chan``
+     - ``fakeregfile_64x64`` (1R1W) per channel
+     - Issues read-back commands, holds in-flight units, rechecks each
+       returned unit and forms map records.
+   * - Map queue
+     - ``scf_mapq``, ``u_mapq``
+     - ``fakeregfile_128x64`` (1R1W)
+     - FIFO of map records with an empty bypass, drives ``map_*``.
+   * - Ring node
+     - ``scf_ring``, ``u_ring``
+     - none
+     - Flit node in ``ring_clk`` and the four-phase bridge to the core.
+   * - Registers
+     - ``scf_regs``, ``u_regs``
+     - none
+     - Configuration, status, event counters and BIST control.
+   * - BIST
+     - ``scf_bist``, ``u_bist``, and ``scf_bist_collar`` in every wrapper
+     - none
+     - One March C- sequencer broadcasting to 18 collars.
+
+Every SRAM, clock gate and synchronizer is instantiated through a wrapper
+(``scf_sram_256x128``, ``scf_sram_128x64``, ``scf_sram_rf128x64``,
+``scf_sram_rf64x64``, ``scf_clock_gate``, ``scf_sync``, ``scf_reset_sync``).
+Every SRAM wrapper instance is called ``u_sram`` and its macro ``u_macro``,
+so bank 3's macro is ``u_vbm.g_bank[3].u_bank.u_sram.u_macro``. The two reset
+synchronizers are ``u_rst_sync`` (``clk``) and ``u_ring_rst_sync``
+(``ring_clk``).
+
+Addresses and stripes
+=====================
+
+A unit address is 18 bits, ``{stripe[7:0], index[9:0]}``. Three mappings
+follow from the index and are used everywhere.
+
+=====================  ==============  ============================================
+Mapping                Rule            Reason
+=====================  ==============  ============================================
+channel                ``index[1:0]``  consecutive units rotate over four channels
+bitmap bank            ``index[2:0]``  consecutive units rotate over eight banks
+bit in the bank word   ``index[9:3]``  a stripe is one 1,024-bit row over the banks
+bitmap row             stripe          one SRAM word per stripe in every bank
+=====================  ==============  ============================================
+
+For example, unit ``0x152C`` is stripe 5, index 300. It is programmed and read
+back on channel 0, its valid bit is bit 37 of row 5 in bank 4, and a scan
+finds it in group 2 at ``group_bits[69]`` (bank 4, bit 5 of the group).
+Because channel is ``index[1:0]`` and bank is ``index[2:0]``, bank *b* only
+ever sees units of channel ``b[1:0]``, so banks *c* and *c* + 4 belong to
+channel *c*.
+
+Stripe lifecycle
+----------------
+
+Stripes are used as a circular log. They are opened, closed, folded and freed
+in ring order (0, 1, ... 255, 0, ...), so the age order is the ring order and
+needs no links.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - State
+     - Meaning
+     - Leaves when
+   * - free
+     - In the pool counted by ``free_stripes``.
+     - The allocator takes it as its open stripe (``stripe_open``).
+   * - open
+     - Units are assigned to host descriptors, one a cycle, in index order.
+       Its bitmap row lives in a flop row word at each bank.
+     - All 1,024 units are assigned. The stripe stays in the programming
+       window.
+   * - programming
+     - Filled, with program completions still arriving.
+     - 1,024 completions have arrived, no set is in a bank pipeline, and all
+       eight banks have written the row to the SRAM (``retire_ack``). The
+       valid count then goes to the age list (``close_valid``).
+   * - closed
+     - Waits in the age list with its valid count.
+     - It is the next stripe to fold and folding is on. A stripe with count
+       zero is passed without a scan (``stripe_empty``).
+   * - folding
+     - Its row is captured and extracted, and its survivors are read back
+       and rechecked.
+     - Every record of the stripe has left through the map port.
+   * - guard
+     - Waits ``GUARD`` cycles (64 after reset) while later stripes fold.
+     - The guard count expires. The stripe is freed (``stripe_freed``).
+
+The programming window holds two stripes, the open one and the one before
+it. The allocator stalls the host when a third would be needed, or when no
+free stripe is left. Records are counted for up to three stripes in fold at
+once, so a stripe's guard can run while later stripes fold.
+
+A stripe's row is never cleared in the SRAM. While a stripe is open and
+programming, each bank holds its 128 bits in a flop row word that starts from
+zero when the stripe opens (``open_valid``), and the word is written whole to
+the SRAM when the stripe leaves the window. A reused stripe therefore cannot
+inherit a stale bit, whatever its old row held.
+
+Fold policy
+-----------
+
+Folding starts when the free stripe count falls below ``FOLD_LOW`` (16 after
+reset) and stops when it rises above ``FOLD_HIGH`` (32), and only while
+``CONTROL.fold_enable`` is 1. A stop takes effect at a row boundary. The row
+being extracted is finished, its last survivor carries the close flag, and no
+further row is captured. The scheduler captures the next closed stripe as soon
+as the extractor has released the capture registers (``row_taken``), so
+folding runs across stripe boundaries without a gap.
+
+For example, with the host writing one unit a cycle and nothing folding, a
+stripe fills every 1,024 cycles. After reset the pool holds 256 stripes, so
+folding first starts when stripe 240 is opened and the count falls to 15. It
+stops once frees outnumber opens by enough to take the count above 32.
+
+Pipelines
+=========
+
+Cycle numbers below count clock edges. Cycle *n* is the period that begins at
+edge *n*, and a port input sampled at edge *c* is said to arrive in cycle *c*.
+
+Allocator and program queues
+----------------------------
+
+``host_desc`` is registered at the port. The allocator assigns the next unit
+of the open stripe and pushes the descriptor to program queue ``index[1:0]``,
+so each queue gets one push every fourth cycle at the full host rate. ``host_ready`` is a flop. It is computed from ``progq_ready``,
+which means at least two free entries counting every push up to the previous
+cycle, so a ready that was granted one cycle ahead is always honoured.
+
+The program queue holds 128 descriptors in its 128x64 single-port SRAM and
+two more in a prefetch buffer of flops. A push goes straight to the buffer
+while the SRAM is empty. Otherwise it takes the SRAM port, and reads that
+refill the buffer use the free cycles. At the full host rate the port needs
+one write and one read every four cycles, and a backlog drains at three
+descriptors in four cycles while pushes go on. ``progq_ready`` is 1 while at
+least two SRAM entries are free after the pushes up to the previous cycle. It does not store the unit.
+Because stripes are filled completely and in ring order, channel *c* sends
+indexes *c*, *c* + 4, ... 1020 + *c* of stripe 0, then of stripe 1, and so
+on, so the queue regenerates ``chN_prog_unit`` from its own stripe and index
+counters. A descriptor leaves only with a program credit (8 after reset).
+
+Validity bitmap bank
+--------------------
+
+Each bank has its 256x128 SRAM, two flop row words with their stripe tags for
+the programming window, an in-order queue of four invalidations, a
+read-modify-write pipeline with one pending write word, a capture register for
+scans with a 16-bit 8:1 group mux beside it, the recheck bit select, and a
+queue of two count reports.
+
+Sets only touch the flop row words, so a program completion never waits for
+the SRAM port and the completion ports need no ready. A set is presented to
+the bank in the cycle after its completion is sampled (``set_valid``), and the
+bank whose stripe tag matches sets the bit and reports on ``win_set_*`` in the
+following cycle whether it changed.
+
+An invalidation is registered at the port and pushed into its bank's queue.
+Requests to one bank take effect in arrival order. For an invalidation
+accepted at edge *a*:
+
+* if its stripe is in the window, it clears the bit in the flop row word at
+  edge *a* + 2 and reports on ``win_inv_*`` in that cycle,
+* otherwise it reads the SRAM row in cycle *a* + 1, merges in *a* + 2, writes
+  the pending word back in *a* + 3 when the port is free, and its decrement
+  report can leave on ``dec_valid`` in *a* + 4.
+
+A completion sampled at edge *c* and an invalidation of the same unit
+accepted at edge *c* reach the bank together, and the set is applied first,
+so the bit ends clear and both report a change. Only a changed bit is
+reported or written back. The pending word is not coalesced with later
+invalidations, and the next invalidation read waits until it is written.
+
+The bank's SRAM port is given in this order:
+
+1. recheck read, which keeps the recheck latency fixed,
+2. scan capture read,
+3. pending word write,
+4. retire write,
+5. invalidation read, only while the pending word is empty.
+
+The pending write goes before the retire write, so that a late write of a
+reused stripe's old row can never overwrite a freshly retired row. Every
+request after the recheck is one-shot, so none of them starves while rechecks
+pause. ``inv_ready`` falls for the next cycle when, in any bank, the queued
+invalidations plus the one held at the port plus one taken in this cycle
+would exceed three.
+
+The read data of a recheck or a scan capture is the SRAM word merged with the
+pending write word when its row matches, and with every invalidation the bank
+has accepted for that row and not yet written, queued ones included. Because
+every older invalidation is merged, the port order cannot change what a read
+returns. The queue, kill and forward compares are registered ahead of the SRAM
+cycle. A recheck issued in cycle *x* decodes its bank and drives the SRAM
+pins in *x*. In *x* + 1 the read data passes the pending-word mux, the kill
+of queued invalidations, the 128:1 bit select and the 8:1 bank OR into the
+``rck_hit`` flop, which is valid in *x* + 2.
+
+An invalidation accepted at edge *a* is seen by a recheck or scan issued in
+cycle *a* + 1, whose bank read is at *a* + 2, and not by one issued in *a*.
+The requirement allows five cycles, which leaves three cycles of margin.
+
+A scan issued in cycle *s* reads each bank from *s* + 1 as its port allows,
+merges the capture in the following cycle, and raises ``scan_done`` at
+*s* + 3 at the earliest. A capture register holds until its bank's next scan
+read. A retire issued in cycle *s* writes each bank's row from *s* + 1 and
+acknowledges in the cycle after the write. If the slot word changes in the
+write cycle the write is repeated.
+
+When ``open_valid`` names a stripe, the bitmap drops all work still held for
+the stripe's previous use. Rechecks can hold an allowed guard-interval
+invalidation in a bank's queue past the guard, and the bank pipeline model
+shows that such stale work can otherwise clear a bit of the new use or
+decrement its count. In the cycle of the open:
+
+* each bank marks its queued invalidations of the row as dropped. They keep
+  their place and still count against ``inv_ready``, and each leaves the head
+  in one cycle without clearing a bit, matching a recheck or masking a scan,
+* a bank discards an invalidation read of the row whose merge falls in or
+  after the open cycle, and clears its pending write word if it holds the
+  row,
+* each bank marks every decrement report of the stripe in its report queue,
+  and ``scf_vbm`` drops a marked report when the round-robin serves it,
+* ``scf_vbm`` does not push an invalidation of the stripe that sits in its
+  input register, and masks a registered report for the stripe, so
+  ``dec_valid`` is the report flop gated by an 8-bit compare with
+  ``open_stripe``.
+
+An invalidation accepted at the edge that ends the open cycle, or later,
+belongs to the new use.
+
+Count reports and the age list
+------------------------------
+
+Every set or invalidation reports whether it changed a bit, and only a change
+moves a valid count.
+
+* A change in a flop row word is reported on ``win_set_*`` or ``win_inv_*``
+  and counted by the allocator in the window stripe's own counter.
+* A change in an SRAM row is put in the bank's report queue. The queues are
+  served round-robin, one report a cycle, on ``dec_valid``. A bank holds its
+  next SRAM invalidation while its report queue is full, since eight banks can
+  report in one cycle while the age list takes one update a cycle.
+* A report for a stripe that is retiring (retire issued, close not yet sent)
+  goes to the allocator's counter. All others pass to the age list.
+* An invalidation of a free stripe, which is out of contract, does a
+  read-modify-write on the stale SRAM row and can report a decrement for it.
+  The age list ignores decrements of free stripes, since the count is written
+  afresh when the stripe closes again. A decrement for a stripe in the window
+  is never produced, because of the drop at open described above.
+* A count can lag the bitmap by the decrements still owed (queued, in a read
+  or in a report queue), so the invariant is that a stripe's count equals the
+  popcount of its row plus the decrements owed. A stripe whose count is still
+  above zero when its last units are invalidated is scanned, yields no
+  survivor, and is not counted in ``STRIPES_EMPTY``.
+
+Each window stripe has flop counters of completions received, sets still in a
+bank pipeline, and valid units. It leaves the window only when 1,024
+completions have arrived, none is in a pipeline, and every bank has
+acknowledged the retire write, so its last set is counted before the count is
+handed over.
+
+The age list holds the valid count of every stripe (11 bits, 0 to 1,024), two
+stripes to a 64-bit word of the 128x64 register file, using the write mask to
+update one half. A decrement is a read-modify-write with forwarding between
+back-to-back updates of one word. The scheduler's own reads use the cycles
+without a decrement, which is at least half of them at the sustained
+invalidation rate. After reset the list is cleared in 128 cycles
+(``init_done``) before the host and invalidation ports open.
+
+Scan and gather extractor
+-------------------------
+
+The scheduler issues ``scan_valid`` with the stripe. Every bank reads the row
+into its capture register, merged as above, and ``scan_done`` rises once all
+eight hold it. The extractor then takes the row in eight groups of 128 units.
+Group *j* is bits 16\ *j* to 16\ *j* + 15 of every bank, so only 128 bits
+converge on the extractor, through a 16-bit 8:1 mux at each bank
+(``group_bits[b*16+k]`` is index 128\ *j* + 8\ *k* + *b*).
+
+For each group a two-stage pipeline computes the rank of every set bit, and
+each cycle then emits the survivors of ranks *t*\ W to *t*\ W + W - 1 into the
+survivor queue. Empty groups are skipped. Survivors leave in increasing index
+order. The extractor releases the capture registers (``row_taken``) once it no
+longer needs them, and the next scan can then be issued.
+
+A group of *n* survivors takes ceil(*n*/W) cycles. With at most 128 survivors
+a group and 1,024 a row, a row takes at most 1,024/W emit cycles when W
+divides 128, and fewer than eight more otherwise. Adding the capture and the
+pipeline fill, about 12 cycles (planned), a full row at W = 8 takes about 140
+cycles against the bound of 1,024/W + 32 = 160. The extractor is held only by
+a full survivor queue, and the scan time figure leaves out the cycles it was
+held.
+
+Survivors are numbered in order. Position runs 0 to 31 within a
+program unit, and the 6-bit program unit number advances after position 31
+and after a close. The close flag is set on position 31 and on the last
+survivor before a fold stop. To know whether a survivor is the last, the
+extractor holds back the last survivor of every row until either a survivor
+of a following row arrives (released with close 0) or the row has ended and
+``more_rows`` is 0 (released with close 1). A stop therefore always has a
+survivor to carry the flag, unless the program unit was already closed.
+
+Fold engine and record pipeline
+-------------------------------
+
+The fold engine takes one survivor a cycle. It needs a free tag in the unit's
+channel (64 a channel) and a command credit (16 after reset). A credit that
+comes back in the same cycle can be used at once. The survivor is accepted in
+cycle *A* with a tag prefetched from the channel's free list (lowest free tag
+first). In *A* + 1 the channel's issue register writes the unit, program
+unit, position and close flag into the in-flight memory at the tag, and in
+*A* + 2 the command leaves from its port flop. Survivors are taken in order,
+so a survivor whose channel has no tag or credit holds back the ones behind
+it.
+
+An in-flight entry is laid out like the map record, so a parked entry holds
+the whole record but the update bit.
+
+=========  ============================================
+Bits       Field
+=========  ============================================
+[31:0]     LBA, written when the completion is parked
+[49:32]    unit
+[50]       0
+[55:51]    position
+[61:56]    program unit
+[62]       close
+[63]       0
+=========  ============================================
+
+Issue and park write opposite halves of the entry through the write mask. The
+done bits of parked entries are flops, 64 a channel, because the park
+selector must see every tag at once.
+
+A read completion returns the tag and the LBA. One record pipeline serves all
+four channels, one completion a cycle. A lone completion sampled at edge *c*
+goes through it as follows, counting cycles from *c*.
+
+=====  ==========================================================================
+Cycle  Step
+=====  ==========================================================================
+0      completion in the port register, in-flight read at the tag, arbitration
+1      entry data arrives, tag returned to the free list at the end of the cycle
+2      recheck request ``rck_valid``, ``rck_unit`` from flops
+3      bank read or pending-word hit, forwarding merge, bit select
+4      ``rck_hit`` from a flop, record formed and pushed to the map queue or
+       its bypass
+5      ``map_valid`` from the output register
+=====  ==========================================================================
+
+The requirement is 7 cycles for a completion without contention, so the plan
+leaves two cycles of margin.
+
+A new read completion enters the pipeline in the cycle after it is sampled.
+When several arrive in one cycle the lowest channel goes first and the others
+are parked. A parked completion's LBA is written into its own in-flight entry
+and its done bit is set. A completion is also parked whenever ``mapq_room`` is 0.
+Parked entries enter the pipeline only in cycles with room in the map queue
+and no new read completion, round-robin over the channels starting after the
+last one served, and in circular tag order within a channel. Completions are
+therefore never refused or lost, read-backs are bounded only by the 256 tags,
+and the map queue needs no reservation. A park write wins the in-flight
+memory's write port over an issue, and the issue register then holds and its
+channel stops taking survivors. Four completions in one cycle, with the map
+port open and nothing else arriving, reach ``map_valid`` at cycles 5, 7, 8
+and 9.
+
+Parked entries wait for a cycle without a new read completion. Since at most
+one survivor is accepted a cycle, such cycles come at least as often as
+completions are parked over time, but a parked completion's latency has no
+fixed bound.
+
+A program completion (``chN_cpl[63]`` = 0) is not a record. It is registered
+at the port and passed to the bitmap and the allocator as ``set_valid`` and
+``set_unit`` in the following cycle.
+
+Map queue
+---------
+
+Records are pushed into a FIFO in the 128x64 register file, with a bypass
+when it is empty, and leave through an output register. The queue holds 130
+records: 128 in the register file, one in its read data as a head stage, and
+one in the port register. ``map_ready`` drives the output register's load
+enable, the queue's read enable and, through the bypass decision, the
+register file's write enable directly, so one record a cycle can leave. This
+is the one port input that does not go to a flop first. After the 445 ps
+input budget and the 33 ps uncertainty, 633 ps of the 1,111 ps period remain
+for it. ``mapq_room`` is a flop that is 1 while the stored entries plus this
+cycle's push are at most 123, which leaves room for the pushes already in
+flight in the record pipeline, and the fold engine parks a completion rather
+than push without room. ``rec_left`` and the record's stripe and kind are
+registered one cycle after the transfer edge.
+
+Ring node, registers and BIST
+-----------------------------
+
+The ring node forwards flits that are not requests for this node one
+``ring_clk`` cycle later and takes its own requests off the ring. A request
+crosses to the core over a four-phase handshake. A level request from the
+ring side and a level acknowledge from the core side each pass through a
+two-flop synchronizer, while the request payload is held in ring flops and the
+response in core flops until the other side has sampled them. The registers are in the core domain. The
+handshake and the resets are specified in *SCF interface* and the registers
+in *SCF register map*. The node is busy from taking a request until its
+response leaves. The response is launched 4 ``ring_clk`` cycles after the
+request flit is sampled, or 5 depending on the phase of the two clocks,
+against 1 cycle for a forwarded flit. Only bits 15 to 0 of the write data
+cross to the core, because no register has writable bits above them.
+
+The BIST sequencer runs March C- on all 18 macros at once, one operation a
+cycle over addresses 0 to 255, and broadcasts each operation on
+``bist_ctl``.
+
+=========  ==================================================================
+Bits       ``bist_ctl`` field
+=========  ==================================================================
+[7:0]      address
+[8]        write
+[9]        read
+[10]       data to write, or data expected from a read
+[11]       clear the fail flops, held in core reset and pulsed at each start
+[12]       collar select, the ``bist_enable`` register of ``u_bist``
+[15:13]    reserved, driven 0
+=========  ==================================================================
+
+Every collar registers bits 11 to 0, so the long broadcast wires have a whole
+cycle. It puts one 2:1 mux on each macro input between the functional flop and
+its own BIST flop, and compares the read data in the cycle after a read
+against the expected value into a sticky fail bit. Register files are written
+with an all-ones mask. A collar ignores addresses past its memory's depth, so
+each memory still sees every element in order. March C- is 10 operations a
+word, so the 256-word banks set the length at 2,560 operations. With the
+sequencer's first and last cycles the RTL takes 2,564 cycles from the start
+pulse to done, against the 20,000-cycle limit, and the bench's BIST run
+measures it as ``bist_cycles``. Starting BIST stops every port as a
+reset does, and only a core reset ends BIST mode.
+
+Rates and latencies
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Requirement
+     - Target
+     - How it is met
+   * - Host units accepted
+     - 1 a cycle
+     - One descriptor a cycle, spread over four queues that each take one
+       every four cycles. ``progq_ready`` counts pushes one cycle ahead, so ``host_ready`` has no
+       bubble at channel turns or stripe boundaries.
+   * - Invalidations accepted
+     - 1 every 2 cycles
+     - 0.5 a cycle over eight banks is 0.0625 of each bank's cycles for the
+       read and as much for the write.
+   * - Units folded
+     - 1 a cycle
+     - One survivor a cycle into the fold engine, one record a cycle through
+       the record pipeline and the map port.
+   * - Scan of a row
+     - 1,024/W + 32 cycles
+     - At most 1,024/W emit cycles at W = 8 plus about 12 of fill.
+   * - Invalidation visible
+     - 5 cycles
+     - Merged from the bank queue from cycle *a* + 2.
+   * - Completion to ``map_valid``
+     - 7 cycles
+     - 5 cycles without contention.
+
+Bank port budget
+----------------
+
+Each bank gives one SRAM access a cycle. Sets use no SRAM cycle until the
+retire write, one per bank per stripe. Rechecks arrive at one a cycle over
+eight banks, 0.125 of each bank's cycles on average. An invalidation of a
+programmed row costs a read and a write, 0.125 of each bank's cycles at the
+sustained rate. A scan costs one read per bank per stripe. The average load is
+therefore about a quarter of each port. Rechecks can burst into one bank,
+because completions return in any order, and then invalidations wait in the
+bank's queue and ``inv_ready`` falls. Only invalidations can be refused.
+
+Programming round trip
+----------------------
+
+The window holds two stripes, 2,048 units. At one host unit a cycle the
+allocator needs a third stripe 1,024 cycles after the last unit of the older
+one was assigned, and by then that stripe must have all its completions, its
+last set counted and its retire written. A channel's program round trip,
+queueing included, must therefore stay under about 1,000 cycles for the host
+to run at one unit a cycle. At that rate each channel sends one descriptor
+every four cycles, so with 8 credits the channel must return a credit within
+32 cycles of taking a descriptor to avoid stalling the queue.
+
+Read round trip
+---------------
+
+A tag is held from the survivor's acceptance, two cycles before its command
+leaves, until the cycle after its completion. At one fold a cycle with
+channels evenly loaded, each channel takes one survivor every four cycles, so
+64 tags cover 64 x 4 = 256 cycles. Less those four cycles and a margin for
+parked completions and uneven channel turns, one fold a cycle holds for read
+round trips up to about 240 cycles.
+With 16 command credits the channel must return each credit within 64 cycles
+of taking the command. When the survivors of a row fall unevenly on the
+channels, the busiest channel limits the rate. A row whose survivors are all
+on one channel folds at about 64 units per round trip.
+
+Timing at 900 MHz
+-----------------
+
+The period is 1,111 ps and the setup uncertainty 33 ps, so a cycle holds
+1,078 ps at the slow corner, about 20 to 25 levels of simple logic. The SRAM
+clock-to-output is 218 ps and its setup 50 ps. Every path into or out of an
+SRAM has a flop on the other side, with the collar mux and a little logic
+between.
+
+* Recheck address: ``rck_unit`` flop, bank decode and port mux, collar mux,
+  SRAM pins, with 50 ps of setup at the macro.
+* Recheck data: SRAM read data, forwarding merge (row compare registered
+  earlier), 128:1 bit select, 8:1 bank select, ``rck_hit`` flop. 860 ps remain
+  after the clock-to-output.
+* Scan data: SRAM read data, merge, capture register. The 16-bit group mux
+  and the extractor's rank logic start from the capture register's flops.
+* In-flight and map queue reads land in a flop before any other logic.
+
+No functional path into or out of an SRAM has a timing exception in any
+mode, and the BIST paths are timed at 900 MHz with the collars in place.
+
+Clocks, resets and modes
+========================
+
+==============  =====================================  ==============================
+Clock           Period                                 Source
+==============  =====================================  ==============================
+``clk``         1.111 ns (900 MHz), 10 ns in shift     port ``clk``, north edge middle
+``ring_clk``    5.0 ns (200 MHz), 10 ns in shift       port ``ring_clk``, asynchronous
+==============  =====================================  ==============================
+
+Setup uncertainty is 3% of each period (33.4 ps, 150 ps, 300 ps in shift) and
+hold uncertainty 8 ps. Setup is timed at the slow corner (SS, 0.63 V, 100 C)
+and hold at the slow and fast corners, with 5% OCV.
+
+Both resets are asynchronous active-low pins, synchronized in their own clock
+domain by three flops and used as synchronous resets, because no ASAP7 scan
+flop has an asynchronous reset. Port flops are reset from the second stage
+and the logic from the third, so a port enters reset one cycle before the
+logic behind it and leaves it in the same cycle. No port shows ready or valid
+in a cycle in which its logic is reset. In ``test_mode`` both synchronizers
+are bypassed and the pins reset directly, so the tester controls the resets.
+
+The minimum lengths are set by the ring bridge. ``rst_n`` must be held for at
+least 48 ``clk`` cycles (53 ns). That covers the three synchronizer stages and
+a whole four-phase transfer caught by the reset, whose ring side needs about
+seven ``ring_clk`` cycles (35 ns) for the acknowledge to be seen, the request
+to fall and the acknowledge to follow it. ``ring_rst_n`` must be held for at
+least 10 ``ring_clk`` cycles (50 ns). That covers the three synchronizer
+stages, the core's acknowledge falling after the request is cleared, and the
+two-flop synchronizer that brings it back, so the ring side leaves reset
+idle. What each reset does alone is specified in *SCF interface*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - Mode
+     - Clocks
+     - Held by case analysis
+   * - ``func``
+     - ``clk`` 1.111 ns, ``ring_clk`` 5.0 ns
+     - ``scan_en`` 0, ``test_mode`` 0. BIST paths stay timed at 900 MHz.
+   * - ``bist``
+     - as ``func``
+     - ``scan_en`` 0, ``test_mode`` 0, the BIST enable register
+       (``bist_enable`` in ``u_bist``) 1
+   * - ``shift``
+     - both 10 ns, timed together
+     - ``scan_en`` 1, ``test_mode`` 1
+
+The ring crossing is bounded by a maximum delay on the handshake and payload
+paths and is qualified by the handshake, so the payloads need no
+synchronizer. Every exception in the constraints carries its reason.
+
+There are 16 scan chains, stitched by location after the first global
+placement and balanced to one flop. Where a chain passes from ``clk`` flops
+to ``ring_clk`` flops it goes through a lockup latch, and no chain ends on the
+first stage of a synchronizer. Clock gates take ``scan_en`` on their test
+enable.
+
+Floorplan
+=========
+
+All figures in this section are planned from the macro views and the cell
+estimate. The flow measures them, and the outline is fixed from the measured
+cell area at RTL freeze.
+
+Area and outline
+----------------
+
+========================  =====  ============  ==========
+Macro                     Count  Size (um)     Area (um2)
+========================  =====  ============  ==========
+``fakeram_256x128``       8      16.72 x 84.0  11,236
+``fakeram7_128x64``       4      16.72 x 21.6  1,445
+``fakeregfile_128x64``    2      8.36 x 33.6   562
+``fakeregfile_64x64``     4      8.36 x 28.0   936
+total                     18                   14,179
+========================  =====  ============  ==========
+
+With about 6,000 um2 of cells at synthesis and 50% starting utilization of
+cells and macros, the core is (14,179 + 6,000) / 0.5 = 40,400 um2. At 1.5:1,
+long east-west, that is about 246 x 164 um.
+
+Placement
+---------
+
+* The eight banks form one row along the south edge, flush with it, in four
+  pairs whose pin edges face each other (MY and R0). All macro pins are on the
+  left edge on M4, so orientation decides which side a macro serves. Each pair
+  channel is about 18 um wide and holds both banks' pipelines, row words and
+  capture registers, about 1,400 flops and 750 to 850 um2 of cells before hold
+  buffers and scan. In 18 x 84 = 1,512 um2 that is a density of 50 to 56%.
+  The row is 8 x 16.72 + 4 x 18 = 206 um long.
+* The four channel slices stand along the east edge over its full height,
+  channel 0 southmost, each about 41 um tall. A slice is the program queue and
+  the in-flight memory side by side (16.72 + 8.36 um), a 10 um logic channel
+  and a 5 um port strip, about 40 um wide. With the bank row that fills the
+  246 um width, so nothing else sits in the south band.
+* The bitmap front end and the gather extractor sit north of the middle of
+  the bank row, with the age list memory and the fold scheduler north of
+  them. This keeps the 128 converging group bits short.
+* The allocator, the host and invalidation input logic, the map queue and its
+  output register sit in the north-west band, beside the west pins, which all
+  lie above the bank row.
+* The ring node, registers and BIST controller sit under the ring pins on the
+  north edge.
+
+These widths are tight at the estimated outline. If the measured cell area
+gives a narrower core, the floorplan is redesigned (for example with the
+program queues north of the bank row) rather than the channels squeezed.
+
+Pins
+----
+
+=====  ========================================  =====  =====================
+Side   Ports                                     Pins   Pitch over the edge
+=====  ========================================  =====  =====================
+west   host, invalidation, map record            152    0.53 um over the 80 um above the bank row
+east   channels 0 to 3, channel 0 southmost      796    0.21 um, about 199 pins in each 41 um slice
+north  ring, ring and core clocks and resets,    142    1.7 um
+       scan, ``test_mode``
+=====  ========================================  =====  =====================
+
+The east pitch is about four M4 tracks (48 nm pitch) per pin, so one layer
+carries the channel pins. The clock pin is at the middle of the north edge.
+
+Metal and power
+---------------
+
+Signals route on M1 to M7. Macros block M1 to M4, so only M5 to M7 cross
+them. A third of the M7 tracks, in evenly spaced bands, are reserved for the
+top's flash-channel buses. M7 runs north-south at a 64 nm pitch, so the
+246 um width holds about 3,840 tracks, of which about 1,280 are reserved.
+They are blocked in the layout and left open in the abstract.
+
+The grid uses M1 and M2 rails, M5 straps that also pick up the macros' M4
+pins, and an M8 and M9 mesh whose M9 straps are the block's power pins.
+Static IR drop is held to 2.5% per rail, 17.5 mV at the nominal 0.7 V, with
+2.0 mW on each 256x128 macro and 1.0 mW on each other macro (26 mW of macro
+load in all).
+
+Cell budget
+===========
+
+The estimate below is planned. The first synthesis gives the measured count,
+and the gather width W is then set to bring the count nearest the planned
+50,000 cells.
+
+================================================  ========
+Unit                                              Estimate
+================================================  ========
+bitmap, 8 banks with row words, capture, queues   17,000
+gather extractor at W = 8                         8,000
+BIST controller and 18 collars                    5,000
+fold engine and map queue logic                   5,000
+allocator and program queue logic                 4,000
+ring node, bridge, registers and counters         4,000
+age list and fold scheduler                       2,000
+total                                             45,000
+================================================  ========
+
+W is a parameter of ``scf_gather`` and a sizing parameter of the
+specification, with 4 to 16 accepted. A larger W also tightens the scan bound
+of 1,024/W + 32 cycles, which must then be met at that W.
+
+Verification
+============
+
+The ordering between sets, invalidations, scans, rechecks, map records and
+stripe reuse is the core of the block, so it is model-checked in two Murphi
+models under ``model/``, at the smallest size at which requests collide.
+``make model`` runs them outside CI, each with a five-minute limit, together
+with weakened variants that must each fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - Model
+     - Scope and size
+     - Variants expected to fail
+   * - ``fold.m``
+     - Message level: FTL, allocator, channel with any reordering, bitmap,
+       fold engine with recheck, stripe reuse and the guard. 3 stripes of 2
+       units, 2 LBAs, a window of 2 stripes.
+     - ``COUNT_PIPELINE_SETS`` off (the R3 hand-off),
+       ``GUARD_COVERS_INVALIDATIONS`` off (invalidations after the guard)
+   * - ``bank.m``
+     - One bank pipeline cycle by cycle: row words, invalidation queue,
+       read-modify-write with the pending word, forwarding, port priority,
+       retire and count reports. 2 rows of 2 bits, 2 slots, a queue of 2, 1
+       report entry.
+     - ``FORWARD_QUEUED`` off (S2), ``HOLD_ON_FULL_REPORTS`` off (S3),
+       ``SQUASH_AT_OPEN`` off (stale work at reuse)
+
+The models decide the following, and the RTL must agree.
+
+* The FTL serialises writes to one LBA and applies map records with a
+  compare on the old unit, in any order.
+* Stale work of a row's previous use is dropped at open, and decrements of
+  free stripes are ignored, as described under the count reports.
+* A count is compared with the bitmap including the decrements still owed.
+* ``bank.m`` gives the port to the retire write before the pending word
+  write, where the RTL does the reverse. The RTL's order keeps a late pending
+  write of a row's old use from overwriting a freshly retired row, which the
+  drop at open also prevents. An invalidation in the model hits the pending
+  word without the port unless that word is written in the same cycle.
+
+The self-checking testbench under ``tb/`` is written from this specification
+and *SCF interface*. It has a reference model of the stripe pool, the
+bitmap, the valid counts, the fold order and the records, and holds at most
+twelve runs. It prints the figures below, which the limits use.
+
+===============================  ========================================================
+Figure                           Meaning
+===============================  ========================================================
+``host_per_kcycle``              host units accepted per 1,000 cycles of the sustained window
+``inv_per_kcycle``               invalidations accepted per 1,000 cycles of that window
+``fold_per_kcycle``              map records (updates and drops) per 1,000 cycles of that window
+``scan_cycles_max``              longest row scan, from the first bank read to the last
+                                 survivor, less cycles held by a full survivor queue
+``gather_width``                 W
+``inv_visible_cycles_max``       longest time from an invalidation's acceptance until
+                                 scans and rechecks see it
+``map_latency_cycles_max``       longest time from a read completion to its record's
+                                 ``map_valid``, without contention
+``bist_cycles``                  cycles from BIST start to done
+===============================  ========================================================
+
+The review findings and the runs that cover them are listed in *SCF design
+review*.

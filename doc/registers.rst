@@ -1,0 +1,189 @@
+================
+SCF register map
+================
+
+SCF is one node of a daisy-chained register ring that runs on ``ring_clk``.
+The node forwards other nodes' flits and answers requests addressed to its
+strapped ``ring_node_id``. Its registers are 32 bits wide, word addressed,
+and live in the core clock domain, where a core reset returns them to the
+values below. A ring reset leaves them unchanged. The ring protocol, the
+bridge between the clocks and the resets are specified in *SCF interface*.
+
+Flit format
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [47:46]
+     - kind
+     - 0 read request, 1 write request, 2 response, 3 error response
+   * - [45:40]
+     - node id
+     - destination of a request, source of a response
+   * - [39:32]
+     - address
+     - register word address
+   * - [31:0]
+     - data
+     - write data in a write request, read data in a read response, 0
+       otherwise
+
+A response carries the node id and address of its request. For example, a
+read of ``STATUS`` at node 5 is the flit ``0x0506_0000_0000``. With 200
+stripes free, ``init_done`` set and no folding, the response is
+``0x8506_0000_02C8``. Writing 24 to ``FOLD_LOW`` at the same node is
+``0x4503_0000_0018``, answered by ``0x8503_0000_0000``.
+
+An error response (kind 3) is sent for an access to an address not listed
+below, a write to a read-only register (which then has no effect), a request
+that arrives while the node is still busy with the previous one, and an
+access caught by a core reset. Its data is 0.
+
+Registers
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 10 64
+
+   * - Addr
+     - Name
+     - Access
+     - Fields (reset value)
+   * - 0x00
+     - ``ID``
+     - RO
+     - [31:0] ``0x0053_4346`` ("SCF" in ASCII)
+   * - 0x01
+     - ``CONFIG``
+     - RO
+     - [4:0] gather width W, [15:8] program credits (8), [23:16] command
+       credits (16)
+   * - 0x02
+     - ``CONTROL``
+     - RW
+     - [0] ``fold_enable`` (1)
+   * - 0x03
+     - ``FOLD_LOW``
+     - RW
+     - [8:0] (16). Folding starts when the free stripe count is below this.
+   * - 0x04
+     - ``FOLD_HIGH``
+     - RW
+     - [8:0] (32). Folding stops when the free stripe count is above this.
+   * - 0x05
+     - ``GUARD``
+     - RW
+     - [15:0] (64). Cycles a folded stripe waits after its last record before
+       it is freed.
+   * - 0x06
+     - ``STATUS``
+     - RO
+     - [8:0] ``free_stripes``, [9] ``init_done``, [10] ``folding``,
+       [11] ``bist_mode``
+   * - 0x07
+     - ``STRIPES``
+     - RO
+     - [7:0] oldest stripe, [15:8] open stripe, [23:16] next stripe to fold
+   * - 0x08
+     - ``HOST_UNITS``
+     - RO
+     - [31:0] host descriptors accepted (0)
+   * - 0x09
+     - ``INVALIDATIONS``
+     - RO
+     - [31:0] invalidations accepted (0)
+   * - 0x0A
+     - ``MAP_UPDATES``
+     - RO
+     - [31:0] update records sent (0)
+   * - 0x0B
+     - ``MAP_DROPS``
+     - RO
+     - [31:0] drop records sent (0)
+   * - 0x0C
+     - ``STRIPES_FREED``
+     - RO
+     - [31:0] stripes returned to the free pool (0)
+   * - 0x0D
+     - ``STRIPES_EMPTY``
+     - RO
+     - [31:0] stripes freed without a scan because their valid count was
+       zero (0)
+   * - 0x0E
+     - ``SCAN_CYCLES_MAX``
+     - RO
+     - [10:0] longest scan since the last clear (0)
+   * - 0x0F
+     - ``CLEAR``
+     - WO, reads 0
+     - [0] clears 0x08 to 0x0D, [1] clears ``SCAN_CYCLES_MAX``
+   * - 0x10
+     - ``BIST_CONTROL``
+     - RW
+     - [0] ``start``. Writing 1 starts BIST. Reads 0.
+   * - 0x11
+     - ``BIST_STATUS``
+     - RO
+     - [0] ``done``, [1] ``running``, [2] any fail, [31:16] cycles from start
+       to done (0)
+   * - 0x12
+     - ``BIST_FAIL``
+     - RO
+     - [17:0] sticky fail bit per macro (0)
+
+Bits not listed read 0 and are ignored on write.
+
+Counters
+--------
+
+The event counters at 0x08 to 0x0D are 32 bits and wrap. A record counts in
+``MAP_UPDATES`` or ``MAP_DROPS`` when it leaves through the map port. A stripe
+freed without a scan counts in both ``STRIPES_EMPTY`` and ``STRIPES_FREED``.
+Events are registered before they are counted, so a counter moves one cycle
+after its event, and an event that meets a clear in the counter's cycle is
+counted after the clear.
+
+``SCAN_CYCLES_MAX`` keeps the longest row scan, counted from the scan's first
+bank read to its last survivor, less the cycles in which the extractor was
+held by a full survivor queue. It is the figure that the scan bound of
+1,024/W + 32 cycles is checked against.
+
+Fold policy
+-----------
+
+A register write has taken effect by the time its response leaves the node.
+The scheduler compares the free stripe count with ``FOLD_LOW`` and
+``FOLD_HIGH`` continuously, so new values act at the next row boundary. A new
+``GUARD`` value applies to stripes that enter their guard after the write. ``FOLD_HIGH`` must not be below
+``FOLD_LOW``. Clearing ``fold_enable`` stops folding at the next row boundary,
+as the free stripe count rising above ``FOLD_HIGH`` does.
+
+BIST
+----
+
+The bits of ``BIST_FAIL`` are assigned to the macros as follows.
+
+========  ======================================  ==========================================
+Bits      Macros                                  Instances
+========  ======================================  ==========================================
+0 to 7    bitmap banks 0 to 7                     ``u_vbm.g_bank[b].u_bank.u_sram.u_macro``
+8 to 11   program queues of channels 0 to 3       ``g_progq[c].u_progq.u_sram.u_macro``
+12        age list                                ``u_age.u_sram.u_macro``
+13 to 16  in-flight memories of channels 0 to 3   ``u_fold.g_chan[c].u_chan.u_sram.u_macro``
+17        map queue                               ``u_mapq.u_sram.u_macro``
+========  ======================================  ==========================================
+
+BIST runs March C- on every macro at once: up(w0), up(r0,w1), up(r1,w0),
+down(r0,w1), down(r1,w0), up(r0), one operation a cycle over addresses 0 to
+255. A memory ignores the addresses past its depth. A typical sequence over the
+ring is to write 1 to ``BIST_CONTROL``, poll ``BIST_STATUS`` until ``done``
+reads 1, then read ``BIST_FAIL``. ``STATUS.bist_mode`` reads 1 from the start
+until the next core reset, and every register stays accessible meanwhile. A
+start written while BIST runs is ignored, and one written after done clears
+the fail bits and runs BIST again.
