@@ -1,0 +1,54 @@
+# Flow settings by stage (lengths in um)
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set sram_masters {fakeram_256x128 fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64}
+set site_name asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+
+# Build folder
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+
+# Floorplan
+set target_utilization 0.50
+set aspect_ratio 1.5
+set core_margin 1.08
+set macro_halo 2.0
+set bank_channel 18.0
+set slice_logic_channel 10.0
+set slice_port_strip 5.0
+set mapq_west_channel 20.0
+set tap_distance 25
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# A third of the M7 tracks are kept for the flash-channel buses that the top routes over the
+# block: 64 tracks of every 192.
+set reserved_layer M7
+set reserved_period_tracks 192
+set reserved_band_tracks 64
+
+# Pins
+set pin_hor_layer M4
+set pin_ver_layer M5
+
+# Power grid
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m8_strap_width 1.6
+set m8_strap_spacing 1.0
+set m8_strap_pitch 24.0
+set m9_strap_width 1.6
+set m9_strap_spacing 1.0
+
+# Scan
+set scan_chains 16
+set lockup_master DLLx1_ASAP7_75t_R
+
+# Placement
+set place_density 0.65
+set ideal_clock_slew 30
+set dont_use_cells {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFF* SDF* DHL* DLL* ICG*}
