@@ -1,0 +1,29 @@
+# SCF block build: RTL checks, flow stages, sign-off and hand-off views
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+export BUILD ?= build
+
+include tools/tools.mk
+include flow.mk
+
+.PHONY: help model bench ci signoff
+
+help:
+	@echo "make bench      testbench on the RTL through the sign-off command"
+	@echo "make place      synthesis, floorplan, scan and global placement"
+	@echo "make ci         the checks that run on every landing"
+	@echo "make model      protocol models (outside CI)"
+	@echo "make signoff    every stage to GDS and the whole sign-off"
+
+# Protocol models
+model:
+	$(MAKE) -C model
+
+# Bench on the RTL
+bench:
+	signoff run signoff/scf.toml --only lock,design,bench
+
+# Landing checks
+ci:
+	bash scripts/ci.sh
