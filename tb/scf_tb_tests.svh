@@ -1,0 +1,1084 @@
+// Runs of scf_tb, selected with +test=NAME
+
+  // ---------------------------------------------------------------------
+  // Helpers
+
+  function automatic int held_reads();
+    return held_read[0].size() + held_read[1].size() + held_read[2].size() + held_read[3].size();
+  endfunction
+
+  function automatic int held_programs();
+    return held_prog[0].size() + held_prog[1].size() + held_prog[2].size() + held_prog[3].size();
+  endfunction
+
+  // Completions the channels still owe that are not held back by the test
+  function automatic int moving_completions();
+    return channels_busy() - held_reads() - held_programs();
+  endfunction
+
+  task automatic print_figure(input string name, input real value);
+    if (value == $floor(value))
+      $display("FIGURE %s %0d", name, longint'(value));
+    else
+      $display("FIGURE %s %0.1f", name, value);
+  endtask
+
+  // Time in ring cycles from a request to its response, read of ID
+  task automatic measure_bridge(output int ring_cycles);
+    int kind;
+    logic [31:0] data;
+    int saved = foreign_pct;
+    foreign_pct = 0;
+    ring_start(0, 0, REG_ID, 32'd0, 0);
+    while (rq[0].state != RQ_DONE && rq[0].state != RQ_LOST && rq[0].state != RQ_IGNORED)
+      @(posedge ring_clk);
+    ring_cycles = rq[0].answered - rq[0].sent;
+    ring_wait(0, kind, data);
+    foreign_pct = saved;
+    if (kind != FLIT_RESPONSE || data !== ID_VALUE)
+      fail($sformatf("read of ID gave kind %0d data %08h", kind, data));
+  endtask
+
+  task automatic traffic_on();
+    host_on = 1;
+    host_pct = 100;
+    inv_mode = INV_RANDOM;
+    inv_period = 2;
+    prog_lo = 20;
+    prog_hi = 150;
+    read_lo = 20;
+    read_hi = 100;
+    map_mode = MAP_RANDOM;
+    map_pct = 80;
+  endtask
+
+  task automatic wait_commands_quiet(input int quiet_cycles, input int limit);
+    int last = model.n_cmd;
+    int still = 0;
+    int waited = 0;
+    while (still < quiet_cycles && waited < limit) begin
+      @(posedge clk);
+      waited++;
+      if (model.n_cmd != last) begin
+        last = model.n_cmd;
+        still = 0;
+      end else
+        still++;
+    end
+    if (still < quiet_cycles)
+      fail("folding did not stop");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Register map and ring node
+
+  task automatic test_registers();
+    int kind;
+    int kind2;
+    logic [31:0] data;
+    logic [31:0] data2;
+
+
+    check_reset_registers("power-up");
+
+    // Unknown addresses and writes to read-only registers
+    reg_expect_error(0, 8'h13, 0);
+    reg_expect_error(1, 8'h13, 32'h1);
+    reg_expect_error(0, 8'hff, 0);
+    reg_expect_error(1, REG_ID, 32'h1234);
+    reg_expect_error(1, REG_CONFIG, 32'h0);
+    reg_expect_error(1, REG_STATUS, 32'h0);
+    reg_expect_error(1, REG_HOST_UNITS, 32'h5);
+    reg_expect_error(1, REG_BIST_STATUS, 32'h1);
+    reg_expect_error(1, REG_BIST_FAIL, 32'h1);
+    reg_expect(REG_ID, ID_VALUE, "ID after a write");
+    reg_expect(REG_HOST_UNITS, 0, "HOST_UNITS after a write");
+
+    // Read and write registers keep their fields only
+    reg_write(REG_FOLD_LOW, 32'hffff_fe05);
+    reg_expect(REG_FOLD_LOW, 32'h0000_0005, "FOLD_LOW field");
+    reg_write(REG_FOLD_HIGH, 32'h0000_01ff);
+    reg_expect(REG_FOLD_HIGH, 32'h0000_01ff, "FOLD_HIGH field");
+    reg_write(REG_GUARD, 32'hdead_0041);
+    reg_expect(REG_GUARD, 32'h0000_0041, "GUARD field");
+    reg_write(REG_CONTROL, 32'hffff_fffe);
+    reg_expect(REG_CONTROL, 32'h0, "CONTROL field");
+    reg_expect(REG_CLEAR, 32'h0, "CLEAR reads");
+    reg_expect(REG_BIST_CONTROL, 32'h0, "BIST_CONTROL reads");
+    reg_read(REG_STATUS, data);
+    if (data[8:0] != 256 || data[9] !== 1'b1 || data[10] !== 1'b0 || data[11] !== 1'b0)
+      fail($sformatf("STATUS %08h after initialisation", data));
+    reg_read(REG_STRIPES, data);
+    if (data[7:0] != 0 || data[23:16] != 0)
+      fail($sformatf("STRIPES %08h after initialisation", data));
+
+    // A request while the node works on another one gets an error at once
+    foreign_pct = 0;
+    ring_start(0, 0, REG_GUARD, 0, 0);
+    while (rq[0].state == RQ_QUEUED)
+      @(posedge ring_clk);
+    ring_start(1, 0, REG_ID, 0, 0);
+    ring_wait(1, kind2, data2);
+    ring_wait(0, kind, data);
+    if (kind2 != FLIT_ERROR)
+      fail($sformatf("second request while busy answered with kind %0d", kind2));
+    if (kind != FLIT_RESPONSE || data !== 32'h41)
+      fail($sformatf("first request answered with kind %0d data %08h", kind, data));
+
+    // Responses wait for a gap in forwarded traffic
+    foreign_pct = 95;
+    reg_expect(REG_GUARD, 32'h41, "GUARD under dense ring traffic");
+    foreign_pct = 20;
+    reg_write(REG_GUARD, 64);
+    reg_write(REG_FOLD_LOW, 16);
+    reg_write(REG_FOLD_HIGH, 32);
+    reg_write(REG_CONTROL, 1);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // (1) Sustained workload and latency sweep
+
+  task automatic test_workload();
+    int window = 3000;
+    int gather_width;
+    logic [31:0] data;
+    int k_min = -2;
+    int k_max = 8;
+    int drops [int];
+    int trials [int];
+    int visible;
+    watchdog_cycles = 60000;
+    if ($value$plusargs("window=%d", window))
+      watchdog_cycles += 4 * window;
+
+    check_reset_registers("power-up");
+    fold_settings(FOLD_ALWAYS, FOLD_ALWAYS, 64, 0);
+
+    // Prefill closed stripes with the fold off, enough for the window
+    host_on = 1;
+    inv_mode = INV_QUAD;
+    inv_period = 2;
+    inv_backlog_max = 16;
+    prog_lo = 40;
+    prog_hi = 400;
+    read_lo = 200;
+    read_hi = 200;
+    cred_lo = 1;
+    cred_hi = 4;
+    map_mode = MAP_HIGH;
+    `WAIT_FOR(model.host_count >= (10 + 2 * (window - 3000) / STRIPE_UNITS) * STRIPE_UNITS, 20000 + 2 * window,
+              "the prefill")
+
+    // Fold from here on. The window opens 1,000 cycles after the first
+    // record, past the warm-up in which the record pipeline first parks a
+    // completion and from then on runs one record behind.
+    reg_write(REG_CLEAR, 32'h2);
+    reg_write(REG_CONTROL, 1);
+    `WAIT_FOR(records_seen > 0, 2000, "the first map record")
+    cycles(1000);
+    win_host = 0;
+    win_inv = 0;
+    win_rec = 0;
+    win_stripes.delete();
+    @(posedge clk);
+    window_on = 1;
+    cycles(window);
+    window_on = 0;
+    $display("scf_tb: window of %0d cycles: %0d host units, %0d invalidations, %0d records from %0d stripes",
+             window, win_host, win_inv, win_rec, win_stripes.num());
+    if (win_stripes.num() < 4)
+      fail($sformatf("the sustained window spans only %0d stripe boundaries", win_stripes.num() - 1));
+    print_figure("host_per_kcycle", 1000.0 * win_host / window);
+    print_figure("inv_per_kcycle", 1000.0 * win_inv / window);
+    print_figure("fold_per_kcycle", 1000.0 * win_rec / window);
+    reg_read(REG_CONFIG, data);
+    gather_width = data[4:0];
+    reg_read(REG_SCAN_CYCLES_MAX, data);
+    print_figure("scan_cycles_max", data[10:0]);
+    print_figure("gather_width", gather_width);
+    // A finished scan of n survivors took at least n / W cycles
+    begin
+      int widest = 0;
+      for (int s = 0; s < STRIPES; s++)
+        if (model.s_used[s] && model.s_passed[s] && model.s_cmds[s] > widest)
+          widest = model.s_cmds[s];
+      if (gather_width == 0 || data[10:0] < (widest + gather_width - 1) / gather_width ||
+          data[10:0] > STRIPE_UNITS / gather_width + 32)
+        fail($sformatf("SCAN_CYCLES_MAX %0d with W %0d, a row of %0d survivors and a bound of %0d",
+                       data[10:0], gather_width, widest, STRIPE_UNITS / gather_width + 32));
+    end
+
+    // Lone completions: hold every read, let the rest drain
+    host_stop = ((model.host_count + STRIPE_UNITS - 1) / STRIPE_UNITS) * STRIPE_UNITS;
+    inv_mode = INV_OFF;
+    `WAIT_FOR(backlog.size() == 0 && model.host_count == host_stop, 5000, "the host to stop")
+    read_hold = 1;
+    `WAIT_FOR(moving_completions() == 0 && model.pending_records() == 0 && !map_shown && held_reads() >= 60,
+              5000, "held read-backs for the latency sweep")
+    cycles(20);
+
+    // Sweep the invalidation against the recheck's bank read at c+3
+    for (int rep = 0; rep < 2; rep++)
+      for (int k = k_min; k <= k_max; k++) begin
+        cpl_t item;
+        int c;
+        int at_cpl;
+        int at_inv;
+        int found = 0;
+        for (int tries = 0; tries < 16 && !found; tries++) begin
+          c = rnd_range(0, 3);
+          if (held_read[c].size() > 0) begin
+            item = held_read[c].pop_front();
+            if (model.u_inv[item.unit] < 0)
+              found = 1;
+            else
+              held_read[c].push_back(item);
+          end
+        end
+        if (!found) begin
+          fail("latency sweep ran out of held read-backs");
+          break;
+        end
+        at_cpl = cyc + 1 + 12;
+        at_inv = at_cpl + 3 - k;
+        item.lone = 1;
+        item.at = at_cpl;
+        directed[c].push_back(item);
+        directed_inv.push_back('{item.unit, model.s_inc[item.unit >> 10], at_inv});
+        inv_queued[item.unit] = 1;
+        inv_accepted_at = -1;
+        `WAIT_FOR(cyc > at_cpl + 12 && cyc > at_inv + 2 && !map_shown, 200, "a lone record")
+        if (last_record_unit != item.unit)
+          fail($sformatf("latency sweep: no record for unit %05h", item.unit));
+        else if (inv_accepted_at == at_inv) begin
+          if (!trials.exists(k)) begin
+            trials[k] = 0;
+            drops[k] = 0;
+          end
+          trials[k]++;
+          if (!last_record_update)
+            drops[k]++;
+        end
+        cycles(4);
+      end
+
+    // Seen from k on: every trial at k and beyond gave a drop
+    visible = k_max + 1;
+    for (int k = k_max; k >= k_min; k--) begin
+      if (!trials.exists(k))
+        continue;
+      if (drops[k] != trials[k])
+        break;
+      visible = k;
+    end
+    for (int k = k_min; k <= k_max; k++)
+      if (trials.exists(k))
+        $display("scf_tb: invalidation %0d cycles before the recheck read: %0d of %0d dropped", k, drops[k], trials[k]);
+    print_figure("inv_visible_cycles_max", visible);
+    print_figure("map_latency_cycles_max", model.lat_max);
+
+    read_hold = 0;
+    drain_and_check(40000);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // (2) Races: last set of a stripe (R3), stripes emptied by invalidations
+  // in several banks, and invalidations queued behind rechecks
+
+  task automatic test_race();
+    int last_unit = 517;
+    int meet [3] = '{1024 + 512, 1024 + 514, 1024 + 515};
+    int at;
+    logic [31:0] before_empty;
+    logic [31:0] data;
+    cpl_t item;
+    int burst [$];
+    watchdog_cycles = 60000;
+
+    test_registers();
+    fold_settings(FOLD_ALWAYS, FOLD_ALWAYS, 64, 0);
+    prog_lo = 20;
+    prog_hi = 200;
+    read_lo = 20;
+    read_hi = 150;
+    map_mode = MAP_RANDOM;
+    map_pct = 70;
+
+    // Stripe 0 keeps only the unit whose completion comes last
+    prog_hold[last_unit] = 1;
+    foreach (meet[j])
+      prog_hold[meet[j]] = 1;
+    for (int s = 0; s < STRIPES; s++)
+      inv_pct[s] = 0;
+    inv_pct[0] = 100;
+    inv_mode = INV_STREAM;
+    inv_period = 1;
+    inv_backlog_max = 64;
+    host_on = 1;
+    host_stop = 4 * STRIPE_UNITS;
+    `WAIT_FOR(model.host_count == 2 * STRIPE_UNITS && held_programs() == 4 && moving_completions() == 0, 5000,
+              "stripes 0 and 1 to be programmed")
+    `WAIT_FOR(model.n_inv == STRIPE_UNITS - 1 && backlog.size() == 0, 3000, "stripe 0 to be invalidated")
+    cycles(100);
+    if (model.host_count != 2 * STRIPE_UNITS)
+      fail("host accepted a third window stripe while stripe 0 waited for a completion");
+
+    // Its last completion meets three others of stripe 1 in one cycle
+    inv_pct[0] = 0;
+    at = cyc + 1 + 10;
+    for (int c = 0; c < 4; c++)
+      while (held_prog[c].size() > 0) begin
+        item = held_prog[c].pop_front();
+        item.at = at;
+        directed[c].push_back(item);
+      end
+    prog_hold[last_unit] = 0;
+    foreach (meet[j])
+      prog_hold[meet[j]] = 0;
+
+    // Stripes 1 and 2 are emptied once they are rows of the SRAM
+    `WAIT_FOR(model.s_done[1] == STRIPE_UNITS && model.s_done[2] == STRIPE_UNITS, 8000, "stripes 1 and 2 to close")
+    cycles(60);
+    inv_pct[1] = 100;
+    inv_pct[2] = 100;
+    inv_pct[3] = 50;
+    for (int s = 1; s <= 2; s++)
+      for (int i = 0; i < STRIPE_UNITS; i++)
+        if (model.u_inv[(s << 10) | i] < 0)
+          pool.push_back('{(s << 10) | i, model.s_inc[s], 0});
+    `WAIT_FOR(model.s_done[3] == STRIPE_UNITS && moving_completions() == 0, 8000, "stripe 3 to close")
+    `WAIT_FOR(backlog.size() == 0 && pool.size() == 0, 8000, "the invalidations of stripes 1 to 3")
+    inv_mode = INV_OFF;
+    cycles(20);
+    for (int s = 1; s <= 2; s++)
+      for (int i = 0; i < STRIPE_UNITS; i++)
+        if (model.u_inv[(s << 10) | i] < 0)
+          fail($sformatf("bench: unit %05h of an emptied stripe was not invalidated", (s << 10) | i));
+
+    // Fold: stripe 0 gives its one unit, 1 and 2 are passed without a scan
+    reg_read(REG_STRIPES_EMPTY, before_empty);
+    read_hold_stripe[3] = 1;
+    reg_write(REG_CONTROL, 1);
+    `WAIT_FOR(model.s_cmds[3] > 0, 5000, "read-backs of stripe 3")
+    wait_commands_quiet(200, 5000);
+    $display("scf_tb: %0d read-backs held, %0d of stripe 0, %0d of stripe 3, fold at stripe %0d, %0d commands",
+             held_reads(), model.s_cmds[0], model.s_cmds[3], model.fold_ptr, model.n_cmd);
+    cycles(50);
+    if (model.s_cmds[0] != 1)
+      fail($sformatf("stripe 0 gave %0d read-backs, expected only unit %05h", model.s_cmds[0], last_unit));
+    if (model.s_cmds[1] != 0 || model.s_cmds[2] != 0)
+      fail("read-backs for an emptied stripe");
+
+    // Completions of one bank back to back keep its port on rechecks, while
+    // invalidations of later units of the burst queue behind them
+    map_mode = MAP_HIGH;
+    for (int c = 0; c < 4; c++) begin
+      cpl_t keep [$];
+      while (held_read[c].size() > 0) begin
+        item = held_read[c].pop_front();
+        if (c == 2 && (item.unit & 7) == 2 && model.u_inv[item.unit] < 0)
+          burst.push_back(item.unit);
+        keep.push_back(item);
+      end
+      held_read[c] = keep;
+    end
+    if (burst.size() < 12)
+      fail($sformatf("only %0d read-backs held in bank 2", burst.size()));
+    else begin
+      int first = cyc + 1 + 10;
+      int n = burst.size();
+      cpl_t rest [$];
+      while (held_read[2].size() > 0) begin
+        item = held_read[2].pop_front();
+        if ((item.unit & 7) == 2 && model.u_inv[item.unit] < 0) begin
+          for (int j = 0; j < n; j++)
+            if (burst[j] == item.unit)
+              item.at = first + j;
+          directed[2].push_back(item);
+        end else
+          rest.push_back(item);
+      end
+      held_read[2] = rest;
+      `WAIT_FOR(cyc + 1 >= first + 1, 100, "the recheck burst to start")
+      for (int j = n - 6; j < n; j++) begin
+        directed_inv.push_back('{burst[j], model.s_inc[burst[j] >> 10], -1});
+        inv_queued[burst[j]] = 1;
+      end
+      `WAIT_FOR(directed[2].size() == 0 && directed_inv.size() == 0, 500, "the recheck burst")
+      cycles(30);
+      for (int j = n - 6; j < n; j++)
+        if (model.u_inv[burst[j]] < 0)
+          fail($sformatf("bench: queued invalidation of unit %05h was not accepted", burst[j]));
+    end
+
+    read_hold_stripe[3] = 0;
+    release_all();
+    drain_and_check(40000);
+    reg_read(REG_STRIPES_EMPTY, data);
+    if (data - before_empty != 2)
+      fail($sformatf("STRIPES_EMPTY rose by %0d over the fold, expected 2", data - before_empty));
+  endtask
+
+  // ---------------------------------------------------------------------
+  // (3) Four completions a cycle into both window stripes (R2), and four
+  // read completions a cycle into a stalled map port (R6)
+
+  task automatic test_burst();
+    int at;
+    cpl_t item;
+    cpl_t by_unit [int];
+    watchdog_cycles = 60000;
+
+    check_reset_registers("power-up");
+    fold_settings(FOLD_ALWAYS, FOLD_ALWAYS, 64, 1);
+    for (int u = 0; u < 2 * STRIPE_UNITS; u++)
+      prog_hold[u] = 1;
+    host_on = 1;
+    host_stop = 3 * STRIPE_UNITS;
+    inv_mode = INV_RANDOM;
+    inv_period = 2;
+    map_mode = MAP_HIGH;
+    `WAIT_FOR(held_programs() == 2 * STRIPE_UNITS, 4000, "both window stripes to be sent")
+
+    // Each channel alternates between the two stripes inside one bank
+    for (int c = 0; c < 4; c++) begin
+      while (held_prog[c].size() > 0) begin
+        item = held_prog[c].pop_front();
+        by_unit[item.unit] = item;
+      end
+    end
+    at = cyc + 1 + 10;
+    for (int c = 0; c < 4; c++) begin
+      int slot = 0;
+      for (int half = 0; half < 2; half++) begin
+        int bank = c + 4 * half;
+        for (int j = 0; j < 128; j++)
+          for (int s = 0; s < 2; s++) begin
+            int u = (s << 10) | (j << 3) | bank;
+            if (!by_unit.exists(u)) begin
+              fail($sformatf("bench: no held completion for unit %05h", u));
+              continue;
+            end
+            item = by_unit[u];
+            item.at = at + slot;
+            directed[c].push_back(item);
+            slot++;
+          end
+      end
+    end
+    for (int u = 0; u < 2 * STRIPE_UNITS; u++)
+      prog_hold[u] = 0;
+    `WAIT_FOR(directed[0].size() == 0 && directed[3].size() == 0, 1000, "the completion burst")
+
+    // Hold read-backs, then return four a cycle into a stalled map port
+    read_hold = 1;
+    wait_commands_quiet(200, 6000);
+    $display("scf_tb: %0d read-backs held, stripe 0 closed %0d, stripe 1 closed %0d, %0d commands",
+             held_reads(), model.s_done[0], model.s_done[1], model.n_cmd);
+    map_mode = MAP_LOW;
+    at = cyc + 1 + 10;
+    for (int c = 0; c < 4; c++) begin
+      int slot = 0;
+      while (held_read[c].size() > 0) begin
+        item = held_read[c].pop_front();
+        item.at = at + slot;
+        directed[c].push_back(item);
+        slot++;
+      end
+    end
+    read_hold = 0;
+    `WAIT_FOR(directed[0].size() == 0 && directed[1].size() == 0 && directed[2].size() == 0 &&
+              directed[3].size() == 0, 1000, "the read completion burst")
+    cycles(300);
+    if (model.pending_records() == 0)
+      fail("no read completion waited for the stalled map port");
+    map_mode = MAP_RANDOM;
+    map_pct = 40;
+    cycles(1500);
+    map_mode = MAP_HIGH;
+    drain_and_check(40000);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // (5) Full cache with the map port stalled, then toggling (R11). The
+  // last record of stripe 0 is followed by an invalidation in its guard,
+  // queued in its bank behind a train of rechecks while the stripe is freed
+  // and opened again, and the new use of that unit must survive a full fold
+  // of the stripe (R1, and stale bank work at reuse).
+
+  task automatic test_full();
+    int late_unit = 3;
+    int bank = late_unit & 7;
+    int channel = late_unit & 3;
+    int recorded;
+    int reused_at;
+    int train;
+    int blocker;
+    cpl_t item;
+    cpl_t keep [$];
+    logic [31:0] data;
+    watchdog_cycles = 420000;
+
+    check_reset_registers("power-up");
+    fold_settings(FOLD_ALWAYS, FOLD_ALWAYS, 64, 1);
+    prog_lo = 20;
+    prog_hi = 200;
+    read_lo = 20;
+    read_hi = 100;
+    map_mode = MAP_LOW;
+    for (int s = 0; s < STRIPES; s++)
+      inv_pct[s] = (s < 4) ? 50 : 100;
+    inv_keep[late_unit] = 1;
+    read_hold_unit = late_unit;
+    read_hold_stripe[1] = 1;
+    inv_mode = INV_STREAM;
+    inv_period = 1;
+    inv_backlog_max = 64;
+    host_on = 1;
+    host_stop = STRIPES * STRIPE_UNITS + 2 * STRIPE_UNITS;
+
+    // Every stripe is used and none can be freed
+    `WAIT_FOR(model.host_count == STRIPES * STRIPE_UNITS, 300000, "the cache to fill")
+    cycles(2000);
+    if (model.host_count != STRIPES * STRIPE_UNITS)
+      fail("host accepted a unit with no free stripe");
+    reg_read(REG_STATUS, data);
+    if (data[8:0] != 0)
+      fail($sformatf("STATUS shows %0d free stripes in a full cache", data[8:0]));
+    if (host_ready !== 1'b0)
+      fail("host_ready high in a full cache");
+
+    // Records flow again until stripe 0 waits only for its unit 3
+    reg_read(REG_STRIPES_EMPTY, data);
+    if (data != 0)
+      fail($sformatf("STRIPES_EMPTY %0d before the fold passed stripe 0", data));
+    map_mode = MAP_TOGGLE;
+    `WAIT_FOR(model.s_passed[0] && model.s_recs[0] == model.s_cmds[0] - 1, 20000, "stripe 0 to drain")
+    wait_commands_quiet(200, 5000);
+    map_mode = MAP_HIGH;
+    inv_pct[0] = 0;
+    reg_write(REG_GUARD, 8);
+    cycles(50);
+
+    // Stripe 1 read-backs of the same bank, kept for the train
+    while (held_read[channel].size() > 0) begin
+      item = held_read[channel].pop_front();
+      if ((item.unit >> 10) == 1 && (item.unit & 7) == bank)
+        keep.push_back(item);
+      else if (item.unit == late_unit)
+        keep.push_front(item);
+      else
+        schedule(channel, item, rnd_range(read_lo, read_hi));
+    end
+    train = keep.size() - 1;
+    if (keep.size() == 0 || keep[0].unit != late_unit || train < 24)
+      fail($sformatf("bench: %0d stripe 1 read-backs held in bank %0d for the recheck train", train, bank));
+
+    // Last record of stripe 0, then the invalidation and the train
+    item = keep.pop_front();
+    item.at = cyc + 1 + 4;
+    directed[channel].push_back(item);
+    prog_fast_unit = late_unit;
+    `WAIT_FOR(model.u_rec[late_unit] >= 0, 100, "the last record of stripe 0")
+    recorded = model.u_rec[late_unit];
+
+    // An invalidation of a programmed row goes first: it needs the bank
+    // port, so the one of stripe 0 waits behind it for the whole train
+    blocker = -1;
+    for (int i = bank; i < STRIPE_UNITS && blocker < 0; i += 8) begin
+      int u = (2 << 10) | i;
+      if (model.u_inv[u] < 0 && model.u_prog[u] >= 0 && !model.u_cmd[u] && !inv_queued[u])
+        blocker = u;
+    end
+    if (blocker < 0)
+      fail("bench: no valid unit of stripe 2 in the bank to invalidate");
+    else begin
+      directed_inv.push_back('{blocker, model.s_inc[2], recorded + 5});
+      inv_queued[blocker] = 1;
+    end
+    directed_inv.push_back('{late_unit, model.s_inc[0], recorded + 6});
+    inv_queued[late_unit] = 1;
+    for (int j = 0; j < train; j++) begin
+      item = keep.pop_front();
+      item.at = recorded + 2 + j;
+      directed[channel].push_back(item);
+    end
+    `WAIT_FOR(model.s_t_open[0] > recorded, 200, "stripe 0 to be reused")
+    reused_at = model.s_t_open[0];
+    `WAIT_FOR(directed[channel].size() == 0, 200, "the recheck train")
+    $display("scf_tb: stripe 0 last record at %0d, invalidated at %0d, reused at %0d, new unit %05h programmed at %0d, %0d rechecks in bank %0d",
+             recorded, inv_accepted_at, reused_at, late_unit, model.u_prog[late_unit], train, bank);
+    if (inv_accepted_at != recorded + 6 || inv_accepted_unit != late_unit)
+      fail("bench: the invalidation in the guard was not accepted in its cycle");
+    if (model.u_prog[late_unit] < 0 || model.u_prog[late_unit] > recorded + 2 + train)
+      fail("bench: the new use of the unit was not programmed during the recheck train");
+    prog_fast_unit = -1;
+
+    // Stripe 1 drains with the full guard: its last records get
+    // invalidations in the last cycles of the guard, then it is reused
+    read_hold_stripe[1] = 0;
+    read_hold_unit = -1;
+    inv_pct[1] = 0;
+    release_all();
+    reg_write(REG_GUARD, 64);
+    map_mode = MAP_TOGGLE;
+    `WAIT_FOR(model.stripe_drained(1), 20000, "stripe 1 to drain")
+    recorded = model.s_t_last_rec[1];
+    begin
+      inv_t candidates [$];
+      int late = 0;
+      for (int i = 0; i < STRIPE_UNITS; i++) begin
+        int u = (1 << 10) | i;
+        if (model.u_rec[u] >= recorded - 40 && model.u_inv[u] < 0 && !inv_queued[u])
+          candidates.push_back('{u, model.s_inc[1], model.u_rec[u] + model.guard - 1});
+      end
+      candidates.sort() with (item.at);
+      foreach (candidates[j])
+        if (late < 3 && candidates[j].at > cyc + 2 && (late == 0 || candidates[j].at > directed_inv[directed_inv.size() - 1].at)) begin
+          directed_inv.push_back(candidates[j]);
+          inv_queued[candidates[j].unit] = 1;
+          late++;
+        end
+      if (late == 0)
+        fail("bench: no invalidation placed in the guard of stripe 1");
+    end
+    `WAIT_FOR(model.s_t_open[1] > recorded, 2000, "stripe 1 to be reused")
+    $display("scf_tb: stripe 1 last record at %0d, reused at %0d with a guard of %0d", recorded, model.s_t_open[1], model.guard);
+
+    // Toggling map port for a while, then full speed to reach stripe 0
+    cycles(3000);
+    map_mode = MAP_HIGH;
+    `WAIT_FOR(model.s_used[0] && model.s_done[0] == STRIPE_UNITS && model.s_cmds[0] == STRIPE_UNITS, 100000,
+              "a full fold of the reused stripe 0")
+    `WAIT_FOR(model.s_used[1] && model.s_done[1] == STRIPE_UNITS && model.s_cmds[1] == STRIPE_UNITS, 100000,
+              "a full fold of the reused stripe 1")
+    drain_and_check(60000);
+    reg_read(REG_STRIPES_EMPTY, data);
+    if (data != STRIPES - 4)
+      fail($sformatf("STRIPES_EMPTY %0d, expected %0d stripes emptied before the fold reached them", data, STRIPES - 4));
+  endtask
+
+  // ---------------------------------------------------------------------
+  // (6) Fold stops in the middle of a program unit (R9)
+
+  task automatic test_stop();
+    int keep [4] = '{40, 45, 32, 70};
+    logic [31:0] data;
+    int free_now;
+    watchdog_cycles = 60000;
+
+    check_reset_registers("power-up");
+    fold_settings(FOLD_ALWAYS, FOLD_ALWAYS, 64, 0);
+    prog_lo = 20;
+    prog_hi = 200;
+    read_lo = 20;
+    read_hi = 100;
+    map_mode = MAP_RANDOM;
+    map_pct = 80;
+
+    // Stripes 0 to 3 keep a fixed number of survivors, 4 and 5 about half
+    for (int s = 0; s < 4; s++) begin
+      int left = keep[s];
+      while (left > 0) begin
+        int u = (s << 10) | rnd_range(0, STRIPE_UNITS - 1);
+        if (!inv_keep[u]) begin
+          inv_keep[u] = 1;
+          left--;
+        end
+      end
+      inv_pct[s] = 100;
+    end
+    inv_mode = INV_STREAM;
+    inv_period = 1;
+    inv_backlog_max = 64;
+    host_on = 1;
+    host_stop = 6 * STRIPE_UNITS;
+    `WAIT_FOR(model.host_count == host_stop && moving_completions() == 0 && backlog.size() == 0 &&
+              pool.size() == 0 && mature_q.size() == 0, 20000, "six programmed stripes")
+    cycles(40);
+
+    // Stop with the enable while stripe 1 is being read back
+    reg_write(REG_CONTROL, 1);
+    `WAIT_FOR(model.s_cmds[1] > 0, 5000, "read-backs of stripe 1")
+    reg_write(REG_CONTROL, 0);
+    wait_commands_quiet(800, 8000);
+    `WAIT_FOR(moving_completions() == 0 && model.pending_records() == 0, 3000, "the records before the stop")
+    if (!model.last_close)
+      fail($sformatf("fold stopped with program unit %0d open", model.exp_pu));
+    $display("scf_tb: first stop after stripe %0d, next program unit %0d", model.last_stripe, model.exp_pu);
+
+    // Start again, then stop on the free stripe count
+    reg_write(REG_CONTROL, 1);
+    cycles(200);
+    reg_read(REG_STATUS, data);
+    free_now = data[8:0];
+    reg_write(REG_FOLD_LOW, free_now + 2);
+    reg_write(REG_FOLD_HIGH, free_now + 1);
+    wait_commands_quiet(1500, 20000);
+    `WAIT_FOR(moving_completions() == 0 && model.pending_records() == 0, 3000, "the records before the second stop")
+    if (!model.last_close)
+      fail($sformatf("fold stopped on FOLD_HIGH with program unit %0d open", model.exp_pu));
+    reg_read(REG_STATUS, data);
+    if (data[10] !== 1'b0)
+      fail($sformatf("STATUS %08h shows folding after the stop", data));
+    $display("scf_tb: second stop after stripe %0d, next program unit %0d", model.last_stripe, model.exp_pu);
+
+    drain_and_check(40000);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // (4) Resets
+
+  // A core reset at every clk cycle of a register access
+  task automatic test_reset_core();
+    int ring_cycles;
+    int span;
+    int kind;
+    logic [31:0] data;
+    logic [31:0] value;
+    watchdog_cycles = 200000;
+
+    check_reset_registers("power-up");
+    fold_settings(FOLD_ALWAYS, FOLD_ALWAYS, 64, 1);
+    traffic_on();
+    cycles(3000);
+    measure_bridge(ring_cycles);
+    span = int'(real'(ring_cycles + 2) * ring_period / clk_period) + 4;
+    $display("scf_tb: register read takes %0d ring cycles, core reset swept over %0d cycles", ring_cycles, span);
+
+    for (int offset = 0; offset <= span; offset++) begin
+      bit write = offset[0];
+      int addr = write ? REG_FOLD_HIGH : REG_FOLD_LOW;
+      int reset_value = write ? 32 : 16;
+      logic [31:0] new_value = FOLD_ALWAYS + 1 + offset;
+      logic [31:0] old_value = FOLD_ALWAYS;
+
+      ring_start(0, write, addr, write ? new_value : 32'd0, 0);
+      while (rq[0].state == RQ_QUEUED)
+        @(posedge clk);
+      @(posedge ring_clk);
+      cycles(offset);
+      rst_left = CORE_RESET_CYCLES;
+      ring_wait(0, kind, data);
+      if (kind != FLIT_RESPONSE && kind != FLIT_ERROR)
+        fail($sformatf("access caught by a core reset got no response (offset %0d)", offset));
+      if (!write && kind == FLIT_RESPONSE && data !== old_value && data !== reset_value)
+        fail($sformatf("read caught by a core reset returned %08h (offset %0d)", data, offset));
+
+      // An access in the first cycle after the reset ends
+      while (rst_left > 0 || !rst_n)
+        @(posedge clk);
+      ring_start(0, 0, REG_ID, 0, 0);
+      ring_wait(0, kind, data);
+      if (!(kind == FLIT_ERROR || (kind == FLIT_RESPONSE && data === ID_VALUE)))
+        fail($sformatf("read of ID just after a core reset gave kind %0d data %08h", kind, data));
+      wait_init();
+
+      reg_read(addr, value);
+      if (write && value !== reset_value && !(kind == FLIT_RESPONSE && value === new_value))
+        fail($sformatf("FOLD_HIGH %08h after a write caught by a core reset (offset %0d)", value, offset));
+      reg_read(REG_STATUS, data);
+      if (data[11] !== 1'b0 || data[9] !== 1'b1)
+        fail($sformatf("STATUS %08h after a core reset", data));
+      reg_write(REG_FOLD_LOW, FOLD_ALWAYS);
+      reg_write(REG_FOLD_HIGH, FOLD_ALWAYS);
+      cycles(rnd_range(50, 400));
+    end
+
+    // In test mode the pins reset the logic directly, so every port is
+    // quiet from the first edge after the pin falls, and the block runs
+    // as usual once they rise
+    cycles(2000);
+    test_mode = 1'b1;
+    rst_lag = 1;
+    ring_lag = 1;
+    cycles(10);
+    core_reset(CORE_RESET_CYCLES);
+    ring_reset(RING_RESET_CYCLES);
+    wait_init();
+    check_reset_registers("after a reset in test mode");
+    fold_settings(FOLD_ALWAYS, FOLD_ALWAYS, 64, 1);
+    cycles(2000);
+    test_mode = 1'b0;
+    rst_lag = 3;
+    ring_lag = 3;
+
+    // Counters restart with the core
+    cycles(3000);
+    drain_and_check(40000);
+  endtask
+
+  // A ring reset at every ring cycle of a register access, with the core
+  // running on
+  task automatic test_reset_ring();
+    int ring_cycles;
+    int kind;
+    logic [31:0] data;
+    logic [31:0] value;
+    watchdog_cycles = 150000;
+
+    check_reset_registers("power-up");
+    fold_settings(FOLD_ALWAYS, FOLD_ALWAYS, 64, 1);
+    traffic_on();
+    cycles(2000);
+    measure_bridge(ring_cycles);
+    $display("scf_tb: register read takes %0d ring cycles", ring_cycles);
+
+    for (int offset = 0; offset <= ring_cycles + 3; offset++) begin
+      logic [31:0] new_value = FOLD_ALWAYS + 1 + offset;
+      logic [31:0] later_value = FOLD_ALWAYS + 100 + offset;
+      int after = offset % 5;
+
+      reg_write(REG_FOLD_HIGH, FOLD_ALWAYS);
+      ring_start(0, 1, REG_FOLD_HIGH, new_value, 0);
+      while (rq[0].state == RQ_QUEUED)
+        @(posedge ring_clk);
+      repeat (offset)
+        @(posedge ring_clk);
+      ring_left = RING_RESET_CYCLES;
+      ring_wait(0, kind, data);
+      while (ring_left > 0 || !ring_rst_n)
+        @(posedge ring_clk);
+
+      // An access in the cycles just after the ring reset ends
+      ring_start(1, 1, REG_FOLD_LOW, later_value, ring_rise + after);
+      ring_wait(1, kind, data);
+      cycles(400);
+      reg_read(REG_FOLD_HIGH, value);
+      if (value !== new_value && (kind == FLIT_RESPONSE || value !== FOLD_ALWAYS))
+        fail($sformatf("FOLD_HIGH %08h after a write caught by a ring reset (offset %0d)", value, offset));
+      reg_read(REG_FOLD_LOW, value);
+      if (kind == FLIT_RESPONSE && value !== later_value)
+        fail($sformatf("write just after a ring reset answered but FOLD_LOW is %08h", value));
+      if (kind != FLIT_RESPONSE && value !== FOLD_ALWAYS)
+        fail($sformatf("FOLD_LOW %08h after a write just after a ring reset that got kind %0d", value, kind));
+      if (after >= 3 && kind != FLIT_RESPONSE && kind != FLIT_ERROR)
+        fail($sformatf("write %0d ring cycles after the ring reset ended got no response", after));
+      reg_write(REG_FOLD_LOW, FOLD_ALWAYS);
+    end
+
+    // The core ran on through every ring reset
+    reg_read(REG_GUARD, data);
+    if (data != 64)
+      fail($sformatf("GUARD %08h after ring resets", data));
+    drain_and_check(40000);
+  endtask
+
+  // Both resets together from random points of traffic and of an access
+  task automatic test_reset_both();
+    int kind;
+    logic [31:0] data;
+    watchdog_cycles = 120000;
+
+    check_reset_registers("power-up");
+    fold_settings(FOLD_ALWAYS, FOLD_ALWAYS, 64, 1);
+    traffic_on();
+    for (int round = 0; round < 8; round++) begin
+      int skew = rnd_range(0, 30);
+      cycles(rnd_range(500, 3000));
+      ring_start(0, 1, REG_FOLD_HIGH, FOLD_ALWAYS + 1 + round, 0);
+      repeat (rnd_range(0, 12))
+        @(posedge ring_clk);
+      if (round[0]) begin
+        rst_left = CORE_RESET_CYCLES + rnd_range(0, 12);
+        cycles(skew);
+        ring_left = RING_RESET_CYCLES + rnd_range(0, 4);
+      end else begin
+        ring_left = RING_RESET_CYCLES + rnd_range(0, 4);
+        cycles(skew);
+        rst_left = CORE_RESET_CYCLES + rnd_range(0, 12);
+      end
+      ring_wait(0, kind, data);
+      while (rst_left > 0 || !rst_n || ring_left > 0 || !ring_rst_n)
+        @(posedge clk);
+      wait_init();
+      check_reset_registers($sformatf("both resets, round %0d", round), REG_FOLD_HIGH);
+      reg_read(REG_FOLD_HIGH, data);
+      if (data !== 32 && !(kind < 0 && data === FOLD_ALWAYS + 1 + round))
+        fail($sformatf("FOLD_HIGH %08h after both resets caught a write that got kind %0d", data, kind));
+      fold_settings(FOLD_ALWAYS, FOLD_ALWAYS, 64, 1);
+    end
+    cycles(2000);
+    drain_and_check(40000);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // (7) BIST with one stuck bit
+
+  function automatic int stuck_macro_bit(string path);
+    int n = path.len();
+    for (int i = 0; i + 8 <= n; i++) begin
+      if (path.substr(i, i + 6) == "g_bank[" && i + 7 < n)
+        return path.getc(i + 7) - "0";
+      if (path.substr(i, i + 7) == "g_progq[" && i + 8 < n)
+        return 8 + path.getc(i + 8) - "0";
+      if (path.substr(i, i + 6) == "g_chan[" && i + 7 < n)
+        return 13 + path.getc(i + 7) - "0";
+    end
+    for (int i = 0; i + 5 <= n; i++) begin
+      if (path.substr(i, i + 4) == "u_age")
+        return 12;
+      if (path.substr(i, i + 5) == "u_mapq")
+        return 17;
+    end
+    return -1;
+  endfunction
+
+  task automatic test_bist();
+    string stuck;
+    int expect_bit = -1;
+    logic [31:0] expect_fail = 32'd0;
+    logic [31:0] data;
+    int polls = 0;
+    bit seen_running = 0;
+    watchdog_cycles = 80000;
+
+    if ($value$plusargs("stuck_macro=%s", stuck)) begin
+      expect_bit = stuck_macro_bit(stuck);
+      if (expect_bit < 0)
+        fail($sformatf("bench: cannot tell the macro of +stuck_macro=%s", stuck));
+      else
+        expect_fail = 32'd1 << expect_bit;
+    end
+
+    check_reset_registers("power-up");
+    fold_settings(FOLD_ALWAYS, FOLD_ALWAYS, 64, 1);
+    traffic_on();
+    cycles(3000);
+    host_on = 0;
+    inv_mode = INV_OFF;
+    `WAIT_FOR(moving_completions() == 0 && model.pending_records() == 0 && !map_shown, 5000, "idle traffic")
+
+    // Start, then every port stays stopped while the host keeps offering
+    reg_write(REG_BIST_CONTROL, 1);
+    bist_quiet = 1;
+    model.reset(cyc);
+    channels_reset();
+    ftl_reset();
+    host_on = 1;
+    reg_read(REG_STATUS, data);
+    if (data[11] !== 1'b1)
+      fail($sformatf("STATUS %08h does not show BIST mode", data));
+    do begin
+      reg_read(REG_BIST_STATUS, data);
+      if (data[1])
+        seen_running = 1;
+      polls++;
+    end while (!data[0] && polls < 200);
+    if (!data[0])
+      fail("BIST did not finish");
+    if (!seen_running && polls > 1)
+      fail("BIST_STATUS never showed running");
+    if (data[1])
+      fail($sformatf("BIST_STATUS %08h shows running after done", data));
+    if (data[2] !== (expect_bit >= 0))
+      fail($sformatf("BIST_STATUS %08h, any-fail bit should be %0d", data, expect_bit >= 0));
+    print_figure("bist_cycles", data[31:16]);
+    if (data[31:16] < 10 * 256 || data[31:16] >= 20000)
+      fail($sformatf("BIST took %0d cycles", data[31:16]));
+    reg_read(REG_BIST_FAIL, data);
+    if (data !== expect_fail)
+      fail($sformatf("BIST_FAIL %05h, expected %05h (+stuck_macro=%s)", data, expect_fail, stuck));
+    reg_expect(REG_BIST_CONTROL, 0, "BIST_CONTROL after BIST");
+    reg_expect(REG_ID, ID_VALUE, "ID in BIST mode");
+
+    // A start after done runs it again, and a start while running is ignored
+    begin
+      logic [31:0] status;
+      reg_read(REG_BIST_STATUS, data);
+      reg_write(REG_BIST_CONTROL, 1);
+      reg_read(REG_BIST_STATUS, status);
+      if (status[1] !== 1'b1 || status[0] !== 1'b0)
+        fail($sformatf("BIST_STATUS %08h after a second start", status));
+      reg_write(REG_BIST_CONTROL, 1);
+      polls = 0;
+      do begin
+        reg_read(REG_BIST_STATUS, status);
+        polls++;
+      end while (!status[0] && polls < 200);
+      if (!status[0] || status[1] || status[31:16] != data[31:16] || status[2] !== data[2])
+        fail($sformatf("BIST_STATUS %08h after a second run, %08h after the first", status, data));
+      reg_read(REG_BIST_FAIL, data);
+      if (data !== expect_fail)
+        fail($sformatf("BIST_FAIL %05h after a second run, expected %05h", data, expect_fail));
+    end
+    cycles(200);
+
+    // Only a core reset leaves BIST mode
+    host_on = 0;
+    core_reset(CORE_RESET_CYCLES);
+    wait_init();
+    check_reset_registers("after BIST");
+    fold_settings(FOLD_ALWAYS, FOLD_ALWAYS, 64, 1);
+    traffic_on();
+    cycles(3000);
+    drain_and_check(40000);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Random mix of every port
+
+  task automatic test_random();
+    logic [31:0] data;
+    watchdog_cycles = 120000;
+
+    test_registers();
+    fold_settings(FOLD_ALWAYS, FOLD_ALWAYS, rnd_range(8, 100), 1);
+    traffic_on();
+    for (int phase = 0; phase < 12; phase++) begin
+      host_pct = rnd_range(30, 100);
+      inv_mode = rnd_range(0, 1) ? INV_RANDOM : INV_QUAD;
+      inv_period = rnd_range(1, 4);
+      prog_lo = rnd_range(1, 100);
+      prog_hi = prog_lo + rnd_range(0, 800);
+      read_lo = rnd_range(1, 100);
+      read_hi = read_lo + rnd_range(0, 400);
+      cred_lo = rnd_range(1, 4);
+      cred_hi = cred_lo + (rnd_range(0, 2) == 0 ? rnd_range(100, 600) : rnd_range(0, 30));
+      map_mode = rnd_range(0, 3);
+      map_pct = rnd_range(10, 95);
+      foreign_pct = rnd_range(0, 60);
+      if (rnd_range(0, 3) == 0)
+        reg_write(REG_CONTROL, 0);
+      else
+        reg_write(REG_CONTROL, 1);
+      case (rnd_range(0, 3))
+        0: reg_write(REG_FOLD_LOW, rnd_range(200, 256));
+        1: reg_write(REG_FOLD_HIGH, rnd_range(240, 260));
+        default: begin
+          reg_write(REG_FOLD_LOW, FOLD_ALWAYS);
+          reg_write(REG_FOLD_HIGH, FOLD_ALWAYS);
+        end
+      endcase
+      cycles(rnd_range(1000, 4000));
+      reg_read(REG_STATUS, data);
+      reg_read(REG_STRIPES, data);
+    end
+
+    // Counters clear at a quiet point
+    drain_and_check(60000);
+    reg_write(REG_CLEAR, 32'h3);
+    reg_expect(REG_HOST_UNITS, 0, "HOST_UNITS after CLEAR");
+    reg_expect(REG_MAP_UPDATES, 0, "MAP_UPDATES after CLEAR");
+    reg_expect(REG_MAP_DROPS, 0, "MAP_DROPS after CLEAR");
+    reg_expect(REG_INVALIDATIONS, 0, "INVALIDATIONS after CLEAR");
+    reg_expect(REG_STRIPES_FREED, 0, "STRIPES_FREED after CLEAR");
+    reg_expect(REG_STRIPES_EMPTY, 0, "STRIPES_EMPTY after CLEAR");
+    reg_expect(REG_SCAN_CYCLES_MAX, 0, "SCAN_CYCLES_MAX after CLEAR");
+  endtask
+
+  task automatic run_test(input string name);
+    case (name)
+      "workload": test_workload();
+      "race": test_race();
+      "burst": test_burst();
+      "full": test_full();
+      "stop": test_stop();
+      "reset_core": test_reset_core();
+      "reset_ring": test_reset_ring();
+      "reset_both": test_reset_both();
+      "bist": test_bist();
+      "random": test_random();
+      default: fail($sformatf("no test named %s", name));
+    endcase
+  endtask
