@@ -120,6 +120,7 @@ module scf (
   wire        retire_slot;
   wire [7:0]  retire_ack;
   wire        vbm_dec_valid;
+  wire        dec_hold;
   wire [7:0]  vbm_dec_stripe;
   wire        dec_valid;
   wire [7:0]  dec_stripe;
@@ -321,6 +322,7 @@ module scf (
     .win_inv_slot    (win_inv_slot),
     .dec_valid       (vbm_dec_valid),
     .dec_stripe      (vbm_dec_stripe),
+    .dec_hold        (dec_hold),
     .scan_valid      (scan_valid),
     .scan_stripe     (scan_stripe),
     .scan_done       (scan_done),
@@ -345,6 +347,7 @@ module scf (
     .close_count   (close_count),
     .dec_valid     (dec_valid),
     .dec_stripe    (dec_stripe),
+    .dec_hold      (dec_hold),
     .fold_enable   (fold_enable),
     .fold_low      (fold_low),
     .fold_high     (fold_high),

@@ -16,6 +16,7 @@ module scf_age (
   input      [10:0] close_count,
   input             dec_valid,
   input      [7:0]  dec_stripe,
+  output reg        dec_hold,
   input             fold_enable,
   input      [8:0]  fold_low,
   input      [8:0]  fold_high,
@@ -228,6 +229,16 @@ module scf_age (
     .bist_ctl  (bist_ctl),
     .bist_fail (bist_fail)
   );
+
+  // Decrement hold. A close or a scheduler read waits for a cycle without a
+  // decrement, so the bitmap pauses its reports until the ones in flight have
+  // drained; its queues then hold further invalidations back.
+  always @(posedge clk) begin
+    if (rst)
+      dec_hold <= 1'b0;
+    else
+      dec_hold <= (close_held != 2'd0) | (init_done & (closed_waiting != 9'd0) & ~count_ready & ~count_pending);
+  end
 
   // Fold policy with hysteresis. Starting wins when both limits hold, which
   // only happens with FOLD_LOW above FOLD_HIGH, so folding never toggles.

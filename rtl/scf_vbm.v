@@ -32,6 +32,7 @@ module scf_vbm (
   output     [7:0]   win_inv_slot,
   output             dec_valid,
   output reg [7:0]   dec_stripe,
+  input              dec_hold,
 
   input              scan_valid,
   input      [7:0]   scan_stripe,
@@ -177,7 +178,7 @@ module scf_vbm (
     dec_any = 1'b0;
     dec_pick = dec_first;
     for (offset = 7; offset >= 0; offset = offset - 1) begin
-      if (dec_request[dec_first + offset[2:0]]) begin
+      if (dec_request[dec_first + offset[2:0]] & ~dec_hold) begin
         dec_any = 1'b1;
         dec_pick = dec_first + offset[2:0];
       end
