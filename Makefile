@@ -20,9 +20,11 @@ help:
 model:
 	$(MAKE) -C model
 
-# Bench on the RTL
+# Bench on the RTL, with its coverage and mutants
+SIGNOFF_JOBS ?= 8
+
 bench:
-	signoff run signoff/scf.toml --only lock,design,bench
+	signoff run signoff/scf.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
 
 # Landing checks
 ci:
