@@ -7,9 +7,11 @@ it: traffic, limits, errors, mode changes, resets and the area, pin and
 timing budgets. Every finding below has a failing case, and the plan and the
 specification were changed where a fix is listed. A later review of the
 ring bridge, the bank pipeline and the count reports added three cases (S1 to
-S3). The last column names the bench run (its ``+test`` plusarg) or the model
-that covers each case. Results are recorded in ``runs/`` as the runs are
-made, and no covering run has a recorded result yet.
+S3), and two more were found during design (D1 and D2). The last column names
+the bench run by its plusargs, the model and the variant of it that must
+fail, or the flow run that covers each case. The bench runs are described in
+*SCF specification*, section Verification, and the results that are recorded
+are listed at the end.
 
 Plan review
 ===========
@@ -33,8 +35,9 @@ Plan review
      - Rows are never cleared. A programming stripe's row lives in flops at
        each bank from zero and is written whole to the SRAM when the stripe
        leaves the window.
-     - ``full``: invalidations in the last guard cycles of a stripe, then its
-       reuse and a full fold. ``bank.m`` with stripe reuse.
+     - ``+test=full``: stripe 1 is reused after invalidations in its last
+       guard cycles and must be folded whole. ``bank.m`` with stripe
+       reuse.
    * - R2. Completion sets could overflow a bank
      - Three stripes are being programmed and channel 0 returns one
        completion a cycle alternating between them, all in bank 0. Every set
@@ -45,9 +48,9 @@ Plan review
      - The window is two stripes and each bank holds both rows in flops, so
        sets never use the SRAM port. Only invalidations, which have
        ``inv_ready``, wait on a bank.
-     - ``burst``: completions on all four channels in one cycle, each
-       channel alternating between both window stripes in one bank.
-       ``bank.m``.
+     - ``+test=burst``: completions on all four channels in one cycle for
+       512 cycles, each channel alternating between both window stripes in
+       one bank. ``bank.m``.
    * - R3. A count was handed over before its last set was counted
      - The 1,024th completion of a stripe arrives at cycle 0 and the count is
        written to the age list at cycle 1. The bank reports the set as a
@@ -58,9 +61,10 @@ Plan review
      - Each window stripe also counts sets still in the bank pipelines, and
        leaves the window only when 1,024 completions have arrived, none is in
        a pipeline and all eight banks have written the row.
-     - ``race``: every unit of a stripe but its last-completed one is
-       invalidated, and that unit must be folded. ``fold.m``, whose variant
-       without ``COUNT_PIPELINE_SETS`` must fail.
+     - ``+test=race``: stripe 0 keeps only its last-completed unit, which
+       meets three completions of stripe 1 in one cycle and must be folded.
+       ``fold.m``, whose variant with ``COUNT_PIPELINE_SETS`` off must fail.
+       The bench cannot see the pipeline condition itself (see Open points).
    * - R4. The ring bridge was cleared from the other domain's reset
      - The ring side raises a request and ``rst_n`` falls 0.3 ns later. The
        core side is cleared before it answers and no response is ever sent.
@@ -70,9 +74,11 @@ Plan review
      - No reset clears a handshake bit that the other domain watches, and a
        core reset marks the held response aborted, so a caught access ends
        with an error flit. Superseded in its details by S1.
-     - ``reset_core`` and ``reset_ring``: each reset at its minimum length in
-       every cycle of a register access, then an access just after the reset
-       ends. ``reset_both``: both together from random points of traffic.
+     - ``+test=reset_core``: a 48-cycle core reset at each of the 36 cycles
+       of a register access, then a ring read in the first cycle after it.
+       ``+test=reset_ring``: a 10-cycle ring reset at every ring cycle of a
+       write. ``+test=reset_both +seed=3``: both together from random points
+       of traffic and of an access.
    * - R5. Ready stayed high in the first cycle of reset
      - ``host_ready`` was loaded at the edge before the logic's reset and read
        1 at the edge at which the allocator reset. The host counted a
@@ -80,9 +86,10 @@ Plan review
      - medium
      - Every port's ready and valid flops are reset one synchronizer stage
        ahead of the logic behind them.
-     - ``reset_core`` and ``reset_both``: host descriptors and invalidations
-       offered in every cycle across each reset, with a check that no port
-       takes a transfer in reset or initialisation.
+     - ``+test=reset_core`` and ``+test=reset_both +seed=3``: host
+       descriptors and invalidations offered in every cycle across each
+       reset, with a check that no port takes a transfer in reset or
+       initialisation, also in ``test_mode``.
    * - R6. Four completion streams met one record pipeline
      - Four read completions arrive in one cycle and records pile up behind
        them, up to 96 with nowhere to be held, so records are lost.
@@ -90,9 +97,10 @@ Plan review
      - One record pipeline takes one completion a cycle. A completion that
        finds it busy, or the map queue full, is parked with its LBA in its own
        in-flight entry. The 7-cycle limit applies to a lone completion.
-     - ``burst``: read completions on all channels in one cycle into a
-       stalled map port, every record accounted for by the scoreboard.
-       ``workload``: ``map_latency_cycles_max`` from lone completions.
+     - ``+test=burst``: up to 256 read completions, four a cycle, into a
+       stalled map port, every record accounted for by the reference model.
+       ``+test=workload``: ``map_latency_cycles_max`` from lone
+       completions.
    * - R7. The map queue reservation halved the read-back window
      - Outstanding read-backs plus queued records were capped at 128 against
        256 tags. With a 200-cycle read round trip folding reached 128/205 =
@@ -101,8 +109,8 @@ Plan review
      - The reservation is gone, because parked completions wait in their
        own entries. One fold a cycle holds for read round trips up to about
        240 cycles with the channels evenly loaded.
-     - ``workload``: sustained window with a 200-cycle read round trip
-       meeting ``fold_per_kcycle``.
+     - ``+test=workload``: sustained window with a 200-cycle read round trip,
+       in which ``fold_per_kcycle`` meets its limit with no margin.
    * - R8. Folding drained at every stripe boundary
      - With one head pointer the next stripe is captured only after the last
        one has drained. Each boundary costs the capture, a round trip and the
@@ -112,8 +120,8 @@ Plan review
      - The next stripe is captured as soon as the extractor releases the
        previous row, records are counted for up to three stripes in fold, and
        a finished stripe's guard runs while later stripes fold.
-     - ``workload``: the sustained window must span at least three stripe
-       boundaries.
+     - ``+test=workload``: the sustained window must span at least three
+       stripe boundaries, and fails the run otherwise.
    * - R9. A partly filled program unit was never closed
      - Folding stops after a stripe of 1,000 survivors, leaving 8 units in
        program unit *p* with records already sent. Nothing marks *p* as
@@ -122,8 +130,10 @@ Plan review
      - The last command and record before a fold stop carry a close flag. The
        in-flight index is called the tag and the place in the program unit
        the position.
-     - ``stop``: folding stops in mid program unit, by the enable and by the
-       free stripe count, and every program unit seen must be closed.
+     - ``+test=stop``: folding stops in mid program unit, by
+       ``CONTROL.fold_enable`` and by ``FOLD_HIGH``. The last command before
+       each stop must carry close, and the next program unit must start at
+       position 0.
    * - R10. The bank pair channels were too narrow
      - A pair channel holds about 1,400 flops and their logic, 750 to 850 um2
        before hold buffers and scan. A 10 um channel offers 840 um2, so the
@@ -132,8 +142,11 @@ Plan review
      - Channels are about 18 um, the east slices about 40 um, and the south
        band is given to the bank row and the slices. A narrower measured
        outline leads to a new floorplan, not squeezed channels.
-     - Density and congestion around each pair after the first placement,
-       from the floorplan check and the layout picture.
+     - Run place-1: the floorplan check passes (facing pairs with 18 um
+       channels, 2 um keep-outs) at 51.3% utilization of the core. The
+       measured core is wider than planned, so the channels kept their
+       widths. The density and congestion around each pair are not recorded
+       yet.
    * - R11. A registered ``map_ready`` halved the map port
      - With ``map_ready`` only registered the block learns of a transfer a
        cycle late. It either shows a record twice or drops valid every other
@@ -141,9 +154,9 @@ Plan review
      - medium
      - ``map_ready`` drives the output register and queue read enables
        directly, with about 630 ps left after the 445 ps budget.
-     - ``workload``: ``map_ready`` held high meeting ``fold_per_kcycle``.
-       ``full``: ``map_ready`` stalled, then toggling, with no duplicate or
-       lost record.
+     - ``+test=workload``: ``map_ready`` held at 1 while ``fold_per_kcycle``
+       meets its limit. ``+test=full``: ``map_ready`` stalled, then toggling,
+       with no duplicate or lost record.
    * - R12. Choosing W by cell count looked like logic added to reach a size
      - The estimate is 45,000 cells at W = 8, and reaching 50,000 pushes W
        toward 13 to 16, whose extra rate the one-a-cycle fold cannot use.
@@ -151,8 +164,9 @@ Plan review
      - No change. W is the specification's own sizing parameter, 4 to 16
        accepted. A larger W tightens the scan bound of 1,024/W + 32 cycles,
        which must then be met, so the added cells carry a stated function.
-     - First synthesis, recorded in ``runs/`` with the cell count at each W
-       tried and the W chosen.
+     - Runs trial-w4, trial-w8 and trial-w16 (``runs/trial_synthesis.rst``).
+       Every width is above the plan, so W = 4, the width nearest it, was
+       chosen (*SCF specification*, section Cell budget).
 
 Second review
 =============
@@ -180,10 +194,10 @@ Second review
        side starts a request only when request and synchronized acknowledge
        are both 0, so after any reset nothing is pending and no reset can
        raise a request.
-     - ``reset_core``, ``reset_ring`` and ``reset_both``: each reset in
-       every cycle of a register access and both together, checking every
-       register against what was written. A start from a random state in the
-       four-state simulator is not yet a run of the bench.
+     - ``+test=reset_core``, ``+test=reset_ring`` and ``+test=reset_both
+       +seed=3``: each reset in every cycle of a register access and both
+       together, checking the registers against what was written. Every run
+       also starts with both resets from the simulator's start state.
    * - S2. A recheck could overtake a queued invalidation
      - An invalidation of a programmed row is accepted and waits in its
        bank's queue, behind other requests, before reading its row. A
@@ -194,9 +208,10 @@ Second review
      - Recheck and scan read data are merged with the pending write word and
        with every older queued invalidation of the same row, so the port
        order cannot change the result.
-     - ``race``: completions of one bank back to back keep its port on
-       rechecks while invalidations of later units queue behind them.
-       ``bank.m``, whose variant without ``FORWARD_QUEUED`` must fail.
+     - ``+test=race``: completions of bank 2 back to back keep its port on
+       rechecks while invalidations of later units queue behind them, and
+       those units must drop. ``bank.m``, whose variant with
+       ``FORWARD_QUEUED`` off must fail.
    * - S3. Several banks could report a count change in one cycle
      - Invalidations in several banks clear bits of programmed rows in one
        cycle, while the age list updates one word a cycle. Reports are lost,
@@ -206,6 +221,100 @@ Second review
      - Per-bank report queues served one a cycle round-robin. A bank holds
        its next invalidation of a programmed row while its report queue is
        full.
-     - ``race``: two stripes emptied by invalidations in several banks, which
-       must then be freed without a scan (``STRIPES_EMPTY``). ``bank.m``,
-       whose variant without ``HOLD_ON_FULL_REPORTS`` must fail.
+     - ``+test=race``: stripes 1 and 2 emptied by SRAM-row invalidations in
+       every bank, which must then be freed without a scan
+       (``STRIPES_EMPTY`` exactly +2). ``bank.m``, whose variant with
+       ``HOLD_ON_FULL_REPORTS`` off must fail.
+
+Findings during design
+======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 32 8 28 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1. Stale work of a stripe's previous use reached its next use
+     - Found by the bank pipeline model. A train of rechecks holds an
+       invalidation allowed in stripe 0's guard in its bank's queue past the
+       guard. Stripe 0 is freed and opened again at once, its unit 3 is
+       programmed, and the old invalidation then clears the new valid bit,
+       so the unit is never folded. A decrement report of the old use left
+       in a report queue lowers the new use's count in the same way.
+     - high
+     - Fixed in commit 997643f. When ``open_valid`` names a stripe, every
+       bank drops its queued invalidations, its invalidation read in flight
+       and its pending word for that row, and every decrement report of the
+       stripe.
+     - ``bank.m``, whose variant with ``SQUASH_AT_OPEN`` off must fail.
+       ``+test=full``: before 997643f it fails with "valid unit 00003
+       skipped before unit 00004", and it passes after.
+   * - D2. Decrements could starve the age list
+     - Found by reasoning over the age list's ports. With an invalidation
+       of a programmed row accepted every cycle, every decrement takes the
+       age list's read port and its write port. A stripe's close then waits
+       forever in the two-entry close buffer, and the scheduler cannot read
+       the count of the next stripe, so folding stops.
+     - high
+     - Fixed in commit 857a003. The age list raises ``dec_hold`` while a
+       close is buffered or a count read waits, the bitmap pauses its
+       decrement reports until those in flight have drained, and its report
+       queues hold further invalidations back through ``inv_ready``.
+     - No bench run yet. The workload invalidates every second cycle, which
+       does not reach the case, and every run still passes with the fix.
+
+Recorded results
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 32 40
+
+   * - Result
+     - Run
+     - Where it is recorded
+   * - Cell counts at W = 4, 8 and 16 (R12)
+     - trial-w4, trial-w8, trial-w16 on commit 997643f
+     - ``runs/runs.csv`` and ``runs/trial_synthesis.rst``
+   * - Outline, utilization, placed slack, scan chains, M7 bands (R10)
+     - place-1 on commit 5cc6c62
+     - ``runs/runs.csv``
+   * - All eleven bench runs pass, with the figures in *SCF specification*,
+       section Rates and latencies
+     - ``signoff run signoff/scf.toml --only design,bench`` on commit
+       857a003
+     - not yet in ``runs/``
+   * - Model runs and their failing variants
+     - ``make model``
+     - not yet in ``runs/``
+
+Open points
+===========
+
+* The pipeline condition of R3 is checked by ``fold.m`` only. The condition
+  that a stripe leaves the window only with no set in a bank pipeline cannot
+  be seen at the ports in this RTL, because the retire write and its eight
+  acknowledges take longer than the last set's report. With the condition
+  removed from ``scf_alloc`` every bench run still passes.
+* D2 has no bench run and is outside both models. A run needs invalidations
+  of programmed rows in every cycle while a stripe closes and the next one
+  waits to be folded.
+* R10 needs the density and congestion around each bank pair, which run
+  place-1 did not record.
+* The fold rate meets its limit with no margin, and other workload seeds
+  lose up to one record slot in a window (*SCF specification*, section
+  Rates and latencies).
+* The race between a scan and an invalidation is checked one way only. A
+  unit invalidated before its stripe closed must not be read back, and a
+  unit not invalidated before the stripe's first command must be.
+  Invalidations in between may go either way and are not checked.
+* Mutation testing (``signoff run signoff/scf.toml --only mutants``, default
+  draw) caught 26 of 30 and 16 of 20 mutants. The survivors are a decrement
+  meeting the close write of its own stripe in the age list, the round-robin
+  start of the bitmap's report queues, bit 7 of the scan time (236 instead of
+  187, still inside the bound), and the third stage of the ring reset
+  synchronizer, whose effect does not outlive a 10-cycle ring reset.

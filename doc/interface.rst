@@ -178,10 +178,12 @@ credits, returned by ``chN_cmd_credit``.
 
 Commands are sent for the survivors of each folded stripe, that is the units
 whose valid bit is set when the stripe's row is captured. Survivors are taken
-in increasing index order within a stripe, stripes oldest first. Commands of
-one channel leave in survivor order. Across channels the order is free,
-because a channel's command can be held for a cycle while a parked completion
-writes its in-flight memory. A survivor whose channel has no free tag or no
+in increasing index order within a stripe, stripes oldest first, and are
+numbered (program unit, position) in exactly that order. Commands of one
+channel leave in survivor order. Across channels the order is free, because a
+channel's command can be held for a cycle while a parked completion writes
+its in-flight memory, so commands of different channels can leave a few
+cycles out of survivor order. A survivor whose channel has no free tag or no
 credit holds back the survivors behind it. Any free tag may be used, and a
 credit returned in a cycle can be used in that cycle.
 
@@ -200,12 +202,14 @@ the program unit number (6 bits, wrapping) advances after position 31 and
 after a close.
 
 The close flag is 1 on position 31 and on the last survivor before a fold
-stop, that is, when no further row follows that survivor. A program unit is
-therefore never left open when folding stops, unless it was already closed at
-position 31, in which case there is nothing to close. For example, if folding
-stops after a row whose last survivor is numbered program unit 9, position
-7, that survivor carries close = 1, and when folding resumes the next survivor
-is program unit 10, position 0.
+stop, that is, when no further row follows that survivor. No further row
+follows when folding is off, when no closed stripe is waiting to be folded, or
+when three stripes are already in fold (scanned or passed, and not yet freed).
+A program unit is therefore never left open when folding pauses, unless it was
+already closed at position 31, in which case there is nothing to close. For
+example, if folding stops after a row whose last survivor is numbered program
+unit 9, position 7, that survivor carries close = 1, and when folding resumes
+the next survivor is program unit 10, position 0.
 
 Folding starts and stops under the rules of ``FOLD_LOW``, ``FOLD_HIGH`` and
 ``CONTROL.fold_enable`` (*SCF register map*). A stop takes effect at a row
@@ -244,8 +248,10 @@ invalidation is taken at an edge where ``inv_valid`` and ``inv_ready`` are
 both 1. ``inv_ready`` is 0 in reset, initialisation and BIST mode, and
 whenever an invalidation arriving in the next cycle might not fit its bank's
 queue. A bank can also hold its queue while its count reports wait, which is
-seen as ``inv_ready`` at 0. The block takes one invalidation every two cycles
-sustained.
+seen as ``inv_ready`` at 0. This happens when invalidations of programmed rows
+arrive faster than the valid counts can be updated, and can happen for a few
+cycles whenever a stripe's count is handed over or read for folding. The block
+takes one invalidation every two cycles sustained.
 
 An invalidation accepted at edge *a* is seen by every recheck or scan
 capture whose bank read is at cycle *a* + 5 or later (design target *a* + 2).
@@ -263,7 +269,10 @@ Acceptance of the invalidation    Record
 
 Under contention the recheck reads its bank later, so *a* ≤ *c* - 2 still
 gives a drop, and the range in which either can happen extends to the
-recheck's read.
+recheck's read. In the RTL an invalidation is seen by a bank read two cycles
+after its acceptance and never by one a cycle after it, so a lone completion
+at *c* gives a drop for *a* ≤ *c* + 1 and an update for *a* ≥ *c* + 2. The
+workload run measures this as ``inv_visible_cycles_max`` = 2.
 
 Map records
 ===========
@@ -306,7 +315,8 @@ unit.
 ``map_valid`` holds, with ``map_data`` unchanged, until ``map_ready`` is 1.
 ``map_ready`` acts in the same cycle, so one record a cycle can leave. A
 lone read completion sampled at edge *c* has its record on ``map_valid`` no
-later than cycle *c* + 7 (planned *c* + 5), with ``map_ready`` held at 1.
+later than cycle *c* + 7, with ``map_ready`` held at 1. The RTL takes 5
+cycles (``map_latency_cycles_max`` = 5 in the workload run).
 
 Records leave in the order in which they are formed. That order is free as
 seen at the ports. It follows neither command order nor completion order
@@ -373,6 +383,12 @@ testbench can predict it.
      - Every change is counted. The reports are queued per bank and taken one
        a cycle, and a bank whose report queue is full holds its next
        invalidation, which can lower ``inv_ready``.
+   * - Invalidations of programmed rows accepted in every cycle for a long
+       time, while stripes close and are folded.
+     - Every change is still counted. While a stripe's count waits to be
+       handed over or to be read for folding, the count reports pause, the
+       bank report queues fill and ``inv_ready`` falls, until the hand-over
+       or the read is done. No close or fold waits indefinitely.
    * - An invalidation of a unit of a stripe in its guard interval.
      - Allowed by the contract. It clears the bit in the old row, which is
        never read again, so no record changes. If it is still held in its
@@ -426,6 +442,10 @@ Flash channels
 * For one fold a cycle with survivors spread evenly over the channels, a
   channel's read round trip must stay under about 240 cycles, and each
   command credit must come back within 64 cycles of its command.
+* Folding needs every read completion. A stripe is freed only after all its
+  records have left, stripes are freed in ring order, and at most three are
+  in fold, so a read completion withheld for the oldest stripe in fold stops
+  the capture of new stripes once two more stripes are in fold.
 * The channels must be reset with the core. Outstanding descriptors and
   commands are forgotten by a core reset, and credits restart at 8 and 16.
 
@@ -440,7 +460,9 @@ clock domain by three flops. Port flops are reset from the second stage and
 the logic from the third, so a port enters reset one ``clk`` cycle ahead of
 the logic behind it and leaves it in the same cycle. No transfer is taken at
 an edge at which the logic behind its port is in reset. In ``test_mode`` the
-synchronizers are bypassed and the pins reset directly.
+synchronizers are bypassed and the pins reset directly, so a reset takes
+effect at the next ``clk`` edge and every port is quiet from the first edge
+after ``rst_n`` falls.
 
 .. list-table::
    :header-rows: 1
@@ -470,9 +492,9 @@ synchronizers are bypassed and the pins reset directly.
        No reset ever creates a register access that was not sent.
 
 After ``rst_n`` is released, the logic leaves reset within three ``clk``
-cycles and then clears the age list in 128 cycles. ``STATUS.init_done`` then reads
-1, and only then can ``host_ready`` and ``inv_ready`` rise. The first unit
-assigned is stripe 0, index 0, and the first survivor program unit 0,
+cycles and then clears the age list in 128 cycles. ``STATUS.init_done`` then
+reads 1, and only then can ``host_ready`` and ``inv_ready`` rise. The first
+unit assigned is stripe 0, index 0, and the first survivor program unit 0,
 position 0.
 
 After ``ring_rst_n`` rises the node ignores ``ring_in`` at the first three
@@ -499,16 +521,18 @@ Register ring
 
 ``ring_in_valid`` and ``ring_in`` are sampled at every ``ring_clk`` edge. A
 flit that is not a request for this node (``ring_node_id``) is forwarded
-unchanged on ``ring_out_valid`` and ``ring_out`` one cycle later. A request
-for this node is taken off the ring. Its response carries the same node id
-and address, with the read data for a read and 0 for a write, and is sent in
-the first cycle in which the node has no flit to forward, normally 4
-``ring_clk`` cycles after the request was sampled (5 in some clock phases).
-A request that arrives while the node is still working on the previous one is
-answered with an error response at once, in its own slot, one cycle later
-like a forwarded flit. Accesses to unknown addresses, writes to read-only
-registers and accesses caught by a core reset also get an error response.
-The flit format and the registers are in *SCF register map*.
+unchanged on ``ring_out_valid`` and ``ring_out`` one cycle after it is
+registered. A flit sampled at edge *q* is driven on ``ring_out`` from edge *q*
++ 1, so the next node samples it at *q* + 2. A request for this node is taken
+off the ring. Its response carries the same node id and address, with the read
+data for a read and 0 for a write, and is sent in the first cycle in which the
+node has no flit to forward, normally 4 ``ring_clk`` cycles after the request
+was sampled (5 in some clock phases). A request that arrives while the node is
+still working on the previous one is answered with an error response at once,
+in its own slot, one cycle later like a forwarded flit. Accesses to unknown
+addresses, writes to read-only registers and accesses caught by a core reset
+also get an error response. The flit format and the registers are in *SCF
+register map*.
 
 BIST
 ====
@@ -523,8 +547,9 @@ must finish in under 20,000 cycles, counted from start to done in
 
 The ports stay stopped until the next core reset, and the registers stay
 readable. A start written while BIST runs is ignored. A start written after
-done clears the fail bits and runs March C- again. The memories are overwritten by BIST, so the core and the channels
-must be reset before traffic resumes.
+done clears the fail bits and runs March C- again. The memories are
+overwritten by BIST, so the core and the channels must be reset before
+traffic resumes.
 
 Scan
 ====

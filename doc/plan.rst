@@ -11,10 +11,10 @@ units are still valid, and refolds the survivors of the oldest stripe into
 never data.
 
 The block is one flat ASAP7 level (top module ``scf``) with 18 SRAM macros,
-a planned 45,000 to 50,000 cells, a 900 MHz core clock ``clk`` and a 200 MHz
-register ring clock ``ring_clk``. The ports, fields and ordering rules are
-specified in *SCF interface*, the ring registers in *SCF register map*, and
-what the chip team needs in *SCF integration notes*.
+about 58,000 cells at synthesis, a 900 MHz core clock ``clk`` and a 200 MHz
+register ring clock ``ring_clk``. The gather width W is 4. The ports, fields
+and ordering rules are specified in *SCF interface*, the ring registers in
+*SCF register map*, and what the chip team needs in *SCF integration notes*.
 
 Units
 =====
@@ -183,21 +183,32 @@ Allocator and program queues
 
 ``host_desc`` is registered at the port. The allocator assigns the next unit
 of the open stripe and pushes the descriptor to program queue ``index[1:0]``,
-so each queue gets one push every fourth cycle at the full host rate. ``host_ready`` is a flop. It is computed from ``progq_ready``,
-which means at least two free entries counting every push up to the previous
-cycle, so a ready that was granted one cycle ahead is always honoured.
+so each queue gets one push every fourth cycle at the full host rate.
+``host_ready`` is a flop. It is computed from ``progq_ready``, which means at
+least two free entries counting every push up to the previous cycle, so a
+ready that was granted one cycle ahead is always honoured. Its input is a 2:1
+mux between the room for the unit offered now and the room for the unit after
+it, selected by whether a transfer happens in this cycle. The allocator
+therefore takes one descriptor a cycle across channel turns and stripe
+boundaries.
 
-The program queue holds 128 descriptors in its 128x64 single-port SRAM and
-two more in a prefetch buffer of flops. A push goes straight to the buffer
-while the SRAM is empty. Otherwise it takes the SRAM port, and reads that
-refill the buffer use the free cycles. At the full host rate the port needs
-one write and one read every four cycles, and a backlog drains at three
-descriptors in four cycles while pushes go on. ``progq_ready`` is 1 while at
-least two SRAM entries are free after the pushes up to the previous cycle. It does not store the unit.
-Because stripes are filled completely and in ring order, channel *c* sends
-indexes *c*, *c* + 4, ... 1020 + *c* of stripe 0, then of stripe 1, and so
-on, so the queue regenerates ``chN_prog_unit`` from its own stripe and index
-counters. A descriptor leaves only with a program credit (8 after reset).
+Stripe *s* uses window slot *s*\ [0]. ``open_valid`` and ``stripe_open`` go
+out with the push of the stripe's first descriptor, and the slot's counters
+restart on ``open_valid``. ``progq_desc`` is loaded every cycle and is only
+meaningful with ``progq_push``.
+
+The program queue holds 128 descriptors in its 128x64 single-port SRAM and two
+more in a prefetch buffer of flops. A push goes straight to the buffer while
+the SRAM is empty. Otherwise it takes the SRAM port, and reads that refill the
+buffer use the free cycles. At the full host rate the port needs one write and
+one read every four cycles, and a backlog drains at three descriptors in four
+cycles while pushes go on. ``progq_ready`` is 1 while at least two SRAM
+entries are free after the pushes up to the previous cycle. It does not store
+the unit. Because stripes are filled completely and in ring order, channel *c*
+sends indexes *c*, *c* + 4, ... 1020 + *c* of stripe 0, then of stripe 1, and
+so on, so the queue regenerates ``chN_prog_unit`` from its own stripe and
+index counters. A descriptor leaves only with a program credit (8 after
+reset).
 
 Validity bitmap bank
 --------------------
@@ -300,6 +311,9 @@ moves a valid count.
   served round-robin, one report a cycle, on ``dec_valid``. A bank holds its
   next SRAM invalidation while its report queue is full, since eight banks can
   report in one cycle while the age list takes one update a cycle.
+* The age list can pause the reports with ``dec_hold``, and the bitmap then
+  serves none. The report queues fill and hold further invalidations back,
+  which lowers ``inv_ready``. This hold is described with the age list below.
 * A report for a stripe that is retiring (retire issued, close not yet sent)
   goes to the allocator's counter. All others pass to the age list.
 * An invalidation of a free stripe, which is out of contract, does a
@@ -317,15 +331,63 @@ Each window stripe has flop counters of completions received, sets still in a
 bank pipeline, and valid units. It leaves the window only when 1,024
 completions have arrived, none is in a pipeline, and every bank has
 acknowledged the retire write, so its last set is counted before the count is
-handed over.
+handed over. The allocator registers completions, window reports, retire
+acknowledges and incoming decrements on entry, so a set and its report see the
+same delay and the pipeline count stays exact. The oldest window stripe
+issues ``retire_valid`` once its completion count is 1,024 and no set is in a
+pipeline, and ``close_valid`` follows three cycles after the last
+``retire_ack`` pulse, with the count settled. A decrement that reaches the
+allocator in or before the cycle of the last ``retire_ack`` goes into the
+stripe's own count. Later ones pass to the age list on ``dec_valid``, at the
+earliest in the ``close_valid`` cycle.
 
 The age list holds the valid count of every stripe (11 bits, 0 to 1,024), two
-stripes to a 64-bit word of the 128x64 register file, using the write mask to
-update one half. A decrement is a read-modify-write with forwarding between
-back-to-back updates of one word. The scheduler's own reads use the cycles
-without a decrement, which is at least half of them at the sustained
-invalidation rate. After reset the list is cleared in 128 cycles
-(``init_done``) before the host and invalidation ports open.
+stripes to a 64-bit word of the 128x64 register file. Stripe *s* lives in word
+*s*\ [7:1], in bits [10:0] when *s* is even and [42:32] when it is odd, and
+the write mask updates one half. After reset the list is cleared in 128
+cycles, and ``init_done`` rises in the 129th, before the host and invalidation
+ports open.
+
+Decrements, record departures and row ends are registered on entry. A
+decrement reads the word, merges it with any buffered close of that stripe and
+with the writes of this cycle and the last one, and writes it back two cycles
+after the read. A close goes into a two-entry buffer and is written in the
+first cycle without a decrement write. Decrements of a stripe whose close is
+still buffered adjust the buffered count instead.
+
+With an invalidation of a programmed row every cycle, every decrement would
+take the write port and the read port, so a buffered close could wait forever
+and the scheduler could never read a count. The age list therefore raises
+``dec_hold`` (a flop) while a close is buffered, or while a closed stripe
+waits for the scheduler's count read and no read is issued yet. The bitmap
+then stops serving its report queues, the decrements already in flight drain,
+and the close or the read takes the free cycle. The held reports stay in the
+bank queues, so the banks hold further invalidations of programmed rows, and
+``inv_ready`` falls until the hold ends. With the hold in place the workload
+run still takes 500 invalidations per 1,000 cycles.
+
+The scheduler prefetches the count of the next closed stripe. Decrements of
+that stripe that arrive after the prefetch are applied to the prefetched
+count, so a stripe whose last units were invalidated while it waited is still
+passed as empty. A stripe with count zero is passed at once (``stripe_empty``,
+counted in ``STRIPES_EMPTY``). Otherwise a scan is issued, but only in the
+cycle after the previous row's ``row_taken``. ``scan_done`` is not used by the
+age list, because ``row_taken`` always comes later.
+
+At most three stripes are in fold at once, counting scanned and passed
+stripes that are not yet free. Records are counted per stripe, and a stripe is
+freed ``GUARD`` + 4 cycles after its last ``rec_left`` pulse, or ``GUARD`` + 2
+cycles after its ``stripe_empty`` pulse. Stripes are freed in ring order, so a
+stripe whose guard has expired waits while an older one is still in fold.
+
+``more_rows`` is 1 only while folding is on, a closed stripe is waiting, and
+fewer than three stripes are in fold. When folding has caught up with the
+closed stripes, or the fold list is full, this counts as a stop, and the
+extractor releases its held-back survivor with the close flag. With a full
+list, holding it would deadlock, because no stripe in the list can be freed
+before that survivor's record has left. As a consequence, a read completion
+that the channel withholds for the oldest stripe in fold stops the capture of
+new stripes once two more stripes are in fold, even empty ones.
 
 Scan and gather extractor
 -------------------------
@@ -337,27 +399,55 @@ Group *j* is bits 16\ *j* to 16\ *j* + 15 of every bank, so only 128 bits
 converge on the extractor, through a 16-bit 8:1 mux at each bank
 (``group_bits[b*16+k]`` is index 128\ *j* + 8\ *k* + *b*).
 
-For each group a two-stage pipeline computes the rank of every set bit, and
-each cycle then emits the survivors of ranks *t*\ W to *t*\ W + W - 1 into the
-survivor queue. Empty groups are skipped. Survivors leave in increasing index
-order. The extractor releases the capture registers (``row_taken``) once it no
-longer needs them, and the next scan can then be issued.
+The extractor works as a pipeline. Counting from the cycle of ``scan_valid``
+(cycle 0), the capture is complete and ``scan_done`` is 1 in cycle 3.
 
-A group of *n* survivors takes ceil(*n*/W) cycles. With at most 128 survivors
-a group and 1,024 a row, a row takes at most 1,024/W emit cycles when W
-divides 128, and fewer than eight more otherwise. Adding the capture and the
-pipeline fill, about 12 cycles (planned), a full row at W = 8 takes about 140
-cycles against the bound of 1,024/W + 32 = 160. The extractor is held only by
-a full survivor queue, and the scan time figure leaves out the cycles it was
-held.
+======  =========================================================================
+Stage   Work
+======  =========================================================================
+fetch   From the ``scan_done`` cycle on, group *j* is loaded into a 128-bit
+        register in the cycle in which ``group_sel`` is *j*, one group a cycle.
+        Empty groups are dropped, except group 7, which carries the row end.
+rank 1  offsets of each chunk within its 32-bit block, and the block totals
+rank 2  chunk bases, prefix within the chunk, lane and carry of every set bit
+emit    the survivors of ranks *t*\ W to *t*\ W + W - 1 are written as one row
+        of the survivor queue, one row a cycle
+======  =========================================================================
 
-Survivors are numbered in order. Position runs 0 to 31 within a
-program unit, and the 6-bit program unit number advances after position 31
-and after a close. The close flag is set on position 31 and on the last
-survivor before a fold stop. To know whether a survivor is the last, the
-extractor holds back the last survivor of every row until either a survivor
-of a following row arrives (released with close 0) or the row has ended and
-``more_rows`` is 0 (released with close 1). A stop therefore always has a
+The first queue write of a row is in cycle 6. A group of *n* survivors takes
+ceil(*n*/W) write cycles, and a queue row holds the survivors of one write
+cycle in lanes 0 upward, so the end of a group can leave a row partly filled.
+At W = 4 a full row of 1,024 survivors is written in cycles 6 to 261, which
+the scan time counts as 261 cycles against the bound of 1,024/4 + 32 = 288.
+Any W from 4 to 16 works. A power of two takes the lane from the low bits of
+the rank, and other widths keep a relative rank per unit that falls by W each
+write cycle, which costs more cells.
+
+The extractor does not send ``row_taken`` as soon as the capture registers are
+free. It sends it when the row's last group is in the emit stage with at most
+eight write cycles left, because ``row_taken`` to the next row's first write
+takes eight cycles. Asked for earlier, the next row would wait behind this one
+and the wait would count in its scan time.
+
+The survivor queue holds four rows of W lanes (16 survivors at W = 4). Its
+output register drives ``surv_*`` from flops. ``row_end`` and
+``row_survivors`` follow in the cycle after the row's last queue write, or the
+cycle after an empty last group passes the emit stage.
+
+The scan time reported on ``scan_cycles`` runs from the ``scan_valid`` cycle,
+one cycle before the first bank read, to the cycle of the row's last queue
+write, less the cycles in which a full survivor queue held the emit stage.
+
+Survivors are numbered where they leave the queue. Position runs 0 to 31
+within a program unit, and the 6-bit program unit number advances after
+position 31 and after a close. The close flag is set on position 31 and on the
+last survivor before a fold stop. To know whether a survivor is the last, the
+extractor never releases the newest queued survivor while it is the only one
+in the queue. It is released as soon as another survivor is written, with
+close set only if it is position 31. It is also released, with close set, when
+no row is open (no scan since the last row end and ``scan_valid`` low) and
+``more_rows`` is 0. This also holds the newest survivor for a few cycles
+inside a row while later groups are fetched. A stop therefore always has a
 survivor to carry the flag, unless the program unit was already closed.
 
 Fold engine and record pipeline
@@ -456,16 +546,16 @@ Ring node, registers and BIST
 
 The ring node forwards flits that are not requests for this node one
 ``ring_clk`` cycle later and takes its own requests off the ring. A request
-crosses to the core over a four-phase handshake. A level request from the
-ring side and a level acknowledge from the core side each pass through a
-two-flop synchronizer, while the request payload is held in ring flops and the
-response in core flops until the other side has sampled them. The registers are in the core domain. The
-handshake and the resets are specified in *SCF interface* and the registers
-in *SCF register map*. The node is busy from taking a request until its
-response leaves. The response is launched 4 ``ring_clk`` cycles after the
-request flit is sampled, or 5 depending on the phase of the two clocks,
-against 1 cycle for a forwarded flit. Only bits 15 to 0 of the write data
-cross to the core, because no register has writable bits above them.
+crosses to the core over a four-phase handshake. A level request from the ring
+side and a level acknowledge from the core side each pass through a two-flop
+synchronizer, while the request payload is held in ring flops and the response
+in core flops until the other side has sampled them. The registers are in the
+core domain. The handshake and the resets are specified in *SCF interface* and
+the registers in *SCF register map*. The node is busy from taking a request
+until its response leaves. The response is launched 4 ``ring_clk`` cycles
+after the request flit is sampled, or 5 depending on the phase of the two
+clocks, against 1 cycle for a forwarded flit. Only bits 15 to 0 of the write
+data cross to the core, because no register has writable bits above them.
 
 The BIST sequencer runs March C- on all 18 macros at once, one operation a
 cycle over addresses 0 to 255, and broadcasts each operation on
@@ -500,33 +590,61 @@ Rates and latencies
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 22 16 42 20
 
    * - Requirement
      - Target
      - How it is met
+     - Measured
    * - Host units accepted
      - 1 a cycle
      - One descriptor a cycle, spread over four queues that each take one
-       every four cycles. ``progq_ready`` counts pushes one cycle ahead, so ``host_ready`` has no
-       bubble at channel turns or stripe boundaries.
+       every four cycles. ``progq_ready`` counts pushes one cycle ahead, so
+       ``host_ready`` has no bubble at channel turns or stripe boundaries.
+     - 1,000 per 1,000 cycles
    * - Invalidations accepted
      - 1 every 2 cycles
      - 0.5 a cycle over eight banks is 0.0625 of each bank's cycles for the
        read and as much for the write.
+     - 500 per 1,000 cycles
    * - Units folded
      - 1 a cycle
      - One survivor a cycle into the fold engine, one record a cycle through
        the record pipeline and the map port.
+     - 1,000 per 1,000 cycles
    * - Scan of a row
-     - 1,024/W + 32 cycles
-     - At most 1,024/W emit cycles at W = 8 plus about 12 of fill.
+     - 1,024/W + 32 cycles, 288 at W = 4
+     - 1,024/W + 5 cycles for a full row, 261 at W = 4.
+     - 187 cycles
    * - Invalidation visible
      - 5 cycles
      - Merged from the bank queue from cycle *a* + 2.
+     - 2 cycles
    * - Completion to ``map_valid``
      - 7 cycles
      - 5 cycles without contention.
+     - 5 cycles
+   * - BIST
+     - under 20,000 cycles
+     - 10 operations on each of 256 words, plus the sequencer's first and
+       last cycles.
+     - 2,564 cycles
+
+The measured column is from the bench runs of ``signoff run signoff/scf.toml
+--only design,bench`` on commit 857a003, all of which pass. The rates come
+from the workload run's sustained window of 3,000 cycles, which opens 1,000
+cycles after the first map record. The scan figure is the longest scan of that
+run, whose rows are not full.
+
+The fold rate meets its limit with no margin. A park write takes its channel's
+in-flight write port and holds that channel's issue register for a cycle, so
+the command stream gets a hole followed by two commands in one cycle. One
+read round trip later the two completions meet, one of them parks again, and
+the pattern sustains itself. When a hole falls within about three cycles of
+such a pair, the parked entry is not yet eligible and a record slot is lost.
+Workload runs with ``+seed=1`` to ``+seed=4`` measured 1,000 records per
+1,000 cycles and ``+seed=5`` measured 999.7. With ``+window=12000`` six seeds
+gave 11,999 or 12,000 records, so the loss does not grow with the window.
 
 Bank port budget
 ----------------
@@ -587,6 +705,16 @@ between.
 No functional path into or out of an SRAM has a timing exception in any
 mode, and the BIST paths are timed at 900 MHz with the collars in place.
 
+After global placement (run place-1, commit 5cc6c62) the block meets the
+period at the slow corner with ideal clocks, with a worst slack of +12.3 ps
+and no negative slack in both the ``func`` and ``bist`` modes. The worst
+paths are the extractor's rank counters (``u_gather.count_block``) and the
+program queue's ready, which carries the credit arithmetic. SLVT cells are
+3.0% of the placed cells. These slacks are estimates. The clock trees, hold
+repair and routing have not been run yet, so they carry no clock skew or
+routed wires, and every path through a macro rests on SRAM views that are
+characterized at the typical corner only.
+
 Clocks, resets and modes
 ========================
 
@@ -599,7 +727,9 @@ Clock           Period                                 Source
 
 Setup uncertainty is 3% of each period (33.4 ps, 150 ps, 300 ps in shift) and
 hold uncertainty 8 ps. Setup is timed at the slow corner (SS, 0.63 V, 100 C)
-and hold at the slow and fast corners, with 5% OCV.
+and hold at the slow and fast corners, with 5% OCV on cells and nets. The
+SRAM macros get 10%, because their views are characterized at the typical
+corner only.
 
 Both resets are asynchronous active-low pins, synchronized in their own clock
 domain by three flops and used as synchronous resets, because no ASAP7 scan
@@ -637,22 +767,39 @@ idle. What each reset does alone is specified in *SCF interface*.
      - both 10 ns, timed together
      - ``scan_en`` 1, ``test_mode`` 1
 
-The ring crossing is bounded by a maximum delay on the handshake and payload
-paths and is qualified by the handshake, so the payloads need no
-synchronizer. Every exception in the constraints carries its reason.
+The ring crossing is bounded by a maximum delay of one core period
+(1,111 ps, clock latency ignored) in both directions between ``clk`` and
+``ring_clk``, in ``func`` and ``bist`` only, with hold not checked. It is
+qualified by the handshake, so the payloads need no synchronizer. In
+``shift`` the two clocks are timed together. The reset pins have an input
+delay of 0 and a maximum delay of one core period to the logic they reach,
+again with hold not checked, in every mode. Every exception in the
+constraints carries its reason.
 
-There are 16 scan chains, stitched by location after the first global
-placement and balanced to one flop. Where a chain passes from ``clk`` flops
-to ``ring_clk`` flops it goes through a lockup latch, and no chain ends on the
-first stage of a synchronizer. Clock gates take ``scan_en`` on their test
-enable.
+The reset pins are synthesized as timed inputs. Synthesized as asynchronous
+inputs, the test-mode bypass of each synchronizer became a hazard-free
+multiplexer whose consensus term let ``rst_n`` reach about 1,600 flops around
+the synchronizer even with ``test_mode`` at 0, and the reset crossing check
+failed on it. The reset crossing is judged in ``func``, where the
+synchronizers alone act.
+
+The scan flops are swapped in after the floorplan, and 16 chains of 681 or
+682 flops are stitched by location after the first global placement. The
+chains run in strips from west to east, each down and back up, so both ends
+of every chain are on the north side. In a chain that holds ``ring_clk``
+flops these come first, then one lockup latch (``DLLx1_ASAP7_75t_R``, clocked
+by ``ring_clk`` and open while it is low), then the ``clk`` flops. Every scan
+output is therefore launched by a ``clk`` flop. The opposite order left four
+chains with ``ring_clk`` flops on their scan outputs, which the crossing check
+flagged. No chain ends on the first stage of a synchronizer. Clock gates take
+``scan_en`` on their test enable.
 
 Floorplan
 =========
 
-All figures in this section are planned from the macro views and the cell
-estimate. The flow measures them, and the outline is fixed from the measured
-cell area at RTL freeze.
+The outline is sized from the synthesized netlist, and the figures below are
+those of run place-1 (commit 5cc6c62), the first placement of the whole block
+at W = 4.
 
 Area and outline
 ----------------
@@ -667,91 +814,148 @@ Macro                     Count  Size (um)     Area (um2)
 total                     18                   14,179
 ========================  =====  ============  ==========
 
-With about 6,000 um2 of cells at synthesis and 50% starting utilization of
-cells and macros, the core is (14,179 + 6,000) / 0.5 = 40,400 um2. At 1.5:1,
-long east-west, that is about 246 x 164 um.
+The cells of the synthesized netlist take 8,686 um2 when every flop is counted
+at the area of its scan twin, which replaces it right after the floorplan.
+With the macros and 50% starting utilization the core is (8,686 + 14,179) /
+0.5 = 45,730 um2. At 1.5:1, long east-west, and rounded to the site and row
+grid, that gives a core of 261.95 x 174.69 um. A margin of 1.08 um on every
+side makes the die 264.11 x 176.85 um. The plan, from an estimate of 6,000 um2
+of cells, had a core of about 246 x 164 um.
+
+After placement, with port buffers, repair buffers and tap cells added, the
+utilization is 51.3% of the core.
 
 Placement
 ---------
 
-* The eight banks form one row along the south edge, flush with it, in four
-  pairs whose pin edges face each other (MY and R0). All macro pins are on the
-  left edge on M4, so orientation decides which side a macro serves. Each pair
-  channel is about 18 um wide and holds both banks' pipelines, row words and
-  capture registers, about 1,400 flops and 750 to 850 um2 of cells before hold
-  buffers and scan. In 18 x 84 = 1,512 um2 that is a density of 50 to 56%.
-  The row is 8 x 16.72 + 4 x 18 = 206 um long.
-* The four channel slices stand along the east edge over its full height,
-  channel 0 southmost, each about 41 um tall. A slice is the program queue and
-  the in-flight memory side by side (16.72 + 8.36 um), a 10 um logic channel
-  and a 5 um port strip, about 40 um wide. With the bank row that fills the
-  246 um width, so nothing else sits in the south band.
-* The bitmap front end and the gather extractor sit north of the middle of
-  the bank row, with the age list memory and the fold scheduler north of
-  them. This keeps the 128 converging group bits short.
-* The allocator, the host and invalidation input logic, the map queue and its
-  output register sit in the north-west band, beside the west pins, which all
-  lie above the bank row.
-* The ring node, registers and BIST controller sit under the ring pins on the
-  north edge.
+Every macro has a 2 um keep-out, in which the rows are cut and a placement
+blockage keeps global placement off the pin edges. Tap cells are placed every
+25 um.
 
-These widths are tight at the estimated outline. If the measured cell area
-gives a narrower core, the floorplan is redesigned (for example with the
-program queues north of the bank row) rather than the channels squeezed.
+* The eight banks form one row along the south edge, flush with it, in pairs
+  (0, 1), (2, 3), (4, 5) and (6, 7). Even banks are mirrored (MY) and odd
+  banks are placed R0, so each pair's pin edges face an 18 um channel that
+  holds both banks' pipelines, row words and capture registers. The pairs
+  stand back to back. All macro pins are on one edge on M4, so orientation
+  decides which side a macro serves. The row is 8 x 16.72 + 4 x 18 = 205.8 um
+  long and 84 um tall, which leaves 90.7 um of core height above it.
+* The four channel slices stand along the east edge, channel 0 southmost,
+  each centred in its quarter of the core height (43.7 um). In each slice the
+  program queue is mirrored with its pin edge 15 um from the east core edge
+  (a 10 um logic channel and a 5 um port strip), and the in-flight memory
+  stands back to back with it on the west. A slice is 8.36 + 16.72 + 15 =
+  40.1 um wide, so about 16 um remain between the bank row and the in-flight
+  memories.
+* The age list memory is centred over the middle of the bank row, at 55% of
+  the height above the row. The bitmap front end, the gather extractor and the
+  fold scheduler are placed around it, which keeps the 128 converging group
+  bits short.
+* The map queue memory is 20 um from the west edge and 5 um below the north
+  edge. The allocator, the host and invalidation input logic and the map
+  output register are placed in the north-west, beside the west pins.
+* The ring node, registers and BIST controller are placed under the ring
+  pins on the north edge.
+
+The plan estimated 750 to 850 um2 of cells in each 18 x 84 um pair channel,
+a density of 50 to 56%. Run place-1 recorded only the utilization of the whole
+core, not the density or congestion around each pair.
 
 Pins
 ----
 
-=====  ========================================  =====  =====================
+=====  ========================================  =====  ========================================
 Side   Ports                                     Pins   Pitch over the edge
-=====  ========================================  =====  =====================
-west   host, invalidation, map record            152    0.53 um over the 80 um above the bank row
-east   channels 0 to 3, channel 0 southmost      796    0.21 um, about 199 pins in each 41 um slice
-north  ring, ring and core clocks and resets,    142    1.7 um
+=====  ========================================  =====  ========================================
+west   host, invalidation, map record            152    0.58 um over the 88.7 um above the
+                                                        bank row, on M4
+east   channels 0 to 3, channel 0 southmost      796    0.21 um, 199 pins in 41.7 um of each
+                                                        43.7 um quarter, on M4
+north  ring, ring and core clocks and resets,    142    1.9 um over the 264 um edge, on M5
        scan, ``test_mode``
-=====  ========================================  =====  =====================
+=====  ========================================  =====  ========================================
 
-The east pitch is about four M4 tracks (48 nm pitch) per pin, so one layer
-carries the channel pins. The clock pin is at the middle of the north edge.
+The west pins start 2 um above the bank row. The east pitch is about four M4
+tracks (48 nm pitch) per pin. ``clk`` is at the middle of the north edge.
 
 Metal and power
 ---------------
 
-Signals route on M1 to M7. Macros block M1 to M4, so only M5 to M7 cross
-them. A third of the M7 tracks, in evenly spaced bands, are reserved for the
-top's flash-channel buses. M7 runs north-south at a 64 nm pitch, so the
-246 um width holds about 3,840 tracks, of which about 1,280 are reserved.
-They are blocked in the layout and left open in the abstract.
+Signals route on M2 to M7 and clocks on M4 to M7. Macros block M1 to M4, so
+only M5 to M7 cross them. A third of the M7 tracks are reserved for the top's
+flash-channel buses, 64 tracks of every 192. M7 runs north-south at a 64 nm
+pitch, so that is a 4.096 um band every 12.288 um. Over the 264.11 um die
+these are 22 bands holding 1,408 of 4,127 tracks (34.1%). They are blocked in
+the layout and left open in the abstract.
 
-The grid uses M1 and M2 rails, M5 straps that also pick up the macros' M4
-pins, and an M8 and M9 mesh whose M9 straps are the block's power pins.
+The grid uses M1 and M2 rails and M5 straps (0.12 um wide, 0.072 um apart),
+which also pick up the macros' M4 pins. The M5 straps are laid in two VDD and
+VSS pairs per band period, both in the open part of the period, so no supply
+via sits in a reserved band. Above them, M8 straps of 1.6 um every 24 um and
+M9 straps of 1.6 um every 24.576 um form the mesh, and the M9 straps are the
+block's power pins.
+
 Static IR drop is held to 2.5% per rail, 17.5 mV at the nominal 0.7 V, with
 2.0 mW on each 256x128 macro and 1.0 mW on each other macro (26 mW of macro
-load in all).
+load in all). It has not been analysed yet.
 
 Cell budget
 ===========
 
-The estimate below is planned. The first synthesis gives the measured count,
-and the gather width W is then set to bring the count nearest the planned
-50,000 cells.
+The plan budgeted 45,000 cells at W = 8 against a target of 45,000 to 50,000.
+Trial synthesis of the whole block at the slow corner, with registers kept,
+scan twins excluded and clock gates kept (runs trial-w4, trial-w8 and
+trial-w16 in ``runs/runs.csv``, described in ``runs/trial_synthesis.rst``),
+counted the following.
 
-================================================  ========
-Unit                                              Estimate
-================================================  ========
-bitmap, 8 banks with row words, capture, queues   17,000
-gather extractor at W = 8                         8,000
-BIST controller and 18 collars                    5,000
-fold engine and map queue logic                   5,000
-allocator and program queue logic                 4,000
-ring node, bridge, registers and counters         4,000
-age list and fold scheduler                       2,000
-total                                             45,000
-================================================  ========
+====  ======  =========  ====================
+W     Cells   Registers  Area with macros
+====  ======  =========  ====================
+4     57,986  10,899     21,677.5 um2
+8     61,579  10,999     21,971.3 um2
+16    65,036  11,338     22,353.8 um2
+====  ======  =========  ====================
 
-W is a parameter of ``scf_gather`` and a sizing parameter of the
-specification, with 4 to 16 accepted. A larger W also tightens the scan bound
-of 1,024/W + 32 cycles, which must then be met at that W.
+Every width is above the plan, so W = 4 is the width nearest it, and the
+scan bound becomes 1,024/4 + 32 = 288 cycles. W remains a parameter of
+``scf_gather`` and reads back in ``CONFIG``, with 4 to 16 accepted.
+
+At W = 4 the block is 57,986 cells against the plan's 45,000, about 29% over.
+The excess sits mainly in two places, counted unit by unit in the same trial.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 16 34
+
+   * - Unit
+     - Plan
+     - Trial synthesis
+   * - bitmap, 8 banks with row words, capture, queues
+     - 17,000
+     - about 31,800 with the collars
+   * - fold engine, map queue, program queues and allocator
+     - 9,000
+     - about 12,200 without the allocator
+   * - gather extractor
+     - 8,000
+     - not counted alone
+   * - BIST controller and collars
+     - 5,000
+     - not counted alone
+   * - ring node, bridge, registers and counters
+     - 4,000
+     - not counted alone
+   * - age list and fold scheduler
+     - 2,000
+     - not counted alone
+   * - total
+     - 45,000
+     - 57,986
+
+The merge of the four queued invalidations into every recheck and scan read,
+added by the second review (S2), costs 4,000 to 5,000 of the bitmap's cells.
+The plan's rows for the fold engine and for the allocator and program queues
+are merged here to compare them with the trial. The placed netlist of run
+place-1 has 64,715 cells, which include the cells that placement adds.
 
 Verification
 ============
@@ -795,11 +999,93 @@ The models decide the following, and the RTL must agree.
   write of a row's old use from overwriting a freshly retired row, which the
   drop at open also prevents. An invalidation in the model hits the pending
   word without the port unless that word is written in the same cycle.
+* Neither model has the age list's ports, so the decrement hold rests on the
+  RTL and the bench alone.
 
 The self-checking testbench under ``tb/`` is written from this specification
-and *SCF interface*. It has a reference model of the stripe pool, the
-bitmap, the valid counts, the fold order and the records, and holds at most
-twelve runs. It prints the figures below, which the limits use.
+and *SCF interface*. It has a reference model of the stripe pool, the bitmap,
+the valid counts, the fold order and the records. It sorts commands by program
+unit and position before it checks the fold order, because commands of
+different channels may leave a few cycles out of that order. Every run ends
+with a drain, in which the host stops at a stripe boundary and folding
+continues until ``STRIPES_FREED`` equals the closed stripes, and then compares
+the model with ``HOST_UNITS``, ``INVALIDATIONS``, ``MAP_UPDATES``,
+``MAP_DROPS`` and ``STRIPES_EMPTY``. The bench has eleven runs, selected by
+plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - What it checks
+   * - ``+test=workload``
+     - Ten stripes are prefilled with folding off, then folding is enabled and
+       a 3,000-cycle window opens 1,000 cycles after the first record. The
+       host offers a unit every cycle and the FTL an invalidation every
+       second cycle, spread over the channels so that the survivors load them
+       evenly. The read round trip is 200 cycles and ``map_ready`` is held
+       at 1. The window must span at least three stripe boundaries. A sweep
+       then places invalidations from 2 cycles after to 8 cycles before the
+       recheck read of lone read completions. It prints every figure except
+       ``bist_cycles``.
+   * - ``+test=race``
+     - The register map and ring node (error responses, writes to read-only
+       registers, the busy error, dense forwarding). Stripe 0 keeps only its
+       last-completed unit, which meets three completions of stripe 1 in one
+       cycle. Stripes 1 and 2 are emptied by SRAM-row invalidations in every
+       bank and must be passed without a scan (``STRIPES_EMPTY`` exactly +2).
+       Back-to-back completions of bank 2 keep its port on rechecks while
+       invalidations of later units of the same burst queue behind them, and
+       those must drop.
+   * - ``+test=burst``
+     - Four channels complete in one cycle, each alternating between both
+       window stripes in one bank, for 512 cycles. Up to 256 read
+       completions, four a cycle, go into a stalled map port, which then
+       becomes ready at random.
+   * - ``+test=full``
+     - All 256 stripes fill with the map port stalled, the host is refused
+       with no free stripe, and ``STATUS`` shows 0 free. ``map_ready``
+       toggles. With a guard of 8 cycles, an invalidation after stripe 0's
+       last record waits in bank 3 behind a queued SRAM invalidation and 32
+       rechecks while stripe 0 is freed, reopened and its unit 3 programmed
+       again. Stripe 1 is reused after invalidations in its last guard cycles
+       with ``GUARD`` at 64. Both reused stripes must be folded whole, and
+       ``STRIPES_EMPTY`` must be exactly 252.
+   * - ``+test=stop``
+     - Folding is stopped by ``CONTROL.fold_enable`` and by ``FOLD_HIGH``
+       while a program unit is partly filled. The last command before each
+       stop must carry close, and the next program unit must start at
+       position 0.
+   * - ``+test=reset_core``
+     - Each reset alone in mid-traffic, a 48-cycle core reset at each of the
+       36 ``clk`` cycles of a register access, a ring read in the first cycle
+       after each reset, and host descriptors and invalidations offered in
+       every cycle across each reset. Also a core and a ring reset in
+       ``test_mode``.
+   * - ``+test=reset_ring``
+     - A 10-cycle ring reset at every ring cycle of a register write, then a
+       write 0 to 4 ring cycles after the reset ends. Core traffic and the
+       registers must be untouched.
+   * - ``+test=reset_both +seed=3``
+     - Both resets together, in random order, skew and length, from random
+       points of traffic and of a register access.
+   * - ``+test=bist +stuck_macro=u_vbm.g_bank[5] +stuck_word=200 +stuck_bit=77``
+     - BIST on all 18 macros with bit 77 of word 200 of bank 5 stuck at 1.
+       Exactly ``BIST_FAIL`` bit 5 must be set, a second start after done
+       must repeat it, and the ports must stay stopped until a core reset.
+       Prints ``bist_cycles``.
+   * - ``+test=bist +stuck_macro=u_fold.g_chan[2] +stuck_word=37 +stuck_bit=11 +stuck_value=0``
+     - The same with bit 11 of word 37 of channel 2's in-flight memory stuck
+       at 0, which must set exactly bit 15.
+   * - ``+test=random +seed=2``
+     - A random mix of every port, rate and credit return, with phases of
+       slow program credits that fill the program queues, map stalls, changes
+       of ``FOLD_LOW``, ``FOLD_HIGH`` and ``CONTROL``, dense ring traffic,
+       and ``CLEAR`` at the end.
+
+The bench prints the figures below, which the limits use. Their measured
+values are under Rates and latencies.
 
 ===============================  ========================================================
 Figure                           Meaning
@@ -807,8 +1093,7 @@ Figure                           Meaning
 ``host_per_kcycle``              host units accepted per 1,000 cycles of the sustained window
 ``inv_per_kcycle``               invalidations accepted per 1,000 cycles of that window
 ``fold_per_kcycle``              map records (updates and drops) per 1,000 cycles of that window
-``scan_cycles_max``              longest row scan, from the first bank read to the last
-                                 survivor, less cycles held by a full survivor queue
+``scan_cycles_max``              ``SCAN_CYCLES_MAX`` at the end of the window
 ``gather_width``                 W
 ``inv_visible_cycles_max``       longest time from an invalidation's acceptance until
                                  scans and rechecks see it
@@ -817,5 +1102,7 @@ Figure                           Meaning
 ``bist_cycles``                  cycles from BIST start to done
 ===============================  ========================================================
 
-The review findings and the runs that cover them are listed in *SCF design
-review*.
+The workload run also checks that ``SCAN_CYCLES_MAX`` is at least the
+survivors of the widest row scanned divided by W, and at most 1,024/W + 32,
+with W read from ``CONFIG``. The review findings and the runs that cover them
+are listed in *SCF design review*, together with what the bench cannot see.

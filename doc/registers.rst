@@ -62,8 +62,8 @@ Registers
    * - 0x01
      - ``CONFIG``
      - RO
-     - [4:0] gather width W, [15:8] program credits (8), [23:16] command
-       credits (16)
+     - [4:0] gather width W (4), [15:8] program credits (8), [23:16]
+       command credits (16)
    * - 0x02
      - ``CONTROL``
      - RW
@@ -152,7 +152,9 @@ counted after the clear.
 ``SCAN_CYCLES_MAX`` keeps the longest row scan, counted from the scan's first
 bank read to its last survivor, less the cycles in which the extractor was
 held by a full survivor queue. It is the figure that the scan bound of
-1,024/W + 32 cycles is checked against.
+1,024/W + 32 cycles, 288 at W = 4, is checked against. The extractor starts
+counting in the cycle in which the scan is issued, one cycle before the first
+bank read, so the value can be one cycle high but never low.
 
 Fold policy
 -----------
@@ -160,9 +162,16 @@ Fold policy
 A register write has taken effect by the time its response leaves the node.
 The scheduler compares the free stripe count with ``FOLD_LOW`` and
 ``FOLD_HIGH`` continuously, so new values act at the next row boundary. A new
-``GUARD`` value applies to stripes that enter their guard after the write. ``FOLD_HIGH`` must not be below
-``FOLD_LOW``. Clearing ``fold_enable`` stops folding at the next row boundary,
-as the free stripe count rising above ``FOLD_HIGH`` does.
+``GUARD`` value applies to stripes that enter their guard after the write.
+Clearing ``fold_enable`` stops folding at the next row boundary, as the free
+stripe count rising above ``FOLD_HIGH`` does. Folding is also off until
+``STATUS.init_done`` is 1.
+
+``FOLD_HIGH`` should not be below ``FOLD_LOW``. If it is, starting wins, and
+folding runs exactly while the free stripe count is below ``FOLD_LOW``, so
+it never toggles from cycle to cycle. For example, with ``FOLD_LOW`` at 300
+and ``FOLD_HIGH`` at 250, folding stays on, because the free stripe count
+never reaches 300.
 
 BIST
 ----
