@@ -64,6 +64,7 @@
       "+test=reset_both +seed=3",
       "+test=bist +stuck_macro=u_vbm.g_bank[5] +stuck_word=200 +stuck_bit=77",
       "+test=bist +stuck_macro=u_fold.g_chan[2] +stuck_word=37 +stuck_bit=11 +stuck_value=0",
+      "+test=inv_stream",
       "+test=random +seed=2"
     ]
   },

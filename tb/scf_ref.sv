@@ -51,6 +51,12 @@ package scf_ref_pkg;
     // Mirror of the GUARD register
     int guard = 64;
 
+    // Gather width from CONFIG, and the emit cycles of the longest scan
+    // since SCAN_CYCLES_MAX was last cleared
+    int gather_width = 0;
+    int scan_emit_max;
+    bit scan_emit_known;
+
     // Per unit, times are clk edge numbers and -1 means never
     int u_prog[UNITS];
     int u_inv[UNITS];
@@ -157,6 +163,8 @@ package scf_ref_pkg;
       n_pass_nocmd = 0;
       n_pass_empty = 0;
       guard = 64;
+      scan_emit_max = 0;
+      scan_emit_known = 1;
     endfunction
 
     function int stripe_of(int unit);
@@ -170,6 +178,19 @@ package scf_ref_pkg;
     // A unit the fold may leave out: invalidated before the reference time
     function bit excused(int unit, int t_ref);
       return u_inv[unit] >= 0 && u_inv[unit] < t_ref;
+    endfunction
+
+    // A group of n survivors takes ceil(n / W) emit cycles
+    function int scan_emit_cycles(int s);
+      int total = 0;
+      for (int group = 0; group < 8; group++) begin
+        int n = 0;
+        for (int i = 128 * group; i < 128 * (group + 1); i++)
+          if (u_cmd[(s << 10) | i])
+            n++;
+        total += (n + gather_width - 1) / gather_width;
+      end
+      return total;
     endfunction
 
     // Every unit that was not invalidated before the invalidation's own
@@ -187,6 +208,11 @@ package scf_ref_pkg;
         int u = (s << 10) | i;
         if (!excused(u, t_ref))
           fail($sformatf("valid unit %05h of stripe %0d was never read back", u, s));
+      end
+      if (s_cmds[s] > 0 && gather_width > 0) begin
+        int emit = scan_emit_cycles(s);
+        if (emit > scan_emit_max)
+          scan_emit_max = emit;
       end
       if (s_cmds[s] == 0) begin
         n_pass_nocmd++;

@@ -712,6 +712,7 @@ module scf_tb;
     int due;
     logic [47:0] flit;
     bit maybe;
+    bit dropped;
   } fwd_t;
 
   localparam int RQ_IDLE = 0;
@@ -729,6 +730,7 @@ module scf_tb;
     logic [31:0] wdata;
     int sent;
     bit maybe;
+    bit ignored;
     int kind;
     logic [31:0] rdata;
     int answered;
@@ -744,6 +746,11 @@ module scf_tb;
 
   function automatic bit ring_unsure(int q);
     return q >= ring_fall && (!ring_rst_n || q < ring_rise + ring_lag);
+  endfunction
+
+  // The node ignores ring_in at the first three edges after ring_rst_n rises
+  function automatic bit ring_ignores(int q);
+    return !test_mode && ring_rst_n && q >= ring_rise && q < ring_rise + 3;
   endfunction
 
   function automatic void ring_response(int q, logic [47:0] flit);
@@ -766,6 +773,9 @@ module scf_tb;
       rq[slot].state = RQ_IDLE;
       return;
     end
+    if (rq[slot].ignored)
+      fail($sformatf("ring response %012h to a request sampled %0d edges after the ring reset ended",
+                     flit, rq[slot].sent - ring_rise));
     if ((kind == FLIT_ERROR || rq[slot].write) && flit[31:0] != 32'd0)
       fail($sformatf("ring response %012h carries data", flit));
     rq[slot].state = RQ_DONE;
@@ -803,7 +813,13 @@ module scf_tb;
     got = (ring_out_valid === 1'b1);
     if (fwd_q.size() > 0 && fwd_q[0].due == q) begin
       f = fwd_q.pop_front();
-      if (got && ring_out === f.flit)
+      if (f.dropped) begin
+        if (got && ring_out === f.flit) begin
+          fail($sformatf("flit %012h forwarded, though sampled %0d edges after the ring reset ended",
+                         f.flit, q - 2 - ring_rise));
+          got = 0;
+        end
+      end else if (got && ring_out === f.flit)
         got = 0;
       else if (!f.maybe)
         fail($sformatf("flit %012h not forwarded (ring_out_valid %b ring_out %012h)",
@@ -832,6 +848,7 @@ module scf_tb;
         rq[s].state = RQ_SENT;
         rq[s].sent = q;
         rq[s].maybe = ring_unsure(q);
+        rq[s].ignored = ring_ignores(q);
       end
     if (!ring_in_valid && int'(ring_rnd() % 100) < foreign_pct) begin
       logic [47:0] flit = {ring_rnd(), ring_rnd()};
@@ -839,7 +856,7 @@ module scf_tb;
         flit[45:40] = ring_node_id + 6'd1;
       ring_in_valid = 1'b1;
       ring_in = flit;
-      fwd_q.push_back('{q + 2, flit, ring_unsure(q) || ring_unsure(q + 1)});
+      fwd_q.push_back('{q + 2, flit, ring_unsure(q) || ring_unsure(q + 1), ring_ignores(q)});
     end
   endfunction
 
@@ -889,6 +906,8 @@ module scf_tb;
       fail($sformatf("register write of %02h answered with kind %0d", addr, kind));
     if (addr == REG_GUARD)
       model.guard = data[15:0];
+    if (addr == REG_CLEAR && data[1])
+      model.scan_emit_max = 0;
   endtask
 
   task automatic reg_expect(input int addr, input logic [31:0] value, input string what);
@@ -962,6 +981,7 @@ module scf_tb;
     reg_read(REG_CONFIG, data);
     if (data[15:8] != 8 || data[23:16] != 16 || data[4:0] < 4 || data[4:0] > 16)
       fail($sformatf("%s: CONFIG %08h", what, data));
+    model.gather_width = data[4:0];
     reg_expect(REG_CONTROL, 32'd1, what);
     reg_expect(REG_FOLD_LOW, 32'd16, what);
     if (skip != REG_FOLD_HIGH)
@@ -1058,6 +1078,21 @@ module scf_tb;
     end
     model.final_check(cyc);
     check_counters("drain");
+    check_scan_cycles("drain");
+  endtask
+
+  // Every finished scan took at least its emit cycles, and the longest one
+  // at most 32 cycles of capture and fill more
+  task automatic check_scan_cycles(input string what);
+    logic [31:0] data;
+    if (!model.scan_emit_known || model.gather_width == 0)
+      return;
+    reg_read(REG_SCAN_CYCLES_MAX, data);
+    $display("scf_tb: SCAN_CYCLES_MAX %0d, longest scan emits for %0d cycles at W %0d",
+             data[10:0], model.scan_emit_max, model.gather_width);
+    if (data[10:0] < model.scan_emit_max || data[10:0] > model.scan_emit_max + 32)
+      fail($sformatf("%s: SCAN_CYCLES_MAX %0d, expected %0d to %0d from the survivors of the longest scan",
+                     what, data[10:0], model.scan_emit_max, model.scan_emit_max + 32));
   endtask
 
   task automatic check_counters(input string what);

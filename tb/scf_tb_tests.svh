@@ -16,6 +16,15 @@
     return channels_busy() - held_reads() - held_programs();
   endfunction
 
+  // Units of these stripes still to be invalidated by the stream
+  function automatic int units_left(int first, int count);
+    int left = 0;
+    for (int u = first << 10; u < (first + count) << 10; u++)
+      if (model.u_inv[u] < 0 && !inv_keep[u])
+        left++;
+    return left;
+  endfunction
+
   task automatic print_figure(input string name, input real value);
     if (value == $floor(value))
       $display("FIGURE %s %0d", name, longint'(value));
@@ -854,6 +863,8 @@
         fail($sformatf("FOLD_LOW %08h after a write just after a ring reset that got kind %0d", value, kind));
       if (after >= 3 && kind != FLIT_RESPONSE && kind != FLIT_ERROR)
         fail($sformatf("write %0d ring cycles after the ring reset ended got no response", after));
+      if (after < 3 && value !== FOLD_ALWAYS)
+        fail($sformatf("write %0d ring cycles after the ring reset ended took effect", after));
       reg_write(REG_FOLD_LOW, FOLD_ALWAYS);
     end
 
@@ -953,6 +964,7 @@
     reg_write(REG_BIST_CONTROL, 1);
     bist_quiet = 1;
     model.reset(cyc);
+    model.scan_emit_known = 0;
     channels_reset();
     ftl_reset();
     host_on = 1;
@@ -1013,6 +1025,152 @@
     traffic_on();
     cycles(3000);
     drain_and_check(40000);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // (8) An invalidation of a programmed row in every cycle
+
+  // One stripe waits for its last completion until the next one is complete,
+  // so the two close back to back into the stream of decrements. Units of the
+  // first are invalidated around its close, one in every two offers, and the
+  // rest of it later, so it must be passed as empty too.
+  task automatic close_meets_decrements(input int stripe, input int late_units);
+    int last_unit = (stripe << 10) | (STRIPE_UNITS - 1);
+    int released;
+    cpl_t item;
+
+    `WAIT_FOR(model.s_done[stripe + 1] == STRIPE_UNITS && held_prog[last_unit & 3].size() == 1, 20000,
+              "the stripe after the held one to complete")
+    for (int j = 0; j < late_units; j++) begin
+      int u = last_unit - late_units + j;
+      if (backlog.size() >= 2 * j)
+        backlog.insert(2 * j, '{u, model.s_inc[stripe], 0});
+      else
+        backlog.push_back('{u, model.s_inc[stripe], 0});
+      inv_queued[u] = 1;
+    end
+
+    // Invalidations take about 40 cycles through the bank and report queues
+    // at this rate, so the last completion follows that much later
+    cycles(40);
+    item = held_prog[last_unit & 3].pop_front();
+    released = cyc + 1 + 2;
+    item.at = released;
+    directed[last_unit & 3].push_back(item);
+    prog_hold[last_unit] = 0;
+
+    `WAIT_FOR(cyc > released + INV_AFTER_PROGRAM + 2, 100, "the held unit to mature")
+    backlog.push_front('{last_unit, model.s_inc[stripe], 0});
+    inv_queued[last_unit] = 1;
+    $display("scf_tb: stripe %0d completed at %0d, after stripe %0d", stripe, released, stripe + 1);
+  endtask
+
+  // Stripes 9 to 14 lose every unit while the host writes at full rate and
+  // folding runs, so the fold must pass them without a scan, and every stripe
+  // that closes during the stream must still be folded whole
+  task automatic test_inv_stream();
+    int first_target = 9;
+    int targets = 6;
+    int paired;
+    int sparse;
+    int late_units = 96;
+    int cycles_on = 0;
+    int gaps = 0;
+    longint closed_before;
+    longint inv_before;
+    logic [31:0] empty_before;
+    logic [31:0] data;
+    watchdog_cycles = 80000;
+
+    check_reset_registers("power-up");
+    fold_settings(FOLD_ALWAYS, FOLD_ALWAYS, 64, 0);
+    prog_lo = 20;
+    prog_hi = 200;
+    read_lo = 20;
+    read_hi = 100;
+    cred_lo = 1;
+    cred_hi = 4;
+    map_mode = MAP_HIGH;
+    for (int s = 0; s < STRIPES; s++)
+      inv_pct[s] = (s >= first_target && s < first_target + targets) ? 100 : 0;
+
+    // Prefill with the fold off, the host running on
+    host_on = 1;
+    `WAIT_FOR(model.s_done[first_target + targets - 1] == STRIPE_UNITS, 30000, "the prefill")
+    cycles(INV_AFTER_PROGRAM + 4);
+    reg_read(REG_STRIPES_EMPTY, empty_before);
+
+    // A stripe four ahead of the host closes next to its successor, after
+    // three closes have met the stream without a pause
+    paired = int'(model.host_count >> 10) + 4;
+    prog_hold[(paired << 10) | (STRIPE_UNITS - 1)] = 1;
+    for (int j = 1; j <= late_units + 1; j++)
+      inv_keep[(paired << 10) | (STRIPE_UNITS - j)] = 1;
+    inv_pct[paired] = 100;
+
+    // Targets in index order, so consecutive invalidations go to consecutive banks
+    pool.delete();
+    for (int u = first_target << 10; u < (first_target + targets) << 10; u++)
+      pool.push_back('{u, model.s_inc[u >> 10], 0});
+
+    // Fold, then the stream
+    reg_write(REG_CONTROL, 1);
+    closed_before = model.n_closed;
+    inv_before = model.n_inv;
+    inv_mode = INV_STREAM;
+    inv_period = 1;
+    inv_backlog_max = 64;
+    fork
+      close_meets_decrements(paired, late_units);
+    join_none
+    `WAIT_FOR(inv_valid === 1'b1, 100, "the first invalidation of the stream")
+    while (model.n_inv - inv_before < (targets + 1) * STRIPE_UNITS && cycles_on < 30000) begin
+      @(posedge clk);
+      cycles_on++;
+      if (inv_valid !== 1'b1 && model.n_inv - inv_before < targets * STRIPE_UNITS)
+        gaps++;
+    end
+    inv_mode = INV_OFF;
+    $display("scf_tb: stream of %0d invalidations over %0d cycles, %0d without an offer before the last target, %0d stripes closed meanwhile",
+             model.n_inv - inv_before, cycles_on, gaps, model.n_closed - closed_before);
+    if (model.n_inv - inv_before < (targets + 1) * STRIPE_UNITS)
+      fail($sformatf("only %0d invalidations of the stream accepted in %0d cycles", model.n_inv - inv_before, cycles_on));
+    if (gaps > 0)
+      fail($sformatf("bench: the stream left %0d cycles without an invalidation", gaps));
+    if (model.n_closed - closed_before < 3)
+      fail($sformatf("bench: only %0d stripes closed during the stream", model.n_closed - closed_before));
+
+    // The emptied stripes must not have been taken yet
+    cycles(50);
+    reg_read(REG_STRIPES, data);
+    if (data[23:16] > first_target)
+      fail($sformatf("bench: the fold reached stripe %0d before the stream ended", data[23:16]));
+
+    // Sparse stripes whose survivors all sit in bank 4, so that the bank's
+    // rechecks run on while the next rows are captured
+    sparse = int'(model.host_count >> 10) + 1;
+    for (int s = sparse; s < sparse + 8; s++) begin
+      int left = 40;
+      inv_pct[s] = 100;
+      while (left > 0) begin
+        int u = (s << 10) | (rnd_range(0, 127) << 3) | 4;
+        if (!inv_keep[u]) begin
+          inv_keep[u] = 1;
+          left--;
+        end
+      end
+    end
+    reg_write(REG_GUARD, 8);
+    read_lo = 10;
+    read_hi = 40;
+    inv_mode = INV_STREAM;
+    `WAIT_FOR(model.s_done[sparse + 7] == STRIPE_UNITS, 20000, "the sparse stripes")
+    `WAIT_FOR(units_left(sparse, 8) == 0, 3000, "the invalidations of the sparse stripes")
+
+    drain_and_check(60000);
+    reg_read(REG_STRIPES_EMPTY, data);
+    if (data - empty_before != targets + 1)
+      fail($sformatf("STRIPES_EMPTY rose by %0d, expected %0d emptied stripes", data - empty_before, targets + 1));
   endtask
 
   // ---------------------------------------------------------------------
@@ -1079,6 +1237,7 @@
       "reset_both": test_reset_both();
       "bist": test_bist();
       "random": test_random();
+      "inv_stream": test_inv_stream();
       default: fail($sformatf("no test named %s", name));
     endcase
   endtask
