@@ -741,6 +741,7 @@ module scf_tb;
   int       ring_left = RING_RESET_CYCLES + 2;
   int       ring_fall = 1;
   int       ring_rise = -1000000;
+  bit       ring_settled = 1'b0;
   int       foreign_pct = 20;
   int       ring_timeout = 400;
 
@@ -809,8 +810,12 @@ module scf_tb;
     if (!ring_rst_n && q >= ring_fall + ring_lag && ring_out_valid !== 1'b0)
       fail("ring_out_valid during ring reset");
 
+    // Outputs mean nothing until the first ring reset has reached the node
+    if (!ring_rst_n && q >= ring_fall + ring_lag)
+      ring_settled = 1'b1;
+
     // What the node put out after the last edge
-    got = (ring_out_valid === 1'b1);
+    got = ring_settled && (ring_out_valid === 1'b1);
     if (fwd_q.size() > 0 && fwd_q[0].due == q) begin
       f = fwd_q.pop_front();
       if (f.dropped) begin
