@@ -15,6 +15,20 @@ SYNTHESIZE = gatesyn --run-record $(1)/synth.run.json tools/synth.tcl $(1) $(THR
 # anything else the tool would drop or guess.
 LAYOUT = laypnr --no-guess -threads $(THREADS) -exit
 
+# Layout from the clock tree on, with the slow and fast corners loaded. These messages pass:
+# STA-1122, the fast RVT SIMPLE view (a newer release) has an unconditional XOR/XNOR arc
+# beside the conditional ones that the slow view has, and the timer drops it; STA-9760 and
+# STA-9764, the layout SDC leaves scan_en and test_mode without delay so that shift paths
+# get repaired, which leaves the scan enable pins unconstrained; STA-1556, timing reports
+# without a corner name the slow one; DRT-9890, the technology LEF's M5 and pad density
+# rules, which no layout step fills for; STA-3451, the ECO drops the layout constraints on
+# purpose when it turns to shift mode.
+LAYOUT_CORNERS = $(LAYOUT) --allow STA-1122,STA-9760,STA-9764,STA-1556,DRT-9890,STA-3451
+
+# Hand-off views. LPN-0006 passes: the timing model cannot hold the crossing bounds between
+# the two clocks (set_max_delay -to a clock), which leaves it stricter than the block.
+LAYOUT_VIEWS = $(LAYOUT) --allow LPN-0006
+
 # Equivalence of the placed netlist with the RTL: $(call EQUIVALENCE,folder)
 # The tool refuses its inputs in its own folder and paths through a link, so it runs in the
 # real folder with the inputs one level below.
@@ -26,6 +40,9 @@ EQUIVALENCE = cd $$(realpath $(1)) && eqcheck --config job.yaml > run.log 2>&1
 
 # Simulation (four-state, the project's own short runs)
 SIMULATE = poppy sim
+
+# Gate-level runs of the final netlist, with the cells' behaviour and no timing
+SIMULATE_NETLIST = $(SIMULATE) -nospecify --threads 2
 
 .PHONY: eqcheck
 eqcheck: equivalence
