@@ -5,7 +5,7 @@ export FLOW_DIR := $(FLOW)
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
-STAGE_SCRIPTS := flow/open.tcl flow/settings.tcl
+STAGE_SCRIPTS := flow/open.tcl flow/settings.tcl tools/stage_checks.tcl
 
 .PHONY: synth floorplan place equivalence early check-floorplan check-slvt FORCE
 
@@ -111,3 +111,128 @@ check-floorplan: $(FLOW)/placed.def
 
 check-slvt: $(FLOW)/placed.def
 	python3 scripts/slvt_share.py $(FLOW)/placed.def
+
+# Clock tree, routing, ECO and the final layout, with the slow and fast corners loaded
+CORNER_SCRIPTS := flow/corners.tcl flow/settings.tcl
+
+INPUTS_cts := flow/cts.tcl $(CORNER_SCRIPTS) $(CONSTRAINTS) $(FLOW)/placed.odb
+INPUTS_groute := flow/groute.tcl $(CORNER_SCRIPTS) $(CONSTRAINTS) $(FLOW)/cts.odb
+INPUTS_route := flow/route.tcl $(CORNER_SCRIPTS) $(CONSTRAINTS) $(FLOW)/groute.odb
+INPUTS_eco := flow/eco.tcl $(CORNER_SCRIPTS) $(CONSTRAINTS) $(FLOW)/routed.odb
+INPUTS_final := flow/final.tcl $(CORNER_SCRIPTS) $(FLOW)/eco.odb
+
+define run_corner_stage
+	@echo "flow: $(1)"
+	@rm -f $@
+	@$(LAYOUT_CORNERS) flow/$(1).tcl > $(FLOW)/$(1).log 2>&1 || { tail -40 $(FLOW)/$(1).log; exit 1; }
+endef
+
+.PHONY: cts groute route eco final gds views picture backend-checks signoff-run
+
+cts: $(FLOW)/cts.odb
+groute: $(FLOW)/groute.odb
+route: $(FLOW)/routed.odb
+eco: $(FLOW)/eco.odb
+final: $(FLOW)/final.def
+
+$(FLOW)/sums/cts.sha256: $(FLOW)/placed.odb
+$(FLOW)/cts.odb: $(FLOW)/sums/cts.sha256
+	$(call run_corner_stage,cts)
+
+$(FLOW)/sums/groute.sha256: $(FLOW)/cts.odb
+$(FLOW)/groute.odb: $(FLOW)/sums/groute.sha256
+	$(call run_corner_stage,groute)
+
+$(FLOW)/sums/route.sha256: $(FLOW)/groute.odb
+$(FLOW)/routed.odb: $(FLOW)/sums/route.sha256
+	$(call run_corner_stage,route)
+	@grep -E '^(setup wns|hold wns|router)' $(FLOW)/route.txt
+
+# The ECO runs in the layout constraints first and then in shift mode.
+$(FLOW)/sums/eco.sha256: $(FLOW)/routed.odb
+$(FLOW)/eco.odb: $(FLOW)/sums/eco.sha256
+	@rm -f $@
+	@for mode in layout shift; do \
+	  echo "flow: eco in $$mode mode"; \
+	  SCF_MODE=$$mode $(LAYOUT_CORNERS) flow/eco.tcl > $(FLOW)/eco_$$mode.log 2>&1 \
+	    || { tail -40 $(FLOW)/eco_$$mode.log; exit 1; }; \
+	  grep '^eco:' $(FLOW)/eco_$$mode.log; \
+	done
+
+$(FLOW)/sums/final.sha256: $(FLOW)/eco.odb
+$(FLOW)/final.odb $(FLOW)/final.def $(FLOW)/final.v &: $(FLOW)/sums/final.sha256
+	$(call run_corner_stage,final)
+
+# GDS: the final DEF merged with the cell layouts by the platform's KLayout script and layer
+# map, which puts pins on datatype 251 as sign-off reads them. The SRAMs have no layout in
+# the kit and stay as empty cells.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach master,fakeram_256x128 fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(master).lef)
+GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+gds: $(FLOW)/final.gds
+
+$(FLOW)/final.gds: $(FLOW)/final.def
+	@echo "flow: gds"
+	@rm -f $@
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(FLOW)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(FLOW) > $(FLOW)/gds.log 2>&1
+	@GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=scf -rd in_def=$< -rd in_files="$(GDS_CELLS)" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(FLOW)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(FLOW)/gds.log 2>&1 || { tail -20 $(FLOW)/gds.log; rm -f $@; exit 1; }
+
+# Hand-off views: LEF abstract, timing models and SPEF at three corners, the SDC of each mode,
+# the netlist and the GDS, each view kind in a session of its own
+VIEWS := $(FLOW)/views
+
+views: $(FLOW)/views/scf.lef
+
+$(FLOW)/views/scf.lef: $(FLOW)/final.odb $(FLOW)/final.gds flow/views.tcl $(CONSTRAINTS)
+	@echo "flow: views"
+	@mkdir -p $(VIEWS)
+	@rm -f $@
+	@for corner in slow typical fast; do \
+	  SCF_VIEW=lib SCF_CORNER=$$corner $(LAYOUT_VIEWS) flow/views.tcl > $(VIEWS)/lib_$$corner.log 2>&1 \
+	    || { tail -20 $(VIEWS)/lib_$$corner.log; exit 1; }; \
+	done
+	@for mode in func bist shift; do \
+	  SCF_VIEW=sdc SCF_MODE=$$mode $(LAYOUT_VIEWS) flow/views.tcl > $(VIEWS)/sdc_$$mode.log 2>&1 \
+	    || { tail -20 $(VIEWS)/sdc_$$mode.log; exit 1; }; \
+	done
+	@cp $(FLOW)/final.v $(VIEWS)/scf.v
+	@cp $(FLOW)/final.gds $(VIEWS)/scf.gds
+	@SCF_VIEW=abstract $(LAYOUT_VIEWS) flow/views.tcl > $(VIEWS)/abstract.log 2>&1 \
+	  || { tail -20 $(VIEWS)/abstract.log; exit 1; }
+	@ls $(VIEWS)
+
+# Layout picture, committed as doc/layout.png
+picture: $(FLOW)/layout.png
+
+$(FLOW)/layout.png: $(FLOW)/final.gds flow/picture.py
+	@echo "flow: picture"
+	@klayout -zz -r flow/picture.py > $(FLOW)/picture.log 2>&1 || { tail -20 $(FLOW)/picture.log; exit 1; }
+
+# The project's own checks on the final layout: clock tree, scan shift through every chain,
+# and no unknown control output after reset
+CHECKS := $(FLOW)/checks
+
+backend-checks: $(FLOW)/final.def $(FLOW)/final.v
+	@mkdir -p $(CHECKS)
+	@python3 scripts/cell_models.py $(CHECKS)/cells.v
+	@echo "check: clock tree"
+	@openroad -no_init -no_splash -exit scripts/clock_tree.tcl > $(CHECKS)/clock_tree.log 2>&1; status=$$?; \
+	  grep -E '^(clk|ring_clk|clock_tree)' $(CHECKS)/clock_tree.log; exit $$status
+	@echo "check: scan shift"
+	@$(SIMULATE_NETLIST) --top scan_shift_tb scripts/scan_shift_tb.sv $(FLOW)/final.v $(CHECKS)/cells.v \
+	  $(wildcard tb/models/*.v) +chains=$(FLOW)/scan_chains.txt > $(CHECKS)/scan_shift.log 2>&1; status=$$?; \
+	  grep -E 'scan_shift_tb|wrong, [1-9]|unknown$$' $(CHECKS)/scan_shift.log | grep -v ' 0 wrong, 0 unknown'; exit $$status
+	@echo "check: control outputs after reset"
+	@$(SIMULATE_NETLIST) --top reset_x_tb scripts/reset_x_tb.sv $(FLOW)/final.v $(CHECKS)/cells.v \
+	  $(wildcard tb/models/*.v) > $(CHECKS)/reset_x.log 2>&1; status=$$?; \
+	  grep -E 'reset_x_tb|unknown in' $(CHECKS)/reset_x.log; exit $$status
+
+# The whole sign-off on the final layout
+signoff-run: $(FLOW)/final.def $(FLOW)/final.gds
+	signoff run signoff/scf.toml --out $(BUILD)/signoff/full -j 8

@@ -1,5 +1,6 @@
 # Libraries at the slow corner, read by every stage
 source flow/settings.tcl
+source tools/stage_checks.tcl
 
 foreach vt {RVT LVT SLVT} {
   foreach group {AO INVBUF OA SEQ SIMPLE} {

@@ -52,3 +52,41 @@ set lockup_master DLLx1_ASAP7_75t_R
 set place_density 0.65
 set ideal_clock_slew 30
 set dont_use_cells {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFF* SDF* DHL* DLL* ICG*}
+
+# Clock tree
+# Tree wires are estimated as M5, the middle of the clock layers, because the platform's
+# average clock wire is about three times as resistive.
+set clock_wire_layer M5
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set tree_root_buffer BUFx16f_ASAP7_75t_L
+set tree_max_skew 20
+set tree_max_slew 45
+set macro_clock_pins {clk rclk wclk}
+
+# The age list's 212 pins face the gather and bank front end, so its pin side keeps the cells
+# further off than the 2 um keep-out.
+set pin_side_keepout {u_age.u_sram.u_macro 6.0}
+
+# Repair after the tree, in ps
+set setup_margin 10
+set hold_margin 12
+
+# Global route
+# Capacity held back for pin access on the lower layers. Above M4 only the tree and long
+# wires run, and over the banks M6 is the one horizontal layer left, so less is held there.
+set lower_routing_layers M2-M4
+set lower_routing_adjustment 0.25
+set upper_routing_layers M5-M7
+set upper_routing_adjustment 0.10
+
+# Detailed route
+set route_bottom_layer M2
+set route_top_layer M7
+set route_time_limit 3600
+
+# ECO on the routed layout, in ps: a round runs where the extracted slack is under these
+set eco_setup_margin 0
+set eco_hold_margin 5
+
+# Fill
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

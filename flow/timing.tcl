@@ -10,7 +10,7 @@ set_clock_transition $ideal_clock_slew [all_clocks]
 
 # Hold, pulse widths and slews wait for the clock tree, and setup is reported against the
 # stage target.
-check_run {placement clocked timed}
+stage_checks {placement clocked timed}
 source $platform_dir/setRC.tcl
 estimate_parasitics -placement
 

@@ -1,0 +1,81 @@
+# Libraries at the slow and fast corners, read by the stages from the clock tree on
+source flow/settings.tcl
+source tools/stage_checks.tcl
+
+# The kit has a later SIMPLE view at the fast corner too, so each group is read by its date.
+set library_dates {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
+
+define_corners slow fast
+foreach {corner code} {slow SS fast FF} {
+  foreach vt {RVT LVT SLVT} {
+    dict for {group date} $library_dates {
+      read_liberty -corner $corner [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${code}_nldm_${date}.lib*]
+    }
+  }
+
+  # The SRAM views exist at the typical corner only, and the derates of clocks.sdc widen them.
+  # A library name may be read once a session, so the fast corner reads a renamed copy.
+  foreach master $sram_masters {
+    set view $platform_dir/lib/NLDM/$master.lib
+    if {$corner eq "fast"} {
+      file mkdir $flow_dir/libraries
+      set source [open $view]
+      set text [regsub {library\s*\(\s*(\w+)\s*\)} [read $source] {library (\1_fast)}]
+      close $source
+      set view $flow_dir/libraries/${master}_fast.lib
+      set copy [open $view w]
+      puts -nonewline $copy $text
+      close $copy
+    }
+    read_liberty -corner $corner $view
+  }
+}
+
+# Database units to microns
+proc um {value} {
+  expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# Every supply pin of every instance on a supply net
+proc check_supplies {stage} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+      if {[$iterm getNet] eq "NULL" || ![[$iterm getNet] isSpecial]} {
+        error "$stage: [$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
+      }
+    }
+  }
+}
+
+# Stage figures for the run table: setup at the slow corner, hold at the fast one, router
+# violations, cell area and count without taps and fill
+proc write_figures {path {violations ""}} {
+  set out [open $path w]
+  puts $out [format "setup wns %.1f ps" [sta::worst_slack -max -scene slow]]
+  puts $out [format "setup tns %.1f ps" [sta::total_negative_slack -max -scene slow]]
+  puts $out [format "hold wns %.1f ps" [sta::worst_slack -min -scene fast]]
+  puts $out [format "hold tns %.1f ps" [sta::total_negative_slack -min -scene fast]]
+  if {$violations ne ""} {
+    puts $out "router violations $violations"
+  }
+  set area 0.0
+  set cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    incr cells
+  }
+  puts $out [format "cell area %.1f um2" $area]
+  puts $out "cells $cells"
+  close $out
+}
+
+# Violations in a report of the router's checker
+proc count_violations {report} {
+  set source [open $report]
+  set count [regexp -all {violation type:} [read $source]]
+  close $source
+  return $count
+}
