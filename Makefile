@@ -7,14 +7,15 @@ export BUILD ?= build
 include tools/tools.mk
 include flow.mk
 
-.PHONY: help model bench ci signoff
+.PHONY: help model bench ci signoff handoff
 
 help:
 	@echo "make bench      testbench on the RTL through the sign-off command"
 	@echo "make place      synthesis, floorplan, scan and global placement"
 	@echo "make ci         the checks that run on every landing"
 	@echo "make model      protocol models (outside CI)"
-	@echo "make signoff    every stage to GDS and the whole sign-off"
+	@echo "make handoff    GDS, LEF, Liberty, netlist, SPEF and SDC views"
+	@echo "make signoff    every stage to GDS, the whole sign-off and the own back-end checks"
 
 # Protocol models
 model:
@@ -29,3 +30,8 @@ bench:
 # Landing checks
 ci:
 	bash scripts/ci.sh
+
+# Hand-off views and the whole sign-off
+handoff: gds views
+
+signoff: gds views backend-checks signoff-run

@@ -1,11 +1,11 @@
 run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
-trial-w4,997643f,synthesis,,,,,,21677.5,57986,"gather width 4; slack before repair not a timing result; runs/trial_synthesis.rst"
-trial-w8,997643f,synthesis,,,,,,21971.3,61579,"gather width 8"
-trial-w16,997643f,synthesis,,,,,,22353.8,65036,"gather width 16"
-place-1,5cc6c62,global placement,12.3,0,,,,45760.7,64715,"core area; func and bist at SS with ideal clocks; 51.3% utilization; SLVT 3.0%; 16 chains of 681-682 flops"
-route-1,f96e171,detailed route,,,,0,358,45760.7,68164,"macros as placed; 332 markers at the age list's pins; runs/first_route.rst"
-route-2,f96e171,detailed route,70.3,0,10.9,0,0,45760.7,69316,"macros on the M3/M5 track phase; layout SDC, setup SS, hold FF, extracted"
-signoff-1,f96e171,full sign-off,80.7,0,-42.2,0,139,45742,69316,"FAIL in 9 checks; macros on gated clocks, shift hold on the ring bridge, host_valid unbuffered; runs/signoff_first.rst"
-route-3,f96e171,ECO,44.1,0,10.8,0,0,45760.7,69503,"ECO in shift mode: 266 hold buffers; layout SDC figures before it, shift hold +12.1"
-signoff-check-2,f96e171,sign-off subset,55.7,0,11.6,0,137,45742,69503,"equiv, rtl, slack, electrical, routing pass; drc M6.W.2 and the synthesized netlist's bench fail"
-signoff-2,f96e171,full sign-off,55.7,0,11.6,0,137,45742,69503,"FAIL in ir (VDD 5.61%, VSS 5.02%), drc (M6.W.2, 137 in 98 of 486 windows) and record; 26 checks pass; runs/signoff_second.rst"
+trial-w4,997643f,synthesis,,,,,,21677.5,57986,gather width 4; slack before repair not a timing result; runs/trial_synthesis.rst
+trial-w8,997643f,synthesis,,,,,,21971.3,61579,gather width 8
+trial-w16,997643f,synthesis,,,,,,22353.8,65036,gather width 16
+place-1,5cc6c62,global placement,12.3,0,,,,45760.7,64715,core area; func and bist at SS with ideal clocks; 51.3% utilization; SLVT 3.0%; 16 chains of 681-682 flops
+route-1,f96e171,detailed route,,,,0,358,45760.7,68164,macros as placed; 332 markers at the age list's pins; runs/first_route.rst; RTL of f96e171 with back-end scripts not committed in this form
+route-2,f96e171,detailed route,70.3,0,10.9,0,0,45760.7,69316,"macros on the M3/M5 track phase; layout SDC, setup SS, hold FF, extracted; RTL of f96e171 with back-end scripts not committed in this form"
+signoff-1,f96e171,full sign-off,80.7,0,-42.2,0,139,45742,69316,"FAIL in 9 checks; macros on gated clocks, shift hold on the ring bridge, host_valid unbuffered; runs/signoff_first.rst; RTL of f96e171 with back-end scripts not committed in this form"
+route-3,7af07a6,ECO,44.1,0,10.8,0,0,45760.7,69503,"ECO in shift mode: 266 hold buffers; layout SDC figures before it, shift hold +12.1; rebuilt at 7af07a6 with the same clock tree figures"
+signoff-check-2,f96e171,sign-off subset,55.7,0,11.6,0,137,45742,69503,"equiv, rtl, slack, electrical, routing pass; drc M6.W.2 and the synthesized netlist's bench fail; RTL of f96e171 with back-end scripts not committed in this form"
+signoff-2,7af07a6,full sign-off,55.7,0,11.6,0,137,45742,69503,"FAIL in ir (VDD 5.61%, VSS 5.02%), drc (M6.W.2, 137 in 98 of 486 windows) and record; 26 checks pass; runs/signoff_second.rst; rebuilt at 7af07a6 with the same clock tree figures"
