@@ -1106,3 +1106,11 @@ The workload run also checks that ``SCAN_CYCLES_MAX`` is at least the
 survivors of the widest row scanned divided by W, and at most 1,024/W + 32,
 with W read from ``CONFIG``. The review findings and the runs that cover them
 are listed in *SCF design review*, together with what the bench cannot see.
+
+RTL freeze
+----------
+
+The RTL is frozen from commit 857a003, after the bench passed with 99.8% line
+and 99.4% branch coverage and both mutant bars. A later RTL change needs a
+reason from a report, a review or a failing test, and the commit that makes
+it says which.
