@@ -15,7 +15,7 @@ STAGE_SCRIPTS := flow/open.tcl flow/settings.tcl tools/stage_checks.tcl
 INPUTS_synth := design.json tools/synth.tcl tools/tools.mk $(CONSTRAINTS) $(RTL_FILES)
 INPUTS_floorplan := flow/floorplan.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS) $(FLOW)/synth.v
 INPUTS_pins := flow/pins.tcl $(STAGE_SCRIPTS) $(FLOW)/floorplan.odb
-INPUTS_power := flow/power.tcl $(STAGE_SCRIPTS) $(FLOW)/pins.odb
+INPUTS_power := flow/power.tcl flow/grid.tcl $(STAGE_SCRIPTS) $(FLOW)/pins.odb
 INPUTS_scan_swap := flow/scan_swap.tcl $(STAGE_SCRIPTS) $(FLOW)/power.odb
 INPUTS_place := flow/place.tcl $(STAGE_SCRIPTS) $(FLOW)/scan_swap.odb
 INPUTS_scan_stitch := flow/scan_stitch.tcl $(STAGE_SCRIPTS) $(FLOW)/place.odb
@@ -236,3 +236,15 @@ backend-checks: $(FLOW)/final.def $(FLOW)/final.v
 # The whole sign-off on the final layout
 signoff-run: $(FLOW)/final.def $(FLOW)/final.gds
 	signoff run signoff/scf.toml --out $(BUILD)/signoff/full -j 8
+
+# Own estimate of the supply drop on the final layout, for the grid's design between sign-off
+# runs, with the instance powers of the last sign-off run and the specification's macro powers
+IR_POWERS ?= $(BUILD)/signoff/full/power/instances.tsv
+IR_MACRO_MW = $(shell python3 -c 'import tomllib; print(" ".join(f"{k}={v}" for k, v in tomllib.load(open("signoff/scf.limits.toml", "rb"))["power"]["macro_mw"].items()))')
+
+.PHONY: ir-estimate
+ir-estimate: $(FLOW)/final.odb
+	@test -f $(IR_POWERS) || { echo "ir-estimate: $(IR_POWERS) is missing"; exit 1; }
+	@IR_POWERS=$(IR_POWERS) IR_MACRO_MW="$(IR_MACRO_MW)" $(LAYOUT) flow/ir_estimate.tcl > $(FLOW)/ir_estimate.log 2>&1 \
+	  || { tail -20 $(FLOW)/ir_estimate.log; exit 1; }
+	@grep -E '^(Net|Worstcase IR drop|Percentage drop)' $(FLOW)/ir_estimate.log

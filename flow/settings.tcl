@@ -40,9 +40,17 @@ set m5_strap_width 0.12
 set m5_strap_spacing 0.072
 set m8_strap_width 1.6
 set m8_strap_spacing 1.0
-set m8_strap_pitch 24.0
+set m8_strap_pitch 8.0
 set m9_strap_width 1.6
 set m9_strap_spacing 1.0
+set m9_strap_pitch 24.576
+# M5 pair places in the open part of each M7 period (0 to 3): the core takes the outer two,
+# the macros, which draw most of the power, all four and wider straps.
+set core_m5_places {0 3}
+set macro_m5_places {0 1 2 3}
+set m5_macro_strap_width 0.312
+# Rows of cuts in the M5 to M8 via stacks: five keep their M6 pads 0.51 um tall
+set m5_m8_max_rows 5
 
 # Scan
 set scan_chains 16
