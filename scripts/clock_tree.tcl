@@ -47,6 +47,9 @@ foreach corner {slow fast} {
 set failures 0
 set latencies [::clock_arrival::latencies {}]
 set macro_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fake*"] -filter "name == clk || name == rclk || name == wclk"]
+# The macros' Liberty views do not mark them as macros, so their clock pins are told apart by name.
+set macro_names {}
+foreach pin $macro_pins { dict set macro_names [get_full_name $pin] 1 }
 if {[llength $macro_pins] != 24} {
   puts "clock_tree: found [llength $macro_pins] macro clock pins, not the 24 of the 18 macros"
   incr failures
@@ -61,7 +64,7 @@ foreach clock {clk ring_clk} {
     set flops {}
     set macros {}
     dict for {pin corners} [dict get $latencies $clock] {
-      if {![dict exists $corners $corner] || [get_property [$pin instance] is_macro]} continue
+      if {![dict exists $corners $corner] || [dict exists $macro_names [get_full_name $pin]]} continue
       lappend flops [expr {[dict get $corners $corner] * 1e12}]
     }
     foreach pin $macro_pins {
