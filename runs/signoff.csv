@@ -1,0 +1,23 @@
+name,figure,value
+scf,bench_bist_cycles,2564
+scf,bench_fold_per_kcycle,1000
+scf,bench_gather_width,4
+scf,bench_host_per_kcycle,1000
+scf,bench_inv_per_kcycle,500
+scf,bench_inv_visible_cycles_max,2
+scf,bench_map_latency_cycles_max,5
+scf,bench_scan_cycles_max,187
+scf,cell_area_um2,9666.1
+scf,core_area_um2,45741.9
+scf,die_area_um2,46689.5
+scf,excepted_endpoints,3522
+scf,exceptions,11
+scf,hold_slack_ns,0.012346
+scf,max_delays_ns,11.111
+scf,period_ns,1.111
+scf,power_mw,99.9292
+scf,scan_cycles_over_bound,-101
+scf,setup_slack_ns,0.064464
+scf,synth_cells,58827
+scf,timed_endpoints,72340
+scf,wire_length_um,696833
