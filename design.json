@@ -51,7 +51,7 @@
       "tb"
     ],
     "data": [],
-    "seconds": 6,
+    "seconds": 7,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

@@ -1067,7 +1067,8 @@
 
   // Stripes 9 to 14 lose every unit while the host writes at full rate and
   // folding runs, so the fold must pass them without a scan, and every stripe
-  // that closes during the stream must still be folded whole
+  // that closes during the stream must still be folded whole. The count
+  // report cases of (9) follow.
   task automatic test_inv_stream();
     int first_target = 9;
     int targets = 6;
@@ -1080,7 +1081,7 @@
     longint inv_before;
     logic [31:0] empty_before;
     logic [31:0] data;
-    watchdog_cycles = 80000;
+    watchdog_cycles = 200000;
 
     check_reset_registers("power-up");
     fold_settings(FOLD_ALWAYS, FOLD_ALWAYS, 64, 0);
@@ -1171,6 +1172,217 @@
     reg_read(REG_STRIPES_EMPTY, data);
     if (data - empty_before != targets + 1)
       fail($sformatf("STRIPES_EMPTY rose by %0d, expected %0d emptied stripes", data - empty_before, targets + 1));
+
+    // Count reports
+    reports_round_robin();
+    close_meets_own_decrement();
+    empty_run(64);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // (9) Count reports: the round-robin over the banks, a close that meets
+  // a decrement of its own stripe, and the invalidation rate while empty
+  // stripes are passed one after another
+
+  // Program stripes from the host's next stripe on, invalidating those
+  // that inv_pct names as the completions come in
+  task automatic program_stripes(input int count, input string what);
+    reg_write(REG_CONTROL, 0);
+    inv_mode = INV_STREAM;
+    inv_period = 1;
+    inv_backlog_max = 64;
+    host_on = 1;
+    host_stop = (model.host_count / STRIPE_UNITS + count) * STRIPE_UNITS;
+    `WAIT_FOR(model.host_count == host_stop && moving_completions() == 0, 8000 + 1200 * count, what)
+    `WAIT_FOR(backlog.size() == 0 && pool.size() == 0 && mature_q.size() == 0, 3000, {"the invalidations of ", what})
+    inv_mode = INV_OFF;
+    cycles(20);
+  endtask
+
+  // A stream in banks 1, 3, 5 and 7 brings a new report in every cycle.
+  // Two invalidations in bank 0 end an otherwise empty stripe. No close or
+  // count read is pending, so nothing holds the reports, and the round-robin
+  // must serve bank 0 within one turn of the other banks. The count is then
+  // zero when the fold starts, at least 20 cycles later and still in
+  // mid-stream, and the stripe must be passed without a scan.
+  task automatic reports_round_robin();
+    int emptied = int'(model.host_count >> 10);
+    int busy = emptied + 1;
+    int first_unit = emptied << 10;
+    int last_unit = (emptied << 10) | 8;
+    logic [31:0] empty_before;
+    logic [31:0] data;
+
+    for (int s = 0; s < STRIPES; s++)
+      inv_pct[s] = (s == emptied) ? 100 : 0;
+    inv_keep[first_unit] = 1;
+    inv_keep[last_unit] = 1;
+    program_stripes(2, "a stripe to empty and a busy one");
+    reg_read(REG_STRIPES_EMPTY, empty_before);
+
+    // Read-backs of the busy stripe are held, so that its units stay open
+    // to invalidation while it is folded
+    read_hold_stripe[busy] = 1;
+    for (int j = 0; j < 480; j++) begin
+      if (j == 40) begin
+        directed_inv.push_back('{first_unit, model.s_inc[emptied], -1});
+        directed_inv.push_back('{last_unit, model.s_inc[emptied], -1});
+      end
+      directed_inv.push_back('{(busy << 10) | (2 * j + 1), model.s_inc[busy], -1});
+    end
+    foreach (directed_inv[k])
+      inv_queued[directed_inv[k].unit] = 1;
+    `WAIT_FOR(model.u_inv[last_unit] >= 0, 400, "the last unit of the emptied stripe")
+    cycles(20);
+    reg_write(REG_CONTROL, 1);
+    if (directed_inv.size() < 100)
+      fail($sformatf("bench: only %0d invalidations of the stream left when the fold started", directed_inv.size()));
+    `WAIT_FOR(directed_inv.size() == 0, 2000, "the stream in odd banks")
+
+    drain_and_check(40000);
+    reg_read(REG_STRIPES_EMPTY, data);
+    if (data - empty_before != 1)
+      fail($sformatf("STRIPES_EMPTY rose by %0d, expected the emptied stripe %0d only", data - empty_before, emptied));
+  endtask
+
+  // A stripe closes into a stream of decrements of an older stripe, and one
+  // of its own units is invalidated a few cycles after its last completion,
+  // so that the decrement can meet the buffered close. The stream starts
+  // with two units of one bank, which keeps one report queued from then
+  // on, so the retire writes leave no gap in the decrements and the close
+  // waits in its buffer.
+  task automatic close_trial(input int source, inout int next_index, input int bank, input int offset);
+    int s = int'(model.host_count >> 10);
+    int last_unit = (s << 10) | (STRIPE_UNITS - 1);
+    int late_unit = (s << 10) | (STRIPE_UNITS - 16) | bank;
+    int length = 100 + offset;
+    int start;
+    int release_at;
+    longint inv_before;
+    cpl_t item;
+
+    for (int t = 0; t < STRIPES; t++)
+      inv_pct[t] = (t == s) ? 100 : 0;
+    prog_hold[last_unit] = 1;
+    inv_keep[late_unit] = 1;
+    inv_keep[last_unit] = 1;
+    host_on = 1;
+    host_stop = longint'(s + 1) * STRIPE_UNITS;
+    inv_mode = INV_STREAM;
+    `WAIT_FOR(model.host_count == host_stop && held_programs() == 1 && moving_completions() == 0, 8000,
+              "a stripe waiting for its last completion")
+    `WAIT_FOR(backlog.size() == 0 && units_left(s, 1) == 0, 3000, "the invalidations of that stripe")
+    inv_mode = INV_OFF;
+    cycles(20);
+
+    // Decrements in every cycle, the last completion 60 cycles in
+    start = cyc + 1 + 10;
+    release_at = start + 60;
+    item = held_prog[last_unit & 3].pop_front();
+    item.at = release_at;
+    directed[last_unit & 3].push_back(item);
+    prog_hold[last_unit] = 0;
+    inv_before = model.n_inv;
+    for (int j = 0, k = 0; j < length; j++) begin
+      int u = late_unit;
+      if (start + j != release_at + offset) begin
+        // Units 0 and 8 of the block first, then index order
+        int i = (k == 0) ? 0 : (k == 1) ? 8 : (k <= 8) ? k - 1 : k;
+        u = (source << 10) | (next_index + i);
+        k++;
+      end
+      directed_inv.push_back('{u, model.s_inc[u >> 10], start + j});
+      inv_queued[u] = 1;
+    end
+    next_index += (length + 15) & ~15;
+    `WAIT_FOR(directed_inv.size() == 0, length + 100, "the stream of decrements")
+    if (model.n_inv - inv_before != length || model.u_inv[late_unit] != release_at + offset)
+      fail($sformatf("bench: %0d of %0d invalidations of the stream taken, unit %05h at %0d instead of %0d",
+                     model.n_inv - inv_before, length, late_unit, model.u_inv[late_unit], release_at + offset));
+
+    cycles(INV_AFTER_PROGRAM + 4);
+    directed_inv.push_back('{last_unit, model.s_inc[s], -1});
+    inv_queued[last_unit] = 1;
+    `WAIT_FOR(directed_inv.size() == 0, 200, "the invalidation of the last unit")
+  endtask
+
+  task automatic close_meets_own_decrement();
+    int source = int'(model.host_count >> 10);
+    int next_index = 0;
+    int trials = 0;
+    logic [31:0] empty_before;
+    logic [31:0] data;
+
+    for (int s = 0; s < STRIPES; s++)
+      inv_pct[s] = 0;
+    program_stripes(1, "the stripe of the decrement stream");
+    reg_read(REG_STRIPES_EMPTY, empty_before);
+
+    // The own decrement in bank 3 or 4, 5 to 8 cycles after the last
+    // completion. The retire writes and the close fall in this span, so
+    // some of these decrements reach the age list while the close waits.
+    for (int bank = 3; bank <= 4; bank++)
+      for (int offset = 5; offset <= 8; offset++) begin
+        close_trial(source, next_index, bank, offset);
+        trials++;
+      end
+
+    drain_and_check(40000);
+    reg_read(REG_STRIPES_EMPTY, data);
+    if (data - empty_before != trials)
+      fail($sformatf("STRIPES_EMPTY rose by %0d over %0d emptied stripes that closed into decrements",
+                     data - empty_before, trials));
+  endtask
+
+  // Empty stripes are passed every few cycles, and each pass reads a count,
+  // which pauses the count reports. Invalidations of programmed rows offered
+  // one every two cycles meanwhile must still be taken at that rate.
+  task automatic empty_run(input int empties);
+    int first = int'(model.host_count >> 10);
+    int busy = first + empties;
+    int opened;
+    int closed;
+    int taken = 0;
+    logic [31:0] empty_before;
+    logic [31:0] data;
+
+    for (int s = 0; s < STRIPES; s++)
+      inv_pct[s] = (s >= first && s < busy) ? 100 : 0;
+    program_stripes(empties + 2, "a run of emptied stripes");
+    reg_read(REG_STRIPES_EMPTY, empty_before);
+
+    // With GUARD 0 a passed stripe is freed at once, so the passes follow
+    // each other as fast as the counts are read
+    inv_mode = INV_RANDOM;
+    inv_period = 2;
+    inv_backlog_max = 16;
+    for (int u = busy << 10; u < (busy + 2) << 10; u++)
+      pool.push_back('{u, model.s_inc[u >> 10], 0});
+    reg_write(REG_GUARD, 0);
+    cycles(200);
+    reg_write(REG_CONTROL, 1);
+    opened = cyc;
+
+    // Until 20 cycles before the first read-back of the busy stripes
+    `WAIT_FOR(model.s_t_first_seen[busy] >= 0, 3000, "the fold to reach the busy stripes")
+    closed = model.s_t_first_seen[busy] - 20;
+    for (int u = busy << 10; u < (busy + 2) << 10; u++)
+      if (model.u_inv[u] >= opened && model.u_inv[u] < closed)
+        taken++;
+    $display("scf_tb: %0d invalidations taken in %0d cycles while %0d empty stripes were passed",
+             taken, closed - opened, empties);
+    if (closed - opened < 150)
+      fail($sformatf("bench: %0d empty stripes passed in only %0d cycles", empties, closed - opened));
+    if (taken < (closed - opened) / 2 - inv_burst)
+      fail($sformatf("%0d invalidations taken in %0d cycles of empty stripes, offered one every two cycles",
+                     taken, closed - opened));
+
+    inv_mode = INV_OFF;
+    reg_write(REG_GUARD, 64);
+    drain_and_check(40000);
+    reg_read(REG_STRIPES_EMPTY, data);
+    if (data - empty_before != empties)
+      fail($sformatf("STRIPES_EMPTY rose by %0d over a run of %0d emptied stripes", data - empty_before, empties));
   endtask
 
   // ---------------------------------------------------------------------
