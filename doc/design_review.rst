@@ -264,8 +264,12 @@ Findings during design
        close is buffered or a count read waits, the bitmap pauses its
        decrement reports until those in flight have drained, and its report
        queues hold further invalidations back through ``inv_ready``.
-     - No bench run yet. The workload invalidates every second cycle, which
-       does not reach the case, and every run still passes with the fix.
+     - ``+test=inv_stream`` offers an invalidation of programmed rows in
+       every cycle while six stripes close. Before 857a003 it fails
+       (stripes 15 to 18 are never read back), and it passes after. The
+       same run also sends a decrement into the buffered close of its own
+       stripe in eight trials, and passes 64 emptied stripes one after
+       another while invalidations are offered every second cycle.
 
 Recorded results
 ================
@@ -283,11 +287,14 @@ Recorded results
    * - Outline, utilization, placed slack, scan chains, M7 bands (R10)
      - place-1 on commit 5cc6c62
      - ``runs/runs.csv``
-   * - All eleven bench runs pass, with the figures in *SCF specification*,
+   * - All twelve bench runs pass, with the figures in *SCF specification*,
        section Rates and latencies
-     - ``signoff run signoff/scf.toml --only design,bench`` on commit
-       857a003
-     - not yet in ``runs/``
+     - the whole sign-off runs signoff-4 and signoff-5
+     - ``runs/runs.csv``, ``runs/signoff.csv`` and ``runs/signoff_pass.rst``
+   * - Routed layout, IR drop, DRC and LVS
+     - route-4 on commit 068f110, signoff-4 and signoff-5
+     - ``runs/runs.csv``, ``runs/power_grid.rst`` and
+       ``runs/signoff_pass.rst``
    * - Model runs and their failing variants
      - ``make model``
      - not yet in ``runs/``
@@ -300,11 +307,15 @@ Open points
   be seen at the ports in this RTL, because the retire write and its eight
   acknowledges take longer than the last set's report. With the condition
   removed from ``scf_alloc`` every bench run still passes.
-* D2 has no bench run and is outside both models. A run needs invalidations
-  of programmed rows in every cycle while a stripe closes and the next one
-  waits to be folded.
-* R10 needs the density and congestion around each bank pair, which run
-  place-1 did not record.
+* D2 is outside both models and is checked by ``+test=inv_stream`` only.
+  Its close trials are timed to the present retire and close pipeline, and
+  nothing at the ports shows whether a trial met the buffered close (five of
+  the eight do with the RTL of 857a003).
+* R10 asks for the density and congestion around each bank pair. Run
+  route-4 records only the global router's summary: 1.3% of the die above
+  the capacity that detailed routing can fill, the tightest spot at the age
+  list's pins (104.9, 127.7 um, 119%), and no detailed-routing violation.
+  A map around each bank pair was not written.
 * The fold rate meets its limit with no margin, and other workload seeds
   lose up to one record slot in a window (*SCF specification*, section
   Rates and latencies).
@@ -313,8 +324,9 @@ Open points
   unit not invalidated before the stripe's first command must be.
   Invalidations in between may go either way and are not checked.
 * Mutation testing (``signoff run signoff/scf.toml --only mutants``, default
-  draw) caught 26 of 30 and 16 of 20 mutants. The survivors are a decrement
-  meeting the close write of its own stripe in the age list, the round-robin
-  start of the bitmap's report queues, bit 7 of the scan time (236 instead of
-  187, still inside the bound), and the third stage of the ring reset
-  synchronizer, whose effect does not outlive a 10-cycle ring reset.
+  draw) catches 30 of 30 and 20 of 20 mutants, two further control mutants
+  being proved equivalent. The last three survivors (the round-robin start of
+  the bitmap's report queues, a decrement meeting the close of its own stripe
+  in the age list, and the age list's pending count read) are caught by the
+  three phases at the end of ``+test=inv_stream``. The rate check of the last
+  phase has no margin beyond the bench's eight-offer allowance.

@@ -7,8 +7,8 @@ layout with 18 SRAM macros, its own clock trees, scan chains and BIST, a
 register ring node, and power pins on M9. The top connects the host and FTL
 logic on the west, four flash channels on the east, and the register ring
 and test controller on the north, and routes its own flash-channel buses
-over the block on reserved M7 tracks. The die is 264.11 x 176.85 um, with a
-core of 261.95 x 174.69 um, long east-west. The outline and the layout
+over the block on reserved M7 tracks. The die is 264.01 x 176.85 um, with a
+core of 261.85 x 174.69 um, long east-west. The outline and the layout
 figures below are those of the first placement (run place-1, commit
 5cc6c62). The clock trees, routing and the hand-off views are not made yet.
 
@@ -133,8 +133,8 @@ The block routes signals on M2 to M7, and uses M8 and M9 for power only. A
 third of the M7 tracks are kept free for the top's flash-channel buses, 64
 tracks of every 192, which is a 4.096 um band every 12.288 um across the
 whole width. M7 runs north-south, so these buses cross the block from the
-north to the south edge. On the 264.11 um die that is 22 bands holding 1,408
-of 4,127 tracks (34.1%). The bands are blocked in the block's layout and left
+north to the south edge. On the 264.01 um die that is 22 bands holding 1,408
+of 4,125 tracks (34.1%). The bands are blocked in the block's layout and left
 open in its abstract, so the top's router sees them as free. No supply via of
 the block sits in a band. The exact band positions are in the LEF.
 
@@ -143,16 +143,18 @@ Power
 
 The power pins are the block's M9 straps, ``VDD`` and ``VSS``, 1.6 um wide
 and repeated every 24.576 um, which the top connects from its own grid or
-bumps. Inside, M8 straps every 24 um feed M5 straps, which also pick up the
-macros' M4 supply pins, and the M1 and M2 rails of the standard cells.
+bumps. Inside, M8 straps every 8 um feed M5 straps and the M1 and M2 rails of
+the standard cells. Each macro has a denser M5 grid of its own, which picks up
+its M4 supply pins.
 
 The block's share of the static IR-drop budget is 2.5% per rail, 17.5 mV at
 the nominal 0.7 V, counted from its M9 pins to every cell and macro. It is
 checked with 2.0 mW on each 256x128 macro and 1.0 mW on each other macro (26
 mW of macro load) plus the cells' power on the sustained workload. The top's
 own drop up to the M9 pins adds to the block's, so the chip budget must
-leave the block its 2.5% on each rail. The block's drop has not been
-analysed yet.
+leave the block its 2.5% on each rail. Fed all along its M9 pins, the block
+drops 1.16% on VDD and 1.08% on VSS (sign-off run signoff-4), worst at the map
+queue in the north-west corner.
 
 Test
 ====

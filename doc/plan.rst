@@ -705,15 +705,15 @@ between.
 No functional path into or out of an SRAM has a timing exception in any
 mode, and the BIST paths are timed at 900 MHz with the collars in place.
 
-After global placement (run place-1, commit 5cc6c62) the block meets the
-period at the slow corner with ideal clocks, with a worst slack of +12.3 ps
-and no negative slack in both the ``func`` and ``bist`` modes. The worst
+After global placement (run place-1, commit 5cc6c62) the block met the period
+at the slow corner with ideal clocks, with a worst slack of +12.3 ps. The worst
 paths are the extractor's rank counters (``u_gather.count_block``) and the
-program queue's ready, which carries the credit arithmetic. SLVT cells are
-3.0% of the placed cells. These slacks are estimates. The clock trees, hold
-repair and routing have not been run yet, so they carry no clock skew or
-routed wires, and every path through a macro rests on SRAM views that are
-characterized at the typical corner only.
+program queue's ready, which carries the credit arithmetic. On the routed
+layout with propagated clocks, the sign-off run signoff-4 reads a setup slack of
++64.5 ps at the slow corner and a hold slack of +12.3 ps at the fast corner in
+every mode. SLVT cells are 2.7% of the placed cells. Every path through a macro
+rests on SRAM views characterized at the typical corner only, so its slack is
+an estimate.
 
 Clocks, resets and modes
 ========================
@@ -818,8 +818,8 @@ The cells of the synthesized netlist take 8,686 um2 when every flop is counted
 at the area of its scan twin, which replaces it right after the floorplan.
 With the macros and 50% starting utilization the core is (8,686 + 14,179) /
 0.5 = 45,730 um2. At 1.5:1, long east-west, and rounded to the site and row
-grid, that gives a core of 261.95 x 174.69 um. A margin of 1.08 um on every
-side makes the die 264.11 x 176.85 um. The plan, from an estimate of 6,000 um2
+grid, that gives a core of 261.85 x 174.69 um. A margin of 1.08 um on every
+side makes the die 264.01 x 176.85 um. The plan, from an estimate of 6,000 um2
 of cells, had a core of about 246 x 164 um.
 
 After placement, with port buffers, repair buffers and tap cells added, the
@@ -883,20 +883,27 @@ Metal and power
 Signals route on M2 to M7 and clocks on M4 to M7. Macros block M1 to M4, so
 only M5 to M7 cross them. A third of the M7 tracks are reserved for the top's
 flash-channel buses, 64 tracks of every 192. M7 runs north-south at a 64 nm
-pitch, so that is a 4.096 um band every 12.288 um. Over the 264.11 um die
-these are 22 bands holding 1,408 of 4,127 tracks (34.1%). They are blocked in
+pitch, so that is a 4.096 um band every 12.288 um. Over the 264.01 um die
+these are 22 bands holding 1,408 of 4,125 tracks (34.1%). They are blocked in
 the layout and left open in the abstract.
 
-The grid uses M1 and M2 rails and M5 straps (0.12 um wide, 0.072 um apart),
-which also pick up the macros' M4 pins. The M5 straps are laid in two VDD and
-VSS pairs per band period, both in the open part of the period, so no supply
-via sits in a reserved band. Above them, M8 straps of 1.6 um every 24 um and
-M9 straps of 1.6 um every 24.576 um form the mesh, and the M9 straps are the
-block's power pins.
+The grid uses M1 and M2 rails and M5 straps (0.12 um wide, 0.072 um apart). The
+M5 straps are laid in VDD and VSS pairs in the open part of each band period, so
+no supply via sits in a reserved band. The open part has room for four pairs.
+Over the cells the grid takes the outer two. Each macro has its own grid with
+all four pairs, 0.312 um wide, which pick up its M4 pins. Above them, M8 straps
+of 1.6 um every 8 um and M9 straps of 1.6 um every 24.576 um form the mesh, and
+the M9 straps are the block's power pins. The M5 to M8 via stacks have five
+rows of cuts, which keeps their M6 pads 0.51 um tall, inside M6's 0.64 um
+maximum width.
 
 Static IR drop is held to 2.5% per rail, 17.5 mV at the nominal 0.7 V, with
 2.0 mW on each 256x128 macro and 1.0 mW on each other macro (26 mW of macro
-load in all). It has not been analysed yet.
+load in all). The macros take most of the power, 86.5 of 99.9 mW on the
+sustained workload, and a 64x64 register file draws about 6 mW in 8.36 by
+28 um. They therefore set the drop, and their grid is the densest. The
+sign-off run signoff-4 reads 1.16% on VDD and 1.08% on VSS, worst at the map
+queue (``runs/power_grid.rst``).
 
 Cell budget
 ===========

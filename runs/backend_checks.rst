@@ -15,7 +15,13 @@ reset, four-state   final netlist with the resets never        fail, 12 of 12 co
                     asserted (``+skip_reset``)                 unknown
 ==================  =========================================  ==================================
 
-On the final layout all three pass: clk skew 45.3 ps at SS and 25.5 ps at FF over 10,784
-clock pins, the 24 macro clock pins 5.9 to 34.3 ps after the flops' mean at SS, ring_clk skew
-9.7 ps; all 16 chains shift 690 bits without error; no control output is unknown in the 550
-cycles from reset on. The broken netlists were made in the build folder and are not kept.
+On the final layout of 068f110 (run ``route-4``) all three pass: flop skew of clk 23.3 ps at
+SS and 21.8 ps at FF over 10,766 flops, the 24 macro clock pins 3.2 to 54.9 ps after the
+flops' mean at SS, ring_clk skew 8.9 ps; all 16 chains shift 690 bits without error; no
+control output is unknown in the 550 cycles from reset on. The broken netlists were made in
+the build folder and are not kept.
+
+Until 2ce712c the clock tree check counted the macros' clock pins among the flops (their
+Liberty views do not mark them as macros), so its skew was that of flops and macros
+together: 45.3 ps at SS on the layout of 7af07a6 and 65.7 ps on that of 068f110. The check
+now leaves them out by name, and still fails on the placed DEF (50 failures).

@@ -9,3 +9,7 @@ signoff-1,f96e171,full sign-off,80.7,0,-42.2,0,139,45742,69316,"FAIL in 9 checks
 route-3,7af07a6,ECO,44.1,0,10.8,0,0,45760.7,69503,"ECO in shift mode: 266 hold buffers; layout SDC figures before it, shift hold +12.1; rebuilt at 7af07a6 with the same clock tree figures"
 signoff-check-2,f96e171,sign-off subset,55.7,0,11.6,0,137,45742,69503,"equiv, rtl, slack, electrical, routing pass; drc M6.W.2 and the synthesized netlist's bench fail; RTL of f96e171 with back-end scripts not committed in this form"
 signoff-2,7af07a6,full sign-off,55.7,0,11.6,0,137,45742,69503,"FAIL in ir (VDD 5.61%, VSS 5.02%), drc (M6.W.2, 137 in 98 of 486 windows) and record; 26 checks pass; runs/signoff_second.rst; rebuilt at 7af07a6 with the same clock tree figures"
+route-4,068f110,ECO,54.8,0,12.8,0,0,45760.7,70039,"macro grids and M8 straps every 8 um; global route 2 gcell edges over the adjusted capacity, both with free tracks; layout SDC setup SS 54.8, hold FF 11.2; shift ECO hold -77.2 to +12.8; runs/power_grid.rst"
+signoff-3,2ce712c,full sign-off,64.5,0,12.3,0,0,45742,70039,"layout of 068f110; every check met, FAIL only on the ir, drc and record rows of signoff/pending, which had nothing under them; IR 1.16% VDD, 1.08% VSS; recorded runs/signoff.csv; runs/power_grid.rst"
+signoff-4,da778ab,full sign-off,64.5,0,12.3,0,0,45742,70039,"layout of 068f110; SIGNOFF PASS, 29 checks pass; record within 2% of runs/signoff.csv"
+signoff-5,6d83b21,full sign-off,64.5,0,12.3,0,0,45742,70039,"layout of 068f110, bench of 6d83b21; SIGNOFF PASS, 29 checks pass; mutants 30 of 30 and 20 of 20; runs/signoff_pass.rst"
