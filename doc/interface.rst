@@ -251,7 +251,8 @@ queue. A bank can also hold its queue while its count reports wait, which is
 seen as ``inv_ready`` at 0. This happens when invalidations of programmed rows
 arrive faster than the valid counts can be updated, and can happen for a few
 cycles whenever a stripe's count is handed over or read for folding. The block
-takes one invalidation every two cycles sustained.
+takes one invalidation every two cycles sustained, also while the fold passes
+empty stripes one after another.
 
 An invalidation accepted at edge *a* is seen by every recheck or scan
 capture whose bank read is at cycle *a* + 5 or later (design target *a* + 2).

@@ -308,7 +308,9 @@ moves a valid count.
 * A change in a flop row word is reported on ``win_set_*`` or ``win_inv_*``
   and counted by the allocator in the window stripe's own counter.
 * A change in an SRAM row is put in the bank's report queue. The queues are
-  served round-robin, one report a cycle, on ``dec_valid``. A bank holds its
+  served round-robin, one report a cycle, on ``dec_valid``, so while the
+  reports are not paused a queued report waits for at most one report of each
+  other bank. A bank holds its
   next SRAM invalidation while its report queue is full, since eight banks can
   report in one cycle while the age list takes one update a cycle.
 * The age list can pause the reports with ``dec_hold``, and the bitmap then
