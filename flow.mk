@@ -214,8 +214,8 @@ $(FLOW)/layout.png: $(FLOW)/final.gds flow/picture.py
 	@echo "flow: picture"
 	@klayout -zz -r flow/picture.py > $(FLOW)/picture.log 2>&1 || { tail -20 $(FLOW)/picture.log; exit 1; }
 
-# The project's own checks on the final layout: clock tree, scan shift through every chain,
-# and no unknown control output after reset
+# The project's own checks on the final layout: clock tree, density in the bank pair
+# channels, scan shift through every chain, and no unknown control output after reset
 CHECKS := $(FLOW)/checks
 
 backend-checks: $(FLOW)/final.def $(FLOW)/final.v
@@ -224,6 +224,9 @@ backend-checks: $(FLOW)/final.def $(FLOW)/final.v
 	@echo "check: clock tree"
 	@openroad -no_init -no_splash -exit scripts/clock_tree.tcl > $(CHECKS)/clock_tree.log 2>&1; status=$$?; \
 	  grep -E '^(clk|ring_clk|clock_tree)' $(CHECKS)/clock_tree.log; exit $$status
+	@echo "check: bank pair channels"
+	@openroad -no_init -no_splash -exit scripts/channel_density.tcl > $(CHECKS)/channel_density.log 2>&1; status=$$?; \
+	  grep -E '^(pair|congestion|channel_density)' $(CHECKS)/channel_density.log; exit $$status
 	@echo "check: scan shift"
 	@$(SIMULATE_NETLIST) --top scan_shift_tb scripts/scan_shift_tb.sv $(FLOW)/final.v $(CHECKS)/cells.v \
 	  $(wildcard tb/models/*.v) +chains=$(FLOW)/scan_chains.txt > $(CHECKS)/scan_shift.log 2>&1; status=$$?; \

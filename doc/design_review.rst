@@ -145,8 +145,11 @@ Plan review
      - Run place-1: the floorplan check passes (facing pairs with 18 um
        channels, 2 um keep-outs) at 51.3% utilization of the core. The
        measured core is wider than planned, so the channels kept their
-       widths. The density and congestion around each pair are not recorded
-       yet.
+       widths. On the routed layout of route-4 (``scripts/channel_density.tcl``
+       in ``make backend-checks``) the four pair channels, 17.8 to 18.1 um by
+       84 um, hold 332 to 469 um2 of cells (22% to 31%), their densest
+       4.32 um bins reach 69% to 79%, and none of the global router's seven
+       congestion entries falls in them.
    * - R11. A registered ``map_ready`` halved the map port
      - With ``map_ready`` only registered the block learns of a transfer a
        cycle late. It either shows a record twice or drops valid every other
@@ -311,11 +314,6 @@ Open points
   Its close trials are timed to the present retire and close pipeline, and
   nothing at the ports shows whether a trial met the buffered close (five of
   the eight do with the RTL of 857a003).
-* R10 asks for the density and congestion around each bank pair. Run
-  route-4 records only the global router's summary: 1.3% of the die above
-  the capacity that detailed routing can fill, the tightest spot at the age
-  list's pins (104.9, 127.7 um, 119%), and no detailed-routing violation.
-  A map around each bank pair was not written.
 * The fold rate meets its limit with no margin, and other workload seeds
   lose up to one record slot in a window (*SCF specification*, section
   Rates and latencies).
