@@ -45,19 +45,19 @@ sdc = ["constraints/shift.sdc"]
 # SRAM macros, with the project's own simulation models
 [[macro]]
 name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.v", "tb/models/sram_stuck_bit.v"]
+model = ["tb/models/fakeram_256x128.v", "tb/models/sram_single_port.v", "tb/models/sram_stuck_bit.v"]
 
 [[macro]]
 name = "fakeram7_128x64"
-model = ["tb/models/fakeram7_128x64.v", "tb/models/sram_stuck_bit.v"]
+model = ["tb/models/fakeram7_128x64.v", "tb/models/sram_single_port.v", "tb/models/sram_stuck_bit.v"]
 
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["tb/models/fakeregfile_128x64.v", "tb/models/sram_stuck_bit.v"]
+model = ["tb/models/fakeregfile_128x64.v", "tb/models/sram_register_file.v", "tb/models/sram_stuck_bit.v"]
 
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["tb/models/fakeregfile_64x64.v", "tb/models/sram_stuck_bit.v"]
+model = ["tb/models/fakeregfile_64x64.v", "tb/models/sram_register_file.v", "tb/models/sram_stuck_bit.v"]
 
 # Scan
 [[inserted]]

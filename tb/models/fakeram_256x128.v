@@ -1,57 +1,25 @@
-// Simulation model of the fakeram_256x128 macro
-//
-// Read data is registered and holds until the next read. A bit can be made to
-// read stuck (sram_stuck_bit.v).
+// Simulation model of the fakeram_256x128 macro (sram_single_port.v)
 
 module fakeram_256x128 (
-  input              clk,
-  input              ce_in,
-  input              we_in,
-  input      [7:0]   addr_in,
-  input      [127:0] wd_in,
-  output reg [127:0] rd_out
+  input          clk,
+  input          ce_in,
+  input          we_in,
+  input  [7:0]   addr_in,
+  input  [127:0] wd_in,
+  output [127:0] rd_out
 );
 
-  localparam WORDS = 256;
-  localparam ADDR_BITS = 8;
-  localparam WIDTH = 128;
-
-  reg [WIDTH-1:0] memory [0:WORDS-1];
-  integer index;
-
-  // Stuck bit injection
-  wire [ADDR_BITS-1:0] stuck_address;
-  wire [WIDTH-1:0]     stuck_keep;
-  wire [WIDTH-1:0]     stuck_set;
-
-  sram_stuck_bit #(
-    .WORDS     (WORDS),
-    .ADDR_BITS (ADDR_BITS),
-    .WIDTH     (WIDTH)
-  ) u_stuck (
-    .address (stuck_address),
-    .keep    (stuck_keep),
-    .set     (stuck_set)
+  sram_single_port #(
+    .WORDS     (256),
+    .ADDR_BITS (8),
+    .WIDTH     (128)
+  ) u_memory (
+    .clk  (clk),
+    .ce   (ce_in),
+    .we   (we_in),
+    .addr (addr_in),
+    .wd   (wd_in),
+    .rd   (rd_out)
   );
-
-  // An access with unknown controls or address leaves unknown data behind
-  always @(posedge clk) begin
-    if (ce_in === 1'b1 && we_in === 1'b1 && ^addr_in !== 1'bx) begin
-      memory[addr_in] <= wd_in;
-    end else if (ce_in === 1'b1 && we_in === 1'b0 && ^addr_in !== 1'bx) begin
-      if (addr_in == stuck_address) begin
-        rd_out <= (memory[addr_in] & stuck_keep) | stuck_set;
-      end else begin
-        rd_out <= memory[addr_in];
-      end
-    end else if (ce_in !== 1'b0) begin
-      rd_out <= {WIDTH{1'bx}};
-      if (we_in !== 1'b0) begin
-        for (index = 0; index < WORDS; index = index + 1) begin
-          memory[index] <= {WIDTH{1'bx}};
-        end
-      end
-    end
-  end
 
 endmodule
