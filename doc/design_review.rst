@@ -292,10 +292,10 @@ Recorded results
      - ``runs/runs.csv``
    * - All twelve bench runs pass, with the figures in *SCF specification*,
        section Rates and latencies
-     - the whole sign-off runs signoff-4 and signoff-5
+     - the whole sign-off runs signoff-4 to signoff-6
      - ``runs/runs.csv``, ``runs/signoff.csv`` and ``runs/signoff_pass.rst``
    * - Routed layout, IR drop, DRC and LVS
-     - route-4 on commit 068f110, signoff-4 and signoff-5
+     - route-4 on commit 068f110, signoff-4 to signoff-6
      - ``runs/runs.csv``, ``runs/power_grid.rst`` and
        ``runs/signoff_pass.rst``
    * - Model runs and their failing variants

@@ -13,3 +13,4 @@ route-4,068f110,ECO,54.8,0,12.8,0,0,45760.7,70039,"macro grids and M8 straps eve
 signoff-3,2ce712c,full sign-off,64.5,0,12.3,0,0,45742,70039,"layout of 068f110; every check met, FAIL only on the ir, drc and record rows of signoff/pending, which had nothing under them; IR 1.16% VDD, 1.08% VSS; recorded runs/signoff.csv; runs/power_grid.rst"
 signoff-4,da778ab,full sign-off,64.5,0,12.3,0,0,45742,70039,"layout of 068f110; SIGNOFF PASS, 29 checks pass; record within 2% of runs/signoff.csv"
 signoff-5,6d83b21,full sign-off,64.5,0,12.3,0,0,45742,70039,"layout of 068f110, bench of 6d83b21; SIGNOFF PASS, 29 checks pass; mutants 30 of 30 and 20 of 20; runs/signoff_pass.rst"
+signoff-6,3b28a6a,full sign-off,64.5,0,12.3,0,0,45742,70039,"layout of 068f110, SRAM models shared; SIGNOFF PASS, 29 checks pass; mutants 30 of 30 and 20 of 20; runs/signoff_pass.rst"

@@ -1,41 +1,43 @@
 Sign-off pass
 =============
 
-The whole sign-off run ``signoff-5`` (``signoff run signoff/scf.toml``, 22 minutes with eight
-jobs, commit 6d83b21) judged the routed layout of run ``route-4`` and the bench of 6d83b21,
-and ended in SIGNOFF PASS. The run before it, ``signoff-4`` on da778ab, had passed on the
-same layout with the bench of 79314bf. Its checks, as printed::
+The whole sign-off run ``signoff-6`` (``signoff run signoff/scf.toml``, 23 minutes with eight
+jobs, commit 3b28a6a) judged the routed layout of run ``route-4`` with the bench of 6d83b21
+and the SRAM models of 3b28a6a, and ended in SIGNOFF PASS. The two runs before it passed on
+the same layout: ``signoff-4`` (da778ab) with the bench of 79314bf, and ``signoff-5``
+(6d83b21) with the present bench and the models before they were shared. The checks of
+``signoff-6``, as printed::
 
-    PASS  lock         2 of 2 items passed, 0 s
     N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
     N/A   frozen       the configuration freezes nothing
-    PASS  size         2 of 2 items passed, 32 s
-    PASS  structure    7 of 7 items passed, 37 s
+    PASS  size         2 of 2 items passed, 36 s
+    PASS  structure    7 of 7 items passed, 43 s
     N/A   antenna      the kit has no antenna rules
-    PASS  bench        16 of 16 items passed, 97 s
-    PASS  design       14 of 14 items passed, 133 s
-    PASS  crossings    10 of 10 items passed, 133 s
-    PASS  coverage     3 of 3 items passed, 158 s
-    PASS  placement    4 of 4 items passed, 241 s
-    PASS  lvs          7 of 7 items passed, 330 s
-    PASS  equiv        6 of 6 items passed, 373 s
-    PASS  grid         7 of 7 items passed, 453 s
-    PASS  parasitics   3 of 3 items passed, 672 s
-    PASS  electrical   19 of 19 items passed, 672 s
-    PASS  slack        54 of 54 items passed, 674 s
-    PASS  corners      14 of 14 items passed, 674 s
-    PASS  gatesim      24 of 24 items passed, 790 s
-    PASS  rtl          7 of 7 items passed, 823 s
-    PASS  power        4 of 4 items passed, 879 s
-    PASS  macros       19 of 19 items passed, 1108 s
-    PASS  exceptions   3 of 3 items passed, 1174 s
-    PASS  constrained  26 of 26 items passed, 1174 s
-    PASS  clocks       24 of 24 items passed, 1174 s
-    PASS  sdc          30 of 30 items passed, 1176 s
-    PASS  ir           2 of 2 items passed, 1208 s
-    PASS  routing      6 of 6 items passed, 1239 s
-    PASS  drc          3 of 3 items passed, 1314 s
-    PASS  mutants      2 of 2 items passed, 1332 s
+    PASS  bench        16 of 16 items passed, 99 s
+    PASS  design       14 of 14 items passed, 137 s
+    PASS  crossings    10 of 10 items passed, 142 s
+    PASS  coverage     3 of 3 items passed, 161 s
+    PASS  equiv        6 of 6 items passed, 302 s
+    PASS  lvs          7 of 7 items passed, 430 s
+    PASS  placement    4 of 4 items passed, 446 s
+    PASS  grid         7 of 7 items passed, 501 s
+    PASS  rtl          7 of 7 items passed, 536 s
+    PASS  parasitics   3 of 3 items passed, 560 s
+    PASS  electrical   19 of 19 items passed, 561 s
+    PASS  slack        54 of 54 items passed, 563 s
+    PASS  corners      14 of 14 items passed, 563 s
+    PASS  power        4 of 4 items passed, 629 s
+    PASS  gatesim      24 of 24 items passed, 1114 s
+    PASS  ir           2 of 2 items passed, 1155 s
+    PASS  macros       19 of 19 items passed, 1162 s
+    PASS  exceptions   3 of 3 items passed, 1276 s
+    PASS  clocks       24 of 24 items passed, 1277 s
+    PASS  constrained  26 of 26 items passed, 1277 s
+    PASS  sdc          30 of 30 items passed, 1278 s
+    PASS  routing      6 of 6 items passed, 1290 s
+    PASS  drc          3 of 3 items passed, 1365 s
+    PASS  mutants      2 of 2 items passed, 1396 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        7 of 7 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
@@ -43,7 +45,7 @@ same layout with the bench of 79314bf. Its checks, as printed::
     SIGNOFF PASS scf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 =================================  ====================  ============
-Figure                             signoff-5             limit
+Figure                             signoff-6             limit
 =================================  ====================  ============
 setup slack, slow, func / bist     +64.5 / +69.3 ps      0
 setup slack, slow, shift           +4,588 ps             0
@@ -64,7 +66,7 @@ utilization after routing          52.6%
 wire length                        696,833 um
 mutants caught, all / control      30 of 30 / 20 of 20   85% / 70%
 lines / branches covered           99.8% / 99.4%         90% / 90%
-RTL bench time                     6.4 s                 40 s
+RTL bench time                     5.8 s                 40 s
 =================================  ====================  ============
 
 The main figures are those of ``runs/signoff.csv``, which the run ``signoff-3`` wrote with
