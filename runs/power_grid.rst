@@ -44,17 +44,17 @@ land their M7 pads outside the bands. The M8 straps repeat every 8 um, so each m
 least two VDD and two VSS crossings. The stacks keep five rows of cuts. Estimates on the
 same placement:
 
-==========================================================  ===============
-Grid                                                        VDD drop
-==========================================================  ===============
-macro M5 pairs 4 a period, 0.12 um, M8 every 12 um          8.43%
-the same, M8 every 8 um                                     4.21%
-the same, M8 every 6 um (1.0 um wide)                       3.06%
-M8 every 8 um, macro straps 0.216 um                        2.37%
-M8 every 8 um, macro straps 0.312 um                        1.84%
-the same, five rows of cuts in the stacks (M6 pads 0.51 um) 1.72%
-the same, six rows (M6 pads 0.624 um, too near 0.64)        1.64%
-==========================================================  ===============
+=================================================================  ========
+Grid                                                               VDD drop
+=================================================================  ========
+macro M5 pairs 4 a period, 0.12 um, M8 every 12 um                 8.43%
+the same, M8 every 8 um                                            4.21%
+the same, M8 every 6 um (1.0 um wide)                              3.06%
+M8 every 8 um, macro straps 0.216 um                               2.37%
+M8 every 8 um, macro straps 0.312 um                               1.84%
+the same, five rows of cuts in the stacks (M6 pads 0.51 um)        1.72%
+the same, six rows (M6 pads 0.624 um, too near 0.64)               1.64%
+=================================================================  ========
 
 The committed grid is the one with five rows. A macro grid with only two pairs and M8 every
 24 um left some macros without an M8 crossing, which the grid builder reports as cut-off
