@@ -14,3 +14,4 @@ signoff-3,2ce712c,full sign-off,64.5,0,12.3,0,0,45742,70039,"layout of 068f110; 
 signoff-4,da778ab,full sign-off,64.5,0,12.3,0,0,45742,70039,"layout of 068f110; SIGNOFF PASS, 29 checks pass; record within 2% of runs/signoff.csv"
 signoff-5,6d83b21,full sign-off,64.5,0,12.3,0,0,45742,70039,"layout of 068f110, bench of 6d83b21; SIGNOFF PASS, 29 checks pass; mutants 30 of 30 and 20 of 20; runs/signoff_pass.rst"
 signoff-6,3b28a6a,full sign-off,64.5,0,12.3,0,0,45742,70039,"layout of 068f110, SRAM models shared; SIGNOFF PASS, 29 checks pass; mutants 30 of 30 and 20 of 20; runs/signoff_pass.rst"
+signoff-7,3a85d01,make signoff on a clean checkout,64.5,0,12.3,0,0,45742,70039,"every stage rebuilt from the committed files into an empty build folder, 27 minutes; final DEF identical to route-4's; own back-end checks pass; SIGNOFF PASS, 29 checks pass"

@@ -79,3 +79,12 @@ aspect ratio, pin sides, macro keep-outs and orientation, the M7 reservation, th
 share, the scan chains and their shift simulation, the four-state reset simulation, and the
 skew and insertion delay of the trees. Every path through a macro rests on the macros'
 typical-only views with a 10% derate, so those slacks are estimates.
+
+Rebuilt from a clean checkout
+-----------------------------
+
+``make signoff THREADS=8`` on a fresh clone of 3a85d01, with an empty build folder and an
+empty HOME (run ``signoff-7``), rebuilt every stage from synthesis to GDS and the hand-off
+views, ran the own back-end checks and the whole sign-off, and ended in SIGNOFF PASS with the
+same figures in 27 minutes. Its final DEF has the same SHA-256 as that of route-4, so the
+layout repeats exactly with the thread count pinned.
