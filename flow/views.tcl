@@ -13,7 +13,8 @@ set mode [expr {$view eq "sdc" ? $::env(SCF_MODE) : "func"}]
 set views_dir $flow_dir/views
 file mkdir $views_dir
 
-stage_checks {placement routed}
+# The abstract session takes the signal wiring off before it writes (see below)
+stage_checks [expr {$view eq "abstract" ? {placement} : {placement routed}}]
 
 # One corner a session, so that no view takes another corner's delays
 foreach liberty [kit_liberty [dict get {slow SS typical TT fast FF} $corner]] {
@@ -52,8 +53,8 @@ if {$view eq "sdc"} {
 # The M7 bands are obstructions in the block so that its own router keeps out. They are taken
 # off in this session alone, so the abstract leaves them open for the top's buses. Every other
 # part of M1 to M7 is covered, because the block's own shapes alone leave half of the upper
-# layers open to the top's router. The pins stay clear by a small margin on their layer, so that
-# the top reaches them from outside the edge.
+# layers open to the top's router. The covers keep 72 nm off each pin on its layer, the spacing
+# that M4 to M7 ask of a wire beside a wide shape, so that the top lands on it from outside.
 if {$view eq "abstract"} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
@@ -63,7 +64,7 @@ if {$view eq "abstract"} {
   set die_ly [$die yMin]
   set die_ux [$die xMax]
   set die_uy [$die yMax]
-  set clearance [expr {round(0.05 * [$block getDbUnitsPerMicron])}]
+  set clearance [expr {round(0.072 * [$block getDbUnitsPerMicron])}]
 
   set bands {}
   foreach obstruction [$block getObstructions] {
@@ -151,5 +152,37 @@ if {$view eq "abstract"} {
     cover_gaps $block $layer x $spans $inner_lx $inner_ux $inner_ly $inner_uy
   }
   puts "views: M1 to M7 covered outside the bands and the pins"
+
+  # The abstract writer turns every shape of the block into an obstruction, the pins' own wires
+  # and the supply straps under the supply pins too, and a top router then cannot land on a pin.
+  # The covers above already hold all signal wiring but for the pin clearances, so the signal
+  # wires are taken off, and the top layer's straps and their vias are left to the supply pins alone.
+  set wires 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr wires
+    }
+  }
+  set supply_layer [$tech findLayer M9]
+  set straps 0
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+          set layer [$via getTopLayer]
+        } else {
+          set layer [$box getTechLayer]
+        }
+        if {$layer eq $supply_layer} {
+          odb::dbSBox_destroy $box
+          incr straps
+        }
+      }
+    }
+  }
+  puts "views: $wires signal wires and $straps M9 straps left out of the obstructions"
   write_abstract_lef -bloat_factor 0 $views_dir/scf.lef
 }

@@ -16,6 +16,10 @@ COVERED_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 SUPPLY_LAYER = "M9"
 # A pin may be left clear of obstruction this far around it on its own layer, in nm.
 PIN_CLEARANCE = 100
+# No obstruction on a pin's layer may come this close to the pin, in nm, so that a top router
+# can land on it from outside the edge. The router spaces a wire 72 nm from a wide shape on
+# M4 to M7, and the covers are wide.
+PIN_KEEPOUT = 72
 
 
 class InputError(Exception):
@@ -258,6 +262,23 @@ def main():
     off = f"; off {SUPPLY_LAYER}: {', '.join(wrong)}" if wrong else ""
     result("supply pins", found == [("VDD", "POWER"), ("VSS", "GROUND")] and not wrong,
            f"{straps} on {SUPPLY_LAYER}{off}")
+
+    # Pins clear of obstructions on their own layer
+    touched = []
+    for name, pin in sorted(lef_pins.items()):
+        for layer, box in pin["shapes"]:
+            keepout = (box[0] - PIN_KEEPOUT, box[1] - PIN_KEEPOUT, box[2] + PIN_KEEPOUT, box[3] + PIN_KEEPOUT)
+            hits = [cover for cover in macro["obstructions"].get(layer, []) if overlaps(cover, keepout)]
+            if hits:
+                touched.append((name, layer, hits[0]))
+                break
+    if touched:
+        name, layer, cover = touched[0]
+        detail = (f"{len(touched)} of {len(lef_pins)} pins have an obstruction within {PIN_KEEPOUT} nm on their layer, "
+                  f"such as {name} and {layer} ({um(cover[0])}, {um(cover[1])}) ({um(cover[2])}, {um(cover[3])})")
+    else:
+        detail = f"no obstruction within {PIN_KEEPOUT} nm of any of the {len(lef_pins)} pins on its layer"
+    result("pin clearance", not touched, detail)
 
     # Reserved bands, as the floorplan makes them and as the layout holds them
     bands = [(x, 0, min(x + band_tracks * pitch, width), height) for x in range(0, width, period_tracks * pitch)]
