@@ -29,6 +29,10 @@ LAYOUT_CORNERS = $(LAYOUT) --allow STA-1122,STA-9760,STA-9764,STA-1556,DRT-9890,
 # the two clocks (set_max_delay -to a clock), which leaves it stricter than the block.
 LAYOUT_VIEWS = $(LAYOUT) --allow LPN-0006
 
+# Trial top round the abstract. These messages pass: GRT-0300 and GRT-0301, the top has no
+# timing model, so the global router works without timing; DRT-9890, as for LAYOUT_CORNERS.
+LAYOUT_TOP = $(LAYOUT) --allow GRT-0300,GRT-0301,DRT-9890
+
 # Equivalence of the placed netlist with the RTL: $(call EQUIVALENCE,folder)
 # The tool refuses its inputs in its own folder and paths through a link, so it runs in the
 # real folder with the inputs one level below.
