@@ -270,9 +270,9 @@ ir-estimate: $(FLOW)/final.odb
 HANDOFF_CHECKS ?= $(FLOW)/handoff
 TIMING_CORNERS := slow typical fast
 
-.PHONY: handoff-checks handoff-timing handoff-abstract
+.PHONY: handoff-checks handoff-timing handoff-abstract handoff-top
 
-handoff-checks: handoff-timing handoff-abstract
+handoff-checks: handoff-timing handoff-abstract handoff-top
 
 handoff-timing: $(VIEWS)/scf.lef $(FLOW)/final.v
 	@mkdir -p $(HANDOFF_CHECKS)
@@ -292,3 +292,17 @@ handoff-abstract: $(VIEWS)/scf.lef $(FLOW)/final.def
 	@echo "check: abstract"
 	@python3 scripts/check_abstract.py > $(HANDOFF_CHECKS)/abstract.log 2>&1; status=$$?; \
 	  cat $(HANDOFF_CHECKS)/abstract.log; exit $$status
+
+# Trial top that routes to every pin of an abstract and across its bands, by default the
+# abstract of this build (TOP_ABSTRACT=FILE for another one)
+TOP_ABSTRACT ?= $(VIEWS)/scf.lef
+
+handoff-top: $(TOP_ABSTRACT)
+	@mkdir -p $(HANDOFF_CHECKS)/top
+	@rm -f $(HANDOFF_CHECKS)/top/results.txt
+	@echo "check: trial top on $(TOP_ABSTRACT)"
+	@TOP_ABSTRACT=$(TOP_ABSTRACT) TOP_DIR=$(HANDOFF_CHECKS)/top $(LAYOUT_TOP) flow/trial_top.tcl \
+	  > $(HANDOFF_CHECKS)/top/top.log 2>&1; status=$$?; \
+	  if [ -f $(HANDOFF_CHECKS)/top/results.txt ]; then cat $(HANDOFF_CHECKS)/top/results.txt; \
+	  else tail -20 $(HANDOFF_CHECKS)/top/top.log; status=1; fi; \
+	  grep -qx 'trial top: 0 failed' $(HANDOFF_CHECKS)/top/results.txt 2>/dev/null || status=1; exit $$status
