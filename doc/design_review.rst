@@ -308,8 +308,8 @@ Recorded results
      - route-5 on commit 69821ab, signoff-8 to signoff-11
      - ``runs/runs.csv``, ``runs/power_grid.rst`` and
        ``runs/signoff_pass.rst``
-   * - Hand-off views, timing model and abstract
-     - ``make handoff-checks`` on route-5
+   * - Hand-off views, timing model, abstract and trial top
+     - ``make handoff-checks`` on route-5, again in signoff-12
      - ``runs/handoff_views.rst``
    * - Critical paths by mode and risk class
      - paths-2 on route-5
@@ -355,6 +355,9 @@ feb17d7, layout of route-5). None is a failed check.
   eight-offer allowance.
 * Every path through an SRAM is timed with the macros' typical-only views and
   a 10% derate, so those slacks are estimates (``runs/critical_paths.rst``).
-* The abstract's obstructions include the block's own wire over each pin, as
-  the layout tool writes them. A top router that takes an obstruction over a
-  pin as blocking would have to cut them. This was not checked.
+* The release 1.0 abstract obstructed 990 of its 1,090 signal pins and all
+  its supply pins with the block's own shapes. Since release 1.0.1 the pins
+  stand 0.072 um clear, and a trial top routes to every pin and across every
+  reserved band with no router violation (``runs/handoff_views.rst``). The
+  trial top reaches the supply pins only with drawn M9 straps. A top supply
+  grid, its vias and its drop were not tried.

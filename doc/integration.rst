@@ -65,8 +65,8 @@ session of their own, so no view takes another corner's delays.
        own DRC and LVS did.
    * - ``scf.lef``
      - The abstract: outline, the 1,092 pins, obstructions over the whole of
-       M1 to M7 but the reserved M7 bands and a 0.05 um clearance round each
-       pin, and the M9 supply pins.
+       M1 to M7 but the reserved M7 bands and a 0.072 um clearance round each
+       pin, obstructions over the M8 straps, and the M9 supply pins.
    * - ``scf_slow.lib``, ``scf_typical.lib``, ``scf_fast.lib``
      - A timing model of the block at SS, TT and FF, written in the ``func``
        mode.
@@ -555,13 +555,22 @@ pitch, so the buses cross the block from the north to the south edge.
 The bands are blocked in the block's layout and left open in its abstract,
 so the top's router sees them as free. The abstract has no M7 obstruction
 inside a band, and no supply via of the block sits in one. Everywhere else the
-abstract obstructs M1 to M7 whole, with a clearance of 0.05 um round each pin
-on its layer, so the top reaches a pin only from outside the edge.
+abstract obstructs M1 to M7 whole, so the top reaches a pin only from outside
+the edge. Each pin keeps 0.072 um clear of obstruction on its layer, the
+spacing that M4 to M7 ask of a wire beside a wide shape, and no obstruction
+lies on a pin. M8 is obstructed over the block's straps, and the M9 straps
+are the supply pins themselves, with no obstruction on M9.
 
-Note that the abstract's obstructions still contain the block's own wire on
-the pin layer over each pin, as the layout tool writes it. A top router that
-takes an obstruction over a pin as blocking will find the pins closed and
-must have those shapes cut. This has not been checked with a top router.
+A trial top checks this with the router (run trial-top-2, on the abstract of
+route-5). It places the block with 17.28 um of room on each side, gives each
+of the 1,090 signal pins a top port on the edge it faces, and runs one bus net
+through each of the 22 bands from the north edge to the south edge. Global
+and detailed routing on M2 to M7 connect every pin and every bus with no
+router violation, and no top wire lies over the block on M1 to M7 outside the
+bands and the pins. The top's M9 straps were laid over the 22 supply pins
+without meeting an obstruction, but no top supply grid, via or drop was tried.
+The trial and the failure of the release 1.0 abstract in it are described in
+the hand-off record (``runs/handoff_views.rst``).
 
 Power
 =====

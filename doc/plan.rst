@@ -985,9 +985,11 @@ maximum width.
 
 Static IR drop is held to 2.5% per rail, 17.5 mV at the nominal 0.7 V, with
 2.0 mW on each 256x128 macro and 1.0 mW on each other macro (26 mW of macro
-load in all). The macros take most of the power, 86.5 of 99.9 mW on the
-sustained workload, and a 64x64 register file draws about 6 mW in 8.36 by
-28 um. They therefore set the drop, and their grid is the densest. The
+load in all). On the sustained workload the block draws 101.7 mW (signoff-11).
+Of that, 26.0 mW is the fixed macro load above, 60.7 mW is the macros' own
+Liberty power, almost all of it charged on their clock pins at every edge, and
+15.0 mW is the logic. A 64x64 register file then draws about 6 mW in 8.36 by
+28 um, so the macros set the drop, and their grid is the densest. The
 sign-off run signoff-4 reads 1.16% on VDD and 1.08% on VSS, worst at the map
 queue (``runs/power_grid.rst``).
 
@@ -1049,6 +1051,14 @@ added by the second review (S2), costs 4,000 to 5,000 of the bitmap's cells.
 The plan's rows for the fold engine and for the allocator and program queues
 are merged here to compare them with the trial. The placed netlist of run
 place-1 has 64,715 cells, which include the cells that placement adds.
+
+The planned size is therefore corrected to the trial count at W = 4: 57,986
+cells, 29% above the first plan's 45,000. The bitmap (about 14,800 over its
+budget) and the fold engine with the queues (about 3,200 over) hold the
+excess. Every comparison of the block's size is made against this figure.
+The park buffer, the one RTL change after freeze, adds 2,455 cells in trial
+synthesis (*Fold engine and record pipeline*), and the sign-off netlist of
+release 1.0 has 61,282 cells, 5.7% above the corrected plan (signoff-11).
 
 Verification
 ============

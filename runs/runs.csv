@@ -21,3 +21,8 @@ paths-2,69821ab,critical paths,90.3,0,12.5,0,0,45742,73299,"make critical-paths 
 signoff-9,feb17d7,full sign-off,90.3,0,12.5,0,0,45742,73299,"layout of route-5 with the bench of feb17d7; SIGNOFF PASS, 28 checks pass; folds 1000 per kcycle on five seeds; scan 263; power 101.7 mW; mutants 30 of 30 and 19 of 20; runs/signoff.csv recorded"
 signoff-10,109baa8,make signoff on a clean checkout,90.3,0,12.5,0,0,45742,73299,"every stage rebuilt into an empty build folder with an empty HOME, 38 minutes; final DEF identical to route-5's; own back-end, hand-off and critical-path checks pass; SIGNOFF PASS, 29 checks pass, record within 2%"
 signoff-11,109baa8,release sign-off,90.3,0,12.5,0,0,45742,73299,"signoff run --release in the clone of signoff-10, 21 minutes; nothing open; SIGNOFF PASS, 29 checks pass, every figure as signoff-10"
+trial-top-0,36df4e3,trial top,,,,,2269,,,"release 1.0 abstract of route-5 in the trial top: 2269 router violations, 672 top wires over the block, 22 supply straps over obstructions; fails as it should; runs/handoff_views.rst"
+trial-top-1,36df4e3,trial top,,,,,1805,,,"abstract of route-5 with the pins and straps left open but 0.05 um of clearance: 1805 router violations, 672 top wires over the block"
+trial-top-2,36df4e3,trial top,,,,,0,,,"abstract of route-5 with 0.072 um of clearance: every pin and all 22 band buses routed, 0 router violations, nothing over the block; under 1 s"
+signoff-12,36df4e3,make signoff on a clean checkout,90.3,0,12.5,0,0,45742,73299,"release 1.0.1; every stage rebuilt into an empty build folder with an empty HOME, 36 minutes; DEF, netlist, Liberty, SPEF and SDC views equal to 1.0's, GDS equal but for header dates; abstract 13 of 13, trial top 6 of 6; SIGNOFF PASS, 29 checks pass"
+signoff-13,36df4e3,release sign-off,90.3,0,12.5,0,0,45742,73299,"signoff run --release in the clone of signoff-12, 24 minutes; nothing open; SIGNOFF PASS, 29 checks pass"

@@ -1,6 +1,48 @@
 Sign-off pass
 =============
 
+Release 1.0.1
+-------------
+
+Release 1.0.1 (commit 36df4e3) changes the abstract and adds its checks and the trial top.
+Two whole sign-off runs judged it on a fresh clone of 36df4e3, with an empty build folder and
+an empty HOME:
+
+- ``signoff-12``: ``make signoff THREADS=8``, 36 minutes. It rebuilt every stage and the
+  hand-off views, ran the own back-end checks, the hand-off checks (timing model, abstract 13 of
+  13 with the new pin clearance line, trial top 6 of 6) and the critical paths, and ended in
+  ``SIGNOFF PASS scf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``,
+  with every figure equal to that of ``signoff-10``.
+- ``signoff-13``: ``signoff run signoff/scf.toml --release --out build/signoff/release -j 8``
+  in the same clone, 24 minutes, SIGNOFF PASS with nothing open. Its figures equal those of
+  ``signoff-12`` but the bench's run time (7.0 s against 7.2 s).
+
+The built views were compared with those of the release 1.0 rebuild (``signoff-10``) by
+SHA-256. The GDS differs only in the dates of its 301 library and structure headers, which
+``scripts/gds_digest.py`` leaves out of its digest.
+
+=====================  ==================  ==================  ========
+View                   release 1.0         release 1.0.1       equal
+=====================  ==================  ==================  ========
+``final.def``          757e916979b210ac    757e916979b210ac    yes
+``final.v``            92aaceb273af7cf0    92aaceb273af7cf0    yes
+``scf_slow.lib``       c39fbbc88b530475    c39fbbc88b530475    yes
+``scf_typical.lib``    7a06df925611cb63    7a06df925611cb63    yes
+``scf_fast.lib``       dcffafa9544e1f91    dcffafa9544e1f91    yes
+``scf_slow.spef``      5b39ea9e2674ab99    5b39ea9e2674ab99    yes
+``scf_typical.spef``   e553f2a37fb25066    e553f2a37fb25066    yes
+``scf_fast.spef``      209b0b38b21d89ad    209b0b38b21d89ad    yes
+SDC of each mode       as 1.0              as 1.0              yes
+``final.gds``          88756de473c1290e    bad9fce5ac55b237    dates only
+GDS without dates      5fdf7c75a6f30240    5fdf7c75a6f30240    yes
+``scf.lef``            420ef0c3865744e7    ccee52e0627ebb9e    no, the fix
+=====================  ==================  ==================  ========
+
+The digests are the first 16 hex digits of SHA-256.
+
+Release 1.0
+-----------
+
 Release 1.0 is signed off on the layout of run ``route-5`` (the park-buffer RTL in the fixed
 outline). Three whole sign-off runs judged it:
 
