@@ -339,6 +339,7 @@ module scf (
   scf_age u_age (
     .clk           (clk),
     .rst           (unit_rst),
+    .scan_en       (scan_en),
     .init_done     (init_done),
     .free_stripes  (free_stripes),
     .stripe_open   (stripe_open),
@@ -428,6 +429,7 @@ module scf (
   scf_mapq u_mapq (
     .clk        (clk),
     .rst        (unit_rst),
+    .scan_en    (scan_en),
     .port_rst   (unit_port_rst),
     .rec_valid  (rec_valid),
     .rec_data   (rec_data),

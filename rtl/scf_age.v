@@ -8,6 +8,7 @@
 module scf_age (
   input             clk,
   input             rst,
+  input             scan_en,
   output reg        init_done,
   output reg [8:0]  free_stripes,
   input             stripe_open,
@@ -219,6 +220,7 @@ module scf_age (
 
   scf_sram_rf128x64 u_sram (
     .clk       (clk),
+    .scan_en   (scan_en),
     .ren       (read_enable),
     .raddr     (read_stripe[7:1]),
     .rdata     (read_data),

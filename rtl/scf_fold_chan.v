@@ -313,6 +313,7 @@ module scf_fold_chan (
 
   scf_sram_rf64x64 u_sram (
     .clk       (clk),
+    .scan_en   (scan_en),
     .ren       (mem_read),
     .raddr     (entry_tag),
     .rdata     (entry),

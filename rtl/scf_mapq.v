@@ -8,6 +8,7 @@
 module scf_mapq (
   input             clk,
   input             rst,
+  input             scan_en,
   input             port_rst,
 
   input             rec_valid,
@@ -79,6 +80,7 @@ module scf_mapq (
 
   scf_sram_rf128x64 u_sram (
     .clk       (clk),
+    .scan_en   (scan_en),
     .ren       (mem_read),
     .raddr     (read_ptr),
     .rdata     (head_data),

@@ -68,6 +68,7 @@ module scf_progq #(
 
   scf_sram_128x64 u_sram (
     .clk       (clk),
+    .scan_en   (scan_en),
     .ce        (mem_write | mem_read),
     .we        (mem_write),
     .addr      (mem_write ? write_ptr : read_ptr),

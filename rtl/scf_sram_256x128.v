@@ -2,6 +2,7 @@
 
 module scf_sram_256x128 (
   input          clk,
+  input          scan_en,
   input          ce,
   input          we,
   input  [7:0]   addr,
@@ -29,8 +30,20 @@ module scf_sram_256x128 (
     .bist_fail  (bist_fail)
   );
 
+  // Clock gate
+  // The macro takes clock power at every edge, so its clock runs only in cycles with an
+  // access, from the function or from BIST. Shift passes every edge.
+  wire macro_clk;
+
+  scf_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (macro_ce),
+    .test_enable (scan_en),
+    .gclk        (macro_clk)
+  );
+
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (macro_ce),
     .we_in   (macro_we),
     .addr_in (macro_addr),

@@ -2,6 +2,7 @@
 
 module scf_sram_rf64x64 (
   input         clk,
+  input         scan_en,
   input         ren,
   input  [5:0]  raddr,
   output [63:0] rdata,
@@ -33,13 +34,32 @@ module scf_sram_rf64x64 (
     .bist_fail  (bist_fail)
   );
 
-  // Both ports run on the core clock
+  // Clock gates, one a port
+  // Each clock pin takes power at every edge, so it runs only in cycles in which its port
+  // is used, by the function or by BIST. Shift passes every edge.
+  wire read_clk;
+  wire write_clk;
+
+  scf_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (macro_ren),
+    .test_enable (scan_en),
+    .gclk        (read_clk)
+  );
+
+  scf_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (macro_wen),
+    .test_enable (scan_en),
+    .gclk        (write_clk)
+  );
+
   fakeregfile_64x64 u_macro (
-    .rclk      (clk),
+    .rclk      (read_clk),
     .ren_in    (macro_ren),
     .raddr_in  (macro_raddr),
     .rdata_out (rdata),
-    .wclk      (clk),
+    .wclk      (write_clk),
     .wen_in    (macro_wen),
     .waddr_in  (macro_waddr),
     .wdata_in  (macro_wdata),

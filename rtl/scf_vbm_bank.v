@@ -215,6 +215,7 @@ module scf_vbm_bank (
 
   scf_sram_256x128 u_sram (
     .clk       (clk),
+    .scan_en   (scan_en),
     .ce        (sram_ce),
     .we        (sram_we),
     .addr      (sram_addr),
