@@ -108,21 +108,30 @@ foreach keepout $keepouts {
   $keepout setSoft
 }
 
-# Macro clock pins off the tree
+# Macro clock gates off the tree
 # The tree builder gives macros a branch of their own, which clocks them well ahead of the
-# flops around them and costs hundreds of hold buffers on their pins. They are taken off
-# the clock net here and hung on the register tree once it stands.
-set macro_pins {}
+# flops around them and costs hundreds of hold buffers on their pins. Each macro clock pin is
+# driven by its own clock gate from the wrapper, so the gates are taken off the clock net
+# here and hung on the register tree once it stands.
+set macro_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach pin $macro_clock_pins {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    dict lappend macro_pins $inst $iterm
-    $iterm disconnect
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      error "cts: [$inst getName]/$pin is not driven by a clock gate"
+    }
+    set gate [$driver getInst]
+    dict set macro_gates $gate $iterm
+    [$gate findITerm CLK] disconnect
   }
 }
-puts "cts: [dict size $macro_pins] macros off the clock net"
+if {[dict size $macro_gates] != 24} {
+  error "cts: [dict size $macro_gates] macro clock gates, not one for each of the 24 macro clock pins"
+}
+puts "cts: [dict size $macro_gates] macro clock gates off the clock net"
 
 clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root_buffer \
   -max_skew $tree_max_skew -max_slew $tree_max_slew
@@ -189,14 +198,12 @@ while {[llength $nets]} {
 set leaves [dict keys $leaves]
 puts "cts: [llength $leaves] leaf buffers on clk"
 
-# Macro clock pins back on the tree
-# Each macro gets a buffer of its own beside its clock pin, driven from the same net as the
-# leaf buffer nearest to that pin, so it is clocked with the flops around it. The buffer is
-# the leaf's size but at least the middle tree size, since a smallest one behind a register
-# file's two clock pins clocked the age list 60 ps after the flops.
-set count 0
-dict for {inst iterms} $macro_pins {
-  set box [[lindex $iterms 0] getBBox]
+# Macro clock gates back on the tree
+# Each gate is driven from the same net as the leaf buffer nearest to its macro pin, so the
+# pin is clocked with the flops around it, and stands beside the pin at the size that drives it.
+set gate_master [[ord::get_db] findMaster $macro_gate_cell]
+dict for {gate iterm} $macro_gates {
+  set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set nearest ""
@@ -209,21 +216,11 @@ dict for {inst iterms} $macro_pins {
       set best $distance
     }
   }
-  set master [$nearest getMaster]
-  if {[lsearch $tree_buffers [$master getName]] < [lsearch $tree_buffers $macro_buffer_min]} {
-    set master [[ord::get_db] findMaster $macro_buffer_min]
-  }
-  set buffer [odb::dbInst_create $block $master "clkbuf_macro_$count"]
-  [input_iterm $buffer] connect [[input_iterm $nearest] getNet]
-  set net [odb::dbNet_create $block "clknet_macro_$count"]
-  $net setSigType CLOCK
-  [output_iterm $buffer] connect $net
-  foreach iterm $iterms {
-    $iterm connect $net
-  }
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  incr count
+  $gate swapMaster $gate_master
+  [$iterm getNet] setSigType CLOCK
+  [$gate findITerm CLK] connect [[input_iterm $nearest] getNet]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
 }
 global_connect
 detailed_placement

@@ -88,7 +88,10 @@ set tree_root_buffer BUFx16f_ASAP7_75t_L
 set tree_max_skew 20
 set tree_max_slew 45
 set macro_clock_pins {clk rclk wclk}
-set macro_buffer_min BUFx8_ASAP7_75t_L
+
+# Each macro clock pin has a clock gate of its own, which drives the 25 fF pin directly. It
+# is sized up in the tree stage, since the smallest one would clock the macro late.
+set macro_gate_cell ICGx4_ASAP7_75t_L
 
 # The age list's 212 pins face the gather and bank front end, so its pin side keeps the cells
 # further off than the 2 um keep-out.
