@@ -19,6 +19,7 @@ set classes {
   row_gather    {-from cells u_vbm.g_bank*.u_bank.capture_word* -to inputs u_gather.*}
   recheck       {-to inputs u_vbm.rck_hit*}
   macro_inputs  {-to macro_inputs fake*}
+  macro_gates   {-to gate_enables *.u_sram.u_*gate.u_icg}
   west_in       {-from sdc west_inputs}
   west_out      {-to sdc west_outputs}
   east_in       {-from sdc east_inputs}
@@ -42,6 +43,9 @@ proc select {kind pattern} {
     sdc {
       if {![info exists ::$pattern]} { return {} }
       return [set ::$pattern]
+    }
+    gate_enables {
+      return [get_pins -quiet -of_objects [get_cells -quiet $pattern] -filter "name == ENA"]
     }
     macro_inputs {
       set macros [get_cells -quiet -filter "ref_name =~ $pattern" *]
