@@ -268,14 +268,29 @@ module scf_fold_chan (
   wire [6:0] next_after = first_set(search & after_pick);
   wire [6:0] next_any = first_set(search);
   wire       pick_load = grant_stored | ~pick_valid;
+  wire       parked_clk;
+
+  // The parked tags hold their value in most cycles, so they are clocked only to
+  // take a spilled entry or serve one, and in reset.
+  scf_clock_gate u_parked_gate (
+    .clk         (clk),
+    .enable      (rst | grant_stored | stored_now),
+    .test_enable (scan_en),
+    .gclk        (parked_clk)
+  );
+
+  always @(posedge parked_clk) begin
+    if (rst)
+      parked <= 64'd0;
+    else
+      parked <= (parked & ~(grant_stored ? pick_bit : 64'd0)) | stored_bit;
+  end
 
   always @(posedge clk) begin
     if (rst) begin
-      parked <= 64'd0;
       pick_valid <= 1'b0;
       pick_tag <= 6'd0;
     end else begin
-      parked <= (parked & ~(grant_stored ? pick_bit : 64'd0)) | stored_bit;
       if (pick_load) begin
         pick_valid <= next_any[6] | stored_now;
         if (next_after[6])
