@@ -117,6 +117,12 @@ what = "latch"
 names = ["scan_lockup*"]
 reason = "lockup latches where a scan chain passes from ring clock flops to core clock flops"
 
+# Power on the sustained window at most 25% below release 1.0's 101.7 mW, the project's own
+# goal since the macro clock gates
+[[goal]]
+figure = "power_mw"
+max = 76
+
 # Power from the first sustained window of the workload run, which the bench marks
 [power]
 from_ns = "power_from_ns"
