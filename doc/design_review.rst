@@ -302,18 +302,22 @@ Recorded results
      - ``runs/fold_rate.rst``
    * - All twelve bench runs pass, with the figures in *SCF specification*,
        section Rates and latencies
-     - the whole sign-off runs signoff-9 to signoff-11
+     - the whole sign-off runs signoff-9 to signoff-16
      - ``runs/runs.csv``, ``runs/signoff.csv`` and ``runs/signoff_pass.rst``
    * - Routed layout, IR drop, DRC and LVS
-     - route-5 on commit 69821ab, signoff-8 to signoff-11
+     - route-5 on commit 69821ab, signoff-8 to signoff-13; route-6 on commit
+       5d1f172, signoff-14 to signoff-16
      - ``runs/runs.csv``, ``runs/power_grid.rst`` and
        ``runs/signoff_pass.rst``
    * - Hand-off views, timing model, abstract and trial top
-     - ``make handoff-checks`` on route-5, again in signoff-12
+     - ``make handoff-checks`` on route-5, again in signoff-12, and on route-6
      - ``runs/handoff_views.rst``
    * - Critical paths by mode and risk class
-     - paths-2 on route-5
+     - paths-2 on route-5, paths-3 on route-6
      - ``runs/critical_paths.rst``
+   * - Power breakdown, the clock gates and their saving
+     - signoff-11 before, signoff-14 after
+     - ``runs/power.rst``
 
 Open points
 ===========
@@ -345,16 +349,24 @@ feb17d7, layout of route-5). None is a failed check.
   unit invalidated before its stripe closed must not be read back, and a
   unit not invalidated before the stripe's first command must be.
   Invalidations in between may go either way and are not checked.
-* Mutation testing (signoff-9, default draw) catches 30 of 30 and 19 of 20
-  mutants. The survivor, ``look_valid`` stuck at 1 in the term that clears
-  the age list's ``count_pending``, is equivalent in every state reachable
-  from reset: ``make proof`` shows by k-induction that ``count_pending`` is 1
-  only while the lookahead holds a read without a decrement. The sign-off's
-  own prover leaves it undecided, so it stays counted as a survivor. The rate
-  check at the end of ``+test=inv_stream`` has no margin beyond the bench's
-  eight-offer allowance.
+* Mutation testing of release 1.0 (signoff-9, default draw) caught 30 of 30
+  and 19 of 20 mutants. The survivor, ``look_valid`` stuck at 1 in the term
+  that clears the age list's ``count_pending``, is equivalent in every state
+  reachable from reset: ``make proof`` shows by k-induction that
+  ``count_pending`` is 1 only while the lookahead holds a read without a
+  decrement. With the macro clock gates of release 1.1 the sign-off sets the
+  same mutant aside by its own rule, as one that changes only a RAM's idle
+  pins, and draws another, so signoff-14 reads 30 of 30 and 20 of 20. The
+  proof stands for it. The rate check at the end of ``+test=inv_stream`` has
+  no margin beyond the bench's eight-offer allowance.
 * Every path through an SRAM is timed with the macros' typical-only views and
   a 10% derate, so those slacks are estimates (``runs/critical_paths.rst``).
+  The macro clock gates' enables are timed against the gates' own views,
+  which are the kit's characterized cells.
+* The power figure rests on the SRAM views' clock-pin energy, so the saving of
+  the macro clock gates (43.4 mW of 44.0, ``runs/power.rst``) is only as good
+  as those views. The activity comes from one window of one seed without cell
+  delays.
 * The release 1.0 abstract obstructed 990 of its 1,090 signal pins and all
   its supply pins with the block's own shapes. Since release 1.0.1 the pins
   stand 0.072 um clear, and a trial top routes to every pin and across every

@@ -9,13 +9,15 @@ and FTL logic on the west edge, the four flash channels on the east edge and
 the register ring and test controller on the north edge. It routes its own
 flash-channel buses north to south over the block on reserved M7 tracks.
 
-The released layout is that of run route-5 (commit 69821ab, with the park
-buffers of the fold channels, macro clock buffers of at least ``BUFx8`` and
-the fixed outline). Run signoff-8 judged its layout and timing, and the
-whole sign-off run signoff-9 (commit feb17d7) judged it with the bench and
-ended in SIGNOFF PASS. The release runs are named in the README. Every figure below names its run. Where
-a figure rests on the SRAM views, which are characterized at the typical
-corner only, it is marked as an estimate.
+The layout of release 1.1 is that of run route-6 (commit 5d1f172). It has
+release 1.0's RTL and outline, with a clock gate in front of every macro clock
+pin and one on each fold channel's parked tags, and the tree stage hangs the
+macro clock gates on the register tree in place of release 1.0's macro clock
+buffers. The whole sign-off run signoff-14 judged it with the bench and ended
+in SIGNOFF PASS. Releases 1.0 and 1.0.1 have the layout of run route-5, whose
+figures are kept below only where they show what changed. Every figure below
+names its run. Where a figure rests on the SRAM views, which are
+characterized at the typical corner only, it is marked as an estimate.
 
 .. list-table:: Block figures
    :header-rows: 1
@@ -26,22 +28,22 @@ corner only, it is marked as an estimate.
      - Run
    * - Die (the LEF outline)
      - 264.006 x 176.85 um
-     - route-5, signoff-8
+     - route-6, signoff-14
    * - Core, inside a 1.08 um margin
      - 261.846 x 174.69 um
-     - route-5, signoff-8
+     - route-6, signoff-14
    * - Placed cells, buffers included, taps, fillers and macros not counted
-     - 73,299
-     - signoff-8
+     - 73,159
+     - signoff-14
    * - Utilization of the core after routing
      - 53.2%
-     - signoff-8
+     - signoff-14
    * - Signal pins, supply pins
      - 1,090 and 2
-     - route-5
+     - route-6
    * - Signal routing layers
      - M2 to M7, no signal wire on M8 or M9
-     - signoff-8
+     - signoff-14
 
 Hand-off views
 ==============
@@ -72,7 +74,7 @@ session of their own, so no view takes another corner's delays.
        mode.
    * - ``scf.v``
      - The final netlist, with scan chains, lockup latches, BIST and the
-       clock trees.
+       clock trees with their gates.
    * - ``scf_slow.spef``, ``scf_typical.spef``, ``scf_fast.spef``
      - Parasitics of the final layout, for flat timing at the top. The kit
        has one set of extraction rules, so the three files carry the same
@@ -90,7 +92,7 @@ no pin. Positions in the table are the pin centres, in um from the
 south-west corner of the die, so the west and east rows give y and the north
 rows give x.
 
-.. list-table:: Pins by interface (route-5, ``final.def``)
+.. list-table:: Pins by interface (route-6, ``final.def``)
    :header-rows: 1
    :widths: 30 10 8 8 22 22
 
@@ -105,19 +107,19 @@ rows give x.
      - M4
      - 66
      - 87.180
-     - 138.348
+     - 138.060
    * - invalidation (``inv_*``)
      - west
      - M4
      - 20
-     - 114.636
-     - 123.564
+     - 113.868
+     - 120.780
    * - map record (``map_*``)
      - west
      - M4
      - 66
-     - 136.236
-     - 149.196
+     - 136.620
+     - 148.332
    * - channel 0 (``ch0_*``)
      - east
      - M4
@@ -153,8 +155,8 @@ rows give x.
      - north
      - M5
      - 109
-     - 161.868
-     - 181.260
+     - 160.716
+     - 181.356
    * - ``scan_in`` bits 1 to 9 and 12 to 15
      - north
      - M5
@@ -165,7 +167,7 @@ rows give x.
      - north
      - M5
      - 16
-     - 261.324
+     - 261.420
      - 262.860
    * - ``scan_in`` bits 0, 10 and 11
      - north
@@ -174,7 +176,7 @@ rows give x.
      - 262.956
      - 263.148
 
-.. list-table:: Clock, reset and test pins on the north edge (route-5)
+.. list-table:: Clock, reset and test pins on the north edge (route-6)
    :header-rows: 1
    :widths: 24 16 60
 
@@ -186,37 +188,40 @@ rows give x.
      - clock root buffer ``BUFx16f_ASAP7_75t_L``, placed near the centre of
        the die
    * - ``scan_en``
-     - 166.188
+     - 167.436
      - port buffer ``BUFx3_ASAP7_75t_SL``, then a buffer tree to every scan
        flop and clock gate
    * - ``ring_clk``
-     - 172.236
-     - clock root buffer ``BUFx16f_ASAP7_75t_L``, placed about 53 um west of
+     - 171.852
+     - clock root buffer ``BUFx16f_ASAP7_75t_L``, placed about 38 um west of
        the pin
    * - ``rst_n``
-     - 174.924
-     - port buffer ``BUFx3_ASAP7_75t_SL``, then the synchronizer and its
-       test-mode bypass
-   * - ``ring_rst_n``
-     - 175.020
+     - 178.188
      - port buffer ``BUFx3_ASAP7_75t_SL``, then the synchronizer and its
        test-mode bypass
    * - ``test_mode``
-     - 175.308
+     - 179.340
      - port buffer ``BUFx3_ASAP7_75t_SL``
+   * - ``ring_rst_n``
+     - 179.628
+     - port buffer ``BUFx3_ASAP7_75t_SL``, then the synchronizer and its
+       test-mode bypass
 
 Each side is given a region in ``flow/pins.tcl`` and the pin placer orders
 the pins inside it. The west region runs from 2 um above the bank row to the
-top of the core (87.10 to 175.77 um), and the pins take its lower 62.1 um,
+top of the core (87.10 to 175.77 um), and the pins take its lower 61.2 um,
 so the host, invalidation and map pins interleave where their ranges
 overlap. Each channel has its own quarter of the east edge, less 1 um at
 each end, with channel 0 southmost. ``clk`` is fixed at the middle of the
 north edge. The scan pins were placed before the chains were stitched, so
 they sit in the two north corners rather than above their chains, and the
 long scan wires are timed in every mode. The exact place of every bit is in
-the LEF.
+the LEF. Because the placer orders the pins afresh on every netlist, a new
+layout moves them within their regions even where the ports stay the same
+(942 of the 1,092 pins moved between route-5 and route-6), so the top must
+take the pin places from the LEF of the release it integrates.
 
-.. list-table:: Pin shapes and pitch (route-5)
+.. list-table:: Pin shapes and pitch (route-6)
    :header-rows: 1
    :widths: 30 35 35
 
@@ -225,15 +230,15 @@ the LEF.
      - Pitch
    * - west and east, M4
      - 0.084 um into the die, 0.024 um wide
-     - 0.096 um at least (two M4 tracks), 0.41 um on average on the west
+     - 0.096 um at least (two M4 tracks), 0.40 um on average on the west
        edge and 0.21 um within each channel's range
    * - north, M5
      - 0.024 um wide, 0.084 um into the die
-     - 0.096 um at least (two M5 tracks), 0.18 um on average in the ring
+     - 0.096 um at least (two M5 tracks), 0.19 um on average in the ring
        group
    * - ``clk``, M5
      - 0.024 um wide, 0.5 um into the die
-     - alone, 29.9 um from its nearest neighbour
+     - alone, 28.7 um from its nearest neighbour
 
 The east edge is the densest, so the channel buses should reach it from the
 east without turning along the edge. The LEF marks every signal pin, the
@@ -274,29 +279,36 @@ between ``clk`` and ``ring_clk`` at the block's pins.
    * - Driver the block was timed with
      - ``BUFx4_ASAP7_75t_R``
      - ``BUFx4_ASAP7_75t_R``
-   * - Pin load, SS and FF (timing models of route-5)
-     - 13.82 fF and 14.28 fF
-     - 8.86 fF and 9.32 fF
+   * - Pin load, SS and FF (timing models of route-6)
+     - 12.16 fF and 12.61 fF
+     - 6.66 fF and 7.11 fF
 
 Most of each pin load is the wire to the root buffer, which is placed well
-inside the block (11.6 fF on ``clk`` and 6.6 fF on ``ring_clk`` in the
-extraction of route-5), so the top's clock driver must be sized for it. The
-clock jitter that the top delivers at the pins must fit within these
+inside the block (9.9 fF on ``clk`` and 4.4 fF on ``ring_clk`` in the
+hand-off extraction of route-6), so the top's clock driver must be sized for
+it. The clock jitter that the top delivers at the pins must fit within these
 uncertainties. Anything beyond them comes out of the block's slack (under
-Port timing). The narrowest pulse-width margin in the block is 484.5 ps on
-``clk`` at SS (signoff-8). A slower clock slew at the pin is still covered by
-the timing model, whose tables reach 295.9 ps at ``clk`` and 309.6 ps at
-``ring_clk``.
+Port timing). The narrowest pulse-width margin in the block is 482.4 ps on
+``clk`` at SS (signoff-14). A slower clock slew at the pin is still covered
+by the timing model, whose tables reach 302.7 ps at ``clk`` and 313.8 ps at
+``ring_clk`` (route-6).
 
 Clock trees
 -----------
 
-Each tree is balanced over its flops. Each macro has a clock buffer of its
-own beside its clock pins, driven from the same net as the nearest leaf
-buffer and of that leaf's size but at least ``BUFx8_ASAP7_75t_L``, so a macro
-is clocked with the flops around it. The table gives both the project's own
-clock tree check (``scripts/clock_tree.tcl`` in ``make backend-checks``) and
-what sign-off measured.
+Each tree is balanced over its flops. Each of the 24 macro clock pins is
+driven by a clock gate of its own in the SRAM wrapper, enabled by the
+collar's enable of that port (``ce``, or ``ren`` and ``wen`` on the register
+files), so a macro is clocked only in the cycles that read or write it, in
+functional use and in BIST alike. In shift, ``scan_en`` on the gate's test
+enable passes every edge. The tree stage hangs each of these gates on the
+net of the leaf buffer nearest to its pin, beside the pin and swapped to
+``ICGx4_ASAP7_75t_L``, where release 1.0 had a ``BUFx8_ASAP7_75t_L`` macro
+clock buffer, so the macro is still clocked with the flops around it. Each
+fold channel's 64-bit ``parked`` register also sits behind a gate of its
+own. The table gives both the project's own clock tree check
+(``scripts/clock_tree.tcl`` in ``make backend-checks``) and what sign-off
+measured.
 
 .. list-table:: Clock trees
    :header-rows: 1
@@ -311,83 +323,93 @@ what sign-off measured.
      - 10,926
      - 10,926
      -
-     - route-5, own check
+     - route-6, own check
    * - ``clk`` insertion delay to the flops, mean
-     - 257.9 ps
-     - 149.9 ps
+     - 254.4 ps
+     - 147.2 ps
      -
-     - route-5, own check
+     - route-6, own check
    * - ``clk`` insertion delay, earliest to latest flop
-     - 245.4 to 275.8 ps
-     - 140.9 to 167.7 ps
+     - 240.9 to 272.7 ps
+     - 138.5 to 156.5 ps
      -
-     - route-5, own check
+     - route-6, own check
    * - ``clk`` skew over the flops
-     - 30.4 ps
-     - 26.8 ps
+     - 31.8 ps
+     - 18.0 ps
      - 50 ps
-     - route-5, own check
+     - route-6, own check
    * - ``clk`` at the 24 macro clock pins, from the flops' mean
-     - -4.3 to +26.9 ps
-     - -1.9 to +16.3 ps
+     - +11.8 to +32.1 ps
+     - +7.0 to +16.8 ps
      - 60 ps
-     - route-5, own check
+     - route-6, own check
    * - ``ring_clk`` flops and lockup latches
      - 139
      - 139
      -
-     - route-5, own check
+     - route-6, own check
    * - ``ring_clk`` insertion delay to the flops, mean
-     - 120.8 ps
-     - 70.7 ps
+     - 130.0 ps
+     - 77.8 ps
      -
-     - route-5, own check
+     - route-6, own check
    * - ``ring_clk`` insertion delay, earliest to latest flop
-     - 112.8 to 122.2 ps
-     - 65.4 to 71.8 ps
+     - 125.9 to 132.8 ps
+     - 74.7 to 79.2 ps
      -
-     - route-5, own check
+     - route-6, own check
    * - ``ring_clk`` skew over the flops
-     - 9.5 ps
-     - 6.5 ps
+     - 6.9 ps
+     - 4.5 ps
      - 50 ps
-     - route-5, own check
+     - route-6, own check
    * - ``clk`` mean arrival at the 889 port registers
-     - 258.9 ps
-     - 151.1 ps
+     - 256.1 ps
+     - 148.7 ps
      -
-     - signoff-8
+     - signoff-14
    * - ``clk`` spread of the port registers from that mean
-     - 11.1 ps
-     - 7.5 ps
+     - 13.7 ps
+     - 8.3 ps
      - 55.6 ps
-     - signoff-8
+     - signoff-14
    * - ``ring_clk`` mean arrival at the 104 port registers
-     - 121.4 ps
-     - 71.2 ps
+     - 130.6 ps
+     - 78.7 ps
      -
-     - signoff-8
+     - signoff-14
    * - ``ring_clk`` spread of the port registers from that mean
-     - 5.9 ps
-     - 4.0 ps
+     - 3.3 ps
+     - 3.5 ps
      - 250 ps
-     - signoff-8
+     - signoff-14
    * - Clock skew, as sign-off measures it
-     - 29.3 ps
+     - 30.8 ps
      -
      -
-     - signoff-8
+     - signoff-14
    * - Worst slew at a clock pin, at TT
-     - 32.4 ps
+     - 31.5 ps
      -
      - 60 ps
-     - signoff-8
+     - signoff-14
 
 The top balances its registers that talk to the block against the mean
-arrival at the block's port registers, 258.9 ps after the ``clk`` pin at SS
-and 151.1 ps at FF. The timing model carries the insertion delay of both
+arrival at the block's port registers, 256.1 ps after the ``clk`` pin at SS
+and 148.7 ps at FF. The timing model carries the insertion delay of both
 trees as clock tree paths, so a top that times with the model sees it
 without further setting.
+
+Because the macro clocks run only when a macro is accessed, the block's
+supply current now follows its traffic. The clock pin's load does not change
+with it, since the gates sit behind the tree, but the macro clock pins, which
+the SRAM views charge 2.4 mW each at 900 MHz and TT whether enabled or not
+(signoff-11, ``runs/power.rst``), can switch on and off from one cycle to the
+next. Between an idle block and one that accesses every macro in every cycle
+the difference is up to 58 mW, which release 1.0 drew at all times. The top's
+supply grid and decoupling must take that step, and a power estimate of the
+block must use its activity (see Power). In shift every macro is clocked.
 
 Resets
 ======
@@ -444,7 +466,8 @@ The top must deliver inputs and take outputs within them.
 
 Every output comes from a flop through a port buffer and every input goes to
 a flop through a port buffer, except ``map_ready``, which drives the enable of
-the map output register and the map queue's read enable inside the 633 ps.
+the map output register, the map queue's read enable and the enable of the
+clock gate of the queue's read port inside the 633 ps.
 The block is timed for hold with zero external delay. ``ring_node_id`` is a
 static strap and must not change while the ring is out of reset. ``scan_en``
 and ``test_mode`` are held by case analysis in the functional and BIST
@@ -454,7 +477,7 @@ every other port keeps its functional budget in ns. The block is timed with a
 ``BUFx4_ASAP7_75t_R`` driving every input, the clocks included, and 5 fF on
 every output.
 
-.. list-table:: Slack at the ports (route-5, sign-off extraction)
+.. list-table:: Slack at the ports (route-6, sign-off extraction)
    :header-rows: 1
    :widths: 28 14 42 16
 
@@ -463,38 +486,42 @@ every output.
      - Worst path
      - Run
    * - Input setup, SS, ``func``
-     - +96.7 ps
-     - ``map_ready`` to ``u_mapq.stored[7]``, second to the internal worst
-       setup path (+90.3 ps in the gather extractor)
-     - paths-2
+     - +42.6 ps
+     - ``map_ready`` to ``u_mapq.stored[6]``, which is also the block's
+       worst setup path
+     - signoff-14
    * - Output setup, SS, ``func``
-     - +298.7 ps
-     - ``u_age.close_held[0]`` to ``scan_out[4]``, and +309.7 ps on the
-       channel ports (``ch2_cmd[35]``)
-     - signoff-8
+     - +250.2 ps
+     - ``u_mapq.u_sram.u_collar.bist_addr[6]`` to ``scan_out[0]``, and
+       +299.1 ps on the channel ports (``ch0_cmd[9]``, run paths-3)
+     - signoff-14
    * - Output hold, FF
-     - +47.0 ps
-     - ``u_fold.g_chan[1].u_chan.cmd_fields[21]`` to ``ch1_cmd[21]``
-     - signoff-8
+     - +42.3 ps
+     - ``g_progq[2].u_progq.prog_desc[23]`` to ``ch2_prog_desc[23]``
+     - signoff-14
    * - Hold at FF, every mode, ports and internal paths
-     - +12.5 ps
-     - internal, ``g_progq[0].u_progq.buffer_1[30]`` to ``buffer_0[24]``
+     - +12.3 ps
+     - internal, ``g_progq[0].u_progq.read_pending`` to ``read_ptr[0]``
        (scan input)
-     - signoff-8
+     - signoff-14
    * - Output setup, SS, ``shift``
-     - +5,365.5 ps
-     - ``u_age.close_held[0]`` to ``scan_out[4]``
-     - signoff-8
+     - +5,316.9 ps
+     - ``u_mapq.u_sram.u_collar.bist_addr[6]`` to ``scan_out[0]``
+     - signoff-14
 
-The ring crossing inside the block is bounded to one ``clk`` period
-(1,111 ps) in both directions in the functional and BIST modes, and in shift
-the two clocks are timed together. Sign-off (signoff-8) timed setup and hold
-of every mode at SS (0.63 V, 100 C), TT and FF, with 5% OCV on cells and nets
-and 10% on the SRAM macros, and found no negative slack. The input setup row
-comes from the critical path report of route-5 (run paths-2), which times the
-same netlist with sign-off's own extraction and matches its worst slacks. A
-path through a macro is timed with the macro's typical-only view, so its
-slack is an estimate.
+The ring crossing inside the block is bounded to one ``clk`` period (1,111
+ps) in both directions in the functional and BIST modes, and in shift the two
+clocks are timed together. Sign-off (signoff-14) timed setup and hold of
+every mode at SS (0.63 V, 100 C), TT and FF, with 5% OCV on cells and nets
+and 10% on the SRAM macros, and found no negative slack. The channel port
+figure comes from the critical path report of route-6 (run paths-3), which
+times the same netlist with sign-off's own extraction and matches its worst
+slacks. On route-5 the worst input setup was +96.7 ps from the same pin into
+the same count (run paths-2). Of the 54 ps it lost, 53 ps went to a third
+hold buffer on the ``map_ready`` branch (``runs/critical_paths.rst``), so the
+block has little margin beyond the 445 ps budget on that pin. A path through
+a macro is timed with the macro's typical-only view, so its slack is an
+estimate.
 
 Timing model and flat timing
 ============================
@@ -523,13 +550,20 @@ The models leave out the following:
 The models suit floorplanning and timing closure of the top. For its
 sign-off, the top should time the block flat with ``scf.v`` and the SPEF of
 each corner, and it must do so for the ``bist`` and ``shift`` modes and for
-hold at FF. The block's own hold margin is only 12.5 ps, and a flat run also
+hold at FF. The block's own hold margin is only 12.3 ps, and a flat run also
 shows the top's clock skew into the block's port registers directly. How
 closely the models follow flat timing, and the check of the abstract against
 the layout, are given in the hand-off record (``runs/handoff_views.rst``). On
-route-5 the models follow flat timing within 3.9 ps in every port group at
-every corner, once the clock arrival at the block's reference register is
-added to their port delays.
+route-6 the models follow flat timing within 3.0 ps in every port group at
+every corner (``make handoff-checks``), once the clock arrival at the block's
+reference register is added to their port delays.
+
+Every macro clock and several register groups sit behind clock gates
+(``ICGx*`` cells). The kit's views of these cells pass the clock from CLK to
+GCLK only under a condition on the enable and the test enable, and a timer
+that reads them as they are loses the gated clocks in ``shift``, every macro
+clock among them. Sign-off reads the views without that condition, and a top
+that times the block flat must do the same.
 
 Routing over the block
 ======================
@@ -539,7 +573,7 @@ and M9 for power only. A third of the M7 tracks are kept free for the top's
 flash-channel buses, 64 tracks of every 192. M7 runs north-south at a 64 nm
 pitch, so the buses cross the block from the north to the south edge.
 
-.. list-table:: Reserved M7 bands (route-5)
+.. list-table:: Reserved M7 bands (route-6)
    :header-rows: 1
    :widths: 40 60
 
@@ -570,7 +604,11 @@ router violation, and no top wire lies over the block on M1 to M7 outside the
 bands and the pins. The top's M9 straps were laid over the 22 supply pins
 without meeting an obstruction, but no top supply grid, via or drop was tried.
 The trial and the failure of the release 1.0 abstract in it are described in
-the hand-off record (``runs/handoff_views.rst``).
+the hand-off record (``runs/handoff_views.rst``). The abstract of route-6,
+whose pins have moved, passes the same trial in ``make handoff-checks`` with
+the same margin: all 1,090 pin nets and 22 bus nets routed, no router
+violation, no top wire over the block outside the bands and the pins, and
+none of the 22 top M9 straps over an obstruction.
 
 Power
 =====
@@ -578,7 +616,7 @@ Power
 The block has one supply domain. Its power pins are the M9 straps of
 ``VDD`` and ``VSS``, which the top connects from its own grid or bumps.
 
-.. list-table:: Power pins (route-5)
+.. list-table:: Power pins (route-6)
    :header-rows: 1
    :widths: 20 80
 
@@ -615,7 +653,7 @@ corner's power on the sustained workload, adds 2.0 mW on each 256x128 macro
 and 1.0 mW on each other macro (26 mW in all), and holds each of the 11 M9
 straps of a net at the supply over its whole length.
 
-.. list-table:: Static IR drop (signoff-8)
+.. list-table:: Static IR drop (signoff-14)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -623,53 +661,55 @@ straps of a net at the supply over its whole length.
      - ``VDD``
      - ``VSS``
    * - Worst drop
-     - 1.16% (8.09 mV)
-     - 1.08% (7.58 mV)
+     - 0.93% (6.51 mV)
+     - 0.92% (6.46 mV)
    * - Where
-     - map queue macro ``u_mapq.u_sram.u_macro``, at (25.29, 154.13) um
-     - map queue macro, at (25.29, 153.74) um
+     - clock leaf buffer ``clkbuf_leaf_4_clk``, at (233.93, 53.19) um
+     - the same buffer, at (233.93, 52.92) um
    * - Limit for the block
      - 2.5% (17.5 mV)
      - 2.5% (17.5 mV)
    * - Left of the limit
-     - 1.34% (9.41 mV)
-     - 1.42% (9.92 mV)
+     - 1.57% (10.99 mV)
+     - 1.58% (11.04 mV)
 
 The top's own drop up to the M9 pins adds to the block's. A top that feeds
 the straps at points (bumps or a coarser grid) adds its drop along the
 straps too. Where the chip holds the same 2.5% from its bumps to every cell,
 the top's part must stay within what the block leaves, the last row of the
 table. The drop was not checked at SS or FF, and it rests on the macros'
-estimated power, so it is an estimate too.
+estimated power, so it is an estimate too. On route-5 the worst drop was
+1.16% on ``VDD`` and 1.08% on ``VSS`` (signoff-8), at the map queue macro,
+whose clock is now held still through the whole workload window.
 
-.. list-table:: Power on the sustained workload (TT, ``func``, layout of route-5)
+.. list-table:: Power on the sustained workload (TT, ``func``, in mW)
    :header-rows: 1
    :widths: 52 24 24
 
    * - Part
-     - Power
-     - Run
+     - route-6 (signoff-14)
+     - release 1.0, route-5 (signoff-11)
    * - Total
-     - 101.7 mW
-     - signoff-9
+     - 57.68
+     - 101.67
    * - SRAM macros, their Liberty power
-     - 60.7 mW
-     - signoff-9
+     - 17.24
+     - 60.67
    * - SRAM macros, the specification's 2.0 and 1.0 mW per macro
-     - 26.0 mW
-     - signoff-9
+     - 26.00
+     - 26.00
    * - Sequential cells
-     - 7.1 mW
-     - signoff-9
-   * - Clock network
-     - 3.5 mW
-     - signoff-9
+     - 6.86
+     - 7.12
+   * - Clock network, with the clock gates
+     - 3.24
+     - 3.53
    * - Combinational cells
-     - 4.3 mW
-     - signoff-9
+     - 4.34
+     - 4.35
    * - Leakage, part of the above
-     - 2.37 mW
-     - signoff-9
+     - 2.36
+     - 2.37
 
 The workload is the first sustained window of the testbench's workload run
 (one host unit a cycle, one invalidation every two cycles, one fold a cycle),
@@ -678,6 +718,20 @@ from a simulation without cell delays, so glitch power is left out, and the
 macro power is an estimate because the macros' views are typical only. The
 earlier figure of 99.9 mW (signoff-6, route-4) averaged the whole run, idle
 stretches included.
+
+Nearly all of the difference comes from the macro clock gates. The kit's SRAM
+views charge each macro clock pin at every edge, enabled or not, so the 24
+pins took 58.06 mW in release 1.0 (signoff-11, ``runs/power.rst``). Gated,
+they take 14.62 mW on the same window, because each pin is now clocked only
+in the cycles that access its port: about 24% of the cycles on the banks, 25
+to 83% on the fold channels' register files, 44% on the age list, and none on
+the program queues and the map queue, which the window never accesses. The
+gates on the fold channels' parked tags take another 0.26 mW off the
+registers, and the 85 clock gates of the block take 0.13 mW themselves. These
+splits come from the sign-off run's own per-instance power of signoff-14
+(``scripts/power_breakdown.py``). A workload that accesses the macros more
+often draws more, up to about release 1.0's figure when every port is
+accessed in every cycle.
 
 Test
 ====
@@ -729,7 +783,7 @@ flop, and both clocks can be pulsed together in shift. Every scan flop
 passes its bit on through its inverting output, so a chain of odd length
 returns its input inverted.
 
-.. list-table:: Scan chains (route-5, ``scan_chains.txt`` and ``final.v``)
+.. list-table:: Scan chains (route-6, ``scan_chains.txt`` and ``final.v``)
    :header-rows: 1
    :widths: 10 14 9 20 29 18
 
@@ -755,19 +809,19 @@ returns its input inverted.
      - bit 9
      - 691
      - ``ring_clk``, then ``clk``
-     - ``scan_lockup_9_0``, after 80 ``ring_clk`` flops
+     - ``scan_lockup_9_0``, after 35 ``ring_clk`` flops
      - inverted
    * - 10
      - bit 10
      - 691
      - ``ring_clk``, then ``clk``
-     - ``scan_lockup_10_0``, after 55 ``ring_clk`` flops
+     - ``scan_lockup_10_0``, after 63 ``ring_clk`` flops
      - inverted
    * - 11
      - bit 11
      - 691
      - ``ring_clk``, then ``clk``
-     - ``scan_lockup_11_0``, after 1 ``ring_clk`` flop
+     - ``scan_lockup_11_0``, after 38 ``ring_clk`` flops
      - inverted
    * - 12 to 15
      - bits 12 to 15
@@ -778,9 +832,9 @@ returns its input inverted.
 
 The chains hold 11,062 flops, 136 of them on ``ring_clk``. No chain ends on
 the first stage of a synchronizer, and every clock gate takes ``scan_en`` on
-its test enable, so every flop shifts. A shift simulation of the route-5
-netlist (``make backend-checks``) moved 700 bits through each of the 16
-chains with none wrong or unknown.
+its test enable, so every flop shifts and every macro is clocked in shift. A
+shift simulation of the route-6 netlist (``make backend-checks``) moved 700
+bits through each of the 16 chains with none wrong or unknown.
 
 A shift goes as follows, as ``scripts/scan_shift_tb.sv`` does it.
 
@@ -804,7 +858,9 @@ Memory BIST
 BIST runs March C- on all 18 macros at once at the functional ``clk``, and
 is started and read over the register ring (``BIST_CONTROL``,
 ``BIST_STATUS`` and ``BIST_FAIL`` in *SCF register map*). The ``bist`` mode
-times it at 900 MHz with the collars in place. The flits below are those of
+times it at 900 MHz with the collars in place. A collar's port enable also
+opens the macro's clock gate, so BIST clocks each macro in the cycles it
+accesses, as functional traffic does. The flits below are those of
 a node strapped to ``ring_node_id`` = 5.
 
 #. Run both clocks at their functional periods, with the core out of reset.
@@ -832,13 +888,13 @@ clears the fail bits and runs BIST again.
      - Run
    * - Cycles from start to done
      - 2,564 (2.85 us)
-     - signoff-9, bench (clean run and both stuck-bit runs)
+     - signoff-14, bench (clean run and both stuck-bit runs)
    * - Limit
      - under 20,000
      -
    * - Setup slack at SS, ``bist`` mode
-     - +90.3 ps
-     - signoff-8
+     - +64.7 ps
+     - signoff-14
 
 Simulation models
 =================

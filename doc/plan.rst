@@ -84,6 +84,16 @@ so bank 3's macro is ``u_vbm.g_bank[3].u_bank.u_sram.u_macro``. The two reset
 synchronizers are ``u_rst_sync`` (``clk``) and ``u_ring_rst_sync``
 (``ring_clk``).
 
+Each SRAM wrapper also holds a clock gate for every clock pin of its macro:
+``u_clock_gate`` in the single-port wrappers, and ``u_read_gate`` and
+``u_write_gate`` in the register-file wrappers. A gate is enabled by the
+collar's output for its port (``ce``, or ``ren`` and ``wen``), so every
+functional and every BIST access opens it, and ``scan_en`` on its test enable
+passes every edge in shift. The kit's SRAM views charge clock power at every
+edge, enabled or not, and a macro that is not accessed in a cycle needs no
+edge, because its read data holds until the next read. The wrappers take
+``scan_en`` for the gates.
+
 Addresses and stripes
 =====================
 
@@ -533,8 +543,8 @@ parks, the pipeline never idles while a sampled completion is waiting and the
 map queue has room. A cycle without a record is then always a cycle in which no
 completion is waiting anywhere in the block.
 
-The park buffer replaced a single park register after the RTL freeze, and it is
-the one RTL change made since commit 857a003. That register wrote every parked
+The park buffer replaced a single park register after the RTL freeze, and it was
+the first RTL change made since commit 857a003. That register wrote every parked
 LBA into the memory in the next cycle, ahead of any issue write, so each park
 held its channel's issue register for a cycle and its entry could be served
 only two cycles after it parked. The fold rate then missed its limit on 6 of 20
@@ -783,7 +793,10 @@ between.
 * In-flight and map queue reads land in a flop before any other logic.
 
 No functional path into or out of an SRAM has a timing exception in any
-mode, and the BIST paths are timed at 900 MHz with the collars in place.
+mode, and the BIST paths are timed at 900 MHz with the collars in place. The
+enables of the macro clock gates are timed like any other path: the collar's
+port enable reaches the gate's latch before the rising edge, with no
+exception in any mode.
 
 After global placement (run place-1, commit 5cc6c62) the block met the period
 at the slow corner with ideal clocks, with a worst slack of +12.3 ps. The worst
@@ -985,11 +998,15 @@ maximum width.
 
 Static IR drop is held to 2.5% per rail, 17.5 mV at the nominal 0.7 V, with
 2.0 mW on each 256x128 macro and 1.0 mW on each other macro (26 mW of macro
-load in all). On the sustained workload the block draws 101.7 mW (signoff-11).
-Of that, 26.0 mW is the fixed macro load above, 60.7 mW is the macros' own
-Liberty power, almost all of it charged on their clock pins at every edge, and
-15.0 mW is the logic. A 64x64 register file then draws about 6 mW in 8.36 by
-28 um, so the macros set the drop, and their grid is the densest. The
+load in all). In release 1.0 the block drew 101.7 mW on the sustained workload
+(signoff-11). Of that, 26.0 mW was the fixed macro load above, 60.7 mW the
+macros' own Liberty power, almost all of it charged on their clock pins at
+every edge, and 15.0 mW the logic (``runs/power.rst``). With the macro clock
+gates of release 1.1 the block draws 57.7 mW (signoff-14): the same 26.0 mW
+of fixed load, 17.2 mW in the macros and 14.4 mW of logic. The
+project's own goal is 76 mW, 25% below release 1.0. Even so, a 64x64 register
+file with the fixed load draws 2 to 4 mW in 8.36 by 28 um, so the macros set
+the drop, and their grid is the densest. The
 sign-off run signoff-4 reads 1.16% on VDD and 1.08% on VSS, worst at the map
 queue (``runs/power_grid.rst``).
 
@@ -1056,9 +1073,10 @@ The planned size is therefore corrected to the trial count at W = 4: 57,986
 cells, 29% above the first plan's 45,000. The bitmap (about 14,800 over its
 budget) and the fold engine with the queues (about 3,200 over) hold the
 excess. Every comparison of the block's size is made against this figure.
-The park buffer, the one RTL change after freeze, adds 2,455 cells in trial
+The park buffer, the first RTL change after freeze, adds 2,455 cells in trial
 synthesis (*Fold engine and record pipeline*), and the sign-off netlist of
 release 1.0 has 61,282 cells, 5.7% above the corrected plan (signoff-11).
+The clock gates of release 1.1 bring it to 61,700, 6.4% above (signoff-14).
 
 Verification
 ============
@@ -1228,7 +1246,16 @@ RTL freeze
 The RTL is frozen from commit 857a003, after the bench passed with 99.8% line
 and 99.4% branch coverage and both mutant bars. A later RTL change needs a
 reason from a report, a review or a failing test, and the commit that makes
-it says which. The one change since is the fold engine's park buffer
-(commit 69821ab), made because the sustained fold rate missed one record a
-cycle on several traffic seeds, as *Rates and latencies* shows. The outline
-of the freeze-time netlist stays fixed.
+it says which. Two changes have been made since. The fold engine's park
+buffer (commit 69821ab) was made because the sustained fold rate missed one
+record a cycle on several traffic seeds, as *Rates and latencies* shows. The
+clock gates of release 1.1 (commits a0ca41a and 5d1f172) were made because the
+power breakdown of release 1.0 (``runs/power.rst``) put 58.1 of the cells'
+75.7 mW on the 24 macro clock pins, which are accessed in 0 to 83% of the
+window's cycles, and showed each fold channel's 64-bit ``parked`` vector
+changing in at most 14% of them. The vector is now clocked only in a cycle
+that spills an entry into the memory, serves a stored one, or resets. The
+other wide ungated registers change too often, or sit in the extractor's
+critical rank logic, for a gate to pay: the breakdown gives at most 2.0 mW for
+the twenty largest groups, and 0.2 mW for smaller clock buffers, which were
+left as they are. The outline of the freeze-time netlist stays fixed.

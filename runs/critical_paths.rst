@@ -8,7 +8,8 @@ class that the specification names as a timing risk. The figures are of run ``pa
 ``signoff-8`` (``SIGNOFF_DIR=build/r5/so_layout``), five sessions in 212 seconds, two at a
 time. The script writes its report to ``checks/critical_paths.txt`` in the flow folder, with
 each session's reports beside it. Figures of ``route-4`` (run ``paths-1``) are kept where they
-show what changed.
+show what changed. The layout of ``route-6``, with the macro clock gates, is covered in its own
+section below (run ``paths-3``).
 
 The script times the final netlist (``final.v``) with the sign-off run's own extraction
 (``parasitics/SS.spef`` and ``FF.spef`` of the sign-off folder) and the mode SDCs, one mode and
@@ -220,6 +221,145 @@ first, at 1,044.5 ps. From the paths above we would try the following, in that o
 Hold does not depend on the period. The 12.5 ps scan hops between clock gates and the 13.5 ps
 ring inputs stay as they are.
 
+Route-6: the macro clock gates
+------------------------------
+
+Run ``paths-3`` is the same report on the layout of run ``route-6`` (commit 5d1f172), in which
+every macro clock pin is driven by a clock gate of its own and each fold channel's ``parked``
+register sits behind a gate. It ran ``scripts/critical_paths.tcl`` with the sign-off folder of
+run ``signoff-14`` (``SIGNOFF_DIR=build/p2/signoff``), five sessions in 242 seconds. The script
+now has the class ``macro_gates``, the enable pins (ENA) of the 24 clock gates in the SRAM
+wrappers (``*.u_sram.u_*gate.u_icg``). Each session's worst slack again equals sign-off's to
+0.001 ps::
+
+    Worst slack of each session, against sign-off (build/p2/signoff/report.json)
+    mode   check        here   sign-off difference
+    func   setup      42.645     42.645     +0.000
+    bist   setup      64.744     64.744     +0.000
+    func   hold       12.343     12.343     +0.000
+    bist   hold       12.343     12.343     +0.000
+    shift  hold       12.343     12.343     +0.000
+
+=====  =====  =================  =================
+Mode   Check  route-5 (paths-2)  route-6 (paths-3)
+=====  =====  =================  =================
+func   setup  90.327 ps          42.645 ps
+bist   setup  90.327 ps          64.744 ps
+func   hold   12.453 ps          12.343 ps
+bist   hold   12.453 ps          12.343 ps
+shift  hold   12.453 ps          12.343 ps
+=====  =====  =================  =================
+
+The worst setup path is no longer the extractor's block count but the map port's ready, from
+the pin into the map queue's count::
+
+    Startpoint: map_ready (input port clocked by clk)
+    Endpoint: u_mapq.stored[6]$_DFF_P_
+        278.258 ^ u_vbm.g_bank[7].u_bank.g_slot[1].word[122]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+        723.258 v input external delay
+        745.639 v input6878/Y (BUFx3_ASAP7_75t_SL)
+        786.471 v hold9818/Y (BUFx4_ASAP7_75t_R)
+        827.180 v hold9819/Y (BUFx4_ASAP7_75t_R)
+        857.123 v _068570_/Y (OR2x2_ASAP7_75t_SL)
+        902.680 v hold13036/Y (BUFx4_ASAP7_75t_R)
+       1222.446 v _093320_/SN (FAx1_ASAP7_75t_SL)
+       1237.674   data arrival time
+       1280.319   data required time
+         42.645   slack (MET)
+
+Against the same path of ``route-5`` (``map_ready`` to ``stored[7]``, 96.7 ps) it lost 54.0 ps,
+and 53.0 ps of that is one more hold buffer. Hold repair left three on the branch, two before
+the OR2 as on ``route-5`` and a third after it, 127.1 ps together against 74.1 ps. The rest
+nearly cancels. The count logic of the new netlist is 12.4 ps faster in all, although its
+ripple of seven full adder carries takes 262.9 ps (228.4 ps on ``route-5``). Against that, the
+final NOR2 gives a rising D whose setup time is 12.6 ps longer, and the capture flop is clocked
+3.9 ps earlier, 42.3 ps ahead of the reference register.
+
+=============================================  =======================  =======================
+Part of the path                               route-5 (``stored[7]``)  route-6 (``stored[6]``)
+=============================================  =======================  =======================
+reference register clock, start of the 445 ps  278.7 ps                 278.3 ps
+pin and input buffer                           25.1 ps                  22.4 ps
+hold buffers                                   74.1 ps (two)            127.1 ps (three)
+count logic to the D pin                       377.3 ps                 364.9 ps
+capture clock, after the edge                  239.8 ps                 235.9 ps
+library setup time                             20.6 ps                  33.2 ps
+slack                                          96.7 ps                  42.6 ps
+=============================================  =======================  =======================
+
+The block count (``u_gather.fetch_bits[64]`` to ``count_block[16]``) is now the worst path of
+``bist`` and the third of ``func``, at 64.7 ps against 90.3 ps. Its cells differ in the new
+netlist, and its clock to data grew from 943 to 973 ps. In ``bist`` the worst west input is
+``inv_valid`` at 143.8 ps, and ``map_ready`` does not limit. So the limit on the clock is now a
+port path whose budget is fixed in picoseconds, where on ``route-5`` it was the extractor's
+internal logic. The worst hold path, in every mode, is a scan hop in the program queue of
+channel 0 (``read_pending`` to ``read_ptr[0]``, 12.3 ps), between two flops on the same leaf
+buffer with no logic between them.
+
+Setup at the slow corner, worst of ``func`` and ``bist``, with ``route-5`` (paths-2) for
+comparison. The two rows of ``macro gates`` are the worst path of each mode.
+
+=============  ==========  ==========  ====  ====  ====================================================  ========================================================
+Class          route-6     route-5     Mode  SRAM  Startpoint                                            End pin
+=============  ==========  ==========  ====  ====  ====================================================  ========================================================
+bank read      93.0 ps     109.2 ps    func  yes   ``u_vbm.g_bank[3].u_bank.u_sram.u_macro``             ``u_vbm.rck_hit/D``
+row to gather  512.5 ps    453.7 ps    func        ``u_vbm.g_bank[4].u_bank.capture_word[17]``           ``u_gather.fetch_bits[12]/D``
+recheck        93.0 ps     145.9 ps    func  yes   ``u_vbm.g_bank[3].u_bank.u_sram.u_macro``             ``u_vbm.rck_hit/D``
+macro inputs   160.4 ps    132.6 ps    both  yes   ``u_vbm.g_bank[6].u_bank.u_sram.u_collar.bist_data``  ``u_vbm.g_bank[6].u_bank.u_sram.u_macro/wd_in[5]``
+macro gates    201.0 ps                func        ``map_ready``                                         ``u_mapq.u_sram.u_read_gate.u_icg/ENA``
+macro gates    234.7 ps                bist        ``u_vbm.g_bank[3].u_bank.read_inv``                   ``u_vbm.g_bank[3].u_bank.u_sram.u_clock_gate.u_icg/ENA``
+west in        42.6 ps     96.7 ps     func        ``map_ready``                                         ``u_mapq.stored[6]/D``
+west out       277.8 ps    329.9 ps    func        ``u_alloc.host_ready``                                ``host_ready``
+east in        256.4 ps    250.3 ps    func        ``ch1_cpl[63]``                                       ``u_fold.g_chan[1].u_chan.cpl_prog/D``
+east out       299.1 ps    309.7 ps    func        ``u_fold.g_chan[0].u_chan.cmd_fields[9]``             ``ch0_cmd[9]``
+ring in        2,642.7 ps  2,564.3 ps  func        ``ring_in[27]``                                       ``u_ring.in_flit[27]/D``
+ring out       2,689.2 ps  2,675.0 ps  func        ``u_ring.out_flit[33]``                               ``ring_out[33]``
+test in        323.8 ps    344.1 ps    func        ``scan_in[14]``                                       ``g_progq[3].u_progq.write_ptr[6]/SI``
+test out       250.1 ps    298.7 ps    func        ``u_mapq.u_sram.u_collar.bist_addr[6]``               ``scan_out[0]``
+=============  ==========  ==========  ====  ====  ====================================================  ========================================================
+
+Hold at the fast corner, equal in the three modes in every class (the recheck has no timed path
+in ``bist``).
+
+=============  ========  ========  ====  =======================================================  ========================================================
+Class          route-6   route-5   SRAM  Startpoint                                               End pin
+=============  ========  ========  ====  =======================================================  ========================================================
+bank read      200.3 ps  189.5 ps  yes   ``u_vbm.g_bank[6].u_bank.u_sram.u_macro``                ``u_vbm.g_bank[6].u_bank.pending_word[86]/D``
+row to gather  25.3 ps   37.2 ps         ``u_vbm.g_bank[6].u_bank.capture_word[78]``              ``u_gather.fetch_bits[118]/D``
+recheck        62.1 ps   51.6 ps         ``u_vbm.g_bank[5].u_bank.read_rck``                      ``u_vbm.rck_hit/D``
+macro inputs   16.5 ps   15.7 ps   yes   ``g_progq[1].u_progq.u_sram.u_collar.bist_addr[5]``      ``g_progq[1].u_progq.u_sram.u_macro/addr_in[5]``
+macro gates    100.6 ps                  ``u_fold.g_chan[3].u_chan.u_sram.u_collar.bist_access``  ``u_fold.g_chan[3].u_chan.u_sram.u_read_gate.u_icg/ENA``
+west in        23.0 ps   26.5 ps         ``inv_unit[10]``                                         ``u_vbm.inv_held_unit[10]/D``
+west out       54.2 ps   58.6 ps         ``u_mapq.map_data[5]``                                   ``map_data[5]``
+east in        13.2 ps   19.7 ps         ``ch3_cpl[37]``                                          ``u_fold.g_chan[3].u_chan.read_tag[5]/D``
+east out       42.3 ps   47.0 ps         ``g_progq[2].u_progq.prog_desc[23]``                     ``ch2_prog_desc[23]``
+ring in        12.5 ps   13.5 ps         ``ring_in[23]``                                          ``u_ring.in_flit[23]/D``
+ring out       46.6 ps   48.5 ps         ``u_ring.out_valid``                                     ``ring_out_valid``
+test in        21.9 ps   19.3 ps         ``scan_in[15]``                                          ``g_progq[3].u_progq.buffer_1[62]/SI``
+test out       46.7 ps   60.3 ps         ``g_progq[3].u_progq.prog_desc[62]``                     ``scan_out[15]``
+=============  ========  ========  ====  =======================================================  ========================================================
+
+The macro gate enables close with no exception, at +201.0 ps in ``func`` and +234.7 ps in
+``bist`` at SS and +100.6 ps of hold at FF. The worst enable in ``func`` is that of the map
+queue's read port, because ``map_ready`` drives the queue's read enable in the same cycle and
+so reaches the gate too. In ``bist`` the worst starts at bank 3's ``read_inv`` flop and ends at
+that bank's gate.
+
+The bank read and the recheck now end on the same path, bank 3's read data through the bit
+select to ``rck_hit`` (93.0 ps, an estimate on the typical SRAM view), as on ``route-4``. The
+gate adds its delay in front of the macro, whose clock pin is reached at 307.5 ps, 73.3 ps
+after the capture flop's clock, so 547.3 ps of the cycle are spent before the read data leave
+the macro, against 531 ps on ``route-5``. The macro clock pins lie +11.8 to +32.1 ps from the
+flops' mean at SS, where ``route-5`` had -4.3 to +26.9 ps. The collar select no longer limits
+the macro inputs in ``func``. The worst macro input in both modes is bank 6's BIST write data
+register (160.4 ps), 38 ps less than on ``route-5`` in ``bist``.
+
+With the budgets and the 3% margin held as above, the ``map_ready`` path reaches zero slack at
+a period of 1,067.0 ps (937 MHz), the block count at 1,044.3 ps (958 MHz) and the bank read at
+1,015.1 ps (985 MHz). The second item of the list above, computing the map queue's next count
+ahead and letting ``map_ready`` only select, now comes first, since it takes the 263 ps carry
+ripple off the path that sets the clock.
+
 Bad inputs
 ----------
 
@@ -239,5 +379,7 @@ Not checked
 The script reads setup at the slow corner and hold at the fast one only. It does not read
 setup in ``shift``, setup at the fast or typical corner, or hold at the slow corner, which
 sign-off reads. Recovery, removal and clock gating checks are in the sessions' worst slacks
-but are no class of their own, and pulse widths are not read. The bad-input trials were not
-repeated on ``route-5``.
+but are no class of their own, and pulse widths are not read. On ``route-6`` a copy of the
+script with the ``macro_gates`` pattern misspelt (``u_*gaet``) stopped in its first session
+with ``critical_paths: class macro_gates selects nothing with gate_enables
+*.u_sram.u_*gaet.u_icg`` and exit code 1.

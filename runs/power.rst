@@ -315,3 +315,51 @@ closing brace
 
 After
 -----
+
+Release 1.1 built two of the changes. Change (a) is a clock gate in each SRAM wrapper for
+every macro clock pin, enabled by the collar's port enable (commit a0ca41a), with the tree
+stage hanging each gate, sized to ``ICGx4_ASAP7_75t_L``, where the 24 macro clock buffers
+stood (520bafc). Of (b), only each fold channel's ``parked`` vector was gated (5d1f172): it
+changes in at most 14% of the window's cycles and its enable is three signals that already
+exist. The other groups of (b) change in up to every cycle on some bits, or sit in the
+extractor's rank logic, which carries the block's tightest setup paths, for at most 2.0 mW
+between them. Change (c) was left out for 0.2 mW, since it would trade the tree's skew and
+slew margins for it. The figures below come from the whole sign-off ``signoff-14`` of the new
+layout ``route-6``, through the same script::
+
+    python3 scripts/power_breakdown.py build/p2/signoff build/p2/flow/final.v --json build/power/p2.json
+
+The window, its 3,000 cycles and every macro's enabled share are the same as in
+``signoff-11``, so the activity of the function did not change.
+
+=============================  ===================  ===================  ==========
+Part (mW)                      Release 1.0          Release 1.1          Change
+                               (``signoff-11``)     (``signoff-14``)
+=============================  ===================  ===================  ==========
+Macros, Liberty power          60.669               17.239               -43.430
+Registers                      7.121                6.860                -0.261
+Clock tree buffers             3.498                3.118                -0.380
+Clock gates                    0.033                0.125                +0.092
+Other buffers and inverters    2.528                2.510                -0.018
+Combinational cells            1.822                1.832                +0.010
+Sum of the table               75.670               31.685               -43.985
+Fixed macro load               26.000               26.000
+``power_mw``                   101.670              57.685               -43.985
+=============================  ===================  ===================  ==========
+
+===================================  ===============  ==============
+Change                               Predicted (mW)   Measured (mW)
+===================================  ===============  ==============
+(a) macro clock gates                -43.38           -43.43 on the macros, +0.09 for the 24
+                                                      gates, -0.33 for the macro buffers
+                                                      they replace
+(b) the four ``parked`` vectors      -0.29 to -0.33   -0.258 (0.281 to 0.022 with their gates)
+``power_mw``                         about 58.0       57.685
+===================================  ===============  ==============
+
+The result is 43% below release 1.0 and 18.3 mW under the project's goal of 76 mW. The
+macros' clock pins now take 14.6 mW, the program queues' and the map queue's none at all in
+this window. What remains is the fixed macro load (26.0 mW, 45% of the figure), the macros'
+leakage (2.3 mW) and the clock pins of the accessed macros, then the registers (6.9 mW), of
+which 6.6 mW is clock-pin power on 5,390 registers of ungated branches, led by the gather
+extractor (1.5 mW). The static drop fell from 1.16% to 0.93% of the supply (``signoff-14``).

@@ -26,3 +26,9 @@ trial-top-1,36df4e3,trial top,,,,,1805,,,"abstract of route-5 with the pins and 
 trial-top-2,36df4e3,trial top,,,,,0,,,"abstract of route-5 with 0.072 um of clearance: every pin and all 22 band buses routed, 0 router violations, nothing over the block; under 1 s"
 signoff-12,36df4e3,make signoff on a clean checkout,90.3,0,12.5,0,0,45742,73299,"release 1.0.1; every stage rebuilt into an empty build folder with an empty HOME, 36 minutes; DEF, netlist, Liberty, SPEF and SDC views equal to 1.0's, GDS equal but for header dates; abstract 13 of 13, trial top 6 of 6; SIGNOFF PASS, 29 checks pass"
 signoff-13,36df4e3,release sign-off,90.3,0,12.5,0,0,45742,73299,"signoff run --release in the clone of signoff-12, 24 minutes; nothing open; SIGNOFF PASS, 29 checks pass"
+gates-1,520bafc,full flow and partial sign-off,55.8,0,12.6,0,0,45742,73463,"macro clock gates without the parked gate (build/p1): slack, clocks, electrical, power and IR pass; power 58.0 mW against 101.7; gate enables +203.5 ps func, +308.1 ps bist at SS"
+route-6,5d1f172,ECO,42.8,0,12.5,0,0,45741.9,73159,"macro clock gates hung on the register tree at ICGx4, parked-vector gates; layout SDC setup SS 42.8, hold FF 12.5; 0 router violations; macro clock pins +11.8 to +32.1 ps from the flops at SS; abstract 13 of 13, trial top 6 of 6, timing model within 3.0 ps"
+signoff-14,9f3670d,full sign-off,42.6,0,12.3,0,0,45742,73159,"layout of route-6, --record; SIGNOFF PASS, 28 checks pass; power 57.7 mW (goal 76); IR 0.93%; clock skew 30.8 ps; mutants 30 of 30 and 20 of 20; runs/signoff.csv recorded; runs/power.rst"
+paths-3,5d1f172,critical paths,42.6,0,12.3,0,0,45742,73159,"make critical-paths on route-6 against signoff-14, equal to sign-off worst slack in every mode; macro gate enables +201.0 ps func, +234.7 ps bist at SS, hold +100.6 ps; worst path map_ready to u_mapq.stored +42.6 ps; runs/critical_paths.rst"
+signoff-15,d3e9ddf,make signoff on a clean checkout,42.6,0,12.3,0,0,45742,73159,"release 1.1; every stage rebuilt into an empty build folder with an empty HOME, 37 minutes; final DEF identical to route-6's; own back-end, hand-off (trial top included) and critical-path checks pass; SIGNOFF PASS, 29 checks pass, record 26 of 26 within 2%; power 57.7 mW"
+signoff-16,d3e9ddf,release sign-off,42.6,0,12.3,0,0,45742,73159,"signoff run --release in the clone of signoff-15, 28 minutes; nothing open; SIGNOFF PASS, 29 checks pass, every figure as signoff-15"

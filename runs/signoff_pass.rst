@@ -1,6 +1,57 @@
 Sign-off pass
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 (commit d3e9ddf) adds the macro clock gates and the gate on the fold channels'
+parked vectors, on the new layout ``route-6``. Three whole sign-off runs judged it:
+
+- ``signoff-14``: ``signoff run signoff/scf.toml -D flow=build/p2/flow --record`` in the work
+  tree at commit 9f3670d, SIGNOFF PASS with 28 checks passed, 25 minutes. It wrote
+  ``runs/signoff.csv`` (commit d3e9ddf).
+- ``signoff-15``: ``make signoff THREADS=8`` on a fresh clone of d3e9ddf with an empty build
+  folder and an empty HOME, 37 minutes. It rebuilt every stage, the views and the own
+  back-end, hand-off and critical-path checks (the trial top among them) and ended in
+  ``SIGNOFF PASS scf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``,
+  the record check finding all 26 figures within 2% of ``runs/signoff.csv``. Its final DEF is
+  bit-identical to route-6's (SHA-256 5e2c60e48b29ff39...).
+- ``signoff-16``: ``signoff run signoff/scf.toml --release --out build/signoff/release -j 8``
+  in the same clone, 28 minutes, SIGNOFF PASS with nothing open. Every figure equals that of
+  ``signoff-15`` but the bench's run time (8.9 s against 13.3 s).
+
+=================================  ====================  ====================  ============
+Figure                             signoff-10 (1.0)      signoff-15 (1.1)      limit
+=================================  ====================  ====================  ============
+setup slack, slow, func / bist     +90.3 / +90.3 ps      +42.6 / +64.7 ps      0
+setup slack, slow, shift           +4,498 ps             +4,589 ps             0
+hold slack, fast, every mode       +12.5 ps              +12.3 ps              0
+hold slack, slow, func             +38.1 ps              +30.9 ps              0
+clock latency, slow                258.9 ps              256.1 ps
+clock skew                         29.3 ps               30.8 ps
+port skew                          11.1 ps               13.7 ps               5% or 30 ps
+clock slew (typical)               32.4 ps               31.5 ps               60 ps
+power on the workload              101.7 mW              57.7 mW               goal 76 mW
+of it in the macros                86.7 mW               43.2 mW
+leakage                            2.37 mW               2.36 mW
+IR drop, VDD / VSS                 1.16% / 1.08%         0.93% / 0.92%         2.5%
+router violations                  0                     0                     0
+DRC markers beyond stock rules     0                     0                     0
+synthesized / placed cells         61,282 / 73,299       61,700 / 73,159
+utilization after routing          53.2%                 53.2%
+wire length                        705,225 um            709,449 um
+mutants caught, all / control      30 of 30 / 19 of 20   30 of 30 / 20 of 20   85% / 70%
+lines / branches covered           99.8% / 99.4%         99.8% / 99.4%         90% / 90%
+RTL bench time                     7.4 s                 13.3 s                40 s
+=================================  ====================  ====================  ============
+
+The macros' figure includes the specification's fixed 26.0 mW. In release 1.1 the sign-off
+sets the age list mutant that survived in 1.0 aside by its own rule, as one that changes only
+a RAM's idle pins, and draws another control mutant, which is caught. ``make proof`` still
+shows the set-aside mutant equivalent. The bench's run time varied from 7.3 to 13.3 s over the
+runs of the 1.1 RTL (gates-1 to signoff-15), with other runs sharing the machine, against 7.2
+to 7.4 s for release 1.0. Its figures are unchanged.
+
 Release 1.0.1
 -------------
 
