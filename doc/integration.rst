@@ -15,7 +15,8 @@ of spare cells to the base layers so that a later functional change needs new
 metal only (Spare cells). Hold repair now keeps off the near-critical setup
 paths of ``map_ready``. The whole sign-off run signoff-18 judged it with the
 bench and ended in SIGNOFF PASS. Release 1.2.1 is a metal-only change of
-route-7 (run eco-1), and its own section at the end lists what the top must
+route-7 (run eco-1, rebuilt as eco-2 from a clean checkout and signed off by
+signoff-26), and its own section at the end lists what the top must
 replace. Release 1.1 has the layout of run route-6 and releases 1.0 and 1.0.1
 that of run route-5. Their figures are kept below only where they show what
 changed. Every figure below names its run. Where a figure rests on the SRAM
@@ -1093,8 +1094,12 @@ path +56.1 ps at FF (eco-1). The
 own back-end checks pass on eco-1 (clock trees, scan shift of all 16 chains,
 spare distance, control outputs after reset), and so do the hand-off checks
 (abstract, trial top, timing models against flat timing). These figures come
-from the ECO stage and those checks. The sign-off figures in the sections
-above are those of route-7.
+from the ECO stage and those checks. The ECO's own sign-off
+(``signoff/scf_eco.toml``, runs signoff-24 and, with ``--release``,
+signoff-26, on the ECO layout eco-2 of a clean checkout, whose edits are those
+of eco-1) reads +68.1 ps of setup at SS and +12.1 ps of hold at FF in every
+mode, against route-7's +74.8 and +12.1 ps, and 58.1 mW on the workload. The
+other sign-off figures in the sections above are those of route-7.
 
 Views
 -----

@@ -5,7 +5,8 @@ Release 1.2.1 adds one sticky status bit to the register map of release 1.2 as a
 after its masks are made: in metal and vias only, on the spare cells of the base layers. The
 base is release 1.2's final database, whose DEF checksum is recorded in
 ``eco/base_final_def.sha256``. The layout is run ``eco-1``, the ECO stage on ``route-7`` in
-``build/s4/eco``; its sign-off is run ``signoff-21``.
+``build/s4/eco``; its sign-off is run ``signoff-21``. The release runs on a clean checkout
+(``eco-2``, ``signoff-23`` to ``signoff-26``) are in the section Release.
 
 Request
 -------
@@ -222,9 +223,58 @@ These runs cover the cases E1 to E5 of *SCF design review*.
 - dont_touch spare flops: with all 132 spare flops of ``route-7`` set dont_touch, the tree stage
   ran to its end and hung all of them on 61 leaf nets. No 'tool:' row was added.
 
+Release
+-------
+
+Release 1.2.1 was built and judged on a fresh clone of commit a3b42de with an empty build
+folder and an empty HOME:
+
+- ``make signoff THREADS=8``, 91 minutes. It rebuilt release 1.2's layout, whose final DEF
+  matched the recorded checksum, and its sign-off ``signoff-23`` (``signoff/scf.toml``) ended
+  in ``SIGNOFF PASS scf: 29 passed``. It then ran the ECO stage (run ``eco-2``), the ECO's views,
+  own back-end and hand-off checks and the mask check, all passing, and the ECO's sign-off
+  ``signoff-24`` (``signoff/scf_eco.toml``) ended in ``SIGNOFF PASS scf_eco: 30 passed; not
+  applicable: antenna, rebuilt, levels, faults``, with the record check finding all 26 figures
+  within 2% of ``runs/signoff.csv``.
+- ``signoff run signoff/scf.toml --release`` (``signoff-25``) and ``signoff run
+  signoff/scf_eco.toml -D flow=build/flow -D eco=build/eco --release`` (``signoff-26``), side
+  by side on 7 jobs each, both SIGNOFF PASS with nothing open.
+
+``eco-2`` made the edits of ``eco-1`` listed above: the same register on ``spare_g43_dff_0``,
+the same 23 spares at the same distances, and 51 nets routed again with no router violation.
+The ECO stage read +60.4 ps of setup at SS and +12.2 ps of hold at FF on the layout
+constraints, and sign-off read +68.1 ps and +12.1 ps, as on ``eco-1``. The frozen check read
+cells added, removed, resized and moved at 0 and kept the base layers, pins, outline and the
+supply layers. The mask check listed M1 to M5 and V1 to V4 with the shape and instance counts
+of the table above. The ECO's final DEF has the SHA-256 checksum
+``014e2da17e77bcac064357f6967f9ec96a543d8e44c44e54f08a65de91f8c5ea``. No checksum of
+``eco-1``'s DEF was kept, so the two are compared by their edits and figures only.
+
+Spares left after the ECO
+-------------------------
+
+The spare reach check of ``make eco`` (``scripts/spare_distance.py`` on the ECO's DEF) counts
+every cell named ``spare_*``, the 24 that the ECO used among them. In a scratch copy of
+``eco-2``'s DEF with those 24 renamed, the same script measured the spares still free. The
+block's worst figure is unchanged, 29.7 um (OAI21, from the map queue), and every unit stays
+within the bounds of 34.6 um (flop) and 38.9 to 40.1 um (gates). 966 spares are left. Near the
+ECO the worst distances grew:
+
+==============  ====================  ===================  ===================
+Unit            Type                  before the ECO (um)  spares left (um)
+==============  ====================  ===================  ===================
+u_regs          NAND3 / NOR3          15.0 / 15.4          26.1 / 25.5
+u_ring          INV / NAND3           16.2 / 14.5          24.1 / 24.2
+u_rst_sync      NAND3 / NOR3          10.7 / 10.2          21.8 / 21.2
+u_gather        NAND3 / NOR3          22.1 / 22.7          26.1 / 25.5
+==============  ====================  ===================  ===================
+
+A second ECO in the register node would thus take its three-input gates from groups 11 um
+further off than this one did. The scratch measurement is not a project check: the check
+itself still counts used spares.
+
 Not done
 --------
 
-The ECO's timing is the sign-off's. The clear's own cycle is placed, not observed. A ring reset
-that catches a ``CLEAR`` is not tested. The remaining free spares were not re-measured for
-reach after the ECO, which used 24 of the 990 spares.
+The clear's own cycle is placed, not observed. A ring reset that catches a ``CLEAR`` is not
+tested.

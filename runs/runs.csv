@@ -38,3 +38,11 @@ signoff-18,780363f,full sign-off,74.8,0,12.1,0,0,45742,75354,"layout of route-7,
 paths-4,780363f,critical paths,74.8,0,12.1,0,0,45742,75354,"make critical-paths on route-7 against signoff-18, equal to sign-off worst slack in every mode; worst path the extractor's block count, no hold buffer; map_ready +110.8 ps (route-6: +42.6 with 127.1 ps of hold buffers); runs/critical_paths.rst"
 signoff-19,ae073a0,make signoff on a clean checkout,74.8,0,12.1,0,0,45742,75354,"release 1.2; every stage rebuilt into an empty build folder with an empty HOME, 46 minutes beside another run; final DEF identical to route-7's (sha256 e50ba0ba...); own back-end (spare reach among them), hand-off and critical-path checks pass; SIGNOFF PASS, 29 checks pass, record within 2%"
 signoff-20,ae073a0,release sign-off,74.8,0,12.1,0,0,45742,75354,"signoff run --release in the clone of signoff-19, 28 minutes; nothing open; SIGNOFF PASS, 29 checks pass, every figure as signoff-19"
+eco-1,b243c40,metal ECO,60.4,0,12.2,0,0,45742,75354,"STATUS.pool_empty_seen on route-7's final database (build/s4/eco): 23 spare gates of groups g37, g43 and g45 and spare_g43_dff_0 on chain 10; 51 nets routed again, 0 router violations, 16 s; layout SDC setup SS 60.4, hold FF 12.2; no cell added, removed, moved or resized; masks differ on M1-M5 and V1-V4 only; LEF and SDC views identical to route-7's; runs/eco.rst"
+signoff-21,b243c40,full sign-off,68.1,0,12.1,0,0,45742,75354,"signoff/scf_eco.toml on eco-1 in the work tree; 29 checks pass, record failed with no scf_eco figures in runs/signoff.csv yet; frozen: cells added, removed, resized, moved 0, nets rerouted 51; setup SS +68.1 ps (worst path access_addr[7] to INVALIDATIONS[31]); power 58.1 mW"
+signoff-22,b243c40,full sign-off,68.1,0,12.1,0,0,45742,75354,"signoff/scf_eco.toml on eco-1, --record; SIGNOFF PASS; runs/signoff.csv scf_eco figures recorded (commit 5476299)"
+signoff-23,a3b42de,make signoff on a clean checkout,74.8,0,12.1,0,0,45742,75354,"release 1.2.1, base configuration; every stage rebuilt into an empty build folder with an empty HOME; final DEF identical to route-7's (sha256 e50ba0ba...); own back-end, hand-off and critical-path checks pass; SIGNOFF PASS scf, 29 checks pass, record 26 of 26 within 2%"
+eco-2,a3b42de,metal ECO,60.4,0,12.2,0,0,45742,75354,"the ECO stage in the clean build of signoff-23: the edits of eco-1 (same spares, same distances), 51 nets routed again, 0 router violations; own back-end and hand-off checks and the mask check pass (M1-M5, V1-V4); final DEF sha256 014e2da1...; spares left after the ECO (scratch copy): worst reach 29.7 um as before"
+signoff-24,a3b42de,make signoff on a clean checkout,68.1,0,12.1,0,0,45742,75354,"release 1.2.1, ECO configuration, in the same make signoff (91 minutes in all); SIGNOFF PASS scf_eco, 30 checks pass, record 26 of 26 within 2%; frozen all 0, nets rerouted 51; coverage 99.8/99.4, mutants 30 of 30 and 20 of 20 on the patched copy; power 58.1 mW"
+signoff-25,a3b42de,release sign-off,74.8,0,12.1,0,0,45742,75354,"release 1.2.1, base configuration: signoff run signoff/scf.toml --release in the clone of signoff-23, 36 minutes beside signoff-26; nothing open; SIGNOFF PASS, 29 checks pass, every figure as signoff-23 but the bench run time"
+signoff-26,a3b42de,release sign-off,68.1,0,12.1,0,0,45742,75354,"release 1.2.1, ECO configuration: signoff run signoff/scf_eco.toml -D flow=build/flow -D eco=build/eco --release in the same clone, 39 minutes beside signoff-25; nothing open; SIGNOFF PASS, 30 checks pass, every figure as signoff-24 but the bench run time"

@@ -1,6 +1,104 @@
 Sign-off pass
 =============
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 (commit a3b42de) is the metal-only ECO of ``runs/eco.rst`` on release 1.2's final
+database. It is judged by two configurations: ``signoff/scf.toml``, unchanged, on the base,
+and ``signoff/scf_eco.toml``, with the patched copy's design file and bench, the ECO's
+synthesis and layout, and a ``[frozen]`` table against the base's final DEF. Four whole
+sign-off runs judged it on a fresh clone of a3b42de with an empty build folder and an empty
+HOME:
+
+- ``signoff-23`` and ``signoff-24``: ``make signoff THREADS=8``, 91 minutes in all. It rebuilt
+  every stage of the base, whose final DEF matched the recorded checksum (e50ba0ba...), and
+  ``signoff-23`` ended in ``SIGNOFF PASS scf: 29 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults``. It then built the ECO (layout ``eco-2``) with its views and own
+  checks, and ``signoff-24`` ended in ``SIGNOFF PASS scf_eco: 30 passed; not applicable:
+  antenna, rebuilt, levels, faults``. Both record checks found all 26 figures within 2% of
+  ``runs/signoff.csv``.
+- ``signoff-25``: ``signoff run signoff/scf.toml --release --out build/signoff/release -j 7``,
+  and ``signoff-26``: ``signoff run signoff/scf_eco.toml -D flow=build/flow -D eco=build/eco
+  --release --out build/signoff/eco_release -j 7``, side by side in the same clone, 36 and
+  39 minutes. Both ended in SIGNOFF PASS with nothing open, and every figure equals that of
+  the run before it but the bench's run time.
+
+=================================  ====================  ====================  ============
+Figure                             signoff-23 (1.2)      signoff-24 (1.2.1)    limit
+=================================  ====================  ====================  ============
+setup slack, slow, func / bist     +74.8 / +74.8 ps      +68.1 / +68.1 ps      0
+setup slack, slow, shift           +4,588 ps             +4,588 ps             0
+hold slack, fast, every mode       +12.1 ps              +12.1 ps              0
+hold slack, slow, func             +30.4 ps              +30.4 ps              0
+clock latency, slow                252.5 ps              252.5 ps
+clock skew                         26.1 ps               26.1 ps
+port skew                          9.7 ps                9.8 ps                5% or 30 ps
+clock slew (typical)               32.0 ps               32.0 ps               60 ps
+power on the workload              58.07 mW              58.07 mW              goal 76 mW
+leakage                            2.36 mW               2.36 mW
+IR drop, worst rail                0.87%                 0.87%                 2.5%
+router violations                  0                     0                     0
+DRC markers beyond stock rules     0                     0                     0
+synthesized / placed cells         61,700 / 75,354       61,959 / 75,354
+cells added, removed, resized,     not judged            0, 0, 0, 0            0 (own target)
+moved
+nets routed again                  not judged            51
+wire length                        707,210 um            707,496 um
+mutants caught, all / control      30 of 30 / 20 of 20   30 of 30 / 20 of 20   85% / 70%
+lines / branches covered           99.8% / 99.4%         99.8% / 99.4%         90% / 90%
+=================================  ====================  ====================  ============
+
+The check lines of ``signoff-26`` as printed (times left out), and its frozen items as read
+from its report, in short:
+
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed
+    PASS  size         2 of 2 items passed
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    7 of 7 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  design       14 of 14 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  frozen       7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  crossings    10 of 10 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  slack        54 of 54 items passed
+    PASS  corners      14 of 14 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  clocks       24 of 24 items passed
+    PASS  constrained  26 of 26 items passed
+    PASS  sdc          30 of 30 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  power        4 of 4 items passed
+    PASS  macros       19 of 19 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        10 of 10 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       26 of 26 items passed
+    SIGNOFF PASS scf_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+    frozen: base_layers 0 changes, pins 0 changes, outline 0 changes,
+            layer/M8, layer/M9, layer/V7, layer/V8 0 changes each
+            cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 51
+
+The ECO costs 6.7 ps of setup at SS: the worst path moved to the ``INVALIDATIONS`` counter's
+clear decode, behind the bridge's ``access_addr[7]`` net, which the ECO loads and routes again
+(``runs/eco.rst``, section Timing). The synthesized count of 1.2.1 is that of the patched RTL;
+the layout holds the same 75,354 cells, since the patch is made of spares.
+
 Release 1.2
 -----------
 
