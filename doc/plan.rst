@@ -1149,7 +1149,10 @@ that adds 111 ps, 10% of the core period, at 39 um for the gates, 62 um for
 the buffer and 35 um for the flop. An ECO's new logic of up to five x1
 levels (45 to 80 ps each at SS) between two flops then still closes with the
 wire. ``scripts/spare_distance.py`` measures the distance from every register
-to the nearest spare of each type, by unit, and fails above these bounds. On
+to the nearest free spare of each type, by unit, and fails above these bounds.
+A spare is free while its inputs hang on its group's tie nets and nothing else
+(for a flop, its D pin), so the spares that a metal ECO has used drop out, and
+a used flop counts as a register. On
 route-7 the worst distance is 29.7 um (``OAI21``, map queue), and the 95th
 percentile is at most 18.6 um over the block and 24.5 um in any unit. The flop comes closest to its bound, at 27.1 of
 35 um.

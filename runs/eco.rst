@@ -253,12 +253,16 @@ of the table above. The ECO's final DEF has the SHA-256 checksum
 Spares left after the ECO
 -------------------------
 
-The spare reach check of ``make eco`` (``scripts/spare_distance.py`` on the ECO's DEF) counts
-every cell named ``spare_*``, the 24 that the ECO used among them. In a scratch copy of
-``eco-2``'s DEF with those 24 renamed, the same script measured the spares still free. The
-block's worst figure is unchanged, 29.7 um (OAI21, from the map queue), and every unit stays
-within the bounds of 34.6 um (flop) and 38.9 to 40.1 um (gates). 966 spares are left. Near the
-ECO the worst distances grew:
+The spare reach check of release 1.2.1 (``scripts/spare_distance.py`` on the ECO's DEF, as
+``make eco`` ran it in ``eco-2``) counted every cell named ``spare_*``, the 24 that the ECO used
+among them. In a scratch copy of ``eco-2``'s DEF with those 24 renamed, the same script measured
+the spares still free. Since then the check itself measures only free spares (a gate with all
+its pins on tie nets, a flop with its D pin on one) and lists the used ones, and on ``eco-2``'s
+DEF it reads ``spare cells measured: 966 free in 66 groups`` and ``spare cells used: 24 (1 AO22,
+2 AOI21, 3 INV, 5 NAND2, 3 NAND3, 5 NOR2, 3 NOR3, 1 OAI21, 1 SDFH)``, with the same distances
+as the scratch copy. The used flop counts as a register. The block's worst figure is
+unchanged, 29.7 um (OAI21, from the map queue), and every unit stays within the bounds of
+34.6 um (flop) and 38.9 to 40.1 um (gates). Near the ECO the worst distances grew:
 
 ==============  ====================  ===================  ===================
 Unit            Type                  before the ECO (um)  spares left (um)
@@ -270,8 +274,7 @@ u_gather        NAND3 / NOR3          22.1 / 22.7          26.1 / 25.5
 ==============  ====================  ===================  ===================
 
 A second ECO in the register node would thus take its three-input gates from groups 11 um
-further off than this one did. The scratch measurement is not a project check: the check
-itself still counts used spares.
+further off than this one did.
 
 Not done
 --------

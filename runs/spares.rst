@@ -62,6 +62,14 @@ The check reads ``spare_distance: PASS, closest to its bound SDFH in u_vbm at 27
 spare type left out, on DEFs with a damaged, cut or shortened COMPONENTS section, and on test
 DEFs whose groups stood 20 um apart.
 
+Since release 1.2.1 the check measures free spares only: a gate whose pins are all on its
+group's tie nets, or a flop whose D pin is. It reads the DEF's nets for that and reports the
+used spares by type. On route-7 it reads 990 free and 0 used, with every figure above
+unchanged. On a copy of route-7's DEF with every XOR2 input moved off the tie nets it fails
+with ``no free spare of type XOR2``; with the low tie nets renamed, ``has no free spare cells
+(990 used)``; with one spare's pins taken out of every net, ``spare spare_g07_nand2_0 is on no
+net``; and on a DEF cut inside its nets, ``ends inside NETS``.
+
 Not checked
 -----------
 

@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
-"""Distance from every register to the nearest spare cell of each type, by unit."""
+"""Distance from every register to the nearest free spare cell of each type, by unit.
+
+A spare is free while its inputs hang on its group's tie nets (spare_gNN_low, spare_gNN_high)
+and nothing else: a gate with no other connection, a flop whose D pin is tied. A spare that a
+metal ECO has wired into the logic is used, is not measured as a spare, and a used flop is
+measured as a register."""
 
 import argparse
 import collections
@@ -15,6 +20,8 @@ import numpy
 # Spare types measured, tie cells aside
 MIX = ("INV", "NAND2", "NOR2", "NAND3", "NOR3", "AOI21", "OAI21", "XOR2", "AO22", "BUF", "SDFH")
 TIES = ("TIELO", "TIEHI")
+TIE_NET = re.compile(r"spare_g\d+_(low|high)$")
+USED_UNIT = "used spares"
 REGISTER = re.compile(r"(SDF[HL]|DFF|ASYNC_DFF)")
 ORIENTATIONS = {"N", "S", "FN", "FS", "E", "W", "FE", "FW"}
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)$")
@@ -119,6 +126,62 @@ def read_def(path, keep):
     if count != declared:
         raise CheckError(f"{path} declares {declared} components and holds {count}")
     return units, components
+
+
+# DEF nets: the pins of the named components, by component, with their nets
+def read_connections(path, wanted):
+    connections = collections.defaultdict(list)
+    with open(path) as stream:
+        number = 0
+        for line in stream:
+            number += 1
+            words = line.split()
+            if words[:1] == ["NETS"]:
+                break
+        else:
+            raise CheckError(f"{path} has no NETS section")
+        net = None
+        collecting = False
+        for line in stream:
+            number += 1
+            words = line.split()
+            if not words:
+                continue
+            if net is None:
+                if words[:2] == ["END", "NETS"]:
+                    break
+                if words[0] != "-" or len(words) < 2:
+                    raise CheckError(f"{path}:{number}: unparsed net line: {line.strip()[:120]}")
+                net = words[1]
+                collecting = True
+                words = words[2:]
+            if collecting:
+                at = 0
+                while at < len(words):
+                    word = words[at]
+                    if word == "(":
+                        if at + 3 >= len(words) or words[at + 3] != ")":
+                            raise CheckError(f"{path}:{number}: unparsed connection of net {net}")
+                        if wanted(words[at + 1]):
+                            connections[words[at + 1]].append((words[at + 2], net))
+                        at += 4
+                    elif word in ("+", ";"):
+                        collecting = False
+                        break
+                    else:
+                        raise CheckError(f"{path}:{number}: unexpected '{word}' in net {net}")
+            if words and words[-1] == ";":
+                net = None
+        else:
+            raise CheckError(f"{path} ends inside NETS")
+    return connections
+
+
+def is_free(kind, pins):
+    """A gate is free with every pin on a tie net; a flop with its D pin on one."""
+    if kind == "SDFH":
+        pins = [(pin, net) for pin, net in pins if pin == "D"]
+    return bool(pins) and all(TIE_NET.match(net) for _, net in pins)
 
 
 # LEF sizes
@@ -279,6 +342,7 @@ def check(arguments):
 
     try:
         units, components = read_def(arguments.def_file, wanted)
+        connections = read_connections(arguments.def_file, lambda name: name.startswith("spare_"))
         sizes = read_sizes(lefs)
     except (OSError, UnicodeDecodeError) as error:
         raise CheckError(str(error))
@@ -291,6 +355,7 @@ def check(arguments):
     spares = collections.defaultdict(list)
     spare_masters = collections.defaultdict(set)
     others = collections.Counter()
+    used = collections.Counter()
     groups = set()
     for name, master, place in components:
         kind = cell_type(master)
@@ -299,6 +364,14 @@ def check(arguments):
             if kind not in TIES:
                 others[master] += 1
             continue
+        if spare:
+            if name not in connections:
+                raise CheckError(f"spare {name} is on no net")
+            if not is_free(kind, connections[name]):
+                used[kind] += 1
+                spare = False
+                if not REGISTER.match(kind):
+                    continue
         if place is None:
             raise CheckError(f"{name} is not placed")
         if master not in sizes:
@@ -311,14 +384,15 @@ def check(arguments):
             if group:
                 groups.add(group.group(1))
         else:
-            registers[unit_of(name)].append(point)
+            registers[USED_UNIT if name.startswith("spare_") else unit_of(name)].append(point)
             register_masters[master] += 1
 
     if not spares:
-        raise CheckError(f"{arguments.def_file} has no spare cells")
+        raise CheckError(f"{arguments.def_file} has no free spare cells ({sum(used.values())} used)"
+                         if used else f"{arguments.def_file} has no spare cells")
     missing = [kind for kind in MIX if kind not in spares]
     if missing:
-        raise CheckError(f"spare types missing: {', '.join(missing)}")
+        raise CheckError(f"no free spare of type {', '.join(missing)}")
     if not registers:
         raise CheckError(f"{arguments.def_file} has no registers")
 
@@ -328,7 +402,9 @@ def check(arguments):
     pin = liberty.pin_ff(register_masters.most_common(1)[0][0], "D")
     bounds = {}
     report = [
-        f"spare cells measured: {sum(len(points) for points in spares.values())} in {len(groups)} groups",
+        f"spare cells measured: {sum(len(points) for points in spares.values())} free in {len(groups)} groups",
+        f"spare cells used: {sum(used.values())}"
+        + (f" ({', '.join(f'{count} {kind}' for kind, count in sorted(used.items()))})" if used else ""),
         f"bound: budget {arguments.budget:g} ps, wire r {1000 * resistance:.1f} ohm/um c {capacitance:.3f} fF/um "
         f"(larger of {' and '.join(ROUTE_LAYERS)}), D pin {pin:.3f} fF",
         f"{'type':<8}{'spares':>8}{'drive kohm':>12}{'bound um':>10}  masters",
