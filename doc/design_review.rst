@@ -450,3 +450,9 @@ feb17d7, layout of route-5). None is a failed check.
   reserved band with no router violation (``runs/handoff_views.rst``). The
   trial top reaches the supply pins only with drawn M9 straps. A top supply
   grid, its vias and its drop were not tried.
+* Release 1.2.1's bench places a ``CLEAR`` write in the one core cycle in
+  which the free count is 0 by the bridge latency that it measures. The reads
+  are seen to land in that cycle, but the clear itself is placed, not seen,
+  since the bench may not look inside the block. A ring reset that catches a
+  ``CLEAR`` write is not tested; the interface lets such an access take effect
+  or not (``runs/eco.rst``).
