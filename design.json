@@ -55,8 +55,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=race",
-      "+test=burst",
+      "+test=race +then=burst",
       "+test=full",
       "+test=stop",
       "+test=reset_core",
@@ -65,6 +64,7 @@
       "+test=bist +stuck_macro=u_vbm.g_bank[5] +stuck_word=200 +stuck_bit=77",
       "+test=bist +stuck_macro=u_fold.g_chan[2] +stuck_word=37 +stuck_bit=11 +stuck_value=0",
       "+test=inv_stream",
+      "+test=pool_empty",
       "+test=random +seed=2"
     ]
   },

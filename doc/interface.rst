@@ -517,7 +517,9 @@ also marks a held response as aborted while the acknowledge is still low, so
 an access caught by a core reset completes with an error response. The ring
 side starts a new request only when the request and the synchronized
 acknowledge are both 0. Since neither reset can raise the request, no reset
-can create an access.
+can create an access. The core's access cycle does not depend on the kind of
+access, so a read and a write whose requests are sampled at the same ring
+edge are served in the same core cycle.
 
 Register ring
 =============
@@ -549,7 +551,8 @@ must finish in under 20,000 cycles, counted from start to done in
 ``BIST_STATUS``.
 
 The ports stay stopped until the next core reset, and the registers stay
-readable. A start written while BIST runs is ignored. A start written after
+readable. ``STATUS.free_stripes`` reads 256 meanwhile, so
+``STATUS.pool_empty_seen`` keeps the value that it had when BIST started. A start written while BIST runs is ignored. A start written after
 done clears the fail bits and runs March C- again. The memories are
 overwritten by BIST, so the core and the channels must be reset before
 traffic resumes.

@@ -62,8 +62,21 @@ module scf_tb;
     forever #(ring_period / 2.0) ring_clk = ~ring_clk;
   end
 
-  always @(posedge clk) cyc++;
-  always @(posedge ring_clk) rcyc++;
+  // Times of the last edges, for requests placed at a chosen phase
+  realtime clk_time = 0.0;
+  realtime clk_time_before = 0.0;
+  realtime ring_time = 0.0;
+
+  always @(posedge clk) begin
+    cyc++;
+    clk_time_before = clk_time;
+    clk_time = $realtime;
+  end
+
+  always @(posedge ring_clk) begin
+    rcyc++;
+    ring_time = $realtime;
+  end
 
   // ---------------------------------------------------------------------
   // Design under test
@@ -219,6 +232,7 @@ module scf_tb;
   string test_name = "workload";
   int seed = 1;
   int watchdog_cycles = 400000;
+  int watchdog_from = 0;
 
   // ---------------------------------------------------------------------
   // Stimulus settings, changed by the tests between cycles
@@ -227,6 +241,7 @@ module scf_tb;
   bit  host_on = 0;
   int  host_pct = 100;
   longint host_stop = -1;
+  int  host_from = 0;
   logic [63:0] next_desc;
   int  desc_seq = 0;
 
@@ -261,8 +276,11 @@ module scf_tb;
   localparam int MAP_LOW = 1;
   localparam int MAP_TOGGLE = 2;
   localparam int MAP_RANDOM = 3;
+  localparam int MAP_GATED = 4;
   int  map_mode = MAP_HIGH;
   int  map_pct = 50;
+  int  map_budget = 0;
+  int  map_gate_at = 0;
 
   // ---------------------------------------------------------------------
   // Channel models
@@ -556,6 +574,7 @@ module scf_tb;
       MAP_HIGH: return 1;
       MAP_LOW: return 0;
       MAP_TOGGLE: return e[0];
+      MAP_GATED: return map_budget > 0 && e >= map_gate_at;
       default: return rnd_range(1, 100) <= map_pct;
     endcase
   endfunction
@@ -644,6 +663,8 @@ module scf_tb;
         last_record_update = model.record(e, map_shown_at, map_data, latency);
         last_record_unit = unit;
         records_seen++;
+        if (map_mode == MAP_GATED)
+          map_budget--;
         recorded = 1;
         map_shown = 0;
         if (window_on) begin
@@ -724,7 +745,7 @@ module scf_tb;
 
     // Host descriptors
     host_valid = 1'b0;
-    if (host_on && (host_stop < 0 || model.host_count < host_stop) && rnd_range(1, 100) <= host_pct)
+    if (host_on && e >= host_from && (host_stop < 0 || model.host_count < host_stop) && rnd_range(1, 100) <= host_pct)
       host_valid = 1'b1;
     host_desc = host_valid ? next_desc : rnd64();
     if (host_valid && host_ready === 1'b1 && !quiet) begin
@@ -751,7 +772,9 @@ module scf_tb;
         inv_taken(e);
     end
 
-    if (e > watchdog_cycles) begin
+    model.tick(e);
+
+    if (e - watchdog_from > watchdog_cycles) begin
       fail($sformatf("watchdog: run still going at cycle %0d", e));
       finish_bench();
     end
@@ -791,6 +814,7 @@ module scf_tb;
     int kind;
     logic [31:0] rdata;
     int answered;
+    int sent_cyc;
   } request_t;
 
   fwd_t     fwd_q [$];
@@ -809,6 +833,34 @@ module scf_tb;
   // The node ignores ring_in at the first three edges after ring_rst_n rises
   function automatic bit ring_ignores(int q);
     return !test_mode && ring_rst_n && q >= ring_rise && q < ring_rise + 3;
+  endfunction
+
+  // Accesses that move the model's pool and flag state. The core serves a
+  // request in some cycle between the flit's entry and its response.
+  function automatic void access_sent(int slot);
+    rq[slot].sent_cyc = cyc;
+    if (!rq[slot].write)
+      return;
+    case (rq[slot].addr)
+      REG_CLEAR: if (rq[slot].wdata[2]) model.clear_begin();
+      REG_CONTROL: model.control_begin(rq[slot].wdata[0]);
+      REG_GUARD: model.guard_begin(rq[slot].wdata[15:0]);
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void access_ended(int slot, bit done);
+    if (!rq[slot].write) begin
+      if (done && rq[slot].addr == REG_STATUS)
+        model.status_read(rq[slot].sent_cyc, cyc, rq[slot].rdata);
+      return;
+    end
+    case (rq[slot].addr)
+      REG_CLEAR: if (rq[slot].wdata[2]) model.clear_end(done);
+      REG_CONTROL: model.control_end(done, rq[slot].wdata[0]);
+      REG_GUARD: model.guard_end(done, rq[slot].wdata[15:0]);
+      default: ;
+    endcase
   endfunction
 
   function automatic void ring_response(int q, logic [47:0] flit);
@@ -840,6 +892,7 @@ module scf_tb;
     rq[slot].kind = kind;
     rq[slot].rdata = flit[31:0];
     rq[slot].answered = q;
+    access_ended(slot, kind == FLIT_RESPONSE);
   endfunction
 
   function automatic void ring_step();
@@ -861,8 +914,10 @@ module scf_tb;
     // Requests in flight are lost once the node is in reset
     if (!ring_rst_n && q == ring_fall + ring_lag)
       for (int s = 0; s < 2; s++)
-        if (rq[s].state == RQ_SENT)
+        if (rq[s].state == RQ_SENT) begin
           rq[s].state = RQ_LOST;
+          access_ended(s, 0);
+        end
 
     if (!ring_rst_n && q >= ring_fall + ring_lag && ring_out_valid !== 1'b0)
       fail("ring_out_valid during ring reset");
@@ -898,6 +953,7 @@ module scf_tb;
           fail($sformatf("no response to the ring %s of address %02h", rq[s].write ? "write" : "read", rq[s].addr));
           rq[s].state = RQ_IGNORED;
         end
+        access_ended(s, 0);
       end
 
     // Next flit into the node
@@ -911,6 +967,7 @@ module scf_tb;
         rq[s].sent = q;
         rq[s].maybe = ring_unsure(q);
         rq[s].ignored = ring_ignores(q);
+        access_sent(s);
       end
     if (!ring_in_valid && int'(ring_rnd() % 100) < foreign_pct) begin
       logic [47:0] flit = {ring_rnd(), ring_rnd()};
@@ -988,6 +1045,61 @@ module scf_tb;
                      write ? "write" : "read", addr, kind));
   endtask
 
+  // Requests placed at one phase of ring_clk to clk. The bridge then serves
+  // each of them the same number of clk edges after the last clk edge before
+  // its entry, because at the entry edge and the ring edges that follow it,
+  // every clk edge falls in the same place and none close to a ring edge.
+  localparam int PHASE_EDGES = 7;
+  bit  phase_set = 0;
+  int  phase_cells [PHASE_EDGES];
+
+  // At a falling clk edge: the first ring edge at least lead edges ahead
+  // at the reference phase, and the number of the last clk edge before it
+  function automatic int phase_edge(int lead, output int clk_edge);
+    real period = clk_time - clk_time_before;
+    for (int q = rcyc + lead; q < rcyc + lead + 4000; q++) begin
+      real x = (ring_time + (q - rcyc) * ring_period - clk_time) / period;
+      int base = int'($floor(x));
+      int cells [PHASE_EDGES];
+      real margin = 1.0;
+      bit same = 1;
+      for (int j = 0; j < PHASE_EDGES; j++) begin
+        real y = x + j * ring_period / period;
+        real f = y - $floor(y);
+        cells[j] = int'($floor(y)) - base;
+        if (f < margin)
+          margin = f;
+        if (1.0 - f < margin)
+          margin = 1.0 - f;
+        if (phase_set && cells[j] != phase_cells[j])
+          same = 0;
+      end
+      if (!phase_set && margin >= 0.15) begin
+        phase_set = 1;
+        phase_cells = cells;
+      end
+      if (same && margin >= 0.05) begin
+        clk_edge = cyc + base;
+        return q;
+      end
+    end
+    fail("bench: no ring edge at the reference phase");
+    clk_edge = cyc;
+    return rcyc + lead;
+  endfunction
+
+  // An access whose flit enters the node exactly at ring edge q
+  task automatic timed_access(input int q, input bit write, input int addr, input logic [31:0] wdata,
+                              output logic [31:0] rdata);
+    int kind;
+    ring_start(0, write, addr, wdata, q);
+    ring_wait(0, kind, rdata);
+    if (kind != FLIT_RESPONSE)
+      fail($sformatf("timed %s of %02h answered with kind %0d", write ? "write" : "read", addr, kind));
+    if (rq[0].sent != q)
+      fail($sformatf("bench: timed request entered at ring edge %0d, planned for %0d", rq[0].sent, q));
+  endtask
+
   // ---------------------------------------------------------------------
   // Common sequences
 
@@ -996,6 +1108,8 @@ module scf_tb;
   endtask
 
   function automatic void finish_bench();
+    $display("scf_tb: %0d STATUS reads judged by the model, %0d of them with one possible pool_empty_seen, %0d with one possible count",
+             model.n_status, model.n_flag_exact, model.n_count_exact);
     if (model.errors == 0)
       $display("BENCH PASS");
     else if (model.bench_errors > 0)
@@ -1066,6 +1180,7 @@ module scf_tb;
     host_on = 0;
     host_pct = 100;
     host_stop = -1;
+    host_from = 0;
     inv_mode = INV_OFF;
     inv_period = 2;
     inv_burst = 8;
@@ -1079,6 +1194,8 @@ module scf_tb;
     read_hold = 0;
     map_mode = MAP_HIGH;
     map_pct = 50;
+    map_budget = 0;
+    map_gate_at = 0;
     foreign_pct = 20;
     for (int s = 0; s < STRIPES; s++) begin
       inv_pct[s] = 50;
@@ -1256,6 +1373,9 @@ module scf_tb;
   // ---------------------------------------------------------------------
   // Run selection
 
+  // A second test after a restart, as a run of its own would have it
+  string then_name = "";
+
   initial begin
     if ($value$plusargs("seed=%d", seed))
       ;
@@ -1270,6 +1390,12 @@ module scf_tb;
     $display("scf_tb: test %s seed %0d clk %0.3f ns node %0d", test_name, seed, clk_period, ring_node_id);
     power_up();
     run_test(test_name);
+    if ($value$plusargs("then=%s", then_name)) begin
+      restart(seed);
+      watchdog_from = cyc;
+      $display("scf_tb: test %s seed %0d", then_name, seed);
+      run_test(then_name);
+    end
     finish_bench();
   end
 

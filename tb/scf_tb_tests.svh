@@ -783,6 +783,15 @@
     reg_read(REG_STRIPES_EMPTY, data);
     if (data != STRIPES - 4)
       fail($sformatf("STRIPES_EMPTY %0d, expected %0d stripes emptied before the fold reached them", data, STRIPES - 4));
+
+    // The pool empty flag outlasts the drain, and a core reset clears it
+    reg_read(REG_STATUS, data);
+    if (data[12] !== 1'b1)
+      fail($sformatf("STATUS %08h after the drain, pool_empty_seen should still be set", data));
+    host_on = 0;
+    core_reset(CORE_RESET_CYCLES);
+    wait_init();
+    reg_expect(REG_STATUS, 32'h0000_0300, "STATUS after a core reset");
   endtask
 
   // ---------------------------------------------------------------------
@@ -1144,7 +1153,7 @@
     // Start, then every port stays stopped while the host keeps offering
     reg_write(REG_BIST_CONTROL, 1);
     bist_quiet = 1;
-    model.reset(cyc);
+    model.bist_start(cyc);
     model.scan_emit_known = 0;
     channels_reset();
     ftl_reset();
@@ -1637,6 +1646,301 @@
     reg_expect(REG_SCAN_CYCLES_MAX, 0, "SCAN_CYCLES_MAX after CLEAR");
   endtask
 
+  // ---------------------------------------------------------------------
+  // (10) STATUS.pool_empty_seen: the pool runs empty with folding off, then
+  // reads and clears are placed on the core cycles around a count that is 0
+  // for one cycle, then the resets and BIST
+
+  // STATUS with init_done set and no BIST mode; folding is not judged
+  task automatic expect_status(input logic [31:0] data, input int count, input bit flag, input string what);
+    if (data[8:0] != count || data[9] !== 1'b1 || data[11] !== 1'b0 || data[12] !== flag || data[31:13] != 0)
+      fail($sformatf("%s: STATUS %08h, expected %0d free stripes and pool_empty_seen %0d", what, data, count, flag));
+  endtask
+
+  task automatic read_status(input int count, input bit flag, input string what);
+    logic [31:0] data;
+    reg_read(REG_STATUS, data);
+    expect_status(data, count, flag, what);
+  endtask
+
+  // The stripe that the host opens next, with the host at a stripe boundary
+  function automatic int next_open();
+    return int'((model.host_count >> 10) % STRIPES);
+  endfunction
+
+  // The host writes one stripe, its first unit sampled at edge at
+  function automatic void open_at(int at);
+    host_from = at;
+    host_stop = model.host_count + STRIPE_UNITS;
+    host_on = 1;
+  endfunction
+
+  // One record leaves through the map port, at edge at
+  function automatic void release_record(int at);
+    map_gate_at = at;
+    map_budget = 1;
+  endfunction
+
+  task automatic wait_free(input string what);
+    logic [31:0] data;
+    int polls = 0;
+    do begin
+      reg_read(REG_STATUS, data);
+      polls++;
+    end while (data[8:0] == 0 && polls < 40);
+    if (data[8:0] != 1)
+      fail($sformatf("%s: STATUS %08h, expected one free stripe", what, data));
+  endtask
+
+  // Read-backs of stripe s go back to the channels' schedule
+  function automatic void release_reads_of(int s);
+    read_hold_stripe[s] = 0;
+    for (int c = 0; c < 4; c++) begin
+      cpl_t keep [$];
+      while (held_read[c].size() > 0) begin
+        cpl_t item = held_read[c].pop_front();
+        if ((item.unit >> 10) == s)
+          schedule(c, item, rnd_range(read_lo, read_hi));
+        else
+          keep.push_back(item);
+      end
+      held_read[c] = keep;
+    end
+  endfunction
+
+  // The host has filled its stripe, and the record of stripe s waits at the
+  // map port. Records leave in the order of their read completions, so each
+  // stripe's read-back is held until its record is wanted.
+  task automatic wait_record_of(input int s);
+    release_reads_of(s);
+    `WAIT_FOR(model.host_count == host_stop && map_shown && map_held[49:42] == s, 4000,
+              $sformatf("the record of stripe %0d", s))
+    host_on = 0;
+  endtask
+
+  // With a stripe free and the host held, a clear takes
+  task automatic clear_with_free(input string what);
+    reg_write(REG_CLEAR, 32'h4);
+    read_status(1, 0, what);
+  endtask
+
+  // A STATUS read placed against the open of the next stripe, or against the
+  // free of the stripe whose record waits, at offset d from the last clk
+  // edge before the read's entry. For a free, d counts to the end of the
+  // guard after the record.
+  task automatic placed_read(input bit open, input int d, output logic [31:0] data);
+    int s = next_open();
+    int q;
+    int base;
+    int at;
+    repeat (30)
+      @(posedge ring_clk);
+    @(negedge clk);
+    q = phase_edge(24, base);
+    at = open ? base + d : base + d - model.guard;
+    if (open)
+      open_at(at);
+    else
+      release_record(at);
+    timed_access(q, 0, REG_STATUS, 32'd0, data);
+    `WAIT_FOR(cyc > at + 1, 200, "the placed event")
+    if (open && model.s_t_open[s] != at)
+      fail($sformatf("bench: stripe %0d opened at edge %0d, planned for %0d", s, model.s_t_open[s], at));
+    if (!open && model.s_t_last_rec[s] != at)
+      fail($sformatf("bench: last record of stripe %0d at edge %0d, planned for %0d", s, model.s_t_last_rec[s], at));
+  endtask
+
+  // The next stripe is free and the record of the one after it waits. The
+  // open and that record are placed so that the count is 0 in exactly one
+  // cycle, and a read or a clear of the flag so that it is served offset
+  // cycles after that one.
+  task automatic one_cycle_trial(input bit clear, input int offset, input int open_seen, input int free_seen);
+    int s = next_open();
+    int q;
+    int base;
+    int open_edge;
+    int record_edge;
+    logic [31:0] data;
+    string what;
+    if (clear)
+      what = $sformatf("clear %0d cycles from the count's one cycle at 0", offset);
+    else
+      what = $sformatf("read %0d cycles from the count's one cycle at 0", offset);
+
+    clear_with_free({what, ", before"});
+    repeat (30)
+      @(posedge ring_clk);
+    @(negedge clk);
+    q = phase_edge(24, base);
+    open_edge = base + open_seen - offset;
+    record_edge = base + free_seen - model.guard - offset + 1;
+    open_at(open_edge);
+    release_record(record_edge);
+    timed_access(q, clear, clear ? REG_CLEAR : REG_STATUS, clear ? 32'h4 : 32'd0, data);
+    `WAIT_FOR(cyc > open_edge + 1 && cyc > record_edge + 1, 200, "the placed events")
+    if (model.s_t_open[s] != open_edge)
+      fail($sformatf("bench: %s: stripe %0d opened at edge %0d, planned for %0d", what, s, model.s_t_open[s], open_edge));
+    if (model.s_t_last_rec[(s + 1) % STRIPES] != record_edge)
+      fail($sformatf("bench: %s: last record of stripe %0d at edge %0d, planned for %0d", what, (s + 1) % STRIPES,
+                     model.s_t_last_rec[(s + 1) % STRIPES], record_edge));
+    if (!clear) begin
+      expect_status(data, offset == 0 ? 0 : 1, offset > 0, what);
+      $display("scf_tb: %s: STATUS %08h", what, data);
+    end else begin
+      repeat (30)
+        @(posedge ring_clk);
+      reg_read(REG_STATUS, data);
+      expect_status(data, 1, offset <= 0, what);
+      $display("scf_tb: %s: STATUS %08h after it", what, data);
+    end
+    wait_record_of((s + 2) % STRIPES);
+  endtask
+
+  task automatic test_pool_empty();
+    int open_seen = -64;
+    int open_unseen = 64;
+    int free_seen = -64;
+    int free_unseen = 64;
+    int offsets [7] = '{0, 1, -1, -1, 0, 1, 0};
+    bit clears [7] = '{0, 0, 0, 1, 1, 1, 0};
+    int ring_cycles;
+    int polls;
+    logic [31:0] data;
+    watchdog_cycles = 420000;
+
+    check_reset_registers("power-up");
+    read_status(STRIPES, 0, "after initialisation");
+    fold_settings(FOLD_ALWAYS, FOLD_ALWAYS, 16, 0);
+    prog_lo = 20;
+    prog_hi = 200;
+    read_lo = 20;
+    read_hi = 100;
+    map_mode = MAP_GATED;
+    map_budget = 0;
+
+    // One survivor in every stripe
+    for (int s = 0; s < STRIPES; s++) begin
+      inv_pct[s] = 100;
+      inv_keep[(s << 10) | rnd_range(0, STRIPE_UNITS - 1)] = 1;
+    end
+    inv_mode = INV_STREAM;
+    inv_period = 1;
+    inv_backlog_max = 64;
+
+    // (a) The pool runs empty with folding off
+    host_on = 1;
+    host_stop = (STRIPES - 2) * STRIPE_UNITS + STRIPE_UNITS / 2;
+    `WAIT_FOR(model.host_count == host_stop, 280000, "the host to reach the last stripe but one")
+    read_status(1, 0, "one stripe left");
+    host_stop = (STRIPES + 1) * STRIPE_UNITS;
+    `WAIT_FOR(model.host_count == STRIPES * STRIPE_UNITS, 5000, "the pool to run empty")
+    cycles(2000);
+    if (model.host_count != STRIPES * STRIPE_UNITS)
+      fail("host accepted a unit with no free stripe");
+    if (host_ready !== 1'b0)
+      fail("host_ready high with no free stripe");
+    host_on = 0;
+    host_stop = model.host_count;
+    reg_expect(REG_STATUS, 32'h0000_1200, "STATUS with the pool empty");
+    reg_write(REG_CLEAR, 32'h4);
+    reg_expect(REG_STATUS, 32'h0000_1200, "STATUS after a clear with the pool empty");
+    reg_write(REG_CLEAR, 32'hffff_fffa);
+    reg_expect(REG_STATUS, 32'h0000_1200, "STATUS after a CLEAR write without bit 2");
+    `WAIT_FOR(moving_completions() == 0 && backlog.size() == 0 && pool.size() == 0 && mature_q.size() == 0, 5000,
+              "the last completions and invalidations")
+    inv_mode = INV_OFF;
+
+    // (b) Calibration by halving: the last offsets at which a read still
+    // sees the open, and the free
+    foreign_pct = 0;
+    measure_bridge(ring_cycles);
+    for (int s = 0; s < STRIPES; s++)
+      read_hold_stripe[s] = 1;
+    reg_write(REG_CONTROL, 1);
+    wait_record_of(next_open());
+    while (open_unseen - open_seen > 1 || free_unseen - free_seen > 1) begin
+      int s = next_open();
+      int d;
+      if (free_unseen - free_seen > 1) begin
+        d = (free_seen + free_unseen) / 2;
+        placed_read(0, d, data);
+        if (data[8:0] == 1)
+          free_seen = d;
+        else
+          free_unseen = d;
+      end else
+        release_record(cyc + 2);
+      wait_free($sformatf("stripe %0d freed", s));
+      clear_with_free($sformatf("clear with stripe %0d free", s));
+      if (open_unseen - open_seen > 1) begin
+        d = (open_seen + open_unseen) / 2;
+        placed_read(1, d, data);
+        if (data[8:0] == 0)
+          open_seen = d;
+        else
+          open_unseen = d;
+      end else
+        open_at(cyc + 2);
+      wait_record_of((s + 1) % STRIPES);
+    end
+    $display("scf_tb: a request entering %0d ring cycles before its response is served in the core cycle that shows an open sampled %0d clk edges after the last clk edge before its entry, and a guard ending %0d edges after it",
+             ring_cycles, open_seen, free_seen);
+    if (open_seen == -64 || open_unseen == 64 || free_seen == -64 || free_unseen == 64)
+      fail("bench: the read offsets lie outside the calibrated range");
+
+    // A stripe is free, and the record of the next waits
+    release_record(cyc + 2);
+    wait_free("before the trials");
+    wait_record_of((next_open() + 1) % STRIPES);
+    for (int k = 0; k < 7; k++)
+      one_cycle_trial(clears[k], offsets[k], open_seen, free_seen);
+
+    // (d) A ring reset alone keeps the flag
+    ring_reset(RING_RESET_CYCLES);
+    repeat (5)
+      @(posedge ring_clk);
+    read_status(1, 1, "after a ring reset");
+
+    // (e) BIST mode keeps the flag, and CLEAR bit 2 still clears it
+    reg_write(REG_CONTROL, 0);
+    map_mode = MAP_HIGH;
+    for (int s = 0; s < STRIPES; s++)
+      read_hold_stripe[s] = 0;
+    release_all();
+    cycles(500);
+    `WAIT_FOR(moving_completions() == 0 && model.pending_records() == 0 && !map_shown, 5000, "idle ports before BIST")
+    reg_write(REG_BIST_CONTROL, 1);
+    bist_quiet = 1;
+    model.bist_start(cyc);
+    model.scan_emit_known = 0;
+    channels_reset();
+    ftl_reset();
+    reg_read(REG_STATUS, data);
+    if (data[12] !== 1'b1 || data[11] !== 1'b1 || data[8:0] != STRIPES)
+      fail($sformatf("STATUS %08h in BIST mode, expected 256 free stripes and pool_empty_seen kept at 1", data));
+    polls = 0;
+    do begin
+      reg_read(REG_BIST_STATUS, data);
+      polls++;
+    end while (!data[0] && polls < 200);
+    if (!data[0])
+      fail("BIST did not finish");
+    reg_write(REG_CLEAR, 32'hffff_fffb);
+    reg_read(REG_STATUS, data);
+    if (data[12] !== 1'b1)
+      fail($sformatf("STATUS %08h after a CLEAR without bit 2 in BIST mode", data));
+    reg_write(REG_CLEAR, 32'h4);
+    reg_read(REG_STATUS, data);
+    if (data[12] !== 1'b0 || data[11] !== 1'b1 || data[8:0] != STRIPES)
+      fail($sformatf("STATUS %08h after a clear in BIST mode", data));
+
+    // (d) The core reset that ends BIST mode
+    core_reset(CORE_RESET_CYCLES);
+    wait_init();
+    check_reset_registers("after BIST");
+    reg_expect(REG_STATUS, 32'h0000_0300, "STATUS after the core reset that ends BIST mode");
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "workload": test_workload();
@@ -1650,6 +1954,7 @@
       "bist": test_bist();
       "random": test_random();
       "inv_stream": test_inv_stream();
+      "pool_empty": test_pool_empty();
       default: fail($sformatf("no test named %s", name));
     endcase
   endtask
