@@ -4,6 +4,20 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 export BUILD ?= build
 
+# Grade of the core clock that the flow builds and times: the 1 GHz grade of release 2.0, or
+# GRADE=900mhz for the 1.x clocks. The mode SDCs read the period and its setup margin, in ps,
+# from these two variables (constraints/grade.sdc).
+GRADE ?= 1ghz
+GRADE_PERIOD_PS_1ghz := 1000
+GRADE_MARGIN_PS_1ghz := 30
+GRADE_PERIOD_PS_900mhz := 1111
+GRADE_MARGIN_PS_900mhz := 33.4
+export CORE_PERIOD_PS := $(GRADE_PERIOD_PS_$(GRADE))
+export CORE_SETUP_MARGIN_PS := $(GRADE_MARGIN_PS_$(GRADE))
+ifeq ($(CORE_PERIOD_PS),)
+$(error GRADE=$(GRADE) is not 1ghz or 900mhz)
+endif
+
 include tools/tools.mk
 include flow.mk
 include eco.mk
@@ -17,10 +31,10 @@ help:
 	@echo "make model      protocol models (outside CI)"
 	@echo "make proof      proof of the age list invariant behind the surviving mutant"
 	@echo "make handoff    GDS, LEF, Liberty, netlist, SPEF and SDC views"
-	@echo "make signoff    every stage to GDS, the whole sign-off and the own back-end checks,"
-	@echo "                then the metal ECO of release 1.2.1 and its sign-off"
-	@echo "make eco        the metal ECO on the final layout, its views, checks and sign-off"
-	@echo "make eco-bench  testbench, coverage and mutants on the ECO's patched copy"
+	@echo "make signoff    every stage to GDS, the own back-end and hand-off checks, and the whole"
+	@echo "                sign-off of the layout at 1 GHz and at 900 MHz"
+	@echo "make eco        a metal ECO on the final layout, once eco/ holds a request"
+	@echo "make eco-bench  testbench, coverage and mutants on an ECO's patched copy"
 
 # Protocol models
 model:
@@ -34,7 +48,7 @@ proof:
 SIGNOFF_JOBS ?= 8
 
 bench:
-	signoff run signoff/scf.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
+	signoff run signoff/scf_1ghz.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
 
 # Landing checks
 ci:
@@ -43,4 +57,4 @@ ci:
 # Hand-off views and the whole sign-off
 handoff: gds views
 
-signoff: gds views backend-checks handoff-checks signoff-run critical-paths eco
+signoff: gds views backend-checks handoff-checks signoff-run critical-paths

@@ -1,12 +1,21 @@
-# Release 1.2.1: a metal-only ECO on release 1.2's final database. The patches in eco/ go on a
-# copy of the sources under $(ECO)/src; rtl/, tb/ and the base flow stay as they are.
+# A metal-only ECO on the final database, for a request in eco/: its patches to the sources
+# (NN-NAME.patch, applied in order), the request (NAME.json), its patch logic (NAME.v) and the
+# start checksum of the final DEF (base_final_def.sha256). The patches go on a copy of the
+# sources under $(ECO)/src; rtl/, tb/ and the base flow stay as they are. Release 2.0 has no
+# request, and every ECO target stops at eco-request until one is committed; release 1.2.1's
+# ECO rebuilds from its tag.
 
 ECO := $(BUILD)/eco
 ECO_FLOW := $(ECO)/flow
-ECO_REQUEST := eco/pool_empty_seen.json
-ECO_LOGIC := eco/pool_empty_seen.v
+ECO_REQUEST := $(firstword $(wildcard eco/*.json))
+ECO_LOGIC := $(ECO_REQUEST:.json=.v)
 ECO_BASE_SUM := eco/base_final_def.sha256
 SPARE_MASTERS = $(shell awk '/^set spare_group/,/^}/' flow/settings.tcl | awk 'NF == 3 {print $$2}')
+
+.PHONY: eco-request
+eco-request:
+	@test -n "$(ECO_REQUEST)" -a -f "$(ECO_LOGIC)" -a -f "$(ECO_BASE_SUM)" -a -n "$(wildcard eco/*.patch)" \
+	  || { echo "eco: eco/ holds no request (NAME.json, NAME.v, NN-NAME.patch and base_final_def.sha256)"; exit 1; }
 
 .PHONY: eco-copy eco-synth eco-layout eco-gds eco-views eco-checks eco-handoff-checks eco-signoff \
   eco-mask eco-bench eco
@@ -28,7 +37,7 @@ $(ECO)/sums/%.sha256: FORCE
 # Patched copy and its design file
 eco-copy: $(ECO)/design.json
 
-$(ECO)/design.json: $(ECO)/sums/eco_copy.sha256
+$(ECO)/design.json: $(ECO)/sums/eco_copy.sha256 | eco-request
 	@echo "eco: patched copy"
 	@rm -f $@
 	@python3 scripts/eco_copy.py $(ECO) > $(ECO)/copy.log 2>&1 || { cat $(ECO)/copy.log; exit 1; }
@@ -47,7 +56,7 @@ $(ECO)/synth/synth.v: $(ECO)/sums/eco_synth.sha256
 
 # Patch logic on the spare types, and the changed cone checked against the request
 $(ECO)/sums/eco_patch.sha256: $(ECO_LOGIC)
-$(ECO_FLOW)/patch.v: $(ECO)/sums/eco_patch.sha256
+$(ECO_FLOW)/patch.v: $(ECO)/sums/eco_patch.sha256 | eco-request
 	@echo "eco: patch logic on the spare types"
 	@mkdir -p $(@D)
 	@rm -f $@
@@ -62,11 +71,11 @@ $(ECO_FLOW)/patch.tcl: $(ECO)/sums/eco_cone.sha256
 	  > $(ECO_FLOW)/cone.log 2>&1; status=$$?; cat $(ECO_FLOW)/cone.log; exit $$status
 
 # The ECO stage, after the base's final stage. It starts only from the final database whose
-# DEF checksum was recorded at release 1.2.
+# DEF checksum the request records.
 eco-layout: $(ECO_FLOW)/final.def
 
 $(ECO)/sums/eco_layout.sha256: $(FLOW)/final.odb $(ECO_FLOW)/patch.tcl
-$(ECO_FLOW)/final.odb $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v &: $(ECO)/sums/eco_layout.sha256
+$(ECO_FLOW)/final.odb $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v &: $(ECO)/sums/eco_layout.sha256 | eco-request
 	@echo "eco: start checksum"
 	@echo "$$(cat $(ECO_BASE_SUM))  $(FLOW)/final.def" | sha256sum --check --quiet \
 	  || { echo "eco: $(FLOW)/final.def is not the recorded start of the ECO"; exit 1; }
@@ -107,8 +116,8 @@ eco-signoff: eco-gds $(ECO)/synth/synth.v
 	signoff run signoff/scf_eco.toml -D flow=$(FLOW) -D eco=$(ECO) --out $(BUILD)/signoff/eco -j 8
 
 # Bench, coverage and mutants on the patched copy
-eco-bench: $(ECO)/design.json
+eco-bench: eco-request $(ECO)/design.json
 	signoff run signoff/scf_eco.toml -D eco=$(ECO) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff/eco_bench
 
-eco: eco-layout eco-gds eco-views eco-checks eco-handoff-checks eco-mask eco-signoff
+eco: eco-request eco-layout eco-gds eco-views eco-checks eco-handoff-checks eco-mask eco-signoff

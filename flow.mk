@@ -23,9 +23,10 @@ INPUTS_scan_stitch := flow/scan_stitch.tcl $(STAGE_SCRIPTS) $(FLOW)/spares.odb
 INPUTS_placed := flow/replace.tcl $(STAGE_SCRIPTS) $(FLOW)/scan_stitch.odb
 INPUTS_timing := flow/timing.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS) $(FLOW)/placed.odb
 
+# The grade's period and margin count as an input of every stage.
 $(FLOW)/sums/%.sha256: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(INPUTS_$*) > $@.new
+	@{ sha256sum $(INPUTS_$*); echo "grade $(CORE_PERIOD_PS) $(CORE_SETUP_MARGIN_PS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # A stage's log is shown only when it fails.
@@ -109,7 +110,7 @@ equivalence: $(FLOW)/placed.v $(FLOW)/synth.v
 
 # Early sign-off on the placed layout
 early: $(FLOW)/placed.def
-	signoff run signoff/scf.toml -D flow=$(FLOW) --early $(FLOW)/placed.def
+	signoff run signoff/scf_$(GRADE).toml -D flow=$(FLOW) --early $(FLOW)/placed.def
 
 # The project's own checks on the placed layout
 check-floorplan: $(FLOW)/placed.def
@@ -250,9 +251,15 @@ backend-checks: $(FLOW)/final.def $(FLOW)/final.v
 	  $(wildcard tb/models/*.v) > $(CHECKS)/reset_x.log 2>&1; status=$$?; \
 	  grep -E 'reset_x_tb|unknown in' $(CHECKS)/reset_x.log; exit $$status
 
-# The whole sign-off on the final layout
-signoff-run: $(FLOW)/final.def $(FLOW)/final.gds
-	signoff run signoff/scf.toml -D flow=$(FLOW) --out $(BUILD)/signoff/full -j 8
+# The whole sign-off on the final layout, at 1 GHz and at 900 MHz (side by side with make -j 2)
+.PHONY: signoff-run-1ghz signoff-run-900mhz
+signoff-run: signoff-run-1ghz signoff-run-900mhz
+
+signoff-run-1ghz: $(FLOW)/final.def $(FLOW)/final.gds
+	signoff run signoff/scf_1ghz.toml -D flow=$(FLOW) --out $(BUILD)/signoff/full -j 8
+
+signoff-run-900mhz: $(FLOW)/final.def $(FLOW)/final.gds
+	signoff run signoff/scf.toml -D flow=$(FLOW) --out $(BUILD)/signoff/full_900mhz -j 8
 
 # Worst paths of the final layout by mode and by the specification's risk classes, against the
 # sign-off run's parasitics and slacks
@@ -266,7 +273,7 @@ critical-paths: $(FLOW)/final.def $(FLOW)/final.v
 # Own estimate of the supply drop on the final layout, for the grid's design between sign-off
 # runs, with the instance powers of the last sign-off run and the specification's macro powers
 IR_POWERS ?= $(BUILD)/signoff/full/power/instances.tsv
-IR_MACRO_MW = $(shell python3 -c 'import tomllib; print(" ".join(f"{k}={v}" for k, v in tomllib.load(open("signoff/scf.limits.toml", "rb"))["power"]["macro_mw"].items()))')
+IR_MACRO_MW = $(shell python3 -c 'import tomllib; print(" ".join(f"{k}={v}" for k, v in tomllib.load(open("signoff/scf_1ghz.limits.toml", "rb"))["power"]["macro_mw"].items()))')
 
 .PHONY: ir-estimate
 ir-estimate: $(FLOW)/final.odb

@@ -14,9 +14,34 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM views are characterized at the typical corner only, so they get twice the margin.
+# SRAM corners
+# The SRAM views are characterized at the typical corner only. The missing corners are
+# estimated from the kit's own flop: at the slow corner the macros' late derate is the SS/TT
+# ratio of the kit's SDFHx1 (RVT) clock to output, and at the fast corner their early derate
+# is its FF/TT ratio, both at the tables' first point, for the output edge further from
+# typical, rounded away from typical to 0.01 (scripts/sram_derates.py derives them from the
+# kit's Liberty and checks these lines). The other side of each corner keeps twice the cells'
+# margin, 10%. The corner comes from the sign-off's SIGNOFF_ROLE or the flow's SCF_CORNER_ROLE
+# (slow, typical or fast); a session that holds both the slow and the fast corner, as the
+# layout's do, takes the wider derate of each side.
+set sram_late_slow 1.53
+set sram_early_fast 0.70
+set sram_corner_role both
+foreach role_variable {SIGNOFF_ROLE SCF_CORNER_ROLE} {
+  if {[info exists ::env($role_variable)]} {
+    set sram_corner_role $::env($role_variable)
+    break
+  }
+}
+switch -- $sram_corner_role {
+  slow    { set sram_derates [list 0.90 $sram_late_slow] }
+  typical { set sram_derates {0.90 1.10} }
+  fast    { set sram_derates [list $sram_early_fast 1.10] }
+  both    { set sram_derates [list $sram_early_fast $sram_late_slow] }
+  default { error "clocks.sdc: corner role '$sram_corner_role' is not slow, typical or fast" }
+}
 set sram_masters {fakeram_256x128 fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64}
 foreach master $sram_masters {
-  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$master]
-  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$master]
+  set_timing_derate -early [lindex $sram_derates 0] -cell_delay [get_lib_cells */$master]
+  set_timing_derate -late [lindex $sram_derates 1] -cell_delay [get_lib_cells */$master]
 }

@@ -1,10 +1,9 @@
-# Functional mode: core clock 900 MHz, register ring 200 MHz, asynchronous to each other
+# Functional mode: core clock of the grade (1 GHz, or 900 MHz for the 1.x grade), register ring
+# 200 MHz, asynchronous to each other
 
-set core_period 1111
+# The core period and its setup margin (3% of the period) are the mode's variables.
+source constraints/grade.sdc
 set ring_period 5000
-
-# Setup margins are 3% of each period, rounded up to 0.1 ps.
-set core_setup_margin 33.4
 set ring_setup_margin 150
 
 source constraints/clocks.sdc

@@ -33,7 +33,8 @@ set_output_delay {*}$ring_reference -max 2000 $ring_outputs
 set_output_delay {*}$ring_reference -min 0 $ring_outputs
 
 # North: scan data, on the core clock in every mode
-set test_budget [expr {0.4 * $core_period}]
+# Every budget is the top's absolute figure, the same in both grades: none follows the period.
+set test_budget 444
 set_input_delay {*}$core_reference -max $test_budget [get_ports scan_in*]
 set_input_delay {*}$core_reference -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_reference -max $test_budget [get_ports scan_out*]

@@ -5,12 +5,13 @@ cd "$(dirname "$0")/.."
 
 steps=(
   "lock, design and bench:make -s bench"
-  "bench on the ECO's patched copy:make -s eco-bench"
   "flow through global placement:make -s place"
   "equivalence of the placed netlist:make -s equivalence"
   "early sign-off on the placed layout:make -s early"
   "floorplan and scan targets:make -s check-floorplan"
   "SLVT share:make -s check-slvt"
+  "SRAM corner derates from the kit:python3 scripts/sram_derates.py constraints/clocks.sdc"
+  "design files of both grades:python3 scripts/check_design_files.py design.json design_900mhz.json"
 )
 
 passed=0

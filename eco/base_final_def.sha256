@@ -1,1 +1,0 @@
-e50ba0baaecfbd9fcd5d5ed04cc959fea98f616799de44e3ed49eab81570c7a7
