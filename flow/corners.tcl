@@ -43,18 +43,22 @@ proc check_supplies {stage} {
   }
 }
 
-# Nets of a port's near-critical setup paths, kept out of hold repair
+# Nets of a port's setup paths to the named register ends, kept out of hold repair
 # Hold repair also pads ends that meet the margin narrowly, and puts the delay where it
 # serves most ends, on the stem behind the port, which every setup path from the port then
 # carries. With these nets left as they are, an end short of hold gets its delay on its own
 # branch.
-proc port_setup_nets {ports slack} {
+proc port_setup_nets {ports ends} {
   set nets {}
+  set registers [get_cells $ends]
+  if {![llength $registers]} {
+    error "no register matches $ends"
+  }
   foreach port [get_ports $ports] {
-    set ends [find_timing_paths -from $port -path_delay max -scenes slow -group_path_count 10000 \
-      -endpoint_path_count 5 -unique_paths_to_endpoint -slack_max $slack]
-    foreach end $ends {
-      foreach point [get_property $end points] {
+    set paths [find_timing_paths -from $port -to $registers -path_delay max -scenes slow \
+      -group_path_count 10000 -endpoint_path_count 5 -unique_paths_to_endpoint]
+    foreach path $paths {
+      foreach point [get_property $path points] {
         set net [get_nets -quiet -of_objects [get_property $point pin]]
         if {[llength $net]} {
           dict set nets [get_full_name $net] $net
@@ -63,9 +67,21 @@ proc port_setup_nets {ports slack} {
     }
   }
   if {![dict size $nets]} {
-    error "no setup path of $ports under $slack ps"
+    error "no setup path from $ports to $ends"
   }
   return [dict values $nets]
+}
+
+# Own branch for each given load pin that sits on one of the nets
+proc split_branches {nets pins buffer} {
+  set names [lmap net $nets {get_full_name $net}]
+  foreach name $pins {
+    set pin [get_pins $name]
+    set net [get_nets -of_objects $pin]
+    if {[get_full_name $net] ni $names} continue
+    insert_buffer -buffer_cell $buffer -load_pins $pin -buffer_name hold_branch -net_name hold_branch
+    puts "own branch for $name"
+  }
 }
 
 # Stage figures for the run table: setup at the slow corner, hold at the fast one, router

@@ -252,7 +252,8 @@ report_clock_latency -digits 1
 # Slews and loads, then setup at the slow corner and hold at the fast one
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-set hold_free_nets [port_setup_nets $hold_free_ports $hold_free_slack]
+set hold_free_nets [port_setup_nets $hold_free_ports $hold_free_ends]
+split_branches $hold_free_nets $hold_own_branches $hold_branch_buffer
 set_dont_touch $hold_free_nets
 repair_timing -hold -hold_margin $hold_margin
 unset_dont_touch $hold_free_nets

@@ -26,7 +26,8 @@ report_checks -path_delay min -scenes fast -format end -group_path_count 5
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-set hold_free_nets [port_setup_nets $hold_free_ports $hold_free_slack]
+set hold_free_nets [port_setup_nets $hold_free_ports $hold_free_ends]
+split_branches $hold_free_nets $hold_own_branches $hold_branch_buffer
 set_dont_touch $hold_free_nets
 repair_timing -hold -hold_margin $hold_margin
 unset_dont_touch $hold_free_nets

@@ -145,10 +145,16 @@ set pin_side_keepout {u_age.u_sram.u_macro 6.0}
 set setup_margin 10
 set hold_margin 12
 
-# Hold repair puts no buffer on the nets of map_ready's paths under this setup slack, because
-# its paths into the map queue's count carried the block's worst setup.
+# Hold repair puts no buffer on the nets of map_ready's paths into the map queue's count and
+# port registers, because those carry its worst setup. The paths are named by their ends, not
+# by a slack: at 1 GHz a slack bound also took in the queue macro's enables, which need their
+# hold delay on their own branches.
 set hold_free_ports map_ready
-set hold_free_slack 200
+set hold_free_ends {u_mapq.stored* u_mapq.map_valid* u_mapq.map_data*}
+# The queue macro's enables share a net with those paths, so each gets a buffer of its own
+# for hold repair to pad.
+set hold_own_branches {u_mapq.u_sram.u_macro/ren_in u_mapq.u_sram.u_macro/wen_in}
+set hold_branch_buffer BUFx2_ASAP7_75t_R
 
 # Global route
 # Capacity held back for pin access on the lower layers. Above M4 only the tree and long
