@@ -190,8 +190,8 @@ $(FLOW)/final.gds: $(FLOW)/final.def
 	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(FLOW)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py >> $(FLOW)/gds.log 2>&1 || { tail -20 $(FLOW)/gds.log; rm -f $@; exit 1; }
 
-# Hand-off views: LEF abstract, timing models and SPEF at three corners, the SDC of each mode,
-# the netlist and the GDS, each view kind in a session of its own
+# Hand-off views: LEF abstract, timing models and SPEF at three corners at the flow's grade, the
+# SDC of each mode at both grades, the netlist and the GDS, each view kind in a session of its own
 VIEWS := $(FLOW)/views
 
 views: $(FLOW)/views/scf.lef
@@ -208,12 +208,17 @@ $(FLOW)/views/scf.lef: $(FLOW)/final.odb $(FLOW)/final.gds flow/views.tcl $(CONS
 	  SCF_VIEW=sdc SCF_MODE=$$mode $(LAYOUT_VIEWS) flow/views.tcl > $(VIEWS)/sdc_$$mode.log 2>&1 \
 	    || { tail -20 $(VIEWS)/sdc_$$mode.log; exit 1; }; \
 	done
+	@for mode in func bist; do \
+	  SCF_VIEW=sdc SCF_MODE=$$mode SCF_SDC_SUFFIX=_900mhz CORE_PERIOD_PS=$(GRADE_PERIOD_PS_900mhz) \
+	    CORE_SETUP_MARGIN_PS=$(GRADE_MARGIN_PS_900mhz) $(LAYOUT_VIEWS) flow/views.tcl > $(VIEWS)/sdc_$${mode}_900mhz.log 2>&1 \
+	    || { tail -20 $(VIEWS)/sdc_$${mode}_900mhz.log; exit 1; }; \
+	done
 	@cp $(FLOW)/final.v $(VIEWS)/scf.v
 	@cp $(FLOW)/final.gds $(VIEWS)/scf.gds
 	@SCF_VIEW=abstract $(LAYOUT_VIEWS) flow/views.tcl > $(VIEWS)/abstract.log 2>&1 \
 	  || { tail -20 $(VIEWS)/abstract.log; exit 1; }
 	@for view in scf.lef scf.gds scf.v $(foreach corner,slow typical fast,scf_$(corner).lib scf_$(corner).spef) \
-	    $(foreach mode,func bist shift,scf_$(mode).sdc); do \
+	    $(foreach mode,func bist shift,scf_$(mode).sdc) scf_func_900mhz.sdc scf_bist_900mhz.sdc; do \
 	  test -s $(VIEWS)/$$view || { echo "views: $$view was not written"; rm -f $@; exit 1; }; \
 	done
 	@ls $(VIEWS)
@@ -309,6 +314,8 @@ handoff-abstract: $(VIEWS)/scf.lef $(FLOW)/final.def
 	@echo "check: abstract"
 	@python3 scripts/check_abstract.py > $(HANDOFF_CHECKS)/abstract.log 2>&1; status=$$?; \
 	  cat $(HANDOFF_CHECKS)/abstract.log; exit $$status
+	@echo "check: abstract against release 1.2.1's outline, pins, bands and straps"
+	@python3 scripts/abstract_table.py check $(VIEWS)/scf.lef runs/abstract_v1.2.1.tsv
 
 # Trial top that routes to every pin of an abstract and across its bands, by default the
 # abstract of this build (TOP_ABSTRACT=FILE for another one)

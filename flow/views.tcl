@@ -1,6 +1,7 @@
 # Hand-off views of the final layout, one kind a session (env SCF_VIEW):
 #   lib SCF_CORNER=slow|typical|fast  timing model and SPEF of one corner
-#   sdc SCF_MODE=func|bist|shift      constraints of one mode against the built tree
+#   sdc SCF_MODE=func|bist|shift      constraints of one mode against the built tree, at the
+#                                     grade that CORE_PERIOD_PS and CORE_SETUP_MARGIN_PS give
 #   abstract                          LEF abstract with the reserved M7 bands open
 source flow/settings.tcl
 source tools/stage_checks.tcl
@@ -9,6 +10,10 @@ if {$view ni {lib sdc abstract}} {
   error "views: unknown view kind $view"
 }
 set corner [expr {$view eq "lib" ? $::env(SCF_CORNER) : "slow"}]
+# A timing model takes its own corner's SRAM derates. The SDC views hold both corners' sides.
+if {$view eq "lib"} {
+  set ::env(SCF_CORNER_ROLE) $corner
+}
 set mode [expr {$view eq "sdc" ? $::env(SCF_MODE) : "func"}]
 set views_dir $flow_dir/views
 file mkdir $views_dir
@@ -46,7 +51,9 @@ if {$view eq "sdc"} {
   set ::clock_tree_built 1
   read_sdc constraints/$mode.sdc
   set_propagated_clock [all_clocks]
-  write_sdc $views_dir/scf_$mode.sdc
+  # The 900 MHz grade's views carry a suffix (SCF_SDC_SUFFIX).
+  set suffix [expr {[info exists ::env(SCF_SDC_SUFFIX)] ? $::env(SCF_SDC_SUFFIX) : ""}]
+  write_sdc $views_dir/scf_$mode$suffix.sdc
 }
 
 # Abstract

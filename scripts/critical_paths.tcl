@@ -18,7 +18,15 @@ set classes {
   bank_read     {-from cells u_vbm.g_bank*.u_bank.u_sram.u_macro}
   row_gather    {-from cells u_vbm.g_bank*.u_bank.capture_word* -to inputs u_gather.*}
   recheck       {-to inputs u_vbm.rck_hit*}
+  block_count   {-to inputs u_gather.count_block*}
+  map_count     {-to inputs u_mapq.stored*}
+  reg_decode    {-from cells u_ring.access_addr*}
+  progq_read    {-from cells g_progq*.u_progq.u_sram.u_macro}
+  inflight_read {-from cells u_fold.g_chan*.u_chan.u_sram.u_macro}
+  age_read      {-from cells u_age.u_sram.u_macro}
+  mapq_read     {-from cells u_mapq.u_sram.u_macro}
   macro_inputs  {-to macro_inputs fake*}
+  bank_inputs   {-to macro_inputs fakeram_256x128}
   macro_gates   {-to gate_enables *.u_sram.u_*gate.u_icg}
   west_in       {-from sdc west_inputs}
   west_out      {-to sdc west_outputs}
@@ -148,6 +156,7 @@ if {[info exists ::env(CRITICAL_PATHS_SESSION)]} {
   # arrival at the registers when the SDC is read.
   read_spef $::env(CRITICAL_PATHS_SPEF)
   set ::clock_tree_built 1
+  set ::env(SCF_CORNER_ROLE) $corner
   read_sdc constraints/$mode.sdc
   set_propagated_clock [all_clocks]
   set_operating_conditions -analysis_type on_chip_variation
@@ -294,7 +303,7 @@ dict for {corner spef} $spefs {
   puts $report "parasitics at $corner: $spef"
 }
 puts $report "sessions: [llength $sessions] in $elapsed s"
-puts $report "Slacks in ps. SRAM: the path has a macro arc, whose view is typical-only with a 10% derate."
+puts $report "Slacks in ps. SRAM: the path has a macro arc, whose view is typical-only, so its figure is an estimate\n(corner derates of constraints/clocks.sdc)."
 puts $report ""
 
 puts $report "Classes, worst path of each mode"

@@ -5,6 +5,7 @@ source flow/settings.tcl
 
 set side $::env(TIMING_SIDE)
 set corner $::env(TIMING_CORNER)
+set ::env(SCF_CORNER_ROLE) $corner
 set table $::env(TIMING_TABLE)
 set views_dir $flow_dir/views
 set model [expr {[info exists ::env(TIMING_MODEL)] ? $::env(TIMING_MODEL) : "$views_dir/scf_$corner.lib"}]

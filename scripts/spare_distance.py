@@ -34,10 +34,11 @@ LIBERTY_VT = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 # R*c*L + r*L*(c*L/2 + C) at the slow corner, where R is the spare's drive resistance (the slope
 # of its slowest delay arc between 1.5 and 6 fF at 40 ps input slew in the slow Liberty), r and c
 # are the larger of the M4 and M5 values in the platform's setRC.tcl, and C is the register's
-# D pin. The bound is the d at which that delay reaches the budget. The default budget, 111 ps,
-# is 10% of the core period: an ECO's new logic on x1 spares, up to five levels of 45 to 80 ps
-# at the slow corner between two flops, then still closes with room for the wire.
-BUDGET_PS = 111.0
+# D pin. The bound is the d at which that delay reaches the budget. The default budget is 10% of
+# the core period of the grade (CORE_PERIOD_PS, 100 ps at 1 GHz): an ECO's new logic on x1
+# spares, up to five levels of 45 to 80 ps at the slow corner between two flops, then still
+# closes with room for the wire.
+BUDGET_SHARE = 0.10
 SLEW_PS = 40.0
 LOADS_FF = (1.5, 6.0)
 ROUTE_LAYERS = ("M4", "M5")
@@ -453,10 +454,17 @@ def main():
     parser = argparse.ArgumentParser(description="Distance from registers to the nearest spare cells.")
     parser.add_argument("def_file", metavar="DEF")
     parser.add_argument("--out", metavar="FILE", help="write the table to FILE")
-    parser.add_argument("--budget", type=float, default=BUDGET_PS, metavar="PS",
-                        help=f"wire delay an ECO may add at the slow corner (default {BUDGET_PS:g})")
+    parser.add_argument("--budget", type=float, metavar="PS",
+                        help="wire delay an ECO may add at the slow corner (default 10%% of CORE_PERIOD_PS)")
     parser.add_argument("--lef", action="append", metavar="FILE", help="cell LEF (default: the kit's)")
     arguments = parser.parse_args()
+
+    if arguments.budget is None:
+        try:
+            arguments.budget = BUDGET_SHARE * float(os.environ["CORE_PERIOD_PS"])
+        except (KeyError, ValueError):
+            print("spare_distance: FAIL no --budget, and CORE_PERIOD_PS gives no core period")
+            return 1
 
     try:
         report, over, worst, bounds, units = check(arguments)
