@@ -188,9 +188,10 @@ module scf (
   wire        inv_accepted;
 
   // Register access from the ring bridge
+  wire        acc_next;
+  wire [7:0]  acc_next_addr;
   wire        acc_valid;
   wire        acc_write;
-  wire [7:0]  acc_addr;
   wire [31:0] acc_wdata;
   wire [31:0] acc_rdata;
   wire        acc_error;
@@ -456,9 +457,10 @@ module scf (
     .ring_node_id   (ring_node_id),
     .clk            (clk),
     .rst            (core_rst),
+    .acc_next       (acc_next),
+    .acc_next_addr  (acc_next_addr),
     .acc_valid      (acc_valid),
     .acc_write      (acc_write),
-    .acc_addr       (acc_addr),
     .acc_wdata      (acc_wdata),
     .acc_rdata      (acc_rdata),
     .acc_error      (acc_error)
@@ -469,9 +471,10 @@ module scf (
     .clk               (clk),
     .rst               (core_rst),
     .scan_en           (scan_en),
+    .acc_next          (acc_next),
+    .acc_next_addr     (acc_next_addr),
     .acc_valid         (acc_valid),
     .acc_write         (acc_write),
-    .acc_addr          (acc_addr),
     .acc_wdata         (acc_wdata),
     .acc_rdata         (acc_rdata),
     .acc_error         (acc_error),

@@ -1,6 +1,8 @@
 // Ring register file: configuration, status, event counters and BIST control.
-// An access arrives from the ring bridge as a one-cycle acc_valid pulse. Read data and
-// the error flag are combinational in that cycle, and a write takes effect at its end.
+// An access arrives from the ring bridge as a one-cycle acc_valid pulse. Its address is
+// decoded one cycle earlier, from the bridge's held request address into a one-hot select
+// that loads at the edge raising acc_valid. Read data and the error flag come from that
+// select in the access cycle, and a write takes effect at its end.
 // The fold policy registers load rarely, so they sit behind a clock gate.
 
 module scf_regs #(
@@ -10,9 +12,10 @@ module scf_regs #(
   input         rst,
   input         scan_en,
 
+  input         acc_next,
+  input  [7:0]  acc_next_addr,
   input         acc_valid,
   input         acc_write,
-  input  [7:0]  acc_addr,
   input  [31:0] acc_wdata,
   output [31:0] acc_rdata,
   output        acc_error,
@@ -73,23 +76,31 @@ module scf_regs #(
   // No register has writable bits above 15
   wire unused_wdata = |acc_wdata[31:16];
 
-  // Address decode
+  // Address decode, one bit a register. An address past BIST_FAIL selects nothing. The
+  // select has no reset because it is read only in the access cycle, and it always loads at
+  // the edge that starts one.
+  reg [18:0] select;
+
+  always @(posedge clk) begin
+    if (acc_next) begin
+      select <= 19'd1 << acc_next_addr;
+    end
+  end
+
   wire write_access = acc_valid & acc_write;
-  wire known = acc_addr <= ADDR_BIST_FAIL;
-  wire writable = (acc_addr == ADDR_CONTROL) |
-                  (acc_addr == ADDR_FOLD_LOW) |
-                  (acc_addr == ADDR_FOLD_HIGH) |
-                  (acc_addr == ADDR_GUARD) |
-                  (acc_addr == ADDR_CLEAR) |
-                  (acc_addr == ADDR_BIST_CONTROL);
+  wire known = |select;
+  wire policy_select = select[ADDR_CONTROL] |
+                       select[ADDR_FOLD_LOW] |
+                       select[ADDR_FOLD_HIGH] |
+                       select[ADDR_GUARD];
+  wire writable = policy_select |
+                  select[ADDR_CLEAR] |
+                  select[ADDR_BIST_CONTROL];
 
   assign acc_error = ~known | (acc_write & ~writable);
 
   // Fold policy registers
-  wire policy_write = write_access & ((acc_addr == ADDR_CONTROL) |
-                                      (acc_addr == ADDR_FOLD_LOW) |
-                                      (acc_addr == ADDR_FOLD_HIGH) |
-                                      (acc_addr == ADDR_GUARD));
+  wire policy_write = write_access & policy_select;
   wire policy_clk;
 
   scf_clock_gate u_policy_gate (
@@ -111,16 +122,16 @@ module scf_regs #(
       fold_high_reg <= 9'd32;
       guard_reg <= 16'd64;
     end else if (write_access) begin
-      if (acc_addr == ADDR_CONTROL) begin
+      if (select[ADDR_CONTROL]) begin
         fold_enable_reg <= acc_wdata[0];
       end
-      if (acc_addr == ADDR_FOLD_LOW) begin
+      if (select[ADDR_FOLD_LOW]) begin
         fold_low_reg <= acc_wdata[8:0];
       end
-      if (acc_addr == ADDR_FOLD_HIGH) begin
+      if (select[ADDR_FOLD_HIGH]) begin
         fold_high_reg <= acc_wdata[8:0];
       end
-      if (acc_addr == ADDR_GUARD) begin
+      if (select[ADDR_GUARD]) begin
         guard_reg <= acc_wdata[15:0];
       end
     end
@@ -163,7 +174,7 @@ module scf_regs #(
   end
 
   // Counters; an event in the cycle of a clear is counted after it
-  wire clear_write = write_access & (acc_addr == ADDR_CLEAR);
+  wire clear_write = write_access & select[ADDR_CLEAR];
   wire clear_counts = clear_write & acc_wdata[0];
   wire clear_scan = clear_write & acc_wdata[1];
 
@@ -226,38 +237,34 @@ module scf_regs #(
     if (rst) begin
       bist_start_reg <= 1'b0;
     end else begin
-      bist_start_reg <= write_access & (acc_addr == ADDR_BIST_CONTROL) & acc_wdata[0];
+      bist_start_reg <= write_access & select[ADDR_BIST_CONTROL] & acc_wdata[0];
     end
   end
 
   assign bist_start = bist_start_reg;
 
-  // Read data
-  reg [31:0] read_data;
+  // Read data, an AND-OR over the select. CLEAR, BIST_CONTROL and unknown addresses read 0.
+  wire [31:0] config_value = {8'd0, COMMAND_CREDITS, PROGRAM_CREDITS, 3'd0, GATHER_WIDTH[4:0]};
+  wire [31:0] status_value = {19'd0, pool_empty_seen, bist_mode, folding, init_done, free_stripes};
+  wire [31:0] stripes_value = {8'd0, fold_stripe, tail_stripe, head_stripe};
+  wire [31:0] bist_status_value = {bist_cycles, 13'd0, |bist_fail, bist_running, bist_done};
 
-  always @(*) begin
-    case (acc_addr)
-      ADDR_ID:              read_data = ID_VALUE;
-      ADDR_CONFIG:          read_data = {8'd0, COMMAND_CREDITS, PROGRAM_CREDITS, 3'd0, GATHER_WIDTH[4:0]};
-      ADDR_CONTROL:         read_data = {31'd0, fold_enable_reg};
-      ADDR_FOLD_LOW:        read_data = {23'd0, fold_low_reg};
-      ADDR_FOLD_HIGH:       read_data = {23'd0, fold_high_reg};
-      ADDR_GUARD:           read_data = {16'd0, guard_reg};
-      ADDR_STATUS:          read_data = {19'd0, pool_empty_seen, bist_mode, folding, init_done, free_stripes};
-      ADDR_STRIPES:         read_data = {8'd0, fold_stripe, tail_stripe, head_stripe};
-      ADDR_HOST_UNITS:      read_data = host_units;
-      ADDR_INVALIDATIONS:   read_data = invalidations;
-      ADDR_MAP_UPDATES:     read_data = map_updates;
-      ADDR_MAP_DROPS:       read_data = map_drops;
-      ADDR_STRIPES_FREED:   read_data = stripes_freed;
-      ADDR_STRIPES_EMPTY:   read_data = stripes_empty;
-      ADDR_SCAN_CYCLES_MAX: read_data = {21'd0, scan_cycles_max};
-      ADDR_BIST_STATUS:     read_data = {bist_cycles, 13'd0, |bist_fail, bist_running, bist_done};
-      ADDR_BIST_FAIL:       read_data = {14'd0, bist_fail};
-      default:              read_data = 32'd0;
-    endcase
-  end
-
-  assign acc_rdata = read_data;
+  assign acc_rdata = ({32{select[ADDR_ID]}} & ID_VALUE) |
+                     ({32{select[ADDR_CONFIG]}} & config_value) |
+                     ({32{select[ADDR_CONTROL]}} & {31'd0, fold_enable_reg}) |
+                     ({32{select[ADDR_FOLD_LOW]}} & {23'd0, fold_low_reg}) |
+                     ({32{select[ADDR_FOLD_HIGH]}} & {23'd0, fold_high_reg}) |
+                     ({32{select[ADDR_GUARD]}} & {16'd0, guard_reg}) |
+                     ({32{select[ADDR_STATUS]}} & status_value) |
+                     ({32{select[ADDR_STRIPES]}} & stripes_value) |
+                     ({32{select[ADDR_HOST_UNITS]}} & host_units) |
+                     ({32{select[ADDR_INVALIDATIONS]}} & invalidations) |
+                     ({32{select[ADDR_MAP_UPDATES]}} & map_updates) |
+                     ({32{select[ADDR_MAP_DROPS]}} & map_drops) |
+                     ({32{select[ADDR_STRIPES_FREED]}} & stripes_freed) |
+                     ({32{select[ADDR_STRIPES_EMPTY]}} & stripes_empty) |
+                     ({32{select[ADDR_SCAN_CYCLES_MAX]}} & {21'd0, scan_cycles_max}) |
+                     ({32{select[ADDR_BIST_STATUS]}} & bist_status_value) |
+                     ({32{select[ADDR_BIST_FAIL]}} & {14'd0, bist_fail});
 
 endmodule

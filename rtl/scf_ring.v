@@ -16,9 +16,10 @@ module scf_ring (
 
   input         clk,
   input         rst,
+  output        acc_next,
+  output [7:0]  acc_next_addr,
   output        acc_valid,
   output        acc_write,
-  output [7:0]  acc_addr,
   output [31:0] acc_wdata,
   input  [31:0] acc_rdata,
   input         acc_error
@@ -141,7 +142,6 @@ module scf_ring (
   // presented is marked aborted, because the ring side may be sampling one with ack high.
   reg        access;
   reg        access_write;
-  reg [7:0]  access_addr;
   reg [15:0] access_wdata;
 
   wire start = request_seen & ~ack & ~access;
@@ -167,7 +167,6 @@ module scf_ring (
   always @(posedge clk) begin
     if (start) begin
       access_write <= request_write;
-      access_addr <= request_addr;
       access_wdata <= request_wdata;
     end
     if (access) begin
@@ -175,9 +174,13 @@ module scf_ring (
     end
   end
 
+  // The registers decode the held request address at the start edge, the one that raises
+  // acc_valid, so the core keeps no copy of the address and its decode is off the access cycle.
+  assign acc_next = start;
+  assign acc_next_addr = request_addr;
+
   assign acc_valid = access;
   assign acc_write = access_write;
-  assign acc_addr = access_addr;
   assign acc_wdata = {16'd0, access_wdata};
 
 endmodule
