@@ -173,7 +173,9 @@ module scf_regs #(
     scan_length <= scan_cycles;
   end
 
-  // Counters; an event in the cycle of a clear is counted after it
+  // Counters; an event in the cycle of a clear is counted after it.
+  // The clear selects after the increment rather than zeroing its operand, so the decode and
+  // its fanout to every counter bit stay off the carry chain.
   wire clear_write = write_access & select[ADDR_CLEAR];
   wire clear_counts = clear_write & acc_wdata[0];
   wire clear_scan = clear_write & acc_wdata[1];
@@ -186,12 +188,6 @@ module scf_regs #(
   reg [31:0] stripes_empty;
   reg [10:0] scan_cycles_max;
 
-  wire [31:0] host_base = clear_counts ? 32'd0 : host_units;
-  wire [31:0] inv_base = clear_counts ? 32'd0 : invalidations;
-  wire [31:0] update_base = clear_counts ? 32'd0 : map_updates;
-  wire [31:0] drop_base = clear_counts ? 32'd0 : map_drops;
-  wire [31:0] freed_base = clear_counts ? 32'd0 : stripes_freed;
-  wire [31:0] empty_base = clear_counts ? 32'd0 : stripes_empty;
   wire [10:0] scan_base = clear_scan ? 11'd0 : scan_cycles_max;
 
   always @(posedge clk) begin
@@ -202,14 +198,27 @@ module scf_regs #(
       map_drops <= 32'd0;
       stripes_freed <= 32'd0;
       stripes_empty <= 32'd0;
+    end else if (clear_counts) begin
+      host_units <= {31'd0, host_event};
+      invalidations <= {31'd0, inv_event};
+      map_updates <= {31'd0, update_event};
+      map_drops <= {31'd0, drop_event};
+      stripes_freed <= {31'd0, freed_event};
+      stripes_empty <= {31'd0, empty_event};
+    end else begin
+      host_units <= host_units + {31'd0, host_event};
+      invalidations <= invalidations + {31'd0, inv_event};
+      map_updates <= map_updates + {31'd0, update_event};
+      map_drops <= map_drops + {31'd0, drop_event};
+      stripes_freed <= stripes_freed + {31'd0, freed_event};
+      stripes_empty <= stripes_empty + {31'd0, empty_event};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
       scan_cycles_max <= 11'd0;
     end else begin
-      host_units <= host_base + {31'd0, host_event};
-      invalidations <= inv_base + {31'd0, inv_event};
-      map_updates <= update_base + {31'd0, update_event};
-      map_drops <= drop_base + {31'd0, drop_event};
-      stripes_freed <= freed_base + {31'd0, freed_event};
-      stripes_empty <= empty_base + {31'd0, empty_event};
       if (scan_event && scan_length > scan_base) begin
         scan_cycles_max <= scan_length;
       end else begin
