@@ -603,6 +603,109 @@ after the request flit is sampled, or 5 depending on the phase of the two
 clocks, against 1 cycle for a forwarded flit. Only bits 15 to 0 of the write
 data cross to the core, because no register has writable bits above them.
 
+The core sees an access as a one-cycle ``acc_valid`` pulse. The bridge raises
+it at its start edge, the first ``clk`` edge at which the synchronized request
+is 1 while the acknowledge and ``acc_valid`` are 0, and takes the write flag
+and the write data into core flops at the same edge. The core keeps no copy of
+the address. Instead, ``scf_regs`` loads a one-hot select of 19 bits, one for
+each register address, from the ring side's held request address at that
+start edge. In the access cycle every write enable, the three ``CLEAR``
+decodes, the BIST start, the error flag and the read data mux come from this
+select and ``acc_valid``, so none of them has an address compare in front of
+it. The decode itself runs in the cycle before the access. This is safe
+because the ring side loads the request address no later than it raises the
+request, the request needs two core edges to pass its synchronizer, and the
+address is held until the acknowledge is seen. Up to release 1.2.1 the bridge
+copied the address into a core flop at the start edge, together with the
+strobe. That copy was never stable a cycle ahead of the strobe, and decoding
+it first would have moved the strobe one core cycle later. Taking the decode
+from the held request address instead keeps the start edge, the strobe and
+the response where they were, so no cycle count at the ports changes. The
+crossing path from the request address through the decode to the select is
+held to the same one-period maximum delay as the rest of the payload and
+qualified by the same synchronized request.
+
+For example, a write of 1 to ``CLEAR`` sets select bit 15 at the start edge.
+In the access cycle ``acc_valid``, the write flag, select bit 15 and write data
+bit 0 clear the six event counters at the end of the cycle. A counter that is
+cleared loads its event of that cycle alone, and every other counter loads
+count + event. That is the value of a clear followed by the event, and it
+keeps the clear and its 192 loads off the counters' carry chains.
+
+The decode adds no pipeline stage, but it does change when the address is
+looked at. These are the cases where that could matter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - Case
+     - Outcome
+     - Covered by
+   * - An access in the first cycle after a core reset
+     - In reset the acknowledge follows the synchronized request, so a start
+       edge can still load the select, but ``acc_valid`` stays 0 and nothing
+       else reads the select. The first access after the reset loads its own
+       select at its own start edge.
+     - ``+test=reset_core`` (a ring read in the first cycle after each reset,
+       and a core reset in each ``clk`` cycle of an access),
+       ``+test=reset_both +seed=3``
+   * - Back-to-back accesses
+     - A new start edge needs the acknowledge of the last access to fall,
+       which takes a round trip through both synchronizers. The select of an
+       access is therefore never reloaded before its access cycle has ended.
+     - ``+test=race`` (error responses and the busy error),
+       ``+test=random +seed=2`` (dense ring traffic)
+   * - A ring reset during an access
+     - The request address changes only when the node takes a new request,
+       which it cannot do until the ring reset has ended, at least 10
+       ``ring_clk`` cycles after the request fell. An access that has started
+       completes with the select it loaded.
+     - ``+test=reset_ring``
+   * - A ``CLEAR`` in the same cycle as a counter event or a zero free count
+     - As before, the clear acts at the end of the access cycle and the event
+       or the zero count is taken after it.
+     - ``+test=pool_empty`` for the flag. The bench clears the counters only
+       at a quiet point (``+test=random +seed=2``).
+   * - Read data against the response
+     - The select holds from the start edge through the access cycle, the
+       bridge takes the read data at the end of that cycle as before, and the
+       ring side samples it only once it sees the acknowledge.
+     - Every register read of the bench, and the ``STATUS`` reads of
+       ``+test=pool_empty``, which are placed on single core cycles.
+
+We timed the change at 1 GHz through detailed routing, with parasitics
+extracted from the routes and the functional constraints at the slow corner,
+on this RTL and on the RTL before it. The flow's ECO and final stages and the
+sign-off were not run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Worst path
+     - Before
+     - After
+   * - Address into the event counters
+     - +68.4 ps (``access_addr[7]`` to ``MAP_UPDATES[31]``)
+     - +390.1 ps (select bit 15 to ``INVALIDATIONS[13]``)
+   * - Any access flop into any register
+     - +68.4 ps
+     - +245.0 ps (``access_write`` to ``SCAN_CYCLES_MAX``)
+   * - Request address into the core (1,000 ps bound)
+     - +791.1 ps
+     - +658.5 ps
+   * - A counter's own increment
+     - +145.8 ps
+     - +35.3 ps (``MAP_DROPS[1]`` to ``MAP_DROPS[31]``)
+
+The counters' own increment is now the register file's worst path. Synthesis
+builds it as a ripple sized to its own estimate. Unlike the clear, it has no
+net of many loads whose buffers synthesis leaves to the layout, so that
+estimate holds, but the slack moves from one netlist to the next. The same
+routed run reads +18.4 ps for the whole design (``map_ready`` to the map
+queue's count).
+
 The BIST sequencer runs March C- on all 18 macros at once, one operation a
 cycle over addresses 0 to 255, and broadcasts each operation on
 ``bist_ctl``.
@@ -1354,3 +1457,11 @@ other wide ungated registers change too often, or sit in the extractor's
 critical rank logic, for a gate to pay: the breakdown gives at most 2.0 mW for
 the twenty largest groups, and 0.2 mW for smaller clock buffers, which were
 left as they are. The outline of the freeze-time netlist stays fixed.
+
+For release 2.0 the register decode moved off the access cycle, as described
+under *Ring node, registers and BIST*. The review of the 1 GHz grade put the
+path from the bridge's address flop to the ``INVALIDATIONS`` clear about 20 ps
+short at 1.0 ns, scaled from +87.6 ps at 1.111 ns on the routed layout of
+release 1.2 (route-7), with release 1.2.1's flag loading that net further. Our
+routed trial of the RTL before the change read +69.3 ps on that path at
+1.0 ns, ahead of the ECO and final stages and the sign-off's extraction.
