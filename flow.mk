@@ -14,7 +14,7 @@ STAGE_SCRIPTS := flow/open.tcl flow/settings.tcl tools/stage_checks.tcl
 # checksum file that is rewritten only when a checksum differs.
 INPUTS_synth := design.json tools/synth.tcl tools/tools.mk $(CONSTRAINTS) $(RTL_FILES)
 INPUTS_floorplan := flow/floorplan.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS) $(FLOW)/synth.v
-INPUTS_pins := flow/pins.tcl $(STAGE_SCRIPTS) $(FLOW)/floorplan.odb
+INPUTS_pins := flow/pins.tcl runs/abstract_v1.2.1.tsv $(STAGE_SCRIPTS) $(FLOW)/floorplan.odb
 INPUTS_power := flow/power.tcl flow/grid.tcl $(STAGE_SCRIPTS) $(FLOW)/pins.odb
 INPUTS_scan_swap := flow/scan_swap.tcl $(STAGE_SCRIPTS) $(FLOW)/power.odb
 INPUTS_place := flow/place.tcl $(STAGE_SCRIPTS) $(FLOW)/scan_swap.odb

@@ -84,6 +84,94 @@ proc split_branches {nets pins buffer} {
   }
 }
 
+# Buffers and inverters of the tree: one signal input, one output
+proc is_repeater {inst} {
+  set inputs 0
+  set outputs 0
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    if {[$mterm getIoType] eq "INPUT"} {
+      incr inputs
+    } else {
+      incr outputs
+    }
+  }
+  expr {$inputs == 1 && $outputs == 1}
+}
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc input_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Bank clock pins against the flops
+# Offsets in ps of each bank macro's clock pin from the mean of the flops at the slow corner,
+# by the clock gate that drives it
+proc bank_clock_offsets {} {
+  global early_macro_masters
+  set flops {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    if {![string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend flops [get_property $pin arrival_max_rise]
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
+  set offsets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $early_macro_masters} continue
+    set iterm [$inst findITerm clk]
+    set gate [[[$iterm getNet] getFirstOutput] getInst]
+    set pin [get_pins [$inst getName]/clk]
+    dict set offsets $gate [expr {[get_property $pin arrival_max_rise] - $mean}]
+  }
+  return $offsets
+}
+
+# Each bank's clock gate moves up the tree to the net whose arrival brings the pin nearest the
+# flops' mean, by the repeater delays passed on the way, at most three levels.
+proc schedule_bank_clocks {} {
+  dict for {gate offset} [bank_clock_offsets] {
+    set net [[$gate findITerm CLK] getNet]
+    set best $offset
+    set best_net ""
+    set shift 0.0
+    for {set level 0} {$level < 3} {incr level} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} break
+      set input [input_iterm [$driver getInst]]
+      set name [[$driver getInst] getName]
+      set out_pin [get_pins $name/[[$driver getMTerm] getName]]
+      set in_pin [get_pins $name/[[$input getMTerm] getName]]
+      set shift [expr {$shift + [get_property $out_pin arrival_max_rise] - [get_property $in_pin arrival_max_rise]}]
+      set net [$input getNet]
+      if {abs($offset - $shift) < abs($best)} {
+        set best [expr {$offset - $shift}]
+        set best_net $net
+      }
+    }
+    if {$best_net ne ""} {
+      [$gate findITerm CLK] disconnect
+      [$gate findITerm CLK] connect $best_net
+      puts [format "bank clock gate %s: %+.1f ps, moved up to about %+.1f ps" [$gate getName] $offset $best]
+    } else {
+      puts [format "bank clock gate %s: %+.1f ps, left" [$gate getName] $offset]
+    }
+  }
+}
+
 # Stage figures for the run table: setup at the slow corner, hold at the fast one, router
 # violations, cell area and count without taps and fill
 proc write_figures {path {violations ""}} {

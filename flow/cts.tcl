@@ -136,39 +136,6 @@ puts "cts: [dict size $macro_gates] macro clock gates off the clock net"
 clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root_buffer \
   -max_skew $tree_max_skew -max_slew $tree_max_slew
 
-# Buffers and inverters of the tree: one signal input, one output
-proc is_repeater {inst} {
-  set inputs 0
-  set outputs 0
-  foreach mterm [[$inst getMaster] getMTerms] {
-    if {[$mterm getSigType] ne "SIGNAL"} continue
-    if {[$mterm getIoType] eq "INPUT"} {
-      incr inputs
-    } else {
-      incr outputs
-    }
-  }
-  expr {$inputs == 1 && $outputs == 1}
-}
-
-proc output_iterm {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc input_iterm {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
 # Leaf buffers of the clk tree: repeaters that drive flop clock pins
 # The search stops at clock gates, because a macro hung on a gated branch would lose its
 # clock whenever the gate is shut.
@@ -201,6 +168,7 @@ puts "cts: [llength $leaves] leaf buffers on clk"
 # Macro clock gates back on the tree
 # Each gate is driven from the same net as the leaf buffer nearest to its macro pin, so the
 # pin is clocked with the flops around it, and stands beside the pin at the size that drives it.
+# A bank's gate is driven from the net one level above.
 set gate_master [[ord::get_db] findMaster $macro_gate_cell]
 dict for {gate iterm} $macro_gates {
   set box [$iterm getBBox]
@@ -216,9 +184,17 @@ dict for {gate iterm} $macro_gates {
       set best $distance
     }
   }
+  set source [[input_iterm $nearest] getNet]
+  if {[[[$iterm getInst] getMaster] getName] in $early_macro_masters} {
+    set parent [[$source getFirstOutput] getInst]
+    if {![is_repeater $parent]} {
+      error "cts: the leaf buffer [$nearest getName] has no repeater above it"
+    }
+    set source [[input_iterm $parent] getNet]
+  }
   $gate swapMaster $gate_master
   [$iterm getNet] setSigType CLOCK
-  [$gate findITerm CLK] connect [[input_iterm $nearest] getNet]
+  [$gate findITerm CLK] connect $source
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
 }

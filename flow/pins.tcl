@@ -1,53 +1,38 @@
-# Pins: host, invalidation and map ports west, channels east, ring and test north
+# Pins at the places of release 1.2.1's abstract
+# The top swaps the block in place, so every signal pin keeps the layer, place and size that
+# the committed table of that abstract gives. The table came from pins placed by region: host,
+# invalidation and map ports west above the bank row, each channel on its own quarter of the
+# east edge, ring, resets and test pins north, and clk in the middle of the north edge.
 source flow/open.tcl
 read_db $flow_dir/floorplan.odb
 read_sdc constraints/layout.sdc
 
 set block [ord::get_db_block]
-set core [$block getCoreArea]
-set die [$block getDieArea]
-
-proc ports_like {patterns} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set name [$bterm getName]
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        lappend names $name
-        break
-      }
-    }
+set placed {}
+set source [open $pin_table]
+foreach line [split [read $source] \n] {
+  set fields [split $line \t]
+  if {[lindex $fields 0] ne "pin" || [lindex $fields 3] ni {SIGNAL CLOCK}} continue
+  lassign $fields kind name direction use layer x1 y1 x2 y2
+  if {[dict exists $placed $name]} {
+    error "pins: $name has more than one shape in $pin_table"
   }
-  if {![llength $names]} {
-    error "pins: no port matches $patterns"
+  if {[$block findBTerm $name] eq "NULL"} {
+    error "pins: $name of $pin_table is no port of the design"
   }
-  return $names
+  place_pin -pin_name $name -layer $layer \
+    -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+    -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+  dict set placed $name 1
 }
+close $source
 
-# West, above the bank row
-set bank_top 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
-    set bank_top [expr {max($bank_top, [um [[$inst getBBox] yMax]])}]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {![dict exists $placed [$bterm getName]]} {
+    error "pins: port [$bterm getName] has no place in $pin_table"
   }
 }
-set_io_pin_constraint -pin_names [ports_like {host_* inv_* map_*}] \
-  -region left:[expr {$bank_top + 2.0}]-[um [$core yMax]]
-
-# East, one quarter of the edge a channel, channel 0 southmost
-set quarter [expr {([um [$core yMax]] - [um [$core yMin]]) / 4}]
-for {set channel 0} {$channel < 4} {incr channel} {
-  set low [expr {[um [$core yMin]] + $channel * $quarter}]
-  set_io_pin_constraint -pin_names [ports_like ch${channel}_*] \
-    -region right:[expr {$low + 1.0}]-[expr {$low + $quarter - 1.0}]
-}
-
-# North: ring, resets, test, and the core clock in the middle of the edge
-set_io_pin_constraint -pin_names [ports_like {ring_* rst_n scan_* test_mode}] -region top:*
-set middle [expr {([um [$die xMin]] + [um [$die xMax]]) / 2}]
-place_pin -pin_name clk -layer $pin_ver_layer -location [list $middle [um [$die yMax]]] \
-  -pin_size {0.024 0.5} -force_to_die_boundary
-
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
+puts "pins: [dict size $placed] pins placed from $pin_table"
 
 write_db $flow_dir/pins.odb

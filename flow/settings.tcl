@@ -51,6 +51,7 @@ set reserved_band_tracks 64
 # Pins
 set pin_hor_layer M4
 set pin_ver_layer M5
+set pin_table runs/abstract_v1.2.1.tsv
 
 # Power grid
 set rail_width 0.018
@@ -136,6 +137,12 @@ set macro_clock_pins {clk rclk wclk}
 # Each macro clock pin has a clock gate of its own, which drives the 25 fF pin directly. It
 # is sized up in the tree stage, since the smallest one would clock the macro late.
 set macro_gate_cell ICGx4_ASAP7_75t_L
+
+# The bank macros' gates hang one tree level above the leaf buffer nearest their pin, and move
+# further up at global route where the routed estimate still has the pin late, so that the
+# banks are clocked with the flops around them rather than 21 to 39 ps after. That moves slack
+# from the banks' input pins to their reads, which carry the slow corner's estimate.
+set early_macro_masters {fakeram_256x128}
 
 # The age list's 212 pins face the gather and bank front end, so its pin side keeps the cells
 # further off than the 2 um keep-out.

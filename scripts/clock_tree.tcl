@@ -95,6 +95,14 @@ foreach clock {clk ring_clk} {
       set offsets [lmap time [dict values $macros] {expr {$time - $mean}}]
       puts [format "%-8s %-4s %5d macro clock pins, %+.1f to %+.1f ps from the flops' mean" $clock $corner \
         [dict size $macros] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+      set kinds {}
+      dict for {pin time} $macros {
+        dict lappend kinds [get_property [get_cells -of_objects [get_pins $pin]] ref_name] [expr {$time - $mean}]
+      }
+      dict for {kind offsets} $kinds {
+        puts [format "  %-20s %2d pins, %+.1f to %+.1f ps" $kind [llength $offsets] \
+          [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+      }
     }
   }
 }

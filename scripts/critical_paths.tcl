@@ -20,7 +20,7 @@ set classes {
   recheck       {-to inputs u_vbm.rck_hit*}
   block_count   {-to inputs u_gather.count_block*}
   map_count     {-to inputs u_mapq.stored*}
-  reg_decode    {-from cells u_ring.access_addr*}
+  reg_decode    {-from cells u_regs.select*}
   progq_read    {-from cells g_progq*.u_progq.u_sram.u_macro}
   inflight_read {-from cells u_fold.g_chan*.u_chan.u_sram.u_macro}
   age_read      {-from cells u_age.u_sram.u_macro}
