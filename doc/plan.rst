@@ -420,7 +420,9 @@ Stage   Work
 fetch   From the ``scan_done`` cycle on, group *j* is loaded into a 128-bit
         register in the cycle in which ``group_sel`` is *j*, one group a cycle.
         Empty groups are dropped, except group 7, which carries the row end.
-rank 1  offsets of each chunk within its 32-bit block, and the block totals
+rank 1  offsets of each chunk within its 32-bit block, and the block totals,
+        each counted by a tree of 3:2 counters that ends in one
+        carry-propagate add
 rank 2  chunk bases, prefix within the chunk, lane and carry of every set bit
 emit    the survivors of ranks *t*\ W to *t*\ W + W - 1 are written as one row
         of the survivor queue, one row a cycle

@@ -122,12 +122,42 @@ module scf_gather #(
   end
 
   // Rank stage 1: chunk offsets inside each 32-bit block, block totals, and the
-  // count of each chunk's first four units. Each sum is written from the bits so
-  // that synthesis builds it as one adder tree.
+  // count of each chunk's first four units. Offsets and totals are written out as
+  // trees of 3:2 counters that end in one carry-propagate add of two rows each,
+  // because synthesis builds a running sum of the bits as a chain of adders that
+  // misses the 1 GHz cycle.
+  function [1:0] count_three;
+    input first;
+    input second;
+    input third;
+    begin
+      count_three = {(first & second) | (first & third) | (second & third), first ^ second ^ third};
+    end
+  endfunction
+
+  function [1:0] count_two;
+    input first;
+    input second;
+    begin
+      count_two = {first & second, first ^ second};
+    end
+  endfunction
+
   reg [47:0] chunk_half;
   reg [59:0] chunk_offset;
   reg [23:0] block_total;
   reg [5:0]  ones;
+  reg [31:0] block_bits;
+  reg [7:0]  prefix_sum;
+  reg [7:0]  prefix_carry;
+  reg [1:0]  offset1_sum;
+  reg [1:0]  offset1_carry;
+  reg [5:0]  offset2_sum;
+  reg [5:0]  offset2_carry;
+  reg [9:0]  offset3_sum;
+  reg [9:0]  offset3_carry;
+  reg [25:0] total_sum;
+  reg [25:0] total_carry;
 
   always @* begin
     for (chunk = 0; chunk < 16; chunk = chunk + 1) begin
@@ -136,17 +166,82 @@ module scf_gather #(
         ones = ones + {5'd0, fetch_bits[chunk * 8 + index]};
       chunk_half[chunk * 3 +: 3] = ones[2:0];
     end
+
+    // In every tree, each weight takes its earliest signals first, so the latest
+    // sums pass the fewest counters. A weight left with three signals takes a half
+    // adder instead, which leaves two rows for the add and ends the carry ripple.
     for (block = 0; block < 4; block = block + 1) begin
-      for (chunk = 1; chunk < 4; chunk = chunk + 1) begin
-        ones = 6'd0;
-        for (index = 0; index < chunk * 8; index = index + 1)
-          ones = ones + {5'd0, fetch_bits[block * 32 + index]};
-        chunk_offset[block * 15 + (chunk - 1) * 5 +: 5] = ones[4:0];
+      block_bits = fetch_bits[block * 32 +: 32];
+
+      // First level of the offsets. Its triples are shifted by one unit against
+      // those of the block total, so synthesis cannot merge the two first levels and
+      // the total's first sums drive only their own tree.
+      for (chunk = 0; chunk < 3; chunk = chunk + 1) begin
+        {prefix_carry[chunk * 2], prefix_sum[chunk * 2]} = count_three(block_bits[chunk * 8 + 1], block_bits[chunk * 8 + 2], block_bits[chunk * 8 + 3]);
+        {prefix_carry[chunk * 2 + 1], prefix_sum[chunk * 2 + 1]} = count_three(block_bits[chunk * 8 + 4], block_bits[chunk * 8 + 5], block_bits[chunk * 8 + 6]);
       end
-      ones = 6'd0;
-      for (index = 0; index < 32; index = index + 1)
-        ones = ones + {5'd0, fetch_bits[block * 32 + index]};
-      block_total[block * 6 +: 6] = ones;
+      {prefix_carry[6], prefix_sum[6]} = count_three(block_bits[0], block_bits[7], block_bits[8]);
+      {prefix_carry[7], prefix_sum[7]} = count_three(block_bits[15], block_bits[16], block_bits[23]);
+
+      // Offset of chunk 1: units 0 to 7
+      {offset1_carry[0], offset1_sum[0]} = count_three(block_bits[0], block_bits[7], prefix_sum[0]);
+      {offset1_carry[1], offset1_sum[1]} = count_two(prefix_carry[0], prefix_carry[1]);
+      chunk_offset[block * 15 +: 5] = {2'd0, offset1_carry[1], offset1_sum[1], prefix_sum[1]} + {3'd0, offset1_carry[0], offset1_sum[0]};
+
+      // Offset of chunk 2: units 0 to 15
+      {offset2_carry[0], offset2_sum[0]} = count_three(block_bits[15], prefix_sum[0], prefix_sum[1]);
+      {offset2_carry[1], offset2_sum[1]} = count_three(prefix_sum[2], prefix_sum[3], prefix_sum[6]);
+      {offset2_carry[2], offset2_sum[2]} = count_three(prefix_carry[0], prefix_carry[1], prefix_carry[2]);
+      {offset2_carry[3], offset2_sum[3]} = count_three(prefix_carry[3], prefix_carry[6], offset2_carry[0]);
+      {offset2_carry[4], offset2_sum[4]} = count_two(offset2_carry[1], offset2_sum[2]);
+      {offset2_carry[5], offset2_sum[5]} = count_two(offset2_carry[2], offset2_carry[4]);
+      chunk_offset[block * 15 + 5 +: 5] = {1'b0, offset2_carry[5], offset2_carry[3], offset2_sum[4], offset2_sum[0]} + {2'd0, offset2_sum[5], offset2_sum[3], offset2_sum[1]};
+
+      // Offset of chunk 3: units 0 to 23
+      {offset3_carry[0], offset3_sum[0]} = count_three(prefix_sum[0], prefix_sum[1], prefix_sum[2]);
+      {offset3_carry[1], offset3_sum[1]} = count_three(prefix_sum[3], prefix_sum[4], prefix_sum[5]);
+      {offset3_carry[2], offset3_sum[2]} = count_three(prefix_sum[6], prefix_sum[7], offset3_sum[0]);
+      {offset3_carry[3], offset3_sum[3]} = count_three(prefix_carry[0], prefix_carry[1], prefix_carry[2]);
+      {offset3_carry[4], offset3_sum[4]} = count_three(prefix_carry[3], prefix_carry[4], prefix_carry[5]);
+      {offset3_carry[5], offset3_sum[5]} = count_three(prefix_carry[6], prefix_carry[7], offset3_carry[0]);
+      {offset3_carry[6], offset3_sum[6]} = count_three(offset3_carry[1], offset3_sum[3], offset3_sum[4]);
+      {offset3_carry[7], offset3_sum[7]} = count_two(offset3_carry[2], offset3_sum[5]);
+      {offset3_carry[8], offset3_sum[8]} = count_three(offset3_carry[3], offset3_carry[4], offset3_carry[5]);
+      {offset3_carry[9], offset3_sum[9]} = count_two(offset3_carry[6], offset3_carry[7]);
+      chunk_offset[block * 15 + 10 +: 5] = {1'b0, offset3_carry[8], offset3_sum[8], offset3_sum[6], offset3_sum[1]} + {1'b0, offset3_carry[9], offset3_sum[9], offset3_sum[7], offset3_sum[2]};
+
+      // Block total, first level
+      for (chunk = 0; chunk < 4; chunk = chunk + 1) begin
+        {total_carry[chunk * 2], total_sum[chunk * 2]} = count_three(block_bits[chunk * 8], block_bits[chunk * 8 + 1], block_bits[chunk * 8 + 2]);
+        {total_carry[chunk * 2 + 1], total_sum[chunk * 2 + 1]} = count_three(block_bits[chunk * 8 + 3], block_bits[chunk * 8 + 4], block_bits[chunk * 8 + 5]);
+      end
+      {total_carry[8], total_sum[8]} = count_three(block_bits[6], block_bits[7], block_bits[14]);
+      {total_carry[9], total_sum[9]} = count_three(block_bits[15], block_bits[22], block_bits[23]);
+
+      // Weight 1
+      {total_carry[10], total_sum[10]} = count_three(block_bits[30], block_bits[31], total_sum[0]);
+      {total_carry[11], total_sum[11]} = count_three(total_sum[1], total_sum[2], total_sum[3]);
+      {total_carry[12], total_sum[12]} = count_three(total_sum[4], total_sum[5], total_sum[6]);
+      {total_carry[13], total_sum[13]} = count_three(total_sum[7], total_sum[8], total_sum[9]);
+      {total_carry[14], total_sum[14]} = count_three(total_sum[10], total_sum[11], total_sum[12]);
+
+      // Weight 2
+      {total_carry[15], total_sum[15]} = count_three(total_carry[0], total_carry[1], total_carry[2]);
+      {total_carry[16], total_sum[16]} = count_three(total_carry[3], total_carry[4], total_carry[5]);
+      {total_carry[17], total_sum[17]} = count_three(total_carry[6], total_carry[7], total_carry[8]);
+      {total_carry[18], total_sum[18]} = count_three(total_carry[9], total_carry[10], total_carry[11]);
+      {total_carry[19], total_sum[19]} = count_three(total_carry[12], total_carry[13], total_sum[15]);
+      {total_carry[20], total_sum[20]} = count_three(total_sum[16], total_sum[17], total_carry[14]);
+      {total_carry[21], total_sum[21]} = count_two(total_sum[18], total_sum[19]);
+
+      // Weight 4
+      {total_carry[22], total_sum[22]} = count_three(total_carry[15], total_carry[16], total_carry[17]);
+      {total_carry[23], total_sum[23]} = count_three(total_carry[18], total_carry[19], total_sum[22]);
+      {total_carry[24], total_sum[24]} = count_two(total_carry[20], total_carry[21]);
+
+      // Weights 8 and 16
+      {total_carry[25], total_sum[25]} = count_two(total_carry[22], total_carry[23]);
+      block_total[block * 6 +: 6] = {total_carry[25], total_sum[25], total_sum[23], total_sum[21], total_sum[13]} + {1'b0, total_carry[24], total_sum[24], total_sum[20], total_sum[14]};
     end
   end
 
