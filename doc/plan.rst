@@ -589,6 +589,10 @@ flight in the record pipeline, and the fold engine parks a completion rather
 than push without room. ``rec_left`` and the record's stripe and kind are
 registered one cycle after the transfer edge.
 
+``map_ready`` reaches the count of stored records through a select alone. The
+next count for a loading and for a holding port register is formed ahead from
+registered terms, and ``map_ready`` picks one of the two.
+
 Ring node, registers and BIST
 -----------------------------
 

@@ -58,8 +58,21 @@ module scf_mapq (
       map_data <= head_valid ? head_data : rec_data;
   end
 
+  // Stored count. The next count for a loading and for a holding port register is
+  // chosen from registered terms alone, and port_load only picks one of the two, so
+  // that map_ready stays off the count's carry chain. The pointers step under their
+  // enables for the same reason.
+  wire [7:0] stored_up = stored + 8'd1;
+  wire [7:0] stored_down = stored - 8'd1;
+  wire       write_load = rec_valid & ~(queue_empty & ~head_valid);
+  wire       read_load = ~queue_empty;
+  wire       write_hold = rec_valid;
+  wire       read_hold = ~queue_empty & ~head_valid;
+  wire [7:0] stored_load = (write_load == read_load) ? stored : (write_load ? stored_up : stored_down);
+  wire [7:0] stored_hold = (write_hold == read_hold) ? stored : (write_hold ? stored_up : stored_down);
+  wire [7:0] stored_next = port_load ? stored_load : stored_hold;
+
   // Queue pointers and head stage
-  wire [7:0] stored_next = stored + {7'd0, mem_write} - {7'd0, mem_read};
   wire [7:0] stored_bound = stored + {7'd0, rec_valid};
 
   always @(posedge clk) begin
@@ -70,8 +83,10 @@ module scf_mapq (
       head_valid <= 1'b0;
       mapq_room <= 1'b0;
     end else begin
-      write_ptr <= write_ptr + {6'd0, mem_write};
-      read_ptr <= read_ptr + {6'd0, mem_read};
+      if (mem_write)
+        write_ptr <= write_ptr + 7'd1;
+      if (mem_read)
+        read_ptr <= read_ptr + 7'd1;
       stored <= stored_next;
       head_valid <= mem_read | (head_valid & ~head_move);
       mapq_room <= (stored_bound <= ROOM_LIMIT);

@@ -78,7 +78,13 @@ module scf_progq #(
     .bist_fail (bist_fail)
   );
 
-  wire [7:0] stored_next = stored + {7'd0, mem_write} - {7'd0, mem_read};
+  // Stored count and pointers. A push and a read never share a cycle, so they only
+  // pick among counts made ahead, and the credit logic behind them meets no carry
+  // chain.
+  wire [7:0] stored_up = stored + 8'd1;
+  wire [7:0] stored_down = stored - 8'd1;
+  wire [7:0] stored_next = mem_write ? stored_up : (mem_read ? stored_down : stored);
+  wire       ready_next = mem_write ? (stored_up <= READY_LIMIT) : (mem_read ? (stored_down <= READY_LIMIT) : (stored <= READY_LIMIT));
 
   always @(posedge clk) begin
     if (rst) begin
@@ -88,11 +94,13 @@ module scf_progq #(
       read_pending <= 1'b0;
       ready <= 1'b0;
     end else begin
-      write_ptr <= write_ptr + {6'd0, mem_write};
-      read_ptr <= read_ptr + {6'd0, mem_read};
+      if (mem_write)
+        write_ptr <= write_ptr + 7'd1;
+      if (mem_read)
+        read_ptr <= read_ptr + 7'd1;
       stored <= stored_next;
       read_pending <= mem_read;
-      ready <= (stored_next <= READY_LIMIT);
+      ready <= ready_next;
     end
   end
 
