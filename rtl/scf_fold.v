@@ -5,7 +5,7 @@
 // round-robin over the channels, in cycles without a new completion. A parked entry
 // brings its LBA from its slice's park buffer or from its in-flight entry. The
 // pipeline reads the in-flight entry (stage 1), sends the recheck (2), waits for the
-// bank read (3) and pushes the record with the bank's answer (4).
+// bank read (3) and pushes the record with the bit that the bank registered (4).
 
 module scf_fold (
   input          clk,

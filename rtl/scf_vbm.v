@@ -42,7 +42,7 @@ module scf_vbm (
 
   input              rck_valid,
   input      [17:0]  rck_unit,
-  output reg         rck_hit,
+  output             rck_hit,
 
   input      [15:0]  bist_ctl,
   output     [7:0]   bist_fail
@@ -161,12 +161,10 @@ module scf_vbm (
   endgenerate
 
   // Recheck bit
-  always @(posedge clk) begin
-    if (rst)
-      rck_hit <= 1'b0;
-    else
-      rck_hit <= |bank_rck_hit;
-  end
+  // At most one bank flop is set in a cycle, since a recheck goes to one bank and the flops
+  // reload every cycle. The OR over the row is not registered again. It shares the fold
+  // engine's record cycle, which keeps the map latency at 5 cycles.
+  assign rck_hit = |bank_rck_hit;
 
   // Decrement reports, round-robin
   reg  [2:0]  dec_first;

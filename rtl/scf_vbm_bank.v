@@ -40,7 +40,7 @@ module scf_vbm_bank (
   input          rck_valid,
   input  [7:0]   rck_stripe,
   input  [6:0]   rck_bit,
-  output         rck_hit,
+  output reg     rck_hit,
 
   input          scan_valid,
   input  [7:0]   scan_row,
@@ -269,7 +269,12 @@ module scf_vbm_bank (
   wire [127:0] read_word = read_forward ? pending_word : sram_rdata;
   wire         read_bit = read_word[read_select];
 
-  assign rck_hit = read_rck & read_bit & ~read_kill;
+  // Recheck bit
+  // The bit is registered next to the macro, after the merge and the kill of the read cycle,
+  // so an invalidation or pending write after the read cannot change it. The flop reloads
+  // every cycle and needs no reset, because read_rck has one.
+  always @(posedge clk)
+    rck_hit <= read_rck & read_bit & ~read_kill;
 
   // Queued entries keep their fields for a cycle after the compare, because a push only
   // fills a slot that was empty then.
