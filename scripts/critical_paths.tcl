@@ -17,7 +17,8 @@ set corner_codes {slow SS fast FF}
 set classes {
   bank_read     {-from cells u_vbm.g_bank*.u_bank.u_sram.u_macro}
   row_gather    {-from cells u_vbm.g_bank*.u_bank.capture_word* -to inputs u_gather.*}
-  recheck       {-to inputs u_vbm.rck_hit*}
+  recheck       {-to inputs u_vbm.g_bank*.u_bank.rck_hit*}
+  record        {-from cells u_vbm.g_bank*.u_bank.rck_hit*}
   macro_inputs  {-to macro_inputs fake*}
   macro_gates   {-to gate_enables *.u_sram.u_*gate.u_icg}
   west_in       {-from sdc west_inputs}
