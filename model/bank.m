@@ -12,6 +12,8 @@ const
   FORWARD_QUEUED: true;
   HOLD_ON_FULL_REPORTS: true;
   SQUASH_AT_OPEN: true;
+  MERGE_AT_READ: true;
+  FOLD_WAITS_FOR_BIT: true;
 
 type
   Row: 0..ROWS-1;
@@ -53,6 +55,16 @@ var
   queueCount: QueueCount;
   invRead: Read;
   recheck: Read;
+  -- Recheck bit flop at the bank, taken by the record in the next cycle. Its value is
+  -- checked when it is loaded, so only its row is kept. The other fields serve the late
+  -- merge variant: the raw word and the arrival order at the read.
+  rckBit: record
+    busy: boolean;
+    row: Row;
+    bit: Bit;
+    live: boolean;
+    data: Word;
+  end;
   scanRead: Read;
   scanWanted: boolean;
   pending: record
@@ -315,6 +327,11 @@ begin
   undefine invRead.data;
   recheck := invRead;
   scanRead := invRead;
+  rckBit.busy := false;
+  undefine rckBit.row;
+  undefine rckBit.bit;
+  undefine rckBit.live;
+  undefine rckBit.data;
   scanWanted := false;
   pending.busy := false;
   undefine pending.row;
@@ -331,14 +348,16 @@ end;
 
 ruleset setUnit: UnitChoice; invUnit: UnitChoice; recheckUnit: UnitChoice;
         grant: boolean; openRow: boolean; startScan: boolean; freeRow: boolean do
+-- The guard is tried for all 2,000 parameter sets in every state, so the cheap terms come
+-- first. This order takes about a third off the run time.
 rule "cycle"
-  SetAllowed(setUnit)
-  & InvalidationAllowed(invUnit)
-  & RecheckAllowed(recheckUnit)
-  & (!grant | reportCount > 0)
-  & (!openRow | (rows[openNext] = Free & FreeSlot()))
-  & (!startScan | (rows[scanNext] = Closed & !scanWanted & !scanRead.busy))
+  (!grant | reportCount > 0)
   & (!freeRow | rows[freeNext] = Guard)
+  & (!startScan | (rows[scanNext] = Closed & !scanWanted & !scanRead.busy))
+  & (!openRow | (rows[openNext] = Free & FreeSlot()))
+  & RecheckAllowed(recheckUnit)
+  & SetAllowed(setUnit)
+  & InvalidationAllowed(invUnit)
 ==>
 var word: Word;
 var head: Request;
@@ -352,10 +371,32 @@ var b: Bit;
 begin
   none := ROWS*BITS;
 
-  -- Recheck merge and bit select (rck_hit at the next edge)
+  -- Record takes the bank's recheck bit
+  if rckBit.busy then
+    assert rows[rckBit.row] = Folding "recheck bit taken after its stripe left fold";
+    if !MERGE_AT_READ then
+      word := Forward(rckBit.row, rckBit.data);
+      assert word[rckBit.bit] = rckBit.live "recheck result differs from arrival order";
+    endif;
+    rckBit.busy := false;
+    undefine rckBit.row;
+    undefine rckBit.bit;
+    undefine rckBit.live;
+    undefine rckBit.data;
+  endif;
+
+  -- Recheck merge and bit select into the bank flop
   if recheck.busy then
-    word := Forward(recheck.row, recheck.data);
-    assert word[recheck.bit] = (units[recheck.row][recheck.bit] = Live) "recheck result differs from arrival order";
+    rckBit.busy := true;
+    rckBit.row := recheck.row;
+    if MERGE_AT_READ then
+      word := Forward(recheck.row, recheck.data);
+      assert word[recheck.bit] = (units[recheck.row][recheck.bit] = Live) "recheck result differs from arrival order";
+    else
+      rckBit.bit := recheck.bit;
+      rckBit.live := units[recheck.row][recheck.bit] = Live;
+      rckBit.data := recheck.data;
+    endif;
     recheck.busy := false;
     undefine recheck.row;
     undefine recheck.bit;
@@ -568,8 +609,12 @@ begin
     scanWanted := true;
   endif;
 
+  -- A stripe leaves fold once every record is formed, so a recheck still in the
+  -- bank holds it
   for x: Row do
-    if rows[x] = Folding & forall c: Bit do fold[x][c] != Waiting endforall then
+    if rows[x] = Folding & forall c: Bit do fold[x][c] != Waiting endforall
+       & !(FOLD_WAITS_FOR_BIT & recheck.busy & recheck.row = x)
+       & !(FOLD_WAITS_FOR_BIT & rckBit.busy & rckBit.row = x) then
       rows[x] := Guard;
     endif;
   endfor;
