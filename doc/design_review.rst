@@ -7,7 +7,7 @@ it: traffic, limits, errors, mode changes, resets and the area, pin and
 timing budgets. Every finding below has a failing case, and the plan and the
 specification were changed where a fix is listed. A later review of the
 ring bridge, the bank pipeline and the count reports added three cases (S1 to
-S3), and two more were found during design (D1 and D2). The last column names
+S3), and three more were found during design (D1 to D3). The last column names
 the bench run by its plusargs, the model and the variant of it that must
 fail, or the flow run that covers each case. The bench runs are described in
 *SCF specification*, section Verification, and the results that are recorded
@@ -277,6 +277,27 @@ Findings during design
        same run also sends a decrement into the buffered close of its own
        stripe in eight trials, and passes 64 emptied stripes one after
        another while invalidations are offered every second cycle.
+   * - D3. The planned recheck stage moved the records
+     - Found by the testbench on a first, uncommitted RTL of the 1 GHz fix, in
+       which a second flop followed the OR over the bank row and the record
+       pipeline had a fifth stage (map latency 6, map queue room limit 122).
+       Four read completions sampled at one edge reached ``map_valid`` after
+       6, 7, 8 and 9 cycles, and the burst run, which expects 5, 6, 7 and 8,
+       failed. The workload's window of seed 2 had 2,999 records and no
+       starved slot, because the bench counts a slot as starved only when no
+       completion sampled six or more cycles earlier still waits, and
+       ``fold_per_kcycle`` read 999.7 against its limit of 1,000.
+     - high
+     - Each bank registers its recheck bit after the merge, the kill and the
+       bit select, and the OR of the eight bank flops goes into the record
+       in the next cycle without a flop of its own. The map latency stays at
+       5 cycles and the record pipeline is unchanged (*SCF specification*,
+       section Recheck bit stage).
+     - ``+test=race +then=burst`` (5, 6, 7 and 8 cycles) and
+       ``+test=workload`` (``fold_per_kcycle`` 1,000,
+       ``map_latency_cycles_max`` 5). ``bank.m``, whose variants with
+       ``MERGE_AT_READ`` and ``FOLD_WAITS_FOR_BIT`` off must fail. Runs
+       recheck-1 and recheck-2 for the slack.
 
 Spare cells and the metal ECO
 =============================
@@ -372,8 +393,12 @@ Recorded results
      - place-1 on commit 5cc6c62, and the fixed outline of route-5
      - ``runs/runs.csv``
    * - Model runs and their failing variants
-     - ``make model`` on commit fbc4c1e
+     - ``make model`` on commit fbc4c1e, and on commit 4b9c1cf with the
+       recheck bit flop (D3)
      - ``runs/models.rst``
+   * - Recheck path at 1.0 ns before and after the bank flops (D3)
+     - recheck-1 on commit de06a33, recheck-2 on commit 0fcc15e
+     - ``runs/runs.csv`` and ``runs/recheck_stage.rst``
    * - Fold rate on five seeds, the park buffer and its cost
      - signoff-9 on commit feb17d7, with single-seed windows of both RTLs
      - ``runs/fold_rate.rst``

@@ -273,8 +273,10 @@ every older invalidation is merged, the port order cannot change what a read
 returns. The queue, kill and forward compares are registered ahead of the SRAM
 cycle. A recheck issued in cycle *x* decodes its bank and drives the SRAM
 pins in *x*. In *x* + 1 the read data passes the pending-word mux, the kill
-of queued invalidations, the 128:1 bit select and the 8:1 bank OR into the
-``rck_hit`` flop, which is valid in *x* + 2.
+of queued invalidations and the 128:1 bit select into the bank's own
+``rck_hit`` flop. In *x* + 2 the OR of the eight bank flops goes to the fold
+engine, which puts it into the record in that cycle. *Recheck bit stage*
+below gives the reasons and the hazards of this split.
 
 An invalidation accepted at edge *a* is seen by a recheck or scan issued in
 cycle *a* + 1, whose bank read is at *a* + 2, and not by one issued in *a*.
@@ -308,6 +310,94 @@ decrement its count. In the cycle of the open:
 
 An invalidation accepted at the edge that ends the open cycle, or later,
 belongs to the new use.
+
+Recheck bit stage
+-----------------
+
+Up to release 1.2.1 the recheck went from the macro through the merge, the
+bit select and the OR over the bank row into a single ``u_vbm.rck_hit`` flop,
+all in the cycle after the read. With the macros' slow-corner estimate that
+path does not fit in 1.0 ns, so from release 2.0 each bank registers its own
+bit and the OR moves to the next cycle.
+
+========  ================================================================
+Cycle     Recheck issued in cycle *x* to bank *b*
+========  ================================================================
+*x*       ``rck_valid`` and ``rck_unit`` from the fold engine's flops, bank
+          decode and SRAM pins, with the kill and forward compares
+          registered at the end of the cycle
+*x* + 1   SRAM read data, pending-word merge, kill of queued invalidations
+          and 128:1 bit select into ``g_bank[b].u_bank.rck_hit``
+*x* + 2   OR of the eight bank flops (``u_vbm.rck_hit``, a wire), record
+          formed in the fold engine's stage 4 and pushed to the map queue
+========  ================================================================
+
+The OR and the record share cycle *x* + 2, so the bank flop adds no cycle.
+The map latency stays at 5 cycles, and the record pipeline, the map queue's
+room limit of 123 and the fold channels' tags and credits are unchanged. A
+second flop after the OR, as first planned, would have added a fifth record
+stage and a sixth cycle of map latency, and it fails two checks of the
+testbench (*SCF design review*, D3).
+
+Global placement at 1.0 ns, with ideal clocks and the macros' late derate of
+the slow corner, gives the setup slacks below (runs recheck-1 and recheck-2).
+They rest on the typical SRAM view and are estimates.
+
+======================================  ==========================  ==========================
+Path                                    One flop (recheck-1)        Bank flops (recheck-2)
+======================================  ==========================  ==========================
+bank macro to the recheck flop          +123.8 ps (bank 6)          +147.5 ps (bank 3), the
+                                                                    eight banks +147.5 to
+                                                                    +230.5 ps
+recheck bit to ``map_data[63]``         +522.5 ps                   +349.7 ps
+recheck bit to the queue's write data   +560.2 ps                   +410.3 ps
+======================================  ==========================  ==========================
+
+The worst bank path loses about 50 ps of setup to the slow edge of its last
+gate, which drives the flop over a long wire at this stage.
+
+The stage brings the following hazards. Each is closed in the RTL as stated
+and covered by ``bank.m`` or by the testbench. The workload run's latency
+sweep places invalidations from 2 cycles after to 8 cycles before the bank
+read of lone completions, which covers the first two, and every run that
+makes records sees a stale bank flop as an update for an invalidated unit.
+
+* An invalidation accepted after the recheck was issued is later in arrival
+  order and must not clear the bit. Its queue entry is not in the kill
+  compare, which was registered in *x*, and a merge of it into the pending
+  word happens after the read. The merge and the kill are applied in *x* + 1,
+  before the flop, so nothing that happens in *x* + 1 or *x* + 2 can change
+  the bit. For example, the recheck of unit 5 of a folding stripe is issued
+  in cycle 100 and an invalidation of unit 5 is accepted at edge 100. The
+  bit loaded at the end of cycle 101 still shows the unit valid and the
+  record is an update, which the FTL handles by its compare on the old unit.
+* The recheck holds the port only in *x*. In *x* + 1 the port is free again
+  and can write the pending word back, which empties it at the end of the
+  cycle. A merge after the flop would then take the SRAM word of the read
+  without the pending word, and send an update for a unit whose
+  invalidation was older than the recheck. It would also clear the bit for
+  an invalidation that is newer than the recheck and already queued. The
+  merge therefore stays in *x* + 1, the cycle after the read. ``bank.m``
+  with ``MERGE_AT_READ`` off finds the second case first.
+* Every bank flop reloads in every cycle, from ``read_rck``, which is 1 only
+  in the cycle in which that bank's own recheck data come back. At most one
+  flop is 1 in any cycle, so the plain OR needs no bank select, also for
+  rechecks to different banks in consecutive cycles. A flop with a load
+  enable would keep an old 1 and turn a later drop of another bank into an
+  update.
+* The record is formed two cycles after the recheck is issued, while its
+  stripe is still in fold, because the age list counts a stripe's records
+  by their departures from the map port. The stripe therefore cannot be
+  freed and opened again while its bit is in a bank flop, and the drop of
+  stale work at open never meets a recheck. ``bank.m`` with ``FOLD_WAITS_FOR_BIT`` off lets a stripe
+  leave fold at the recheck's issue and fails.
+* A set never meets a recheck of its unit, because sets go to the window's
+  flop row words and rechecks to rows in fold.
+* The bank flop has no reset. Its only input that can be 1 is ``read_rck``,
+  which is reset, and the fold engine's stage flags are reset with the core,
+  so a bit that stands in the flop when ``rst_n`` falls is never recorded.
+  ``port_rst`` clears the map port one cycle ahead of the record pipeline,
+  as before.
 
 Count reports and the age list
 ------------------------------
@@ -504,9 +594,10 @@ Cycle  Step
 0      completion in the port register, in-flight read at the tag, arbitration
 1      entry data arrives, tag returned to the free list at the end of the cycle
 2      recheck request ``rck_valid``, ``rck_unit`` from flops
-3      bank read or pending-word hit, forwarding merge, bit select
-4      ``rck_hit`` from a flop, record formed and pushed to the map queue or
-       its bypass
+3      bank read or pending-word hit, forwarding merge, bit select into the
+       bank's ``rck_hit`` flop
+4      OR of the bank flops, record formed and pushed to the map queue or its
+       bypass
 5      ``map_valid`` from the output register
 =====  ==========================================================================
 
@@ -786,8 +877,10 @@ between.
 * Recheck address: ``rck_unit`` flop, bank decode and port mux, collar mux,
   SRAM pins, with 50 ps of setup at the macro.
 * Recheck data: SRAM read data, forwarding merge (row compare registered
-  earlier), 128:1 bit select, 8:1 bank select, ``rck_hit`` flop. 860 ps remain
-  after the clock-to-output.
+  earlier), kill, 128:1 bit select, the bank's ``rck_hit`` flop, all next to
+  the bank's pins.
+* Recheck record: the eight bank flops, the 8:1 OR along the bank row, the
+  map queue's port register mux and the register file's write data.
 * Scan data: SRAM read data, merge, capture register. The 16-bit group mux
   and the extractor's rank logic start from the capture register's flops.
 * In-flight and map queue reads land in a flop before any other logic.
@@ -1198,10 +1291,12 @@ with weakened variants that must each fail.
    * - ``bank.m``
      - One bank pipeline cycle by cycle: row words, invalidation queue,
        read-modify-write with the pending word, forwarding, port priority,
-       retire and count reports. 2 rows of 2 bits, 2 slots, a queue of 2, 1
-       report entry.
+       the recheck bit flop, retire and count reports. 2 rows of 2 bits, 2
+       slots, a queue of 2, 1 report entry.
      - ``FORWARD_QUEUED`` off (S2), ``HOLD_ON_FULL_REPORTS`` off (S3),
-       ``SQUASH_AT_OPEN`` off (stale work at reuse)
+       ``SQUASH_AT_OPEN`` off (stale work at reuse), ``MERGE_AT_READ`` off
+       (merge after the recheck flop), ``FOLD_WAITS_FOR_BIT`` off (stripe
+       leaves fold with a bit in flight)
 
 The models decide the following, and the RTL must agree.
 
@@ -1217,6 +1312,12 @@ The models decide the following, and the RTL must agree.
   word without the port unless that word is written in the same cycle.
 * Neither model has the age list's ports, so the decrement hold rests on the
   RTL and the bench alone.
+* ``bank.m`` checks the recheck bit against arrival order when the flop is
+  loaded and keeps only the flop's row after that, because nothing changes
+  the flop's value. A stripe counts as done in fold only once its bit has
+  left the flop. With one bank, the model cannot show the OR over the bank
+  row, and the rule that at most one bank flop is set rests on the RTL and
+  the bench.
 
 The self-checking testbench under ``tb/`` is written from this specification
 and *SCF interface*. It has a reference model of the stripe pool, the bitmap,
@@ -1354,3 +1455,7 @@ other wide ungated registers change too often, or sit in the extractor's
 critical rank logic, for a gate to pay: the breakdown gives at most 2.0 mW for
 the twenty largest groups, and 0.2 mW for smaller clock buffers, which were
 left as they are. The outline of the freeze-time netlist stays fixed.
+
+For release 2.0 each bank registers its recheck bit (*Recheck bit stage*),
+because the recheck path from the bank macros to ``u_vbm.rck_hit`` does not
+meet the 1.0 ns period with the macros' slow-corner estimate.
