@@ -46,3 +46,5 @@ eco-2,a3b42de,metal ECO,60.4,0,12.2,0,0,45742,75354,"the ECO stage in the clean 
 signoff-24,a3b42de,make signoff on a clean checkout,68.1,0,12.1,0,0,45742,75354,"release 1.2.1, ECO configuration, in the same make signoff (91 minutes in all); SIGNOFF PASS scf_eco, 30 checks pass, record 26 of 26 within 2%; frozen all 0, nets rerouted 51; coverage 99.8/99.4, mutants 30 of 30 and 20 of 20 on the patched copy; power 58.1 mW"
 signoff-25,a3b42de,release sign-off,74.8,0,12.1,0,0,45742,75354,"release 1.2.1, base configuration: signoff run signoff/scf.toml --release in the clone of signoff-23, 36 minutes beside signoff-26; nothing open; SIGNOFF PASS, 29 checks pass, every figure as signoff-23 but the bench run time"
 signoff-26,a3b42de,release sign-off,68.1,0,12.1,0,0,45742,75354,"release 1.2.1, ECO configuration: signoff run signoff/scf_eco.toml -D flow=build/flow -D eco=build/eco --release in the same clone, 39 minutes beside signoff-25; nothing open; SIGNOFF PASS, 30 checks pass, every figure as signoff-24 but the bench run time"
+recheck-1,de06a33,global placement,-16.7,-30.4,,,,45741.9,62069,"1 GHz grade before the recheck fix: func at SS with ideal clocks and the SRAM derate, bist the same; bank 6 macro to u_vbm.rck_hit +123.8 ps; cells and registers (11,063) of synthesis; runs/recheck_stage.rst"
+recheck-2,0fcc15e,global placement,-5.5,-5.5,,,,45741.9,61713,"recheck bit registered in each bank: bank 3 macro to its flop +147.5 ps (eight banks +147.5 to +230.5), bank flops to map_data[63] +349.7 ps; bist -8.5 ps; 11,070 registers; runs/recheck_stage.rst"
