@@ -25,7 +25,6 @@ report_checks -path_delay min -scenes fast -format end -group_path_count 5
 
 global_route -start_incremental
 schedule_bank_clocks
-estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 set hold_free_nets [port_setup_nets $hold_free_ports $hold_free_ends]
