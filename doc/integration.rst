@@ -256,6 +256,86 @@ east without turning along the edge. The LEF marks every signal pin, the
 clocks included, ``USE SIGNAL``, and it carries no antenna figures, because
 the kit has no antenna rules.
 
+Grades and cycle contracts
+==========================
+
+Release 2.0 is signed off at two grades of the core clock on one layout: the
+1 GHz grade (``signoff/scf_1ghz.toml``) and the 900 MHz grade of the 1.x
+releases (``signoff/scf.toml``). A 900 MHz top can take the 2.0 block
+unchanged. Every port budget is an absolute figure, the same in both grades,
+so at 1 GHz the block takes a larger share of the cycle and the top the same
+time as before. Every cycle count of the interface is the same in both
+grades, so each contract shrinks by 10% in time at 1 GHz. The table gives
+them in nanoseconds. The rates are one host unit and one fold a cycle and one
+invalidation every two cycles, so at 1 GHz they are 10% higher in time.
+
+.. list-table:: Cycle contracts of the interface by grade
+   :header-rows: 1
+   :widths: 46 14 20 20
+
+   * - Contract
+     - Cycles
+     - 900 MHz (1.111 ns)
+     - 1 GHz (1.0 ns)
+   * - Map record at the map port after its read completion, at most
+     - 7
+     - 7.78 ns
+     - 7.0 ns
+   * - Invalidation visible to a later scan, at most
+     - 5
+     - 5.56 ns
+     - 5.0 ns
+   * - Scan of one stripe, at most 1,024/W + 32 (W = 4)
+     - 288
+     - 320.0 ns
+     - 288 ns
+   * - Program round trip for one unit a cycle, under about
+     - 1,000
+     - 1.11 us
+     - 1.0 us
+   * - Program credit back after its descriptor, within
+     - 32
+     - 35.6 ns
+     - 32 ns
+   * - Read round trip for one fold a cycle, under about
+     - 240
+     - 266.7 ns
+     - 240 ns
+   * - Command credit back after its command, within
+     - 64
+     - 71.1 ns
+     - 64 ns
+   * - Invalidation after its unit's program completion, at least
+     - 16
+     - 17.8 ns
+     - 16 ns
+   * - Guard interval at reset (``GUARD`` = 64), and the latest invalidation
+       after the unit's map record left
+     - 64
+     - 71.1 ns
+     - 64 ns
+   * - ``rst_n`` held low, at least
+     - 48
+     - 53.3 ns
+     - 48 ns
+   * - Age list clear after ``rst_n``, before the host and invalidation ports
+       open
+     - 128
+     - 142.2 ns
+     - 128 ns
+   * - ``ring_rst_n`` held low, at least (``ring_clk`` cycles)
+     - 10
+     - 50 ns
+     - 50 ns
+   * - March C- on all 18 macros (bench figure 2,564; limit 19,999)
+     - 2,564
+     - 2.85 us
+     - 2.56 us
+
+``GUARD`` counts core cycles, so a top that keeps the guard at a fixed time
+must write 10% more at 1 GHz than at 900 MHz. The register ring is at 200 MHz
+in both grades, and its latencies do not change.
+
 Clocks
 ======
 
