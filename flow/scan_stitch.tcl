@@ -146,6 +146,53 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend chains $order
 }
 
+# A first stage goes straight ahead of its second stage, in whichever chain that is, so that its
+# scan output loads only the flop that its data output already loads. A synchronizer's first
+# stage must drive one flop of its own clock and nothing else.
+foreach entry $flops {
+  set inst [lindex $entry 0]
+  set d_net [[$inst findITerm D] getNet]
+  if {$d_net eq "NULL"} continue
+  lassign [data_source $d_net] kind source
+  if {$kind eq "cell" && [info exists first_stage($source)] && $first_stage($source)
+      && $domain($source) eq $domain($inst) && ![info exists second_stage($source)]} {
+    set second_stage($source) $inst
+  }
+}
+foreach stage [array names second_stage] {
+  set moved {}
+  foreach order $chains {
+    set index [lsearch -exact $order $stage]
+    if {$index >= 0} {
+      set order [lreplace $order $index $index]
+    }
+    set index [lsearch -exact $order $second_stage($stage)]
+    if {$index >= 0} {
+      set order [linsert $order $index $stage]
+    }
+    lappend moved $order
+  }
+  set chains $moved
+}
+puts "scan stitch: [array size second_stage] first stages ahead of their second stages"
+
+# Lengths again within one flop: the last flop of the longest chain moves to the end of the
+# shortest, as long as neither end becomes a first stage.
+while 1 {
+  set lengths [lmap order $chains {llength $order}]
+  set longest [lsearch -exact $lengths [tcl::mathfunc::max {*}$lengths]]
+  set shortest [lsearch -exact $lengths [tcl::mathfunc::min {*}$lengths]]
+  if {[lindex $lengths $longest] - [lindex $lengths $shortest] <= 1} break
+  set from [lindex $chains $longest]
+  set to [lindex $chains $shortest]
+  set flop [lindex $from end]
+  if {$first_stage($flop) || $first_stage([lindex $from end-1]) || $domain($flop) ne $domain([lindex $to end])} {
+    error "scan stitch: chains $longest and $shortest cannot be balanced at their ends"
+  }
+  lset chains $longest [lrange $from 0 end-1]
+  lset chains $shortest [concat $to [list $flop]]
+}
+
 proc output_net {iterm name} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
