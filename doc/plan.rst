@@ -11,8 +11,9 @@ units are still valid, and refolds the survivors of the oldest stripe into
 never data.
 
 The block is one flat ASAP7 level (top module ``scf``) with 18 SRAM macros,
-about 61,000 cells at synthesis, a 900 MHz core clock ``clk`` and a 200 MHz
-register ring clock ``ring_clk``. The gather width W is 4. The ports, fields
+about 63,000 cells at synthesis, a 1 GHz core clock ``clk`` and a 200 MHz
+register ring clock ``ring_clk``. Release 2.0 is the 1 GHz grade, and its
+layout is also signed off at the 900 MHz of the 1.x releases. The gather width W is 4. The ports, fields
 and ordering rules are specified in *SCF interface*, the ring registers in
 *SCF register map*, and what the chip team needs in *SCF integration notes*.
 
@@ -673,8 +674,8 @@ one in the port register. ``map_ready`` drives the output register's load
 enable, the queue's read enable and, through the bypass decision, the
 register file's write enable directly, so one record a cycle can leave. This
 is the one port input that does not go to a flop first. After the 445 ps
-input budget and the 33 ps uncertainty, 633 ps of the 1,111 ps period remain
-for it. ``mapq_room`` is a flop that is 1 while the stored entries plus this
+input budget and the 30 ps uncertainty, 525 ps of the 1,000 ps period remain
+for it (633 ps of 1,111 ps at 900 MHz). ``mapq_room`` is a flop that is 1 while the stored entries plus this
 cycle's push are at most 123, which leaves room for the pushes already in
 flight in the record pipeline, and the fold engine parks a completion rather
 than push without room. ``rec_left`` and the record's stripe and kind are
@@ -974,12 +975,16 @@ of taking the command. When the survivors of a row fall unevenly on the
 channels, the busiest channel limits the rate. A row whose survivors are all
 on one channel folds at about 64 units per round trip.
 
-Timing at 900 MHz
------------------
+Timing at 1 GHz
+---------------
 
-The period is 1,111 ps and the setup uncertainty 33 ps, so a cycle holds
-1,078 ps at the slow corner, about 20 to 25 levels of simple logic. The SRAM
-clock-to-output is 218 ps and its setup 50 ps. Every path into or out of an
+The period is 1,000 ps and the setup uncertainty 30 ps, so a cycle holds
+970 ps at the slow corner, about 18 to 22 levels of simple logic. The port
+budgets are absolute figures, so the block keeps 555 ps of a west input's
+cycle and 445 ps of an east input's. The SRAM clock-to-output is 218 ps at
+the typical corner and its setup 50 ps. The slow corner's estimate puts the
+clock-to-output at 334 ps (derate 1.53), which leaves a bank read about
+640 ps. Every path into or out of an
 SRAM has a flop on the other side, with the collar mux and a little logic
 between.
 
@@ -995,7 +1000,8 @@ between.
 * In-flight and map queue reads land in a flop before any other logic.
 
 No functional path into or out of an SRAM has a timing exception in any
-mode, and the BIST paths are timed at 900 MHz with the collars in place. The
+mode, and the BIST paths are timed at the core period with the collars in
+place. The
 enables of the macro clock gates are timed like any other path: the collar's
 port enable reaches the gate's latch before the rising edge, with no
 exception in any mode.
@@ -1016,15 +1022,27 @@ Clocks, resets and modes
 ==============  =====================================  ==============================
 Clock           Period                                 Source
 ==============  =====================================  ==============================
-``clk``         1.111 ns (900 MHz), 10 ns in shift     port ``clk``, north edge middle
+``clk``         1.0 ns (1 GHz), 10 ns in shift         port ``clk``, north edge middle
 ``ring_clk``    5.0 ns (200 MHz), 10 ns in shift       port ``ring_clk``, asynchronous
 ==============  =====================================  ==============================
 
-Setup uncertainty is 3% of each period (33.4 ps, 150 ps, 300 ps in shift) and
+Setup uncertainty is 3% of each period (30 ps, 150 ps, 300 ps in shift) and
 hold uncertainty 8 ps. Setup is timed at the slow corner (SS, 0.63 V, 100 C)
 and hold at the slow and fast corners, with 5% OCV on cells and nets. The
-SRAM macros get 10%, because their views are characterized at the typical
-corner only.
+900 MHz grade has a period of 1.111 ns and a setup uncertainty of 33.4 ps.
+The mode's variables ``CORE_PERIOD_PS`` and ``CORE_SETUP_MARGIN_PS`` give
+both figures to the constraints, and nothing else in them follows the
+period: every port budget, the 444 ps scan budget included, is absolute.
+
+The SRAM views are characterized at the typical corner only, so the other
+corners are estimated from the kit's own flop. At the slow corner the macros'
+late derate is the SS/TT ratio of the clock-to-output of ``SDFHx1`` (RVT) at
+the first point of its tables, 1.523 on the falling output (70.9/48.2 ps
+rising, 71.8/47.2 ps falling), rounded up to 1.53. At the fast corner their
+early derate is the FF/TT ratio, 0.707 on the falling output, rounded down to
+0.70. The other side of each corner keeps 10%. ``scripts/sram_derates.py``
+reads both ratios from the kit's Liberty and checks the constraints against
+them. Every SRAM figure remains an estimate.
 
 Both resets are asynchronous active-low pins, synchronized in their own clock
 domain by three flops and used as synchronous resets, because no ASAP7 scan
@@ -1035,7 +1053,7 @@ in a cycle in which its logic is reset. In ``test_mode`` both synchronizers
 are bypassed and the pins reset directly, so the tester controls the resets.
 
 The minimum lengths are set by the ring bridge. ``rst_n`` must be held for at
-least 48 ``clk`` cycles (53 ns). That covers the three synchronizer stages and
+least 48 ``clk`` cycles (48 ns, 53 ns at 900 MHz). That covers the three synchronizer stages and
 a whole four-phase transfer caught by the reset, whose ring side needs about
 seven ``ring_clk`` cycles (35 ns) for the acknowledge to be seen, the request
 to fall and the acknowledge to follow it. ``ring_rst_n`` must be held for at
@@ -1052,8 +1070,9 @@ idle. What each reset does alone is specified in *SCF interface*.
      - Clocks
      - Held by case analysis
    * - ``func``
-     - ``clk`` 1.111 ns, ``ring_clk`` 5.0 ns
-     - ``scan_en`` 0, ``test_mode`` 0. BIST paths stay timed at 900 MHz.
+     - ``clk`` 1.0 ns (1.111 ns at 900 MHz), ``ring_clk`` 5.0 ns
+     - ``scan_en`` 0, ``test_mode`` 0. BIST paths stay timed at the core
+       period.
    * - ``bist``
      - as ``func``
      - ``scan_en`` 0, ``test_mode`` 0, the BIST enable register
@@ -1063,7 +1082,7 @@ idle. What each reset does alone is specified in *SCF interface*.
      - ``scan_en`` 1, ``test_mode`` 1
 
 The ring crossing is bounded by a maximum delay of one core period
-(1,111 ps, clock latency ignored) in both directions between ``clk`` and
+(1,000 ps, clock latency ignored) in both directions between ``clk`` and
 ``ring_clk``, in ``func`` and ``bist`` only, with hold not checked. It is
 qualified by the handshake, so the payloads need no synchronizer. In
 ``shift`` the two clocks are timed together. The reset pins have an input
@@ -1347,8 +1366,9 @@ distance *d* from a register takes about 2\ *d* of wire out and back on M4 or
 M5, driven by the spare itself. With the spare's drive resistance *R* from the
 slow Liberty (6.4 to 6.7 kOhm for the x1 gates, 7.7 kOhm for the flop),
 the wire's 20.3 Ohm/um and 0.19 fF/um, and the 0.51 fF of a flop's D pin,
-that adds 111 ps, 10% of the core period, at 39 um for the gates, 62 um for
-the buffer and 35 um for the flop. An ECO's new logic of up to five x1
+that adds 100 ps, 10% of the 1 GHz period, at 35.4 to 36.5 um for the gates,
+56.7 um for the buffer and 31.4 um for the flop (at 900 MHz, 111 ps gave 39,
+62 and 35 um). An ECO's new logic of up to five x1
 levels (45 to 80 ps each at SS) between two flops then still closes with the
 wire. ``scripts/spare_distance.py`` measures the distance from every register
 to the nearest free spare of each type, by unit, and fails above these bounds.
