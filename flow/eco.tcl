@@ -41,8 +41,27 @@ if {$setup < $eco_setup_margin || $hold < $eco_hold_margin} {
   if {$setup < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin
   }
+
+  # Shift mode times neither the functional period nor the port budgets, so its hold repair
+  # leaves the nets of the functional near-critical paths alone, which the layout pass lists.
+  set kept {}
+  if {$mode eq "shift"} {
+    set source [open $flow_dir/eco_setup_nets.txt]
+    foreach name [split [string trim [read $source]] \n] {
+      set net [get_nets -quiet $name]
+      if {[llength $net]} {
+        lappend kept $net
+      }
+    }
+    close $source
+    set_dont_touch $kept
+    puts "eco: [llength $kept] nets of functional paths under $eco_shift_free_slack ps kept out of hold repair"
+  }
   if {[sta::worst_slack -min -scene fast] < $eco_hold_margin} {
     repair_timing -hold -hold_margin $eco_hold_margin
+  }
+  if {[llength $kept]} {
+    unset_dont_touch $kept
   }
   detailed_placement
 
@@ -82,6 +101,24 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $flow_dir/$output.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $flow_dir/$output.spef
+}
+
+# Nets of the layout's setup paths under eco_shift_free_slack, for the shift pass
+if {$mode eq "layout"} {
+  set names {}
+  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max $eco_shift_free_slack] {
+    foreach point [get_property $path points] {
+      set net [get_nets -quiet -of_objects [get_property $point pin]]
+      if {[llength $net]} {
+        dict set names [get_full_name $net] 1
+      }
+    }
+  }
+  set out [open $flow_dir/eco_setup_nets.txt w]
+  puts $out [join [dict keys $names] \n]
+  close $out
+  puts "eco: [dict size $names] nets on setup paths under $eco_shift_free_slack ps"
 }
 report_checks -path_delay max -scenes slow -format end -group_path_count 10
 report_checks -path_delay min -scenes fast -format end -group_path_count 10

@@ -179,6 +179,8 @@ set route_time_limit 3600
 # ECO on the routed layout, in ps: a round runs where the extracted slack is under these
 set eco_setup_margin 0
 set eco_hold_margin 5
+# Shift mode's hold repair keeps off the nets of functional setup paths under this slack.
+set eco_shift_free_slack 100
 
 # Fill
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
