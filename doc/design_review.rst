@@ -376,6 +376,81 @@ ECO was built.
      - ``+test=pool_empty`` on the patched copy. On a copy where the clear
        wins it fails ("clear at the zero cycle reads 0, expected 1").
 
+Review of the 1 GHz grade
+=========================
+
+The plan of release 2.0 was reviewed before the work started. Its five cases
+are numbered S1 to S5 within this section only. The runs are described in
+``runs/trial_1ghz.rst``, ``runs/rtl_fixes_1ghz.rst``,
+``runs/macro_clocks_1ghz.rst`` and ``runs/signoff_pass.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 32 8 28 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1. SRAM paths would close only inside the error of their typical
+       views
+     - The 256x128 macro's 218 ps clock to output at TT is 240 ps with a
+       10% derate, while the kit's SDFHx1 is 1.47 to 1.52 times slower at SS
+       than at TT, which puts the macro near 330 ps.
+     - high
+     - The SDC estimates each macro corner from the kit's flop: late 1.53 at
+       SS and early 0.70 at FF, 10% on the other side, in both grades
+       (``scripts/sram_derates.py`` derives and checks them). Each bank
+       registers its recheck bit after the merge and bit select. The map
+       latency stays at 5 cycles, not the planned 6, because the locked
+       bench fixes the burst's latencies at 5 to 8 cycles (D3).
+     - trial-1g (recheck +90.7 ps, bank read +74.5 ps with the estimate);
+       the critical-path record of route-10 with every SRAM figure marked as
+       an estimate; the bench's ``map_latency_cycles_max`` of 5.
+   * - S2. An empty ``eco/`` would break CI and ``make signoff``, and a later
+       ECO would be judged at 900 MHz
+     - CI ran the ECO bench, whose patch step stops without a patch, and
+       ``make signoff`` ended with the ECO stage, which needs the start
+       checksum.
+     - medium
+     - The ECO bench left CI and the ECO stage left ``make signoff``. Every
+       ECO target stops at ``eco-request`` until a request is committed.
+       ``signoff/scf_eco.toml`` now includes the 1 GHz limits and starts
+       from the base's final DEF.
+     - CI on a clean clone (7 of 7) and the clean ``make signoff`` of
+       route-10.
+   * - S3. The hold repair's exclusion would freeze the map queue's enable
+       branches
+     - A setup-slack bound of 200 ps took in the map queue macro's enable
+       branches at 1.0 ns: in the first trial build ``wen_in`` and ``ren_in``
+       read -23.7 and -10.6 ps of hold after the tree.
+     - medium
+     - The exclusion names the ends ``u_mapq.stored``, ``map_valid`` and
+       ``map_data``, and each enable on one of those nets gets a buffer of
+       its own before hold repair.
+     - trial-1g (macro inputs hold +16.6 ps, the map queue's enables met);
+       hold at FF in the critical-path record of route-10.
+   * - S4. A register decode path was missing from the short paths
+     - ``u_ring.access_addr[7]`` to the ``INVALIDATIONS`` clear read
+       +87.6 ps at 1.111 ns, scaled to about -20 ps at 1.0 ns, with the
+       rolled-in flag loading that net.
+     - medium
+     - The registers decode the held request address into a one-hot select
+       one cycle ahead, and a ``CLEAR`` selects after the counters'
+       increment. The strobe did not move.
+     - trial-1g (+73.1 ps before the fix); the ``reg_decode`` class of the
+       critical-path record of route-10; the unchanged bench.
+   * - S5. The scan port budget followed the period in the SDC but not in
+       the configuration
+     - The SDC set the scan budget to 0.4 of the core period, 400 ps at
+       1.0 ns, against the configuration's 444 ps.
+     - medium
+     - Every port budget is absolute; the scan budget is 444 ps in both
+       grades.
+     - The ``sdc`` check of ``signoff/scf_1ghz.toml`` in every mode
+       (trial-1g and route-10).
+
 Recorded results
 ================
 
@@ -475,6 +550,21 @@ feb17d7, layout of route-5). None is a failed check.
   reserved band with no router violation (``runs/handoff_views.rst``). The
   trial top reaches the supply pins only with drawn M9 straps. A top supply
   grid, its vias and its drop were not tried.
+* Release 2.0's recheck stage keeps the map latency at 5 cycles, against the
+  plan's 6, because the locked bench checks the burst's records at exactly 5
+  to 8 cycles. The stage's specification and hazards were written by the
+  engineer who wrote its RTL and have had no independent review. The bank
+  model covers one bank, so the OR across the row rests on the RTL and the
+  bench alone.
+* The bench never clears a counter in the cycle of one of its events: a
+  mutant that zeroes ``INVALIDATIONS`` in the clear branch, without the
+  event, passes all 16 runs (found by hand, not in the sign-off's draw). A
+  test that places a ``CLEAR`` bit 0 in the core cycle of exactly one
+  accepted invalidation and expects ``INVALIDATIONS`` to read 1 would catch
+  it. The locked bench cannot take it in this release.
+* Release 2.0's counters now carry the register block's worst path in their
+  own increment, which synthesis builds as a ripple; its slack moves between
+  netlists.
 * Release 1.2.1's bench places a ``CLEAR`` write in the one core cycle in
   which the free count is 0 by the bridge latency that it measures. The reads
   are seen to land in that cycle, but the clear itself is placed, not seen,

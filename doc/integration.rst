@@ -9,6 +9,14 @@ and FTL logic on the west edge, the four flash channels on the east edge and
 the register ring and test controller on the north edge. It routes its own
 flash-channel buses north to south over the block on reserved M7 tracks.
 
+The layout of release 2.0 is that of run route-10, built with the flow of
+commit 617d4a3 at the 1 GHz grade and signed off at 1 GHz and at 900 MHz
+(Grades and cycle contracts). Its outline, pins, pin layers, M7 bands and
+supply straps equal release 1.2.1's, so the top swaps the block in place and
+takes release 2.0's GDS, netlist, SPEF, timing models and SDC views. Where
+the sections below give figures of route-7 or earlier, they describe the
+design those runs share with release 2.0 and name their run.
+
 The layout of release 1.2 is that of run route-7, built with the flow of
 commit 780363f. It has release 1.1's RTL, outline and pins, and adds 66 groups
 of spare cells to the base layers so that a later functional change needs new
@@ -230,7 +238,10 @@ take the pin places from the LEF of the release it integrates. Route-7 is the
 exception. Its pins are placed before the spare cells are added, from the
 same synthesized netlist as route-6, and the ``PINS`` sections of the two
 ``final.def`` files are identical, so no pin moved between releases 1.1 and
-1.2.
+1.2. From release 2.0 the pin stage places every signal pin at the layer,
+place and size of the committed table of release 1.2.1's abstract
+(``runs/abstract_v1.2.1.tsv``), and ``make handoff-checks`` compares the built
+LEF with that table, so no pin moves with a new netlist.
 
 .. list-table:: Pin shapes and pitch (route-7)
    :header-rows: 1

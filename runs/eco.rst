@@ -1,6 +1,9 @@
 Metal ECO of release 1.2.1
 ==========================
 
+The files of ``eco/`` named below are at tag ``v1.2.1``. Release 2.0 rolled the change into the
+RTL and removed the request from ``eco/``.
+
 Release 1.2.1 adds one sticky status bit to the register map of release 1.2 as a block does
 after its masks are made: in metal and vias only, on the spare cells of the base layers. The
 base is release 1.2's final database, whose DEF checksum is recorded in
