@@ -48,3 +48,8 @@ signoff-25,a3b42de,release sign-off,74.8,0,12.1,0,0,45742,75354,"release 1.2.1, 
 signoff-26,a3b42de,release sign-off,68.1,0,12.1,0,0,45742,75354,"release 1.2.1, ECO configuration: signoff run signoff/scf_eco.toml -D flow=build/flow -D eco=build/eco --release in the same clone, 39 minutes beside signoff-25; nothing open; SIGNOFF PASS, 30 checks pass, every figure as signoff-24 but the bench run time"
 recheck-1,de06a33,global placement,-16.7,-30.4,,,,45741.9,62069,"1 GHz grade before the recheck fix: func at SS with ideal clocks and the SRAM derate, bist the same; bank 6 macro to u_vbm.rck_hit +123.8 ps; cells and registers (11,063) of synthesis; runs/recheck_stage.rst"
 recheck-2,0fcc15e,global placement,-5.5,-5.5,,,,45741.9,61713,"recheck bit registered in each bank: bank 3 macro to its flop +147.5 ps (eight banks +147.5 to +230.5), bank flops to map_data[63] +349.7 ps; bist -8.5 ps; 11,070 registers; runs/recheck_stage.rst"
+trial-1g,de06a33,sign-off timing at 1 GHz,-24.6,-24.6,11.5,0,0,45742,75466,"1.2.1's RTL with the flag rolled in, SRAM corner estimates (late 1.53, early 0.70), hold exclusion by ends; routed (make final) and timed by signoff --only corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions; 1 of 24,526 ends short (map_ready to u_mapq.stored[6]); placed -16.7 ps on count_block; SLVT 4.6%; runs/trial_1ghz.rst"
+bankclk-1,de06a33,sign-off timing at 1 GHz,-30.2,,10.9,0,0,45742,,"RTL of de06a33 with the bank clock gates one tree level up (the flow of ed4f55a without its global-route step, a working state that was not committed); bank clock pins -7.4 to +26.8 ps of the flops' mean; bank read +67.2, bank inputs +131.9 ps; runs/macro_clocks_1ghz.rst"
+bankclk-2,de06a33,sign-off timing at 1 GHz,-7.8,,11.7,0,0,45742,,"RTL of de06a33 with the flow of ed4f55a (bank clocks scheduled at global route); bank clock pins -5.0 to +4.1 ps; bank read +90.0, bank inputs +112.8 ps; worst map_ready to the map queue count; runs/macro_clocks_1ghz.rst"
+route-8,5232231,whole sign-off at 1 GHz and 900 MHz,62.7,0,13.1,0,0,45742,75360,"the four RTL changes; signoff-27 (1 GHz) and signoff-28 (900 MHz, +170.3 ps) both FAIL on crossings (the ring acknowledge synchronizer's first stage fed a lockup latch through the scan chain) and on record; power 62.0 mW at 1 GHz; SLVT 4.3%"
+route-9,9f6c71b,whole sign-off at 1 GHz and 900 MHz,-1.7,-1.7,12.2,0,0,45742,,"first stages stitched ahead of their second stages; signoff-29 (1 GHz) FAIL on slack alone: map_ready to the map queue write clock gate's enable, padded by the shift-mode hold ECO; signoff-30 (900 MHz) SIGNOFF PASS, setup +105.9 ps, power 58.2 mW"

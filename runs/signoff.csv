@@ -9,20 +9,44 @@ scf,bench_map_latency_cycles_max,5
 scf,bench_power_from_ns,13375.7
 scf,bench_power_to_ns,16711.7
 scf,bench_scan_cycles_max,176
-scf,cell_area_um2,10185.3
+scf,cell_area_um2,10162.9
 scf,core_area_um2,45741.9
 scf,die_area_um2,46689.5
-scf,excepted_endpoints,3538
+scf,excepted_endpoints,3590
 scf,exceptions,11
-scf,hold_slack_ns,0.01214
+scf,hold_slack_ns,0.012243
 scf,max_delays_ns,11.111
 scf,period_ns,1.111
-scf,power_mw,58.0672
+scf,power_mw,58.2105
 scf,scan_cycles_over_bound,-25
-scf,setup_slack_ns,0.07482
-scf,synth_cells,61700
-scf,timed_endpoints,73777
-scf,wire_length_um,707210
+scf,setup_slack_ns,0.166523
+scf,synth_cells,62958
+scf,timed_endpoints,73878
+scf,wire_length_um,724474
+scf_1ghz,bench_bist_cycles,2564
+scf_1ghz,bench_fold_per_kcycle,1000
+scf_1ghz,bench_gather_width,4
+scf_1ghz,bench_host_per_kcycle,1000
+scf_1ghz,bench_inv_per_kcycle,500
+scf_1ghz,bench_inv_visible_cycles_max,2
+scf_1ghz,bench_map_latency_cycles_max,5
+scf_1ghz,bench_power_from_ns,12058.5
+scf_1ghz,bench_power_to_ns,15058.5
+scf_1ghz,bench_scan_cycles_max,178
+scf_1ghz,cell_area_um2,10162.9
+scf_1ghz,core_area_um2,45741.9
+scf_1ghz,die_area_um2,46689.5
+scf_1ghz,excepted_endpoints,3590
+scf_1ghz,exceptions,11
+scf_1ghz,hold_slack_ns,0.012243
+scf_1ghz,max_delays_ns,11
+scf_1ghz,period_ns,1
+scf_1ghz,power_mw,61.6974
+scf_1ghz,scan_cycles_over_bound,-25
+scf_1ghz,setup_slack_ns,0.058923
+scf_1ghz,synth_cells,62958
+scf_1ghz,timed_endpoints,73878
+scf_1ghz,wire_length_um,724474
 scf_eco,bench_bist_cycles,2564
 scf_eco,bench_fold_per_kcycle,1000
 scf_eco,bench_gather_width,4
