@@ -196,7 +196,7 @@ VIEWS := $(FLOW)/views
 
 views: $(FLOW)/views/scf.lef
 
-$(FLOW)/views/scf.lef: $(FLOW)/final.odb $(FLOW)/final.gds flow/views.tcl $(CONSTRAINTS)
+$(FLOW)/views/scf.lef: $(FLOW)/final.odb $(FLOW)/final.gds flow/views.tcl tools/timer.tcl $(CONSTRAINTS)
 	@echo "flow: views"
 	@mkdir -p $(VIEWS)
 	@rm -f $@

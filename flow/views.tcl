@@ -5,6 +5,7 @@
 #   abstract                          LEF abstract with the reserved M7 bands open
 source flow/settings.tcl
 source tools/stage_checks.tcl
+source tools/timer.tcl
 set view $::env(SCF_VIEW)
 if {$view ni {lib sdc abstract}} {
   error "views: unknown view kind $view"
@@ -33,8 +34,13 @@ source $platform_dir/setRC.tcl
 
 # Timing model and SPEF
 # The port drivers of the SDC are left out of the model, because the top times the block
-# with its own drivers and would otherwise count the buffer twice.
+# with its own drivers and would otherwise count the buffer twice. Each input of a gate is
+# timed on its own, as the open timer of the hand-off check times the flat netlist. Timed as
+# switching together, the inputs of a gate that carry one signal made early delays shorter
+# (2.97 ps on one AO32x1 of the map_ready path), and the fast model of route-10 read port hold
+# 6.06 ps under flat timing (runs/handoff_model.rst).
 if {$view eq "lib"} {
+  time_inputs_one_by_one
   rename set_driving_cell ""
   proc set_driving_cell {args} {}
   set ::clock_tree_built 1
