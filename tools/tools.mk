@@ -45,6 +45,9 @@ EQUIVALENCE = cd $$(realpath $(1)) && eqcheck --config job.yaml > run.log 2>&1
 # Simulation (four-state, the project's own short runs)
 SIMULATE = poppy sim
 
+# RTL unit runs of the project's own tests: $(call SIMULATE_UNIT,top module) FILES
+SIMULATE_UNIT = $(SIMULATE) --top $(1)
+
 # Gate-level runs of the final netlist, with the cells' behaviour and no timing
 SIMULATE_NETLIST = $(SIMULATE) -nospecify --threads 2
 
