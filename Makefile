@@ -22,10 +22,11 @@ include tools/tools.mk
 include flow.mk
 include eco.mk
 
-.PHONY: help model proof bench ci signoff handoff
+.PHONY: help model proof bench regs-test ci signoff handoff
 
 help:
 	@echo "make bench      testbench on the RTL through the sign-off command"
+	@echo "make regs-test  own unit test of the registers: CLEAR against counter events"
 	@echo "make place      synthesis, floorplan, scan and global placement"
 	@echo "make ci         the checks that run on every landing"
 	@echo "make model      protocol models (outside CI)"
@@ -49,6 +50,19 @@ SIGNOFF_JOBS ?= 8
 
 bench:
 	signoff run signoff/scf_1ghz.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
+
+# Own unit test of the register block, beside the locked bench: CLEAR against the counter
+# events of its own cycle and the cycles round it, the scan maximum and the pool empty flag,
+# with the expected values of the register map (runs/regs_clear.rst). The clock gate wrapper
+# instantiates the kit's clock gate cell, whose behavioural model the kit holds.
+REGS_TEST_FILES ?= scripts/regs_clear_tb.sv rtl/scf_regs.v rtl/scf_clock_gate.v \
+  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+regs-test:
+	@mkdir -p $(BUILD)/regs_test
+	@$(call SIMULATE_UNIT,regs_clear_tb) $(REGS_TEST_FILES) > $(BUILD)/regs_test/run.log 2>&1; status=$$?; \
+	  grep -E 'PASS regs_clear_tb|expected|no checks' $(BUILD)/regs_test/run.log | head -20; \
+	  grep -q 'PASS regs_clear_tb: [1-9]' $(BUILD)/regs_test/run.log || status=1; exit $$status
 
 # Landing checks
 ci:

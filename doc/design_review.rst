@@ -558,10 +558,14 @@ feb17d7, layout of route-5). None is a failed check.
   bench alone.
 * The bench never clears a counter in the cycle of one of its events: a
   mutant that zeroes ``INVALIDATIONS`` in the clear branch, without the
-  event, passes all 16 runs (found by hand, not in the sign-off's draw). A
-  test that places a ``CLEAR`` bit 0 in the core cycle of exactly one
-  accepted invalidation and expects ``INVALIDATIONS`` to read 1 would catch
-  it. The locked bench cannot take it in this release.
+  event, passes all 16 runs (a mutant made outside the sign-off's draw). The
+  locked bench cannot take a new test in this release, so the own unit test
+  ``make regs-test`` (``runs/regs_clear.rst``) places a ``CLEAR`` at each
+  cycle round one event of every counter and fails on that mutant, on the
+  same change to ``MAP_DROPS`` and on a pool empty flag whose clear wins. At
+  the block's ports the gap stays: a test that places a ``CLEAR`` bit 0 in
+  the core cycle of exactly one accepted invalidation and expects
+  ``INVALIDATIONS`` to read 1 would close it in the bench.
 * Release 2.0's counters now carry the register block's worst path in their
   own increment, which synthesis builds as a ripple; its slack moves between
   netlists.
