@@ -552,10 +552,18 @@ feb17d7, layout of route-5). None is a failed check.
   grid, its vias and its drop were not tried.
 * Release 2.0's recheck stage keeps the map latency at 5 cycles, against the
   plan's 6, because the locked bench checks the burst's records at exactly 5
-  to 8 cycles. The stage's specification and hazards were written by the
-  engineer who wrote its RTL and have had no independent review. The bank
-  model covers one bank, so the OR across the row rests on the RTL and the
-  bench alone.
+  to 8 cycles. The stage's specification was read in full against its RTL
+  and ``bank.m``, separately from their writing (``runs/recheck_stage.rst``,
+  Reading of the stage). The RTL has the stated timing; ``bank.m`` had
+  checked a kill one cycle later than the RTL's and now takes it at issue
+  (``runs/models.rst``). The bench does not pin the merge down: of five
+  mutants of ``scf_vbm_bank.v``, a merge after the flop and a missing
+  pending-word forward failed only the reset runs, by chance, and a kill
+  registered one cycle late failed no run. A bench that fails any record
+  departing from the stated visibility rule, and a directed recheck whose
+  row's pending word is written back in *x* + 1, would catch them; the
+  locked bench cannot take them in this release. The bank model covers one
+  bank, so the OR across the row rests on the RTL and the bench alone.
 * The bench never clears a counter in the cycle of one of its events: a
   mutant that zeroes ``INVALIDATIONS`` in the clear branch, without the
   event, passes all 16 runs (a mutant made outside the sign-off's draw). The

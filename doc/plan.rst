@@ -357,11 +357,18 @@ recheck bit to the queue's write data   +560.2 ps                   +410.3 ps
 The worst bank path loses about 50 ps of setup to the slow edge of its last
 gate, which drives the flop over a long wire at this stage.
 
-The stage brings the following hazards. Each is closed in the RTL as stated
-and covered by ``bank.m`` or by the testbench. The workload run's latency
-sweep places invalidations from 2 cycles after to 8 cycles before the bank
-read of lone completions, which covers the first two, and every run that
-makes records sees a stale bank flop as an update for an invalidated unit.
+The stage brings the following hazards. Each is closed in the RTL as stated.
+``bank.m`` checks the first two on one bank, with the kill compare and the
+arrival order taken at the recheck's issue as the RTL registers them, and
+fails with ``MERGE_AT_READ`` or ``KILL_QUEUED`` off. The testbench does not
+pin them down: the workload run's latency sweep places invalidations from 2
+cycles after to 8 cycles before the bank read of lone completions, but its
+reference model accepts either record from one cycle before to three cycles
+after the recheck, so a merge after the flop, a missing pending-word forward
+and a kill registered one cycle late all passed the sweep on mutated RTL
+(the first two failed only the reset runs, by chance, the last no run).
+Every run that makes records sees a stale bank flop as an update for an
+invalidated unit.
 
 * An invalidation accepted after the recheck was issued is later in arrival
   order and must not clear the bit. Its queue entry is not in the kill
@@ -643,8 +650,8 @@ LBA into the memory in the next cycle, ahead of any issue write, so each park
 held its channel's issue register for a cycle and its entry could be served
 only two cycles after it parked. The fold rate then missed its limit on 6 of 20
 traffic seeds of the sustained workload, as *Rates and latencies* describes,
-and that miss is the reason for the change. We also looked at three other ways
-out. A second write path would need a second write port or macro per channel,
+and that miss is the reason for the change. Three other ways out were
+considered. A second write path would need a second write port or macro per channel,
 and the 18 macros are fixed. An issue skid register keeps survivors flowing but
 still delays the command, so the command stream keeps the hole and the pair of
 commands that make the next collision. Serving the old park register directly
@@ -772,7 +779,7 @@ looked at. These are the cases where that could matter.
      - Every register read of the bench, and the ``STATUS`` reads of
        ``+test=pool_empty``, which are placed on single core cycles.
 
-We timed the change at 1 GHz through detailed routing, with parasitics
+The change was timed at 1 GHz through detailed routing, with parasitics
 extracted from the routes and the functional constraints at the slow corner,
 on this RTL and on the RTL before it. The flow's ECO and final stages and the
 sign-off were not run.
@@ -1589,14 +1596,14 @@ For release 2.0 the register decode moved off the access cycle, as described
 under *Ring node, registers and BIST*. The review of the 1 GHz grade put the
 path from the bridge's address flop to the ``INVALIDATIONS`` clear about 20 ps
 short at 1.0 ns, scaled from +87.6 ps at 1.111 ns on the routed layout of
-release 1.2 (route-7), with release 1.2.1's flag loading that net further. Our
+release 1.2 (route-7), with release 1.2.1's flag loading that net further. The
 routed trial of the RTL before the change read +69.3 ps on that path at
 1.0 ns, ahead of the ECO and final stages and the sign-off's extraction.
 
 Each bank also registers its recheck bit for release 2.0 (*Recheck bit stage*).
 The review of the 1 GHz grade expected the path from the bank macros through
 the merge, the bit select and the OR across the row to ``u_vbm.rck_hit`` to
-miss 1.0 ns once the macros carry their slow-corner estimate. Our routed
+miss 1.0 ns once the macros carry their slow-corner estimate. The routed
 trial of the RTL before the change read +90.7 ps on it in sign-off's timing
 (run trial-1g), so the stage was not needed to meet the period there. It was
 put in as planned, because that figure rests on the estimated macro delay.

@@ -14,6 +14,7 @@ const
   SQUASH_AT_OPEN: true;
   MERGE_AT_READ: true;
   FOLD_WAITS_FOR_BIT: true;
+  KILL_QUEUED: true;
 
 type
   Row: 0..ROWS-1;
@@ -40,6 +41,10 @@ type
     row: Row;
     bit: Bit;
     data: Word;
+    -- A recheck's kill compare and the unit's arrival order, both taken at its issue, as
+    -- the RTL registers the kill in the read cycle
+    kill: boolean;
+    live: boolean;
   end;
 
 var
@@ -390,8 +395,15 @@ begin
     rckBit.busy := true;
     rckBit.row := recheck.row;
     if MERGE_AT_READ then
-      word := Forward(recheck.row, recheck.data);
-      assert word[recheck.bit] = (units[recheck.row][recheck.bit] = Live) "recheck result differs from arrival order";
+      -- The pending word of the row replaces the SRAM word, and the kill taken at issue
+      -- clears the bit of an invalidation queued ahead of the recheck. No invalidation of
+      -- the row can be in flight here, since the recheck held the port in its read cycle.
+      word := recheck.data;
+      if pending.busy & pending.row = recheck.row then
+        word := pending.word;
+      endif;
+      assert !(invRead.busy & invRead.row = recheck.row) "invalidation read in flight at the recheck merge";
+      assert (word[recheck.bit] & !recheck.kill) = recheck.live "recheck result differs from arrival order at issue";
     else
       rckBit.bit := recheck.bit;
       rckBit.live := units[recheck.row][recheck.bit] = Live;
@@ -401,6 +413,8 @@ begin
     undefine recheck.row;
     undefine recheck.bit;
     undefine recheck.data;
+    undefine recheck.kill;
+    undefine recheck.live;
   endif;
 
   -- Scan capture merge
@@ -507,6 +521,8 @@ begin
     recheck.row := RowOf(recheckUnit);
     recheck.bit := BitOf(recheckUnit);
     recheck.data := sram[RowOf(recheckUnit)];
+    recheck.kill := KILL_QUEUED & Queued(RowOf(recheckUnit), BitOf(recheckUnit));
+    recheck.live := units[RowOf(recheckUnit)][BitOf(recheckUnit)] = Live;
     fold[RowOf(recheckUnit)][BitOf(recheckUnit)] := Checked;
   case ScanRead:
     scanRead.busy := true;

@@ -76,3 +76,39 @@ after the recheck.
 
 The model has one bank, so the OR over the bank row is outside it. That at most one bank flop
 is 1 in a cycle rests on the RTL and the testbench.
+
+Kill compare at issue
+---------------------
+
+The RTL registers a recheck's kill compare in its read cycle *x*, so an invalidation queued
+in *x* is not in it, while ``bank.m`` of commit 4b9c1cf merged in *x* + 1 with the queue as it
+stood then. A reading of the stage against the RTL found this (``runs/recheck_stage.rst``,
+section Reading of the stage). ``bank.m`` now takes the kill compare and the unit's arrival
+order when the recheck takes the port, merges the pending word in *x* + 1, and asserts that no
+invalidation of the row is in flight at the merge. The new switch ``KILL_QUEUED`` leaves the
+kill out, and its variant must fail.
+
+``make -C model THREADS=4`` from an empty build folder, on the working tree of this change,
+4 minutes 17 seconds, beside other runs on the machine:
+
+=================================  ==========================  ==========================================================
+Model or variant                   States, rules fired         Result
+=================================  ==========================  ==========================================================
+``fold.m``                         202,192, 838,676 in 3 s     no error
+``bank.m``                         364,522, 2,236,452 in       no error
+                                   217 s
+``bank.m``, FORWARD_QUEUED         884, 1,477                  scan capture differs from arrival order
+``bank.m``, HOLD_ON_FULL_REPORTS   979, 1,622                  count differs from the row at scan
+``bank.m``, SQUASH_AT_OPEN         897, 1,712                  decrement for a stripe in the window
+``bank.m``, MERGE_AT_READ          6,455, 19,262               recheck result differs from arrival order
+``bank.m``, FOLD_WAITS_FOR_BIT     3,095, 7,496                recheck bit taken after its stripe left fold
+``bank.m``, KILL_QUEUED            1,395, 2,685                recheck result differs from arrival order at issue
+=================================  ==========================  ==========================================================
+
+The run ended with ``models: 2 passed, 8 variants failed as expected``. The ``fold.m`` variants
+failed with the messages of the first run. ``bank.m`` grew by 28,674 states, the two fields of
+the recheck's read register. Its 217 s at four threads leave less room under the 300 s limit
+than the 196 s at two threads of the run above; a two-thread run of this model was not made.
+``FOLD_WAITS_FOR_BIT`` fails on its own assertion alone: on the model of 4b9c1cf, with that
+assertion taken out, the variant passed, so the model shows no further consequence of that
+hazard.

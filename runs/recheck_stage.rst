@@ -4,11 +4,11 @@ Recheck bit stage at 1 GHz
 The recheck path ran from a bank macro through the forwarding merge, the kill,
 the 128:1 bit select and the 8:1 OR over the bank row into ``u_vbm.rck_hit``, all
 in the cycle after the read. With the macros' late derate of the slow corner it
-was expected to miss 1.0 ns once routed. We moved the bank's share of the path
-behind a flop in each bank (``g_bank[b].u_bank.rck_hit``) and let the OR of the
+was expected to miss 1.0 ns once routed. Release 2.0 moves the bank's share of the path
+behind a flop in each bank (``g_bank[b].u_bank.rck_hit``) and lets the OR of the
 eight flops feed the record in the next cycle.
 
-Our first version also registered the OR and gave the record pipeline a fifth
+A first version also registered the OR and gave the record pipeline a fifth
 stage, with the map queue's room limit lowered from 123 to 122 for the extra
 record in flight. The locked testbench rejected it (``signoff run
 signoff/scf_1ghz.toml --only lock,design,bench``)::
@@ -21,7 +21,7 @@ signoff/scf_1ghz.toml --only lock,design,bench``)::
 The workload's window of seed 2 had 2,999 records and no starved slot. Its one
 empty slot now came a cycle later than the bench's starved-slot rule expects,
 so the fold rate missed its limit of 1,000 as well. The OR and the record mux
-fit easily in one cycle, so we dropped the second flop. The map latency stays
+fit easily in one cycle, so the second flop was dropped. The map latency stays
 at 5 cycles and the fold engine and the map queue are as before.
 
 Both runs below are ``make place THREADS=4`` (synthesis through global
@@ -59,3 +59,59 @@ other classes outside this change.
 Not checked here: clock tree, routing, hold and the fast corner, and the
 sign-off timing of the whole layout. All SRAM figures rest on the typical view
 with the estimated derate and are estimates.
+
+Reading of the stage
+--------------------
+
+After the release 2.0 layout was built, the stage's part of the *SCF specification* (sections
+on the bank pipeline and *Recheck bit stage*) was read in full against ``rtl/scf_vbm_bank.v``,
+``rtl/scf_vbm.v``, the record stages of ``rtl/scf_fold.v`` and ``rtl/scf_mapq.v``, and
+``model/bank.m``, separately from their writing, at commit fb3b91d. Not read: ``scf_fold_chan.v``,
+most of ``scf_age.v``, ``fold.m`` and the integration notes. Nothing was synthesized or timed
+for it.
+
+* The RTL has the stated timing. The recheck takes the bank port first, the forward and kill
+  compares are registered in *x*, the pending-word mux, the kill and the 128:1 select load the
+  bank flop in *x* + 1, and the OR of the eight flops is a wire into the record's bit 63 in the
+  next stage. The 12 bench runs of ``design.json`` passed on a copy of the RTL (map latency 5,
+  invalidation visibility 2, four completions at 5, 6, 7 and 8 cycles).
+* No hazard was found that the specification leaves out. An invalidation cannot merge in
+  *x* + 1, since it needs the port that the recheck holds in *x*, so the forward decision taken
+  in *x* holds; a merge in *x* itself is taken by the kill; a scan capture or a second recheck in
+  *x* + 1 reloads the shared read flops only after the bank flop has loaded; at most one bank
+  flop is 1 in any cycle; stopping a fold leaves the record pipeline alone.
+* The new flops have no reset, so ``map_data[63]`` stays unknown from power-up until the
+  second edge of reset, where release 1.2.1's single flop had one. The other ``map_data`` bits
+  are unknown then too, and the reset check reads control outputs only.
+* ``bank.m`` merged with the queue as it stood after the push of cycle *x*, one cycle later than
+  the RTL registers its kill, so it described a design with a late kill. A copy with the kill
+  taken at issue against the model's old reference (the arrival order at the merge) failed;
+  with the arrival order also taken at issue it passed, and without the kill it failed. ``bank.m`` now
+  takes both at issue, and a new switch ``KILL_QUEUED`` shows that the kill is needed
+  (``runs/models.rst``).
+* ``FOLD_WAITS_FOR_BIT`` fails only on its own assertion: with that assertion taken out the
+  variant passes, so the model shows no consequence of the hazard. The rule rests on
+  ``scf_age.v``, which the model leaves out.
+* The bench does not pin the merge down. Five mutants of ``scf_vbm_bank.v`` were run through
+  the 12 bench runs, each judged by its bench result line:
+
+  ====================================  =========================================
+  Mutant                                Runs that failed
+  ====================================  =========================================
+  merge and kill after the flop         reset_core and reset_both only
+  flop with a load enable               10 of 12
+  no kill                               race with ``then=burst`` only
+  no pending-word forward               reset_core and reset_both only
+  kill registered one cycle late        none
+  ====================================  =========================================
+
+  With the merge after the flop the latency sweep printed drops for invalidations up to two
+  cycles before the read and updates after, and still passed, since its reference accepts
+  either record from one cycle before to three cycles after the recheck and the visibility
+  figure read 5 against a limit of 5. The two reset-run failures come from parked
+  completions. The specification's claim that the sweep covers the first two hazards was
+  wrong and is corrected. A bench that fails any record departing from the stated visibility
+  rule (*SCF specification*, an invalidation accepted at edge *a* is seen by a recheck issued
+  in *a* + 1 and not by one issued in *a*), and a directed recheck whose row's pending word is
+  written back in *x* + 1, would catch all three; the locked bench cannot take them in this
+  release (``doc/design_review.rst``, Open points).
