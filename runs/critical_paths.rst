@@ -205,7 +205,7 @@ If the clock were raised
 With the port budgets held at 445 ps and the margin at 3% of the period, the extractor's block
 counts reach zero slack at a period of 1,017.9 ps (982 MHz), the map ready path at 1,011.3 ps
 (989 MHz) and the bank read at 998.4 ps (1,002 MHz). On ``route-4`` the map ready path was
-first, at 1,044.5 ps. From the paths above we would try the following, in that order.
+first, at 1,044.5 ps. From the paths above, the changes to try are these, in that order.
 
 * Build the extractor's block counts as an adder tree of compressors in place of the chain of
   full adders, or move part of the count into the fetch stage.
@@ -403,6 +403,56 @@ The ``map_ready`` path now runs from the input buffer through the OR2, an AO21 a
 into the seven-carry ripple of the count, 459 ps from the pin to the D pin with no hold buffer.
 The worst path of both modes is the extractor's block count, whose cells are those of the
 unchanged netlist. It has no hold buffer either.
+
+Release 2.0: route-10 at 1.0 ns
+-------------------------------
+
+Run ``paths-5`` is this report on the layout of run ``route-10`` (release 2.0, final DEF sha256
+5c71a32d...), against its sign-off run ``signoff-31`` (``signoff/scf_1ghz.toml``), on the clean
+checkout of commit 617d4a3: five sessions in 222 seconds. Every session's worst slack equals
+sign-off's (setup +58.923 ps in ``func`` and ``bist``, hold +12.243 ps in all three modes). The
+release 2.0 classes add the extractor's block count, the map queue count, the register decode,
+the record after the recheck flops, and each SRAM read path by macro kind. Every figure marked
+SRAM has a macro arc, whose view is typical-only, and is an estimate under the corner derates
+of ``constraints/clocks.sdc`` (late 1.53 at SS, early 0.70 at FF).
+
+Setup at SS and hold at FF, worst over the modes (``func`` in every row), in ps:
+
+=============  =======  ====  =====  ====  ==================================================  ============================================================
+Class          Setup    SRAM  Hold   SRAM  Setup startpoint                                    Setup end pin
+=============  =======  ====  =====  ====  ==================================================  ============================================================
+bank read      +58.9    yes   128.0  yes   ``u_vbm.g_bank[4].u_bank.u_sram.u_macro``           ``u_vbm.g_bank[4].u_bank.u_sram.u_collar.fail/D``
+row to gather  +375.7         37.8         ``u_vbm.g_bank[0].u_bank.capture_word[17]``         ``u_gather.fetch_bits[8]/D``
+recheck        +136.8   yes   27.3         ``u_vbm.g_bank[7].u_bank.u_sram.u_macro``           ``u_vbm.g_bank[7].u_bank.rck_hit/D``
+record         +293.3         21.3         ``u_vbm.g_bank[3].u_bank.rck_hit``                  ``u_mapq.map_data[63]/D``
+block count    +66.4          46.3         ``u_gather.fetch_bits[96]``                         ``u_gather.count_block[22]/D``
+map count      +153.3         32.9         ``map_ready``                                       ``u_mapq.stored[0]/D``
+reg decode     +217.9         21.4         ``u_regs.select[15]``                               ``u_regs.scan_cycles_max[0]/D``
+progq read     +217.4   yes   153.6  yes   ``g_progq[0].u_progq.u_sram.u_macro``               ``g_progq[0].u_progq.u_sram.u_collar.fail/D``
+inflight read  +174.7   yes   159.1  yes   ``u_fold.g_chan[0].u_chan.u_sram.u_macro``          ``u_fold.s2_record[9]/D``
+age read       +209.9   yes   181.8  yes   ``u_age.u_sram.u_macro``                            ``u_age.count_value[9]/D``
+mapq read      +207.1   yes   169.5  yes   ``u_mapq.u_sram.u_macro``                           ``u_mapq.u_sram.u_collar.fail/D``
+macro inputs   +70.4    yes   17.6   yes   ``u_bist.bist_enable``                              ``u_fold.g_chan[1].u_chan.u_sram.u_macro/waddr_in[4]``
+bank inputs    +144.3   yes   26.8   yes   ``u_bist.bist_enable``                              ``u_vbm.g_bank[5].u_bank.u_sram.u_macro/wd_in[52]``
+macro gates    +65.3          73.8         ``map_ready``                                       ``u_mapq.u_sram.u_write_gate.u_icg/ENA``
+west in        +65.3          31.6   yes   ``map_ready``                                       ``u_mapq.u_sram.u_write_gate.u_icg/ENA``
+west out       +226.3         61.4         ``u_alloc.host_ready``                              ``host_ready``
+east in        +123.5         31.6         ``ch3_cpl[63]``                                     ``u_fold.g_chan[3].u_chan.cpl_prog/D``
+east out       +220.1         40.5         ``u_fold.g_chan[1].u_chan.cmd_fields[6]``           ``ch1_cmd[6]``
+ring in        +2634.9        12.2         ``ring_in[26]``                                     ``u_ring.in_flit[26]/D``
+ring out       +2687.9        48.7         ``u_ring.out_flit[3]``                              ``ring_out[3]``
+test in        +239.6         32.4         ``scan_in[11]``                                     ``u_ring.in_flit[45]/SI``
+test out       +221.1         40.5         ``u_vbm.g_bank[0].u_bank.dec_dead[0]``              ``scan_out[2]``
+=============  =======  ====  =====  ====  ==================================================  ============================================================
+
+The block's worst setup path is a bank read into its BIST collar's compare flop: bank 4's macro
+is clocked at 272.4 ps, 42.1 ps after the capture flop (230.3 ps), its read data leave 333.5 ps
+later under the slow estimate, and an inverter, five OR gates and an AO221 fold the compare
+into ``fail``. The functional read of the banks (``recheck``, into ``rck_hit``) has 136.8 ps.
+So with the slow estimate the bank collars' compare sets the clock; without the derate (TT
+view as is) that path would have about 115 ps more. The worst hold, 12.2 ps at FF, is the ring
+node id into its register. Of the four RTL changes, the block count (+66.4 ps) and the
+``map_ready`` branch to the map queue's write gate enable (+65.3 ps) come next to the bank read.
 
 Bad inputs
 ----------

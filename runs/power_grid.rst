@@ -16,10 +16,10 @@ The 18 macros draw 86.5 of the 100 mW. A register file of 64 x 64 takes about 6 
 0.12 um M5 that crossed it, fed from a single M8 crossing (M8 repeated every 24 um). At
 0.463 ohm a square such a strap is 3.9 ohm/um.
 
-We wrote an estimate of our own (``flow/ir_estimate.tcl``, ``make ir-estimate``) that takes
+The project has an estimate of its own (``flow/ir_estimate.tcl``, ``make ir-estimate``) that takes
 the instance powers of a sign-off run, the platform's RC table as sheet resistance, and feeds
 the net along its M9 pins. It reads high against sign-off (14.3% where sign-off read 5.6%),
-but it runs in two seconds and ranks the grids. With the placement of 7af07a6 we set one
+but it runs in two seconds and ranks the grids. With the placement of 7af07a6 one run each set one
 resistance at a time close to zero:
 
 =========================================  ===============

@@ -55,17 +55,20 @@ Paths before and after
 =================================  ==================  ==================  ============  ============
 Path class                         placed before       placed after        trial-1g      route-10
 =================================  ==================  ==================  ============  ============
-block count (``count_block``)      -16.7               +66.9               +84.9         not read
-map queue count (``stored``)       +34.3               +174.0              -24.6         not read
+block count (``count_block``)      -16.7               +66.9               +84.9         +66.4
+map queue count (``stored``)       +34.3               +174.0              -24.6         +153.3
 program queue count                +44.4               +205.3
-register decode                    +91.1               +359.9              +73.1         not read
-recheck (macro to bank flop)       +123.8              +147.5              +90.7         not read
-record (bank flops onward)         +522.5              +349.7                            not read
+register decode                    +91.1               +359.9              +73.1         +217.9
+recheck (macro to bank flop)       +123.8              +147.5              +90.7         +136.8
+record (bank flops onward)         +522.5              +349.7                            +293.3
 whole block, func                  -16.7               +42.6 (gather and   -24.6         +58.9
                                                        queues alone)
 =================================  ==================  ==================  ============  ============
 
-Slacks in ps at SS. Every path from a macro is an estimate. The placed figures of the register
+Slacks in ps at SS, functional mode. The route-10 column is the class table of ``make
+critical-paths`` on the clean checkout of signoff-31 (``scripts/critical_paths.tcl`` against
+that run's SPEF, ``runs/critical_paths.rst``); the block's worst there is a bank read (+58.9,
+an estimate). Every path from a macro is an estimate. The placed figures of the register
 decode are of the address flops into the event counters; before the change the routed
 trial's worst was ``access_addr[7]`` to ``MAP_UPDATES[31]``, after it the select flops. Each
 placed column comes from the change alone on de06a33, so the rows do not add up to one netlist.

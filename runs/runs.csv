@@ -53,3 +53,9 @@ bankclk-1,de06a33,sign-off timing at 1 GHz,-30.2,,10.9,0,0,45742,,"RTL of de06a3
 bankclk-2,de06a33,sign-off timing at 1 GHz,-7.8,,11.7,0,0,45742,,"RTL of de06a33 with the flow of ed4f55a (bank clocks scheduled at global route); bank clock pins -5.0 to +4.1 ps; bank read +90.0, bank inputs +112.8 ps; worst map_ready to the map queue count; runs/macro_clocks_1ghz.rst"
 route-8,5232231,whole sign-off at 1 GHz and 900 MHz,62.7,0,13.1,0,0,45742,75360,"the four RTL changes; signoff-27 (1 GHz) and signoff-28 (900 MHz, +170.3 ps) both FAIL on crossings (the ring acknowledge synchronizer's first stage fed a lockup latch through the scan chain) and on record; power 62.0 mW at 1 GHz; SLVT 4.3%"
 route-9,9f6c71b,whole sign-off at 1 GHz and 900 MHz,-1.7,-1.7,12.2,0,0,45742,,"first stages stitched ahead of their second stages; signoff-29 (1 GHz) FAIL on slack alone: map_ready to the map queue write clock gate's enable, padded by the shift-mode hold ECO; signoff-30 (900 MHz) SIGNOFF PASS, setup +105.9 ps, power 58.2 mW"
+route-10,617d4a3,whole sign-off at 1 GHz and 900 MHz,58.9,0,12.2,0,0,45742,74876,"shift-mode hold repair kept off the nets of functional setup paths under 100 ps; final DEF sha256 5c71a32d..., the same on a clean checkout; signoff-31 (1 GHz) and signoff-32 (900 MHz) SIGNOFF PASS; runs/signoff_pass.rst"
+signoff-31,617d4a3,full sign-off at 1 GHz,58.9,0,12.2,0,0,45742,74876,"layout of route-10 on a clean checkout, signoff/scf_1ghz.toml --record; SIGNOFF PASS, 28 checks; power 61.7 mW, IR drop 0.85%, clock skew 27.8 ps, port skew 9.8 ps; runs/signoff.csv recorded"
+signoff-32,617d4a3,full sign-off at 900 MHz,166.5,0,12.2,0,0,45742,74876,"the same layout, signoff/scf.toml --record; SIGNOFF PASS, 28 checks; power 58.2 mW, IR drop 0.78%; runs/signoff.csv recorded"
+paths-5,617d4a3,critical paths,58.9,0,12.2,0,0,45742,74876,"make critical-paths on route-10 against signoff-31, equal to sign-off in every mode; worst a bank read into its BIST collar's compare flop (SRAM estimate); block count +66.4, map_ready to the write gate enable +65.3 ps; runs/critical_paths.rst"
+views-1,617d4a3,hand-off timing model check,,,,,,,,"views of route-10 on the clean checkout of signoff-31; fast west hold model 27.34 ps against flat 33.40 ps (-6.06, over the 5 ps tolerance), the other 23 groups within 4.83 ps; runs/handoff_model.rst"
+views-2,fb3b91d,hand-off timing model check,,,,,,,,"views session of fb3b91d on route-10's final.odb, each gate input timed on its own; all 24 groups within 5 ps (fast west hold -3.62, largest -4.83 typical test setup); runs/handoff_model.rst"

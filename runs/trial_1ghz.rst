@@ -1,12 +1,12 @@
 Trial at 1.0 ns
 ===============
 
-Before any RTL change for release 2.0 we ran the RTL of release 1.2.1 with its register change
-rolled in (commit de06a33) through the whole flow at the 1 GHz grade, with the new SRAM corner
+Before any RTL change for release 2.0 the RTL of release 1.2.1 with its register change
+rolled in (commit de06a33) ran through the whole flow at the 1 GHz grade, with the new SRAM corner
 estimates (late 1.53 on the macros at SS, early 0.70 at FF) and the hold exclusion that names
 the map queue's count and port register ends. The plan asked for a trial through global route.
-The flow is fast enough here that we routed it too and timed the routed layout with sign-off's
-own extraction, so that each class below is read as sign-off reads it. The run is ``trial-1g``:
+The flow is fast enough here that the trial was routed too, and the routed layout timed with
+sign-off's own extraction, so that each class below is read as sign-off reads it. The run is ``trial-1g``:
 ``make final THREADS=8``, then ``signoff run signoff/scf_1ghz.toml --only
 corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions`` and
 ``scripts/critical_paths.tcl`` on its parasitics.

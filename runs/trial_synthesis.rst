@@ -1,8 +1,8 @@
 Trial synthesis and the gather width
 ====================================
 
-The gather width W is the specification's sizing parameter (4 to 16 accepted). We
-synthesized the whole block once at each of W = 4, 8 and 16 with the project's synthesis
+The gather width W is the specification's sizing parameter (4 to 16 accepted). The
+whole block was synthesized once at each of W = 4, 8 and 16 with the project's synthesis
 script at the slow corner (registers kept, scan twins excluded, clock gates kept), from
 commit 997643f with the allocator, age list and extractor as they stood in the work tree,
 and counted cells.
