@@ -11,7 +11,10 @@ flash-channel buses north to south over the block on reserved M7 tracks.
 
 The layout of release 2.0 is that of run route-10, built with the flow of
 commit 617d4a3 at the 1 GHz grade and signed off at 1 GHz and at 900 MHz
-(Grades and cycle contracts). Its outline, pins, pin layers, M7 bands and
+(Grades and cycle contracts). The release views were built from a clean
+checkout of fb3b91d, whose flow gives the same final DEF and differs only in
+how the timing models are written, and signed off with ``--release`` at both
+grades (runs signoff-35 and signoff-36). Its outline, pins, pin layers, M7 bands and
 supply straps equal release 1.2.1's, so the top swaps the block in place and
 takes release 2.0's GDS, netlist, SPEF, timing models and SDC views. Where
 the sections below give figures of route-7 or earlier, they describe the
@@ -86,7 +89,11 @@ session of their own, so no view takes another corner's delays.
        of the placed cells.
    * - ``scf_slow.lib``, ``scf_typical.lib``, ``scf_fast.lib``
      - A timing model of the block at SS, TT and FF, written in the ``func``
-       mode.
+       mode without the SDC's port drivers, and with each input of a gate
+       timed on its own as flat timing reads it. On route-10 every port
+       group's worst slack through the models is within 5 ps of flat timing
+       of the netlist and SPEF, the hold of the core ports 3.5 to 4.3 ps on
+       the strict side (``runs/handoff_model.rst``).
    * - ``scf.v``
      - The final netlist, with scan chains, lockup latches, BIST, the clock
        trees with their gates and the spare cells.

@@ -59,3 +59,7 @@ signoff-32,617d4a3,full sign-off at 900 MHz,166.5,0,12.2,0,0,45742,74876,"the sa
 paths-5,617d4a3,critical paths,58.9,0,12.2,0,0,45742,74876,"make critical-paths on route-10 against signoff-31, equal to sign-off in every mode; worst a bank read into its BIST collar's compare flop (SRAM estimate); block count +66.4, map_ready to the write gate enable +65.3 ps; runs/critical_paths.rst"
 views-1,617d4a3,hand-off timing model check,,,,,,,,"views of route-10 on the clean checkout of signoff-31; fast west hold model 27.34 ps against flat 33.40 ps (-6.06, over the 5 ps tolerance), the other 23 groups within 4.83 ps; runs/handoff_model.rst"
 views-2,fb3b91d,hand-off timing model check,,,,,,,,"views session of fb3b91d on route-10's final.odb, each gate input timed on its own; all 24 groups within 5 ps (fast west hold -3.62, largest -4.83 typical test setup); runs/handoff_model.rst"
+signoff-33,fb3b91d,make signoff on a clean checkout,58.9,0,12.2,0,0,45742,74876,"release 2.0; every stage rebuilt into an empty build folder with an empty HOME, 75 minutes with signoff-34; final DEF sha256 5c71a32d... as route-10; own back-end and hand-off checks pass, timing models within 4.83 ps; signoff/scf_1ghz.toml SIGNOFF PASS, 29 checks, record 26 of 26; runs/signoff_pass.rst"
+signoff-34,fb3b91d,make signoff on a clean checkout at 900 MHz,166.5,0,12.2,0,0,45742,74876,"the same build, signoff/scf.toml; SIGNOFF PASS, 29 checks, record 26 of 26; power 58.2 mW; runs/signoff_pass.rst"
+signoff-35,fb3b91d,release sign-off at 1 GHz,58.9,0,12.2,0,0,45742,74876,"signoff run signoff/scf_1ghz.toml --release on the build of signoff-33, 30 minutes; SIGNOFF PASS, 29 checks, nothing open; every figure as signoff-33; runs/signoff_pass.rst"
+signoff-36,fb3b91d,release sign-off at 900 MHz,166.5,0,12.2,0,0,45742,74876,"signoff run signoff/scf.toml --release beside signoff-35, 30 minutes; SIGNOFF PASS, 29 checks, nothing open; every figure as signoff-34; runs/signoff_pass.rst"

@@ -1,6 +1,104 @@
 Sign-off pass
 =============
 
+Release 2.0
+-----------
+
+Release 2.0 (commit fb3b91d) is the 1 GHz grade: a new base of the same design with release
+1.2.1's flag in the RTL and the four RTL changes of ``runs/rtl_fixes_1ghz.rst``, judged at 1.0 ns
+by ``signoff/scf_1ghz.toml`` and, on the same layout, at 1.111 ns by ``signoff/scf.toml``. Four
+whole sign-off runs judged it on a fresh clone of fb3b91d with an empty build folder and an
+empty HOME:
+
+- ``signoff-33`` and ``signoff-34``: ``make signoff THREADS=8``, 75 minutes in all. It rebuilt
+  every stage, and the final DEF had the checksum of route-10 (sha256
+  5c71a32db3a9524e449cf1115413223baa06ca38e0a69e32fb7c2b6640f8722e), the same as on the clean
+  clone of 617d4a3 (signoff-31 and signoff-32). The own back-end checks and the hand-off checks
+  passed, the timing models among them with every port group within 4.83 ps of flat timing
+  (``runs/handoff_model.rst``), and both runs ended in ``SIGNOFF PASS``, ``scf_1ghz: 29
+  passed`` and ``scf: 29 passed``, each with ``not applicable: frozen, antenna, rebuilt,
+  levels, faults``. Both record checks found all 26 figures within 2% of ``runs/signoff.csv``.
+  The critical-path report then equalled sign-off's worst slack in every session.
+- ``signoff-35``: ``signoff run signoff/scf_1ghz.toml --release --out build/signoff/release
+  -j 7``, and ``signoff-36``: ``signoff run signoff/scf.toml --release --out
+  build/signoff/release_900mhz -j 7``, side by side in the same clone after it, 30 minutes each. Both ended in SIGNOFF PASS with
+  nothing open (``scf_1ghz: 29 passed`` and ``scf: 29 passed``, each with ``not applicable:
+  frozen, antenna, rebuilt, levels, faults``), and every figure equals that of the run before
+  it.
+
+=================================  ====================  ====================  ============
+Figure                             signoff-33 (1 GHz)    signoff-34 (900 MHz)  limit
+=================================  ====================  ====================  ============
+period                             1.000 ns              1.111 ns
+setup slack, slow, func / bist     +58.9 / +58.9 ps      +166.5 / +166.5 ps    0
+setup slack, slow, shift           +4,595 ps             +4,595 ps             0
+hold slack, fast, every mode       +12.2 ps              +12.2 ps              0
+hold slack, slow, func             +34.8 ps              +34.8 ps              0
+clock latency, slow                249.8 ps              249.8 ps
+clock skew                         27.8 ps               27.8 ps
+port skew                          9.8 ps                9.8 ps                5% or 30 ps
+clock slew (typical)               32.7 ps               32.7 ps               60 ps
+power on the workload              61.70 mW              58.21 mW              goal 76 mW
+of it macros                       45.06 mW              43.25 mW
+leakage                            2.37 mW               2.37 mW
+IR drop, worst rail                0.85%                 0.78%                 2.5%
+router violations                  0                     0                     0
+DRC markers beyond stock rules     0                     0                     0
+synthesized / placed cells         62,958 / 74,876       62,958 / 74,876
+wire length                        724,474 um            724,474 um
+mutants caught, all / control      30 of 30 / 20 of 20   30 of 30 / 20 of 20   85% / 70%
+lines / branches covered           99.8% / 99.4%         99.8% / 99.4%         90% / 90%
+=================================  ====================  ====================  ============
+
+The worst setup path at 1 GHz is a bank read into its BIST collar's compare flop, whose macro
+delay is the slow-corner estimate (late derate 1.53 on the typical view), so the +58.9 ps is
+an estimate (``runs/critical_paths.rst``, Release 2.0). The worst hold, +12.2 ps at FF, is a
+ring input. The own clock tree check read 25.7 ps of skew over 11,071 flops at SS and the 24
+macro clock pins -27.4 to +22.5 ps from the flops' mean, inside the 60 ps window; the spare
+reach was 25.9 um against a bound of 31.4 um; all 16 scan chains shifted; no control output was
+unknown in 550 cycles from reset; the abstract equalled release 1.2.1's table, and the trial
+top routed 1,090 pins and 22 bands with no violation.
+
+The check lines of ``signoff-35`` as printed (times left out):
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    7 of 7 items passed
+    N/A   antenna      the kit has no antenna rules
+    PASS  design       14 of 14 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  crossings    10 of 10 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        54 of 54 items passed
+    PASS  corners      14 of 14 items passed
+    PASS  power        4 of 4 items passed
+    PASS  macros       19 of 19 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  clocks       24 of 24 items passed
+    PASS  constrained  26 of 26 items passed
+    PASS  sdc          30 of 30 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        9 of 9 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       26 of 26 items passed
+    SIGNOFF PASS scf_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Release 1.2.1
 -------------
 
