@@ -107,8 +107,10 @@ Model or variant                   States, rules fired         Result
 
 The run ended with ``models: 2 passed, 8 variants failed as expected``. The ``fold.m`` variants
 failed with the messages of the first run. ``bank.m`` grew by 28,674 states, the two fields of
-the recheck's read register. Its 217 s at four threads leave less room under the 300 s limit
-than the 196 s at two threads of the run above; a two-thread run of this model was not made.
+the recheck's read register. A second run, ``make -C model THREADS=2`` on commit d39acd4 with the machine
+otherwise idle, took 4 minutes 16 seconds, with ``bank.m`` at 364,522 states in 219 s, 81 s
+under the 300 s limit, and again ended with ``models: 2 passed, 8 variants failed as
+expected``.
 ``FOLD_WAITS_FOR_BIT`` fails on its own assertion alone: on the model of 4b9c1cf, with that
 assertion taken out, the variant passed, so the model shows no further consequence of that
 hazard.
