@@ -4,7 +4,8 @@ FLOW := $(BUILD)/flow
 export FLOW_DIR := $(FLOW)
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+# The SRAM check derates are read by sign-off and the views only (constraints/sram_checks.sdc).
+CONSTRAINTS := $(filter-out constraints/sram_checks.sdc,$(sort $(wildcard constraints/*.sdc)))
 STAGE_SCRIPTS := flow/open.tcl flow/settings.tcl tools/stage_checks.tcl
 
 .PHONY: synth floorplan place equivalence early check-floorplan check-slvt FORCE
@@ -196,7 +197,8 @@ VIEWS := $(FLOW)/views
 
 views: $(FLOW)/views/scf.lef
 
-$(FLOW)/views/scf.lef: $(FLOW)/final.odb $(FLOW)/final.gds flow/views.tcl tools/timer.tcl $(CONSTRAINTS)
+$(FLOW)/views/scf.lef: $(FLOW)/final.odb $(FLOW)/final.gds flow/views.tcl tools/timer.tcl $(CONSTRAINTS) \
+  constraints/sram_checks.sdc
 	@echo "flow: views"
 	@mkdir -p $(VIEWS)
 	@rm -f $@
@@ -273,7 +275,11 @@ critical-paths: $(FLOW)/final.def $(FLOW)/final.v
 	@mkdir -p $(CHECKS)
 	@echo "check: critical paths"
 	@THREADS=2 SIGNOFF_DIR=$(BUILD)/signoff/full openroad -no_init -no_splash -exit scripts/critical_paths.tcl \
-	  > $(CHECKS)/critical_paths.log 2>&1; status=$$?; tail -1 $(CHECKS)/critical_paths.log; exit $$status
+	  > $(CHECKS)/critical_paths.log 2>&1; status=$$?; tail -1 $(CHECKS)/critical_paths.log; [ $$status -eq 0 ] || exit $$status
+	@echo "check: SRAM check derates against this layout's macro pin slews"
+	@python3 scripts/sram_derates.py --slews $(CHECKS)/critical_paths/func_slow/macro_pin_slews.tsv \
+	  constraints/clocks.sdc constraints/sram_checks.sdc > $(CHECKS)/sram_derates.log 2>&1; status=$$?; \
+	  grep -E '^(slews|sram_derates)' $(CHECKS)/sram_derates.log; exit $$status
 
 # Own estimate of the supply drop on the final layout, for the grid's design between sign-off
 # runs, with the instance powers of the last sign-off run and the specification's macro powers

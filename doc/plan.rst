@@ -1051,6 +1051,39 @@ early derate is the FF/TT ratio, 0.707 on the falling output, rounded down to
 reads both ratios from the kit's Liberty and checks the constraints against
 them. Every SRAM figure remains an estimate.
 
+The macros' own setup and hold checks (50 ps in the views) are estimated the
+same way, as check derates in ``constraints/sram_checks.sdc``. The timer
+scales setup checks by the late check factor and hold checks by the early
+one, so both factors are above 1. At the slow corner the setup checks take
+the SS/TT ratio of the flop's setup on pin D, at the table points that
+bracket the slews measured at the macro pins of the release 2.0 layout
+(``runs/macro_pin_slews_2.0.tsv``). The clock pins see 62 to 65 ps on the
+rising edge and the data pins 19 to 155 ps, so the points are a clock slew of
+40 and 80 ps and a data slew of 10 to 160 ps, on both constraint edges and
+every condition of the pin. A point is taken only where the flop's typical
+setup is 10 ps or more. Below that the setup is a small difference of the
+flop's data and clock paths, so its ratio (2.35 at 6.8 ps, negative where the
+table crosses zero) says nothing about a 50 ps check. The largest ratio
+taken is 1.723 (18.4/10.7 ps at a data slew of 10 ps and a clock slew of
+80 ps), so the factor is 1.73, above the clock-to-output derate of 1.53 that
+is its floor. The flop's hold changes sign across its tables and gives no
+ratio, so the hold checks at the fast corner take 1.10, as does the other
+check of each corner. A session that holds both corners takes 1.10 and 1.73.
+The macros' setup is then 86.5 ps at the slow corner and their hold 55 ps at
+the fast one. ``scripts/sram_derates.py`` derives both lines and checks the
+file, and after each sign-off it checks that the slews of the layout still lie
+in the bracket.
+
+Synthesis and the layout stages read the mode constraints without these check
+derates, as release 2.0's layout was built, and sign-off, the hand-off views
+and the critical-path report read them after each mode's file. A later base
+should put them in the layout's constraints too.
+
+The delay derate scales the macros' clock to output but not their output
+slew. On release 2.0's layout the worst bank read loses 0.7 ps when the bank
+macros' output slews are scaled by 1.53 as well (58.9 to 58.2 ps, func at the
+slow corner, ``scripts/critical_paths.tcl``), so the estimate leaves that out.
+
 Both resets are asynchronous active-low pins, synchronized in their own clock
 domain by three flops and used as synchronous resets, because no ASAP7 scan
 flop has an asynchronous reset. Port flops are reset from the second stage

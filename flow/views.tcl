@@ -45,6 +45,7 @@ if {$view eq "lib"} {
   proc set_driving_cell {args} {}
   set ::clock_tree_built 1
   read_sdc constraints/$mode.sdc
+  read_sdc constraints/sram_checks.sdc
   set_propagated_clock [all_clocks]
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $views_dir/scf_$corner.spef
@@ -56,6 +57,7 @@ if {$view eq "lib"} {
 if {$view eq "sdc"} {
   set ::clock_tree_built 1
   read_sdc constraints/$mode.sdc
+  read_sdc constraints/sram_checks.sdc
   set_propagated_clock [all_clocks]
   # The 900 MHz grade's views carry a suffix (SCF_SDC_SUFFIX).
   set suffix [expr {[info exists ::env(SCF_SDC_SUFFIX)] ? $::env(SCF_SDC_SUFFIX) : ""}]

@@ -11,7 +11,7 @@ steps=(
   "early sign-off on the placed layout:make -s early"
   "floorplan and scan targets:make -s check-floorplan"
   "SLVT share:make -s check-slvt"
-  "SRAM corner derates from the kit:python3 scripts/sram_derates.py constraints/clocks.sdc"
+  "SRAM corner derates from the kit:python3 scripts/sram_derates.py constraints/clocks.sdc constraints/sram_checks.sdc"
   "design files of both grades:python3 scripts/check_design_files.py design.json design_900mhz.json"
 )
 

@@ -159,6 +159,7 @@ if {[info exists ::env(CRITICAL_PATHS_SESSION)]} {
   set ::clock_tree_built 1
   set ::env(SCF_CORNER_ROLE) $corner
   read_sdc constraints/$mode.sdc
+  read_sdc constraints/sram_checks.sdc
   set_propagated_clock [all_clocks]
   set_operating_conditions -analysis_type on_chip_variation
   set sta_recovery_removal_checks_enabled 1
@@ -188,6 +189,45 @@ if {[info exists ::env(CRITICAL_PATHS_SESSION)]} {
       -format full_clock_expanded -fields {fanout cap slew} -digits 3 > $out/$name.rpt
   }
   close $counts
+
+  # Slews at the macro pins, which the SRAM check derates of constraints/clocks.sdc must cover
+  set slews [open $out/macro_pin_slews.tsv w]
+  puts $slews "# Slews in ps at the macro pins of $flow_dir/final.v, $mode at the $corner corner, with\n# $::env(CRITICAL_PATHS_SPEF), written by scripts/critical_paths.tcl"
+  puts $slews "instance\tmaster\tpin\tkind\trise_ps\tfall_ps"
+  foreach macro [get_cells -quiet -filter "ref_name =~ fake*" *] {
+    foreach pin [get_pins -quiet -of_objects $macro -filter "direction == input"] {
+      set name [get_property $pin lib_pin_name]
+      set kind [expr {$name in {clk rclk wclk} ? "clock" : "data"}]
+      foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+        if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+          set kind tied
+        }
+      }
+      set rise [get_property $pin slew_${check}_rise]
+      set fall [get_property $pin slew_${check}_fall]
+      puts $slews [join [list [get_full_name $macro] [get_property $macro ref_name] $name $kind \
+        [format %.2f $rise] [format %.2f $fall]] \t]
+    }
+  }
+  close $slews
+
+  # The delay derate scales the macros' clock to output but not their output slew. At the slow
+  # corner the bank read is timed once more with the banks' output slews scaled by the same
+  # factor, to show what that leaves out.
+  if {$corner eq "slow" && $mode eq "func"} {
+    set late [lindex [regexp -inline -line {^set sram_late_slow (\S+)$} [exec cat constraints/clocks.sdc]] 1]
+    set outputs [get_pins -quiet -of_objects [get_cells u_vbm.g_bank*.u_bank.u_sram.u_macro] -filter "direction == output"]
+    if {$late eq "" || ![llength $outputs]} {
+      puts "critical_paths: no late derate or no bank macro outputs for the output slew report"
+      exit 1
+    }
+    foreach pin $outputs {
+      set_assigned_transition -rise -max [expr {$late * [get_property $pin slew_max_rise]}] $pin
+      set_assigned_transition -fall -max [expr {$late * [get_property $pin slew_max_fall]}] $pin
+    }
+    report_checks -path_delay max -from [get_cells u_vbm.g_bank*.u_bank.u_sram.u_macro] -group_path_count 1 \
+      -sort_by_slack -format full_clock_expanded -fields {fanout cap slew} -digits 3 > $out/bank_read_output_slew.rpt
+  }
   exit 0
 }
 
@@ -337,6 +377,18 @@ dict for {name checks} $class_worst {
   }
   puts $report [format $row $name {*}$cells]
 }
+puts $report ""
+
+if {[catch {
+  set scaled [worst [read_paths $parts_dir/func_slow/bank_read_output_slew.rpt]]
+  set plain [dict get $class_worst bank_read setup func]
+} message]} {
+  close $report
+  puts "critical_paths: $message"
+  exit 1
+}
+puts $report "Bank read with the bank macros' output slews scaled by the late derate (func, slow): [format %.1f [lindex $scaled 0]] ps,"
+puts $report "against [format %.1f [lindex $plain 0]] ps with the view's slews ([lindex $scaled 1] -> [lindex $scaled 3])"
 puts $report ""
 
 puts $report "Worst slack of each session, against sign-off ($signoff_report)"

@@ -90,6 +90,7 @@ if {$side eq "flat"} {
 }
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+read_sdc constraints/sram_checks.sdc
 set_propagated_clock [all_clocks]
 if {$side eq "flat"} {
   read_spef $spef

@@ -16,17 +16,17 @@ gds = "$flow/final.gds"
 # Modes, with the core period and its setup margin of the grade in ps (constraints/grade.sdc)
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func.sdc", "constraints/sram_checks.sdc"]
 vars = { CORE_PERIOD_PS = "1111", CORE_SETUP_MARGIN_PS = "33.4" }
 
 [[mode]]
 name = "bist"
-sdc = ["constraints/bist.sdc"]
+sdc = ["constraints/bist.sdc", "constraints/sram_checks.sdc"]
 vars = { CORE_PERIOD_PS = "1111", CORE_SETUP_MARGIN_PS = "33.4" }
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/shift.sdc", "constraints/sram_checks.sdc"]
 
 # SRAM macros, with the project's own simulation models
 [[macro]]

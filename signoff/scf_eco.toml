@@ -28,17 +28,17 @@ max = 0
 # Modes, with the core period and its setup margin of the 1 GHz grade in ps
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func.sdc", "constraints/sram_checks.sdc"]
 vars = { CORE_PERIOD_PS = "1000", CORE_SETUP_MARGIN_PS = "30" }
 
 [[mode]]
 name = "bist"
-sdc = ["constraints/bist.sdc"]
+sdc = ["constraints/bist.sdc", "constraints/sram_checks.sdc"]
 vars = { CORE_PERIOD_PS = "1000", CORE_SETUP_MARGIN_PS = "30" }
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/shift.sdc", "constraints/sram_checks.sdc"]
 
 # SRAM macros, with the project's own simulation models
 [[macro]]

@@ -1,0 +1,34 @@
+# SRAM timing checks at the corners
+# The macros' setup and hold checks are typical too (50 ps). At the slow corner their setup
+# checks take a late check derate from the SS/TT ratio of the kit's SDFHx1 (RVT) setup, at the
+# table points that bracket the slews at the release 2.0 layout's macro pins and where the
+# flop's typical setup is 10 ps or more, and never less than the clock-to-output derate. The
+# flop's hold changes sign across its tables and gives no ratio, so the fast corner's hold
+# checks take the sign-off's 10%, as does the other check of each corner
+# (scripts/sram_derates.py derives and checks these lines). The timer scales setup checks by
+# the late factor and hold checks by the early one, so both are above 1.
+#
+# Sign-off reads this file after each mode's SDC. Synthesis and the layout stages do not,
+# because they built release 2.0's layout without it.
+set sram_setup_check_slow 1.73
+set sram_hold_check_fast 1.10
+
+# Corner, as in clocks.sdc
+set sram_check_role both
+foreach role_variable {SIGNOFF_ROLE SCF_CORNER_ROLE} {
+  if {[info exists ::env($role_variable)]} {
+    set sram_check_role $::env($role_variable)
+    break
+  }
+}
+switch -- $sram_check_role {
+  slow    { set sram_checks [list 1.10 $sram_setup_check_slow] }
+  typical { set sram_checks {1.10 1.10} }
+  fast    { set sram_checks [list $sram_hold_check_fast 1.10] }
+  both    { set sram_checks [list $sram_hold_check_fast $sram_setup_check_slow] }
+  default { error "sram_checks.sdc: corner role '$sram_check_role' is not slow, typical or fast" }
+}
+foreach master {fakeram_256x128 fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64} {
+  set_timing_derate -early [lindex $sram_checks 0] -cell_check [get_lib_cells */$master]
+  set_timing_derate -late [lindex $sram_checks 1] -cell_check [get_lib_cells */$master]
+}
