@@ -48,6 +48,12 @@ SIMULATE = poppy sim
 # RTL unit runs of the project's own tests: $(call SIMULATE_UNIT,top module) FILES
 SIMULATE_UNIT = $(SIMULATE) --top $(1)
 
+# Testbench runs on a patched copy, from the copy's root, one thread each so that four can go
+# side by side: $(call SIMULATE_BENCH,top,timescale,include folders) FILES +PLUSARGS, and the
+# same build alone, with no run, as SIMULATE_BENCH_BUILD
+SIMULATE_BENCH = $(SIMULATE) --threads 1 --build-threads 1 --top $(1) --timescale $(2) $(addprefix -I ,$(3))
+SIMULATE_BENCH_BUILD = $(call SIMULATE_BENCH,$(1),$(2),$(3)) --lint-only
+
 # Gate-level runs of the final netlist, with the cells' behaviour and no timing
 SIMULATE_NETLIST = $(SIMULATE) -nospecify --threads 2
 
