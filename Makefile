@@ -29,6 +29,7 @@ help:
 	@echo "make regs-test  own unit test of the registers: CLEAR against counter events"
 	@echo "make place      synthesis, floorplan, scan and global placement"
 	@echo "make ci         the checks that run on every landing"
+	@echo "make wrong-versions  each wrong version in scripts/wrong/ fails its named bench run"
 	@echo "make model      protocol models (outside CI)"
 	@echo "make proof      proof of the age list invariant behind the surviving mutant"
 	@echo "make handoff    GDS, LEF, Liberty, netlist, SPEF and SDC views"
@@ -55,14 +56,32 @@ bench:
 # events of its own cycle and the cycles round it, the scan maximum and the pool empty flag,
 # with the expected values of the register map (runs/regs_clear.rst). The clock gate wrapper
 # instantiates the kit's clock gate cell, whose behavioural model the kit holds.
-REGS_TEST_FILES ?= scripts/regs_clear_tb.sv rtl/scf_regs.v rtl/scf_clock_gate.v \
-  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+KIT_SEQ_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+REGS_TEST_FILES ?= scripts/regs_clear_tb.sv rtl/scf_regs.v rtl/scf_clock_gate.v $(KIT_SEQ_MODEL)
 
 regs-test:
 	@mkdir -p $(BUILD)/regs_test
 	@$(call SIMULATE_UNIT,regs_clear_tb) $(REGS_TEST_FILES) > $(BUILD)/regs_test/run.log 2>&1; status=$$?; \
 	  grep -E 'PASS regs_clear_tb|expected|no checks' $(BUILD)/regs_test/run.log | head -20; \
 	  grep -q 'PASS regs_clear_tb: [1-9]' $(BUILD)/regs_test/run.log || status=1; exit $$status
+
+# Wrong versions kept as patches (scripts/wrong/versions.tsv), each applied exactly to a copy of
+# the index and expected to fail its named bench run (runs/wrong_versions.rst). The time-out
+# holds for each build and each run, about three times the longest run seen (+test=full, 21 s
+# with four runs side by side).
+WRONG_TIMEOUT := 60
+
+# Top, timescale and include folders of the bench, read once when first used
+BENCH_OPTIONS = $(eval BENCH_OPTIONS := $$(shell python3 -c 'import json; d = json.load(open("design.json")); \
+  b = d["bench"]; print(b["top"], b["timescale"], *d["inc"], *b["inc"])'))$(BENCH_OPTIONS)
+WRONG_CHECK = python3 scripts/wrong_versions.py --timeout $(WRONG_TIMEOUT) --kit-model $(KIT_SEQ_MODEL) \
+  --build-command '$(call SIMULATE_BENCH_BUILD,$(word 1,$(BENCH_OPTIONS)),$(word 2,$(BENCH_OPTIONS)),$(wordlist 3,99,$(BENCH_OPTIONS)))' \
+  --run-command '$(call SIMULATE_BENCH,$(word 1,$(BENCH_OPTIONS)),$(word 2,$(BENCH_OPTIONS)),$(wordlist 3,99,$(BENCH_OPTIONS)))'
+
+.PHONY: wrong-versions
+
+wrong-versions:
+	@$(WRONG_CHECK) --table scripts/wrong/versions.tsv --out $(BUILD)/wrong
 
 # Landing checks
 ci:
