@@ -30,6 +30,7 @@ help:
 	@echo "make place      synthesis, floorplan, scan and global placement"
 	@echo "make ci         the checks that run on every landing"
 	@echo "make wrong-versions  each wrong version in scripts/wrong/ fails its named bench run"
+	@echo "make wrong-versions-bad  the wrong-version check fails on each of its bad inputs"
 	@echo "make model      protocol models (outside CI)"
 	@echo "make proof      proof of the age list invariant behind the surviving mutant"
 	@echo "make handoff    GDS, LEF, Liberty, netlist, SPEF and SDC views"
@@ -68,7 +69,9 @@ regs-test:
 # Wrong versions kept as patches (scripts/wrong/versions.tsv), each applied exactly to a copy of
 # the index and expected to fail its named bench run (runs/wrong_versions.rst). The time-out
 # holds for each build and each run, about three times the longest run seen (+test=full, 21 s
-# with four runs side by side).
+# with four runs side by side). The bad inputs in scripts/wrong/bad/ must each fail the check
+# for the cause that expected.tsv gives, both files read from the index as the check reads its
+# table.
 WRONG_TIMEOUT := 60
 
 # Top, timescale and include folders of the bench, read once when first used
@@ -77,11 +80,29 @@ BENCH_OPTIONS = $(eval BENCH_OPTIONS := $$(shell python3 -c 'import json; d = js
 WRONG_CHECK = python3 scripts/wrong_versions.py --timeout $(WRONG_TIMEOUT) --kit-model $(KIT_SEQ_MODEL) \
   --build-command '$(call SIMULATE_BENCH_BUILD,$(word 1,$(BENCH_OPTIONS)),$(word 2,$(BENCH_OPTIONS)),$(wordlist 3,99,$(BENCH_OPTIONS)))' \
   --run-command '$(call SIMULATE_BENCH,$(word 1,$(BENCH_OPTIONS)),$(word 2,$(BENCH_OPTIONS)),$(wordlist 3,99,$(BENCH_OPTIONS)))'
+WRONG_BAD := scripts/wrong/bad
 
-.PHONY: wrong-versions
+.PHONY: wrong-versions wrong-versions-bad
 
 wrong-versions:
 	@$(WRONG_CHECK) --table scripts/wrong/versions.tsv --out $(BUILD)/wrong
+
+wrong-versions-bad:
+	@mkdir -p $(BUILD)/wrong_bad; status=0; \
+	names=$$(git show :$(WRONG_BAD)/versions.tsv | tail -n +2 | cut -f1 | sort); \
+	[ -n "$$names" ] && [ "$$names" = "$$(git show :$(WRONG_BAD)/expected.tsv | tail -n +2 | cut -f1 | sort)" ] \
+	  || { echo "wrong-versions-bad: $(WRONG_BAD)/expected.tsv must name every bad row once"; exit 1; }; \
+	while IFS=$$'\t' read -r name cause; do \
+	  $(WRONG_CHECK) --table $(WRONG_BAD)/versions.tsv --only $$name --out $(BUILD)/wrong_bad \
+	    > $(BUILD)/wrong_bad/$$name.log 2>&1; result=$$?; \
+	  line=$$(grep "^wrong-versions: $$name: " $(BUILD)/wrong_bad/$$name.log); \
+	  if [ $$result -ne 0 ] && [[ "$$line" == "wrong-versions: $$name: FAIL $$cause: "* ]]; then \
+	    echo "bad input $$name failed as expected: $${line#wrong-versions: }"; \
+	  else \
+	    echo "bad input $$name: expected FAIL $$cause, got status $$result: $${line:-no row line}"; status=1; \
+	  fi; \
+	done < <(git show :$(WRONG_BAD)/expected.tsv | tail -n +2); \
+	exit $$status
 
 # Landing checks
 ci:

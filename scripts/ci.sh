@@ -7,6 +7,7 @@ steps=(
   "lock, design and bench:make -s bench"
   "register clear unit test:make -s regs-test"
   "wrong versions fail their named runs:make -s wrong-versions"
+  "wrong-version check on its bad inputs:make -s wrong-versions-bad"
   "flow through global placement:make -s place"
   "equivalence of the placed netlist:make -s equivalence"
   "early sign-off on the placed layout:make -s early"
