@@ -6,7 +6,7 @@ one ``NAME.patch`` each, written by ``git diff`` from the repository root agains
 2.0 code. Each has a row in ``scripts/wrong/versions.tsv``: its name, the file it changes, that
 file's sha256 before the patch, the one bench run that must fail (a plusargs entry of
 ``design.json``) and a short description. ``make wrong-versions`` is a step of ``make ci`` and
-checks every row on a copy of the repository. At commit c158d3b the table holds one row,
+checks every row on a copy of the repository. At commit 0f97b8b the table holds one row,
 ``bank_no_kill``: the recheck bit of ``scf_vbm_bank.v`` loaded without the kill, the "no kill"
 mutant of ``runs/recheck_stage.rst``, which the 2.0 bench catches in ``+test=race +then=burst``
 alone.
@@ -58,7 +58,7 @@ the longest 2.0 run seen with four runs side by side (``+test=full``, 21.2 s, ta
 Runs
 ----
 
-All runs below are on commit c158d3b, whose ``rtl/``, ``tb/`` and ``design.json`` are those of
+All runs below are on commit 0f97b8b, whose ``rtl/``, ``tb/`` and ``design.json`` are those of
 fb3b91d (release 2.0 code). ``make -s wrong-versions`` ended with 0 in 1.9 s::
 
     wrong-versions: unpatched, +test=race +then=burst: BENCH PASS
@@ -155,7 +155,7 @@ This is an estimate, not a run.
 Not covered
 -----------
 
-* The three wrong banks and the ``INVALIDATIONS`` mutant were not yet in the table at c158d3b.
+* The three wrong banks and the ``INVALIDATIONS`` mutant were not yet in the table at 0f97b8b.
   Only ``bank_no_kill`` and the bad fixtures have been through the check.
 * The check builds the bench with the simulator, while the sign-off command builds it with
   another tool. A patch that builds in one and not the other was not tried.
