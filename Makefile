@@ -22,7 +22,7 @@ include tools/tools.mk
 include flow.mk
 include eco.mk
 
-.PHONY: help model proof bench regs-test ci signoff handoff
+.PHONY: help model proof bench regs-test ci signoff handoff tags
 
 help:
 	@echo "make bench      testbench on the RTL through the sign-off command"
@@ -38,6 +38,7 @@ help:
 	@echo "                sign-off of the layout at 1 GHz and at 900 MHz"
 	@echo "make eco        a metal ECO on the final layout, once eco/ holds a request"
 	@echo "make eco-bench  testbench, coverage and mutants on an ECO's patched copy"
+	@echo "make tags       release tags from releases.tsv, which a clone of main does not carry"
 
 # Protocol models
 model:
@@ -103,6 +104,10 @@ wrong-versions-bad:
 	  fi; \
 	done < <(git show :$(WRONG_BAD)/expected.tsv | tail -n +2); \
 	exit $$status
+
+# Release tags from the committed release list
+tags:
+	python3 scripts/set_tags.py releases.tsv
 
 # Landing checks
 ci:
