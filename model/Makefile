@@ -9,7 +9,7 @@ LIMIT ?= 300
 
 # weakened variants, each expected to fail
 FOLD_VARIANTS := COUNT_PIPELINE_SETS GUARD_COVERS_INVALIDATIONS
-BANK_VARIANTS := FORWARD_QUEUED HOLD_ON_FULL_REPORTS SQUASH_AT_OPEN MERGE_AT_READ FOLD_WAITS_FOR_BIT KILL_QUEUED
+BANK_VARIANTS := FORWARD_QUEUED HOLD_ON_FULL_REPORTS SQUASH_AT_OPEN MERGE_AT_READ FOLD_WAITS_FOR_BIT KILL_QUEUED SCAN_MASK_AT_READ SCAN_MASK_REGISTERED
 
 RUMUR_FLAGS := --threads $(THREADS) --pack-state off
 fold_FLAGS := --deadlock-detection stuck

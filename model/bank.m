@@ -15,6 +15,10 @@ const
   MERGE_AT_READ: true;
   FOLD_WAITS_FOR_BIT: true;
   KILL_QUEUED: true;
+  -- The scan masks its read with the queue as it stands in the bank's read cycle,
+  -- registered there: false takes the queue of the issue cycle, or of the merge cycle
+  SCAN_MASK_AT_READ: true;
+  SCAN_MASK_REGISTERED: true;
 
 type
   Row: 0..ROWS-1;
@@ -72,6 +76,11 @@ var
   end;
   scanRead: Read;
   scanWanted: boolean;
+  -- Scan read register: queue mask and pending-word select of the read cycle, and the
+  -- row's arrival order then
+  scanMask: Word;
+  scanForward: boolean;
+  scanLive: Word;
   pending: record
     busy: boolean;
     row: Row;
@@ -178,6 +187,15 @@ begin
   return exists i: 0..QUEUE-1 do
     i < queueCount & queue[i].row = r & queue[i].bit = c
   endexists;
+end;
+
+function QueuedBits(r: Row): Word;
+var w: Word;
+begin
+  for c: Bit do
+    w[c] := Queued(r, c);
+  endfor;
+  return w;
 end;
 
 function Popcount(w: Word): Count;
@@ -338,6 +356,9 @@ begin
   undefine rckBit.live;
   undefine rckBit.data;
   scanWanted := false;
+  undefine scanMask;
+  undefine scanForward;
+  undefine scanLive;
   pending.busy := false;
   undefine pending.row;
   undefine pending.word;
@@ -417,22 +438,39 @@ begin
     undefine recheck.live;
   endif;
 
-  -- Scan capture merge
+  -- Scan capture merge: the pending word picked in the read cycle, then the queue mask
+  -- registered there. An invalidation that reaches the queue in the read cycle is later
+  -- than the scan and leaves its bit set.
   if scanRead.busy then
     r := scanRead.row;
-    word := Forward(r, scanRead.data);
+    word := scanRead.data;
+    if scanForward then
+      assert pending.busy & pending.row = r "pending word left before the scan merge";
+      word := pending.word;
+    endif;
+    if !SCAN_MASK_REGISTERED then
+      scanMask := QueuedBits(r);
+    endif;
     for c: Bit do
-      assert word[c] = (units[r][c] = Live) "scan capture differs from arrival order";
+      if FORWARD_QUEUED & scanMask[c] then
+        word[c] := false;
+      endif;
+    endfor;
+    for c: Bit do
+      assert word[c] = scanLive[c] "scan capture differs from arrival order at its read";
       if word[c] then
         fold[r][c] := Waiting;
       endif;
     endfor;
-    assert count[r] = Popcount(word) + OwedFor(r) "count differs from the row at scan";
+    assert count[r] = Popcount(Forward(r, scanRead.data)) + OwedFor(r) "count differs from the row at scan";
     rows[r] := Folding;
     scanRead.busy := false;
     undefine scanRead.row;
     undefine scanRead.bit;
     undefine scanRead.data;
+    undefine scanMask;
+    undefine scanForward;
+    undefine scanLive;
   endif;
 
   -- Invalidation read returns into the pending word
@@ -528,6 +566,13 @@ begin
     scanRead.busy := true;
     scanRead.row := scanNext;
     scanRead.data := sram[scanNext];
+    scanForward := pending.busy & pending.row = scanNext;
+    if SCAN_MASK_AT_READ then
+      scanMask := QueuedBits(scanNext);
+    endif;
+    for c: Bit do
+      scanLive[c] := units[scanNext][c] = Live;
+    endfor;
     scanWanted := false;
     scanNext := NextRow(scanNext);
   case RetireWrite:
@@ -623,6 +668,9 @@ begin
   -- Age: scan, guard and free
   if startScan then
     scanWanted := true;
+    if !SCAN_MASK_AT_READ then
+      scanMask := QueuedBits(scanNext);
+    endif;
   endif;
 
   -- A stripe leaves fold once every record is formed, so a recheck still in the
