@@ -279,14 +279,42 @@ of queued invalidations and the 128:1 bit select into the bank's own
 engine, which puts it into the record in that cycle. *Recheck bit stage*
 below gives the reasons and the hazards of this split.
 
-An invalidation accepted at edge *a* is seen by a recheck or scan issued in
+An invalidation accepted at edge *a* is seen by a recheck issued in
 cycle *a* + 1, whose bank read is at *a* + 2, and not by one issued in *a*.
 The requirement allows five cycles, which leaves three cycles of margin.
 
-A scan issued in cycle *s* reads each bank from *s* + 1 as its port allows,
-merges the capture in the following cycle, and raises ``scan_done`` at
-*s* + 3 at the earliest. A capture register holds until its bank's next scan
-read. A retire issued in cycle *s* writes each bank's row from *s* + 1 and
+A scan issued in cycle *s* (``scan_valid``) raises every bank's scan request
+for *s* + 1. Each bank reads its row in the first cycle from *s* + 1 on in
+which no recheck takes its port, and that cycle *r* is the bank's own. The
+capture is merged in *r* + 1 and loaded at the end of it, and ``scan_done``
+is 1 two cycles after the last bank's read, in *s* + 3 at the earliest. A
+capture register holds until its bank's next scan read.
+
+What a scan sees is decided per bank, in that bank's read cycle *r*. The
+pending-word select and the compares with the bank's queue are registered in
+*r*, so the capture is the SRAM word of *r*, or the pending word if it held
+the row in *r*, with the bit of every invalidation of the row queued in *r*
+cleared. An invalidation accepted at edge *a* enters its bank's queue at
+edge *a* + 1, so it is seen by that bank's scan read in *r* if *a* < *r* and
+not if *a* ≥ *r*. Because *r* is at least *s* + 1, a scan issued in *a* or
+later always sees it, five cycles inside the requirement. A unit whose
+invalidation the scan sees is not a survivor and is never read back. A unit
+whose invalidation it does not see is read back, and its recheck turns the
+record into a drop. The scan's issue cycle only sets the earliest read.
+Rechecks to a bank in every cycle from *s* + 1 to *s* + *k* delay that
+bank's read to *s* + *k* + 1, and it then sees the invalidations accepted up
+to edge *s* + *k*, while the other banks of the same row may have read at
+*s* + 1.
+
+For example, a scan is issued in cycle 200 and an invalidation of a unit in
+bank 5 is accepted at edge 200. The unit enters bank 5's queue at edge 201,
+and bank 5's read in 201 masks its bit, so the unit is not read back. An
+invalidation of another bank 5 unit of the row accepted at edge 201 is
+queued only at 202, so that unit is read back and its record is a drop. If
+rechecks to bank 5 take its port in 201, 202 and 203, the read moves to 204
+and sees every invalidation of bank 5 accepted up to edge 203.
+
+A retire issued in cycle *s* writes each bank's row from *s* + 1 and
 acknowledges in the cycle after the write. If the slot word changes in the
 write cycle the write is repeated.
 
@@ -510,7 +538,9 @@ converge on the extractor, through a 16-bit 8:1 mux at each bank
 (``group_bits[b*16+k]`` is index 128\ *j* + 8\ *k* + *b*).
 
 The extractor works as a pipeline. Counting from the cycle of ``scan_valid``
-(cycle 0), the capture is complete and ``scan_done`` is 1 in cycle 3.
+(cycle 0), the capture is complete and ``scan_done`` is 1 in cycle 3 when
+no recheck delays a bank's read, and two cycles after the last bank's read
+otherwise.
 
 ======  =========================================================================
 Stage   Work
@@ -1465,7 +1495,9 @@ with weakened variants that must each fail.
      - ``FORWARD_QUEUED`` off (S2), ``HOLD_ON_FULL_REPORTS`` off (S3),
        ``SQUASH_AT_OPEN`` off (stale work at reuse), ``MERGE_AT_READ`` off
        (merge after the recheck flop), ``FOLD_WAITS_FOR_BIT`` off (stripe
-       leaves fold with a bit in flight)
+       leaves fold with a bit in flight), ``KILL_QUEUED`` off (recheck
+       without the kill), ``SCAN_MASK_AT_READ`` off (scan mask of the issue
+       cycle), ``SCAN_MASK_REGISTERED`` off (scan mask of the merge cycle)
 
 The models decide the following, and the RTL must agree.
 
@@ -1481,6 +1513,13 @@ The models decide the following, and the RTL must agree.
   word without the port unless that word is written in the same cycle.
 * Neither model has the age list's ports, so the decrement hold rests on the
   RTL and the bench alone.
+* ``bank.m`` checks every scan capture against arrival order at the bank's
+  read cycle, so an invalidation that reaches the queue in that cycle must
+  leave its bit set. A recheck in the cycle after the scan's issue delays the
+  read, and a mask taken at issue then misses an invalidation queued in
+  between. The model dequeues an invalidation when its read is issued and
+  holds it beside the queue, where the RTL keeps it at the head until the
+  merge edge. Both clear the bit of a scan read in the merge cycle.
 * ``bank.m`` checks the recheck bit against arrival order when the flop is
   loaded and keeps only the flop's row after that, because nothing changes
   the flop's value. A stripe counts as done in fold only once its bit has
