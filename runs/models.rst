@@ -114,3 +114,57 @@ expected``.
 ``FOLD_WAITS_FOR_BIT`` fails on its own assertion alone: on the model of 4b9c1cf, with that
 assertion taken out, the variant passed, so the model shows no further consequence of that
 hazard.
+
+Scan mask at the bank's read cycle
+----------------------------------
+
+The bank registers the scan's queue compares and its pending-word select in its own read
+cycle *r* (``read_match`` and ``read_forward`` in ``scf_vbm_bank``), and clears the matched
+bits in *r* + 1. An invalidation that enters the queue at the edge that ends *r* is not in
+the mask and leaves its bit set. ``bank.m`` up to commit 2c1a1e5 merged the scan with the
+queue as it stood in *r* + 1 and checked the capture against arrival order then, so it
+cleared that bit, which the RTL does not. The model (commit 05cf0af) now takes the mask,
+the pending-word select and the row's arrival order at the read, as the RTL does, and
+asserts that the capture equals that arrival order. The count check still compares the
+count with everything the bank holds for the row at the merge. Two new switches must each
+fail:
+
+* ``SCAN_MASK_AT_READ`` off takes the mask in the cycle of the scan's issue. It fails only
+  when a recheck holds the port after the issue and an invalidation of the scanned row
+  reaches the queue in that cycle. The counterexample is that case: the scan of row 1 is
+  issued, a recheck of row 0 takes the port in the next cycle while unit 3 (row 1, bit 1)
+  is queued, and the read one cycle later captures bit 1 set.
+* ``SCAN_MASK_REGISTERED`` off compares the queue in the merge cycle, as the earlier model
+  did, and fails on an invalidation of the row queued at the end of the read cycle.
+
+The new assertion that the pending word selected at the read is still there at the merge
+was seen to fail once on a scratch copy of the model (not kept) in which the scan's read
+cycle also writes the pending word back: 1,403 states, ``pending word left before the scan
+merge``.
+
+``make -C model THREADS=2`` from an empty ``build/model`` on commit 05cf0af, 4 minutes
+41 seconds, with other jobs on the machine:
+
+=================================  ==========================  ==========================================================
+Model or variant                   States, rules fired         Result
+=================================  ==========================  ==========================================================
+``fold.m``                         202,192, 838,676 in 3 s     no error
+``bank.m``                         368,396, 2,253,792 in       no error
+                                   227 s
+``bank.m``, FORWARD_QUEUED         1,025, 1,864                scan capture differs from arrival order at its read
+``bank.m``, HOLD_ON_FULL_REPORTS   2,162, 4,736                count differs from the row at scan
+``bank.m``, SQUASH_AT_OPEN         3,613, 8,987                decrement for a stripe in the window
+``bank.m``, MERGE_AT_READ          4,363, 10,970               recheck result differs from arrival order
+``bank.m``, FOLD_WAITS_FOR_BIT     4,921, 13,317               recheck bit taken after its stripe left fold
+``bank.m``, KILL_QUEUED            2,699, 6,620                recheck result differs from arrival order at issue
+``bank.m``, SCAN_MASK_AT_READ      31,111, 104,311 in 3 s      scan capture differs from arrival order at its read
+``bank.m``, SCAN_MASK_REGISTERED   461, 789                    scan capture differs from arrival order at its read
+=================================  ==========================  ==========================================================
+
+The run ended with ``models: 2 passed, 10 variants failed as expected``, and the ``fold.m``
+variants failed with the messages of the first run. ``bank.m`` grew by 3,874 states, the
+scan read register's fields, and stayed 73 s under the 300 s limit. The run time moves
+with the load of the machine: ``bank.m`` of commit 75b6cce, built and run alone at two
+threads in the same session with the same flags, explored its 364,522 states in 231 s,
+against 219 s when it was recorded. The model has one bank, so the read cycles of the
+other banks and ``scan_done`` are outside it.
