@@ -123,7 +123,7 @@ cycle *r* (``read_match`` and ``read_forward`` in ``scf_vbm_bank``), and clears 
 bits in *r* + 1. An invalidation that enters the queue at the edge that ends *r* is not in
 the mask and leaves its bit set. ``bank.m`` up to commit 2c1a1e5 merged the scan with the
 queue as it stood in *r* + 1 and checked the capture against arrival order then, so it
-cleared that bit, which the RTL does not. The model (commit 05cf0af) now takes the mask,
+cleared that bit, which the RTL does not. The model (commit 8e49941) now takes the mask,
 the pending-word select and the row's arrival order at the read, as the RTL does, and
 asserts that the capture equals that arrival order. The count check still compares the
 count with everything the bank holds for the row at the merge. Two new switches must each
@@ -142,7 +142,7 @@ was seen to fail once on a scratch copy of the model (not kept) in which the sca
 cycle also writes the pending word back: 1,403 states, ``pending word left before the scan
 merge``.
 
-``make -C model THREADS=2`` from an empty ``build/model`` on commit 05cf0af, 4 minutes
+``make -C model THREADS=2`` from an empty ``build/model`` on commit 8e49941, 4 minutes
 41 seconds, with other jobs on the machine:
 
 =================================  ==========================  ==========================================================
