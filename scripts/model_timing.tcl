@@ -1,9 +1,16 @@
 # Port timing of one corner, either through the hand-off timing model or flat on the final netlist.
 # Runs from the project root; TIMING_SIDE is model or flat, TIMING_CORNER slow, typical or fast,
 # TIMING_TABLE the table to write, TIMING_MODEL another model than the corner's own.
+# TIMING_SIDE ideal times the flat netlist as the model was written: no port drivers, and each
+# port of TIMING_PORT_SLEWS ("port slew ...", in ps) driven by a ramp of that slew.
+# TIMING_TRACE ("port endpoint ...") adds the hold paths of those inputs, delay by delay.
 source flow/settings.tcl
 
 set side $::env(TIMING_SIDE)
+if {$side ni {model flat ideal}} {
+  puts "model_timing: TIMING_SIDE is '$side', not model, flat or ideal"
+  exit 1
+}
 set corner $::env(TIMING_CORNER)
 set ::env(SCF_CORNER_ROLE) $corner
 set table $::env(TIMING_TABLE)
@@ -75,7 +82,7 @@ if {$side eq "model"} {
 }
 
 # Flat side: the final netlist with the corner's extracted wires
-if {$side eq "flat"} {
+if {$side ne "model"} {
   read_verilog $netlist
   link_design scf
 }
@@ -85,14 +92,23 @@ if {$side eq "flat"} {
 # them, since a top drives the block's pins with cells of its own. The flat side reads its
 # wires first, so that the SDC picks its reference registers as sign-off does, and again
 # after the SDC, whose arrival queries leave the timer with stale net models.
-if {$side eq "flat"} {
+if {$side ne "model"} {
   read_spef $spef
+}
+if {$side eq "ideal"} {
+  rename set_driving_cell ""
+  proc set_driving_cell {args} {}
 }
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 read_sdc constraints/sram_checks.sdc
 set_propagated_clock [all_clocks]
-if {$side eq "flat"} {
+if {$side eq "ideal"} {
+  foreach {port slew} $::env(TIMING_PORT_SLEWS) {
+    set_input_transition $slew [get_ports $port]
+  }
+}
+if {$side ne "model"} {
   read_spef $spef
 }
 
@@ -150,7 +166,7 @@ proc arrival_range {pin clock} {
   }
   return $range
 }
-if {$side eq "flat"} {
+if {$side ne "model"} {
   foreach clock {clk ring_clk} {
     set reference [dict get [at_mean_arrival $clock] -reference_pin]
     lassign [arrival_range $reference $clock] early late
@@ -159,3 +175,14 @@ if {$side eq "flat"} {
 }
 close $out
 puts "model_timing: $side $corner written to $table"
+
+# Traced hold paths, both data edges
+if {[info exists ::env(TIMING_TRACE)]} {
+  foreach {port endpoint} $::env(TIMING_TRACE) {
+    set capture [expr {$side eq "model" ? "u_scf/$port" : $endpoint}]
+    foreach edge {rise fall} {
+      report_checks -path_delay min -${edge}_from [get_ports $port] -to [get_pins $capture] \
+        -format full_clock_expanded -fields {slew cap input_pins} -digits 3
+    }
+  }
+}
