@@ -93,7 +93,12 @@ session of their own, so no view takes another corner's delays.
        timed on its own as flat timing reads it. On route-10 every port
        group's worst slack through the models is within 5 ps of flat timing
        of the netlist and SPEF, the hold of the core ports 3.5 to 4.3 ps on
-       the strict side (``runs/handoff_model.rst``).
+       the strict side (``runs/handoff_model.rst``). The model shows the
+       1.78 kohm net from the ``clk`` pin to the root buffer as the pin's
+       13.56 fF, so a top times its driver without that resistance and the
+       model times the net from a ramp. That puts the core clock 3.5 to
+       4.3 ps later than flat timing with a ``BUFx4`` driver, and later
+       still with a weaker one.
    * - ``scf.v``
      - The final netlist, with scan chains, lockup latches, BIST, the clock
        trees with their gates and the spare cells.

@@ -4,9 +4,10 @@
 import sys
 from pathlib import Path
 
-# Largest difference in ps between model and flat slack that passes. The model folds each
-# clock tree into one arc a pin, which reads a few ps apart from flat timing (up to 3.9 ps on
-# the layout of the park-buffer RTL), while a model of another corner is off by tens of ps.
+# Largest difference in ps between model and flat slack that passes. The model puts the core
+# clock 3.5 to 4.3 ps later than flat timing, because a top times its driver into the clock
+# pin's lumped capacitance and the model times the resistive port net behind the pin from a
+# ramp (runs/handoff_model.rst). A model of another corner is off by tens of ps.
 TOLERANCE = 5.0
 
 # The resets have bounded paths only and are shown with the bounds.
