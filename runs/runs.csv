@@ -63,4 +63,4 @@ signoff-33,fb3b91d,make signoff on a clean checkout,58.9,0,12.2,0,0,45742,74876,
 signoff-34,fb3b91d,make signoff on a clean checkout at 900 MHz,166.5,0,12.2,0,0,45742,74876,"the same build, signoff/scf.toml; SIGNOFF PASS, 29 checks, record 26 of 26; power 58.2 mW; runs/signoff_pass.rst"
 signoff-35,fb3b91d,release sign-off at 1 GHz,58.9,0,12.2,0,0,45742,74876,"signoff run signoff/scf_1ghz.toml --release on the build of signoff-33, 30 minutes; SIGNOFF PASS, 29 checks, nothing open; every figure as signoff-33; runs/signoff_pass.rst"
 signoff-36,fb3b91d,release sign-off at 900 MHz,166.5,0,12.2,0,0,45742,74876,"signoff run signoff/scf.toml --release beside signoff-35, 30 minutes; SIGNOFF PASS, 29 checks, nothing open; every figure as signoff-34; runs/signoff_pass.rst"
-trace-1,d000064,hand-off timing model trace,,,,,,,,"worst west and east hold arcs of release 2.0's views (fb3b91d) traced delay by delay at SS/TT/FF: model tables exact for a ramp at the pins (within 0.11 ps at TT/FF, 0.35 ps interpolation at SS); the core clock reaches the capture flops 3.5 to 4.3 ps later through the model, from the 1.78 kohm clk port net; west hold -3.86/-4.34/-3.62, east -3.85/-4.27/-3.54; no view change; runs/handoff_model.rst"
+trace-1,3b6c94d,hand-off timing model trace,,,,,,,,"worst west and east hold arcs of release 2.0's views (fb3b91d) traced delay by delay at SS/TT/FF: model tables exact for a ramp at the pins (within 0.11 ps at TT/FF, 0.35 ps interpolation at SS); the core clock reaches the capture flops 3.5 to 4.3 ps later through the model, from the 1.78 kohm clk port net; west hold -3.86/-4.34/-3.62, east -3.85/-4.27/-3.54; no view change; runs/handoff_model.rst"
