@@ -72,7 +72,8 @@ After that fix the model still reads every core-clock port group's hold 3.5 to 4
 flat timing, against 0.25 to 0.31 ps for the ring ports. The offset was traced on the worst
 ``west`` and ``east`` hold arc of each corner, on release 2.0's views and tables (the clean
 build of fb3b91d, final DEF 5c71a32d...), with the trace options of
-``scripts/model_timing.tcl`` at commit 3b6c94d (run ``trace-1``). Its model and flat tables
+``scripts/model_timing.tcl`` of commit 3b6c94d, before that script read the SRAM check
+derates (run ``trace-1``; the traced arcs end at flops, not macros). Its model and flat tables
 equal the release build's line for line.
 
 The model's arcs are exact for the condition they were written in. Flat timing of the netlist
