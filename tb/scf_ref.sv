@@ -10,6 +10,8 @@ package scf_ref_pkg;
   localparam int VISIBLE_CYCLES = 5;
   // Earliest invalidation after the unit's program completion
   localparam int INV_AFTER_PROGRAM = 16;
+  // Map queue records at or under which a new read completion is never parked
+  localparam int MAP_ROOM = 123;
 
   typedef struct {
     bit busy;
@@ -27,6 +29,7 @@ package scf_ref_pkg;
     bit close;
     int t_cpl;
     bit lone;
+    int recheck_at;
   } pending_t;
 
   typedef struct {
@@ -122,6 +125,10 @@ package scf_ref_pkg;
     longint n_pass_nocmd;
     longint n_pass_empty;
     int lat_max;
+
+    // Records judged by the exact recheck rule and by its bounds, over the run
+    longint n_rec_exact;
+    longint n_rec_bounded;
 
     // Free stripe pool: stripes known free, being opened, in use, or free
     // as far as the model can tell but not yet seen to be
@@ -563,9 +570,18 @@ package scf_ref_pkg;
       p.close = tags[ch][tag].close;
       p.t_cpl = t;
       p.lone = lone;
+      p.recheck_at = -1;
       pending[lba] = p;
       unrecorded[t]++;
       tags[ch][tag].busy = 0;
+    endfunction
+
+    // The only read completion sampled at edge t, with the map queue short of
+    // its room limit, enters the record pipeline at once and is rechecked in
+    // cycle t + 2
+    function void read_alone(int t, int unsigned lba);
+      if (pending.exists(lba) && pending[lba].t_cpl == t)
+        pending[lba].recheck_at = t + 2;
     endfunction
 
     // Record taken at edge t, first shown after edge v; returns 1 for an update
@@ -574,7 +590,6 @@ package scf_ref_pkg;
       pending_t p;
       int a;
       int s;
-      int threshold;
       bit update = data[63];
       now = t;
       latency = -1;
@@ -590,13 +605,26 @@ package scf_ref_pkg;
           data[62] != p.close || data[50] != 1'b0)
         fail($sformatf("map record %016h, expected unit %05h pu %0d pos %0d close %0d",
                        data, p.unit, p.pu, p.pos, p.close));
+      // An invalidation accepted at edge a is seen by a recheck issued in a + 1
+      // and later. Where the ports leave the recheck's cycle open, it lies
+      // after the completion's cycle and at least three cycles before the record.
       a = u_inv[p.unit];
-      threshold = p.lone ? p.t_cpl + 4 : v - 1;
-      if (update && a >= 0 && a <= p.t_cpl - 2)
-        fail($sformatf("update for unit %05h invalidated at %0d, completion at %0d", p.unit, a, p.t_cpl));
-      if (!update && (a < 0 || a >= threshold))
-        fail($sformatf("drop for unit %05h (invalidated at %0d), completion at %0d, record shown at %0d",
-                       p.unit, a, p.t_cpl, v));
+      if (p.lone && p.recheck_at < 0)
+        bench_fail($sformatf("completion at %0d for unit %05h was meant to be alone", p.t_cpl, p.unit));
+      if (p.recheck_at >= 0) begin
+        n_rec_exact++;
+        if (update && a >= 0 && a < p.recheck_at)
+          fail($sformatf("update for unit %05h invalidated at %0d, recheck issued in %0d", p.unit, a, p.recheck_at));
+        if (!update && (a < 0 || a >= p.recheck_at))
+          fail($sformatf("drop for unit %05h (invalidated at %0d), recheck issued in %0d", p.unit, a, p.recheck_at));
+      end else begin
+        n_rec_bounded++;
+        if (update && a >= 0 && a <= p.t_cpl + 1)
+          fail($sformatf("update for unit %05h invalidated at %0d, completion at %0d", p.unit, a, p.t_cpl));
+        if (!update && (a < 0 || a >= v - 3))
+          fail($sformatf("drop for unit %05h (invalidated at %0d), completion at %0d, record shown at %0d",
+                         p.unit, a, p.t_cpl, v));
+      end
       if (p.lone) begin
         latency = v - p.t_cpl;
         if (latency > lat_max)

@@ -700,6 +700,8 @@ module scf_tb;
     for (int c = 0; c < 4; c++)
       cpl[c] = rnd64();
     if (rst_n && !core_down && !bist_quiet) begin
+      int unsigned first_lba = lba_next;
+      int records_owed = model.pending_records() + recorded;
       for (int c = 0; c < 4; c++) begin
         if (prog_ret[c].size() > 0 && prog_ret[c][0] <= e) begin
           void'(prog_ret[c].pop_front());
@@ -733,6 +735,10 @@ module scf_tb;
           send_completion(c, e, ready_q[c].pop_front());
         end
       end
+
+      // The records still owed bound the map queue's fill in the cycle before
+      if (lba_next == first_lba + 1 && records_owed <= MAP_ROOM)
+        model.read_alone(e, first_lba);
     end
 
     // Read completions held back at this edge
@@ -1110,6 +1116,7 @@ module scf_tb;
   function automatic void finish_bench();
     $display("scf_tb: %0d STATUS reads judged by the model, %0d of them with one possible pool_empty_seen, %0d with one possible count",
              model.n_status, model.n_flag_exact, model.n_count_exact);
+    $display("scf_tb: %0d map records judged by the exact recheck rule, %0d by its bounds", model.n_rec_exact, model.n_rec_bounded);
     if (model.errors == 0)
       $display("BENCH PASS");
     else if (model.bench_errors > 0)
