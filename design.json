@@ -57,7 +57,7 @@
       "+test=workload",
       "+test=race +then=burst",
       "+test=full",
-      "+test=stop",
+      "+test=stop +then=recheck",
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_both +seed=3",

@@ -1647,6 +1647,100 @@
   endtask
 
   // ---------------------------------------------------------------------
+  // (11) Recheck of lone completions in every bank, against invalidations of
+  // the unit and of another unit of its row placed from the recheck's issue
+  // cycle x. Offset -3 leaves the row's pending word to be written back in
+  // x + 1, and offsets -2 and -1 leave the unit's invalidation queued, so the
+  // recheck must kill it, while one at x is not seen.
+
+  localparam int NO_INV = 99;
+
+  task automatic test_recheck();
+    int own [8] = '{-4, -3, -2, -1, NO_INV, -2, 0, 1};
+    int other [8] = '{NO_INV, NO_INV, NO_INV, NO_INV, -3, -3, NO_INV, NO_INV};
+    int checked = 0;
+    watchdog_cycles = 40000;
+
+    // One stripe programmed, then folded with every read-back held
+    fold_settings(FOLD_ALWAYS, FOLD_ALWAYS, 64, 0);
+    host_on = 1;
+    host_stop = STRIPE_UNITS;
+    read_hold = 1;
+    `WAIT_FOR(model.host_count == host_stop && model.queued_programs() == 0 && model.n_prog_done == model.n_prog_sent,
+              8000, "stripe 0 to be programmed")
+    reg_write(REG_CONTROL, 1);
+    `WAIT_FOR(held_reads() > 0, 3000, "read-backs of stripe 0")
+    wait_commands_quiet(200, 5000);
+    cycles(20);
+
+    for (int bank = 0; bank < 8; bank++) begin
+      int c = bank & 3;
+      cpl_t rest [$];
+      cpl_t picked [$];
+
+      // Units of this bank, each rechecked once and the spares invalidated
+      while (held_read[c].size() > 0) begin
+        cpl_t item = held_read[c].pop_front();
+        if ((item.unit & 7) == bank && model.u_inv[item.unit] < 0 && picked.size() < 10)
+          picked.push_back(item);
+        else
+          rest.push_back(item);
+      end
+      held_read[c] = rest;
+      if (picked.size() < 10) begin
+        fail($sformatf("recheck: only %0d read-backs held in bank %0d", picked.size(), bank));
+        foreach (picked[k])
+          held_read[c].push_back(picked[k]);
+        continue;
+      end
+
+      foreach (own[k]) begin
+        cpl_t item = picked.pop_front();
+        int at_cpl = cyc + 1 + 12;
+        int x = at_cpl + 2;
+        int spare = -1;
+        bit drop = own[k] < 0;
+        string what;
+        item.lone = 1;
+        item.at = at_cpl;
+        directed[c].push_back(item);
+        if (other[k] != NO_INV) begin
+          cpl_t row_unit = picked.pop_back();
+          spare = row_unit.unit;
+          held_read[c].push_back(row_unit);
+          directed_inv.push_back('{spare, model.s_inc[spare >> 10], x + other[k]});
+          inv_queued[spare] = 1;
+        end
+        if (own[k] != NO_INV) begin
+          directed_inv.push_back('{item.unit, model.s_inc[item.unit >> 10], x + own[k]});
+          inv_queued[item.unit] = 1;
+        end
+        `WAIT_FOR(cyc > x + 12 && !map_shown, 200, "a lone record")
+        what = $sformatf("recheck of unit %05h in bank %0d issued in %0d", item.unit, bank, x);
+        if (own[k] != NO_INV)
+          what = {what, $sformatf(", its invalidation at x%s%0d", own[k] < 0 ? "-" : "+", own[k] < 0 ? -own[k] : own[k])};
+        if (other[k] != NO_INV)
+          what = {what, $sformatf(", unit %05h of its row invalidated at x-%0d", spare, -other[k])};
+        if (spare >= 0 && model.u_inv[spare] != x + other[k])
+          fail($sformatf("bench: %s, but the row's invalidation was taken at %0d", what, model.u_inv[spare]));
+        if (own[k] != NO_INV && model.u_inv[item.unit] != x + own[k])
+          fail($sformatf("bench: %s, but the unit's invalidation was taken at %0d", what, model.u_inv[item.unit]));
+        if (last_record_unit != item.unit)
+          fail($sformatf("%s: no record", what));
+        else if (last_record_update == drop)
+          fail($sformatf("%s: %s", what, drop ? "an update, expected a drop" : "a drop, expected an update"));
+        else
+          checked++;
+        cycles(4);
+      end
+      foreach (picked[k])
+        held_read[c].push_back(picked[k]);
+    end
+    $display("scf_tb: %0d rechecks of lone completions gave the expected record", checked);
+    drain_and_check(40000);
+  endtask
+
+  // ---------------------------------------------------------------------
   // (10) STATUS.pool_empty_seen: the pool runs empty with folding off, then
   // reads and clears are placed on the core cycles around a count that is 0
   // for one cycle, then the resets and BIST
@@ -1955,6 +2049,7 @@
       "random": test_random();
       "inv_stream": test_inv_stream();
       "pool_empty": test_pool_empty();
+      "recheck": test_recheck();
       default: fail($sformatf("no test named %s", name));
     endcase
   endtask
