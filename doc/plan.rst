@@ -283,6 +283,16 @@ An invalidation accepted at edge *a* is seen by a recheck issued in
 cycle *a* + 1, whose bank read is at *a* + 2, and not by one issued in *a*.
 The requirement allows five cycles, which leaves three cycles of margin.
 
+The ports give the recheck's cycle *x* of a read completion sampled at edge
+*c* only where it is the only read completion sampled at that edge and at most
+123 records are owed (read completions sampled before *c* whose records have
+not been taken at the map port). The map queue then has room, so *x* = *c* + 2,
+and the record is a drop exactly when the unit was invalidated before *x*. Any
+other completion is rechecked in *c* + 3 or later if it was parked, in *c* + 2
+otherwise, and never later than three cycles before its record first shows
+on ``map_valid`` (cycle *v*). Its record is a drop for an invalidation at or
+before *c* + 1 and an update for one at *v* - 3 or later.
+
 A scan issued in cycle *s* (``scan_valid``) raises every bank's scan request
 for *s* + 1. Each bank reads its row in the first cycle from *s* + 1 on in
 which no recheck takes its port, and that cycle *r* is the bank's own. The
@@ -388,15 +398,12 @@ gate, which drives the flop over a long wire at this stage.
 The stage brings the following hazards. Each is closed in the RTL as stated.
 ``bank.m`` checks the first two on one bank, with the kill compare and the
 arrival order taken at the recheck's issue as the RTL registers them, and
-fails with ``MERGE_AT_READ`` or ``KILL_QUEUED`` off. The testbench does not
-pin them down: the workload run's latency sweep places invalidations from 2
-cycles after to 8 cycles before the bank read of lone completions, but its
-reference model accepts either record from one cycle before to three cycles
-after the recheck, so a merge after the flop, a missing pending-word forward
-and a kill registered one cycle late all passed the sweep on mutated RTL
-(the first two failed only the reset runs, by chance, the last no run).
-Every run that makes records sees a stale bank flop as an update for an
-invalidated unit.
+fails with ``MERGE_AT_READ`` or ``KILL_QUEUED`` off. The testbench judges
+every record by the rule above, exactly for lone completions, and its
+``+test=recheck`` places an invalidation at each cycle from *x* - 4 to
+*x* + 1 in every bank. A merge after the flop, a missing pending-word forward
+and a kill registered one cycle late each fail that run. Every run that makes
+records sees a stale bank flop as an update for an invalidated unit.
 
 * An invalidation accepted after the recheck was issued is later in arrival
   order and must not clear the bit. Its queue entry is not in the kill
@@ -1535,8 +1542,9 @@ different channels may leave a few cycles out of that order. Every run ends
 with a drain, in which the host stops at a stripe boundary and folding
 continues until ``STRIPES_FREED`` equals the closed stripes, and then compares
 the model with ``HOST_UNITS``, ``INVALIDATIONS``, ``MAP_UPDATES``,
-``MAP_DROPS`` and ``STRIPES_EMPTY``. The bench has eleven runs, selected by
-plusargs.
+``MAP_DROPS`` and ``STRIPES_EMPTY``. The bench has twelve tests, selected by
+plusargs. ``+test=recheck`` runs after ``+test=stop`` in one run, because the
+sign-off command takes twelve runs at most.
 
 .. list-table::
    :header-rows: 1
@@ -1617,6 +1625,15 @@ plusargs.
        slow program credits that fill the program queues, map stalls, changes
        of ``FOLD_LOW``, ``FOLD_HIGH`` and ``CONTROL``, dense ring traffic,
        and ``CLEAR`` at the end.
+   * - ``+test=recheck``
+     - The read-backs of one folded stripe are held and sent back one at a
+       time as lone completions, eight in each bank. The unit is invalidated
+       at one cycle from *x* - 4 to *x* + 1 of its recheck, or another unit of
+       its row at *x* - 3, so that the row's pending word is written back in
+       *x* + 1, alone or with the unit's own invalidation at *x* - 2 queued
+       behind it. Offsets -2 and -1 leave the invalidation queued, so the
+       recheck must kill it, and one at *x* must not be seen. Each record must
+       be a drop exactly for an invalidation before *x*.
 
 The bench prints the figures below, which the limits use. Their measured
 values are under Rates and latencies.

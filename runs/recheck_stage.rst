@@ -115,3 +115,137 @@ for it.
   in *a* + 1 and not by one issued in *a*), and a directed recheck whose row's pending word is
   written back in *x* + 1, would catch all three; the locked bench cannot take them in this
   release (``doc/design_review.rst``, Open points).
+
+Recheck rule at the ports (release 2.0.1)
+-----------------------------------------
+
+The bench now judges every map record by the specification's recheck rule (an
+invalidation accepted at edge *a* is seen by a recheck issued in *a* + 1 and not
+by one issued in *a*) wherever the ports fix the recheck's cycle *x*. A read
+completion sampled at edge *c* is taken as lone when it is the only read
+completion sampled at that edge and at most 123 records are owed at the map
+port. Its record must be a drop exactly for *a* < *x* = *c* + 2. Every other
+record must be a drop for *a* ≤ *c* + 1 and an update for *a* ≥ *v* - 3, where
+*v* is the record's first cycle on ``map_valid``. Both are narrower tolerances
+than 2.0's, which took either record from *c* - 1 to *c* + 3 for the sweep's
+lone completions and from *c* - 1 to *v* - 2 for the rest. No check of the 2.0
+bench was dropped.
+
+The bounds were read against the RTL. ``read_valid`` rises in *c*, the lowest
+channel enters stage 1 at the end of *c* when ``mapq_room`` is 1, and
+``rck_valid`` follows in *c* + 2. ``mapq_room`` in *c* is set from the stored
+records and the push of *c* - 1, all of them records owed, so 123 owed records
+or fewer always leave room. The kill compare registered at the end of *x* holds an
+invalidation pushed at edge *x* (accepted at *x* - 1) but not one pushed at
+*x* + 1, and an invalidation already read is merged or forwarded. A parked
+completion enters from its park buffer at *c* + 1 at the earliest, so its
+recheck is in *c* + 3 or later, and every record is formed in *x* + 2 and shown
+from *x* + 3. The plan's *c* + 1 is therefore safe for every record. For a
+completion that is certainly parked (not the lowest channel of its edge) the
+RTL gives *c* + 2, which the bench does not use. The room guard is needed. With
+it removed (a scratch copy of the reference with no limit), ``+test=race
++then=burst`` and ``+test=random +seed=2`` failed on the released RTL, because
+completions that arrive while the map queue is full are parked. With no
+completion taken as lone, the latency sweep failed on its own check that its
+completions are judged exactly.
+
+The new ``+test=recheck`` holds the read-backs of one folded stripe and returns
+them one at a time as lone completions, eight in each bank, with the
+invalidation of the unit at *x* - 4 to *x* + 1, or of another unit of its row at
+*x* - 3, alone or with the unit's own at *x* - 2. A scratch copy of the bench
+that printed the bank's state (not kept, because the bench may not reach into
+the design) showed the intended case in all eight banks: the pending word
+written back in *x* - 1 for offset -4 and in *x* + 1 for offset -3 and both row
+cases, the forward taken in those three, the kill taken for offsets -2 and -1
+and for the unit queued behind the row's pending word, and no kill at *x*. The
+sign-off command allows twelve runs and design.json already had twelve, so the
+test runs after ``+test=stop`` in the entry ``+test=stop +then=recheck``. The
+stop part runs as before and still prints its scan figure.
+
+Runs
+~~~~
+
+All runs are on commit c107b28 (the bench), with the released RTL unchanged.
+
+* ``signoff run signoff/scf_1ghz.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_bench``
+  gave SIGNOFF PARTIAL with all five checks passing.
+* The 12 entries and ``+test=recheck`` alone, built as the sign-off command builds
+  the bench, passed at 1.0 and 1.111 ns.
+
+==========================  ========================  ========================
+Figure                      2.0 bench (fb3b91d)       2.0.1 bench (c107b28)
+==========================  ========================  ========================
+bench runs passed           12 of 12                  12 of 12
+lines, branches covered     99.8%, 99.4%              99.8%, 99.4%
+mutants caught              30 of 30, 20 of 20        30 of 30, 20 of 20
+``rtl_simulation_s``        18.2                      16.9
+bench figures               as released               unchanged
+==========================  ========================  ========================
+
+The 2.0 column's run count and ``rtl_simulation_s`` come from the same command
+with ``--only lock,design,bench`` on 75b6cce, and its coverage and mutants from
+``runs/rtl_fixes_1ghz.rst``. The records judged by each rule, at 1.0 ns:
+
+================================  ===========  =========
+Run                               exact        bounds
+================================  ===========  =========
+``+test=workload``                35,043       7,413
+``+test=inv_stream``              8,715        11,918
+``+test=reset_both +seed=3``      3,301        4,448
+``+test=reset_ring``              2,537        4,557
+``+test=random +seed=2``          2,463        3,658
+``+test=reset_core``              2,422        3,603
+``+test=stop +then=recheck``      2,387        3,941
+both ``+test=bist`` runs          1,129        1,918
+``+test=full``                    966          3,167
+``+test=race +then=burst``        245          2,308
+``+test=pool_empty``              18           0
+================================  ===========  =========
+
+Wrong versions
+~~~~~~~~~~~~~~
+
+The three wrong banks are kept as ``scripts/wrong/*.patch`` with their rows in
+``scripts/wrong/versions.tsv``. On a fresh clone of ef8f527 each patch applied
+cleanly to the recorded hash, and ``+test=stop +then=recheck`` ended in
+``BENCH FAIL``. The 2.0 bench gives the earlier reading's results at 1.111 ns.
+At 1.0 ns the merge after the flop and the missing forward fail
+``reset_ring`` in place of ``reset_core``. Cases are those of ``+test=recheck`` that fail, in every bank
+unless stated.
+
+==========================  ======================  =======================  ===========================================
+Wrong version               2.0 bench, 1.0 / 1.111  2.0.1 bench, 12 entries  Cases of ``+test=recheck`` that fail
+==========================  ======================  =======================  ===========================================
+merge and kill after the    reset_ring, reset_both  8 of 12, with            *x* - 3 and *x* - 2 give an update,
+flop                        / reset_core,           stop+recheck             *x* and *x* + 1 a drop
+                            reset_both
+no pending-word forward     reset_ring, reset_both  6 of 12, with            *x* - 3 gives an update
+                            / reset_core,           stop+recheck
+                            reset_both
+kill registered one cycle   none / none             8 of 12, with            *x* - 2 gives an update, *x* a drop
+late                                                stop+recheck
+flop with a load enable     9 of 12 / 10 of 12      10 of 12 / 11 of 12,     every drop in banks 1 to 7 after a bank
+                                                    with stop+recheck        that ended on an update
+no kill                     race+burst / same       9 of 12, with            *x* - 2, *x* - 1 and the unit queued
+                                                    stop+recheck             behind the row's pending word
+forward without the row     not run                 5 of 12, not             none
+compare                                             stop+recheck
+==========================  ======================  =======================  ===========================================
+
+The last row is a version found while writing the test. A forward that ignores
+the row tag passes ``+test=recheck``, because every pending word in it is of
+the rechecked row, and is caught by the exact rule in ``workload``,
+``inv_stream``, ``full``, ``race`` and ``random``.
+
+Not checked
+~~~~~~~~~~~
+
+* A scan read or a second recheck in the bank in *x* + 1 is not placed by the
+  directed run, so the reload of the shared read flops rests on the random
+  runs.
+* Records of completions that are not lone are judged by the bounds alone, and
+  the tighter *c* + 2 bound for certainly parked completions is not used.
+* The check that a directed record arrives at all was not seen to fail. The
+  check that each directed invalidation is taken at its edge failed once on a
+  bench fault during development.
+* Gate-level runs and the 900 MHz configuration's sign-off were not run.
