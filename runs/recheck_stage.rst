@@ -171,6 +171,8 @@ All runs are on commit c107b28 (the bench), with the released RTL unchanged.
   gave SIGNOFF PARTIAL with all five checks passing.
 * The 12 entries and ``+test=recheck`` alone, built as the sign-off command builds
   the bench, passed at 1.0 and 1.111 ns.
+* ``signoff run signoff/scf.toml --only lock,design,bench -j 4 --out build/signoff_bench_900``
+  passed, with the figures of the 900 MHz release records.
 
 ==========================  ========================  ========================
 Figure                      2.0 bench (fb3b91d)       2.0.1 bench (c107b28)
@@ -248,4 +250,5 @@ Not checked
 * The check that a directed record arrives at all was not seen to fail. The
   check that each directed invalidation is taken at its edge failed once on a
   bench fault during development.
-* Gate-level runs and the 900 MHz configuration's sign-off were not run.
+* Gate-level runs were not made, and of the 900 MHz configuration only the
+  lock, design and bench checks were run.
