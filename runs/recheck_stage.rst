@@ -165,7 +165,7 @@ stop part runs as before and still prints its scan figure.
 Runs
 ~~~~
 
-All runs are on commit c107b28 (the bench), with the released RTL unchanged.
+All runs are on commit 518b61a (the bench), with the released RTL unchanged.
 
 * ``signoff run signoff/scf_1ghz.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_bench``
   gave SIGNOFF PARTIAL with all five checks passing.
@@ -175,7 +175,7 @@ All runs are on commit c107b28 (the bench), with the released RTL unchanged.
   passed, with the figures of the 900 MHz release records.
 
 ==========================  ========================  ========================
-Figure                      2.0 bench (fb3b91d)       2.0.1 bench (c107b28)
+Figure                      2.0 bench (fb3b91d)       2.0.1 bench (518b61a)
 ==========================  ========================  ========================
 bench runs passed           12 of 12                  12 of 12
 lines, branches covered     99.8%, 99.4%              99.8%, 99.4%
@@ -208,7 +208,7 @@ Wrong versions
 ~~~~~~~~~~~~~~
 
 The three wrong banks are kept as ``scripts/wrong/*.patch`` with their rows in
-``scripts/wrong/versions.tsv``. On a fresh clone of ef8f527 each patch applied
+``scripts/wrong/versions.tsv``. On a fresh clone of 572da53 each patch applied
 cleanly to the recorded hash, and ``+test=stop +then=recheck`` ended in
 ``BENCH FAIL``. The 2.0 bench gives the earlier reading's results at 1.111 ns.
 At 1.0 ns the merge after the flop and the missing forward fail
