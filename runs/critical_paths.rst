@@ -454,6 +454,47 @@ view as is) that path would have about 115 ps more. The worst hold, 12.2 ps at F
 node id into its register. Of the four RTL changes, the block count (+66.4 ps) and the
 ``map_ready`` branch to the map queue's write gate enable (+65.3 ps) come next to the bank read.
 
+Release 2.0.1: the macros' checks at their corners
+--------------------------------------------------
+
+Release 2.0.1 keeps route-10's layout and adds the macros' check derates of
+``constraints/sram_checks.sdc`` (setup checks 1.73 at SS, hold checks 1.10 at FF, *SCF
+specification*, section on clocks). Run ``paths-6`` is this report on route-10's final DEF
+(sha256 5c71a32d...) against ``signoff-37`` at 1 GHz, and ``paths-7`` the same at 900 MHz
+against ``signoff-38`` (``CORE_PERIOD_PS=1111``), both on commit 5e6add2's scripts with the
+constraints of d48de53. Every session's worst slack equals sign-off's in ``paths-6``. The
+macros' setup is 86.5 ps at SS where it was 50 ps, and their hold 55 ps at FF where it was 50:
+
+==================  ============  ============  ============  ============
+Class               2.0, 1 GHz    2.0.1, 1 GHz  2.0, 900 MHz  2.0.1, 900
+==================  ============  ============  ============  ============
+macro inputs        +70.4         +33.9         not run       +141.5
+bank inputs         +144.3        +107.8        not run       +215.4
+record              +293.3        +271.5        not run       +379.1
+macro inputs hold   17.6          12.6          not run       12.6
+bank inputs hold    26.8          21.8          not run       21.8
+west in hold        31.6          26.6          not run       26.6
+block's setup       +58.9         +33.9         +166.5        +141.5
+==================  ============  ============  ============  ============
+
+The 2.0 column at 900 MHz gives the block's setup of ``signoff-36``; the class report was
+not run at 900 MHz for release 2.0. The worst macro input is the same path as at 2.0, ``u_bist.bist_enable``
+into a channel slice's in-flight memory (``waddr_in[4]``), and it now sets the block's worst
+setup at 1 GHz in ``func``, 25 ps ahead of the bank read into its collar (+58.9). The record
+class ends at the map queue macro's write data, whose setup check grew. No path fails. The
+expected range was +15 to +28 ps for the macro inputs at a factor of 1.9 to 2.1; the factor
+of 1.73 (why the bracket gives less, *SCF specification*) puts them at +33.9 ps, and a factor
+of 2.35, the largest ratio of a table point with a typical setup under 10 ps, would have left
+about +2.9 ps (70.4 - 50 x 1.35).
+
+The report now times the bank read once more with the bank macros' output slews scaled by the
+late derate, which the delay derate leaves unscaled: 58.2 ps against 58.9 ps at 1 GHz, and
+165.8 against 166.5 ps at 900 MHz, on ``u_vbm.g_bank[4]`` into its collar's compare flop. It
+also writes the slews at every macro pin (2,276 pins, 64 of them the map queue's tied write
+mask), and ``make critical-paths`` checks them against the bracket of the setup factor: the
+clock pins read 62.2 to 64.9 ps rising and the data pins 19.4 to 154.7 ps, as on
+``runs/macro_pin_slews_2.0.tsv``.
+
 Bad inputs
 ----------
 

@@ -64,3 +64,7 @@ signoff-34,fb3b91d,make signoff on a clean checkout at 900 MHz,166.5,0,12.2,0,0,
 signoff-35,fb3b91d,release sign-off at 1 GHz,58.9,0,12.2,0,0,45742,74876,"signoff run signoff/scf_1ghz.toml --release on the build of signoff-33, 30 minutes; SIGNOFF PASS, 29 checks, nothing open; every figure as signoff-33; runs/signoff_pass.rst"
 signoff-36,fb3b91d,release sign-off at 900 MHz,166.5,0,12.2,0,0,45742,74876,"signoff run signoff/scf.toml --release beside signoff-35, 30 minutes; SIGNOFF PASS, 29 checks, nothing open; every figure as signoff-34; runs/signoff_pass.rst"
 trace-1,3b6c94d,hand-off timing model trace,,,,,,,,"worst west and east hold arcs of release 2.0's views (fb3b91d) traced delay by delay at SS/TT/FF: model tables exact for a ramp at the pins (within 0.11 ps at TT/FF, 0.35 ps interpolation at SS); the core clock reaches the capture flops 3.5 to 4.3 ps later through the model, from the 1.78 kohm clk port net; west hold -3.86/-4.34/-3.62, east -3.85/-4.27/-3.54; no view change; runs/handoff_model.rst"
+signoff-37,d48de53,sign-off of route-10 with the SRAM check derates,33.9,0,12.2,0,0,45742,74876,"make signoff-run on route-10's final DEF 5c71a32d... (2.0's flow products) with constraints/sram_checks.sdc; 28 checks passed, record failed as intended: setup 0.033914 against the recorded 0.058923, the worst now a macro input (estimate); recorded figure updated; runs/critical_paths.rst"
+signoff-38,d48de53,sign-off of route-10 with the SRAM check derates at 900 MHz,141.5,0,12.2,0,0,45742,74876,"beside signoff-37, signoff/scf.toml; 28 checks passed, record failed as intended: setup 0.14151 against the recorded 0.166523; recorded figure updated"
+paths-6,5e6add2,critical paths,33.9,0,12.2,0,0,45742,74876,"make critical-paths on route-10 against signoff-37, equal to sign-off in every session; macro inputs +33.9 (from +70.4), hold 12.6 (from 17.6), bank inputs +107.8; bank read with output slews x1.53 58.2 against 58.9; slews in the setup factor's bracket; runs/critical_paths.rst"
+paths-7,5e6add2,critical paths at 900 MHz,141.5,0,12.2,0,0,45742,74876,"scripts/critical_paths.tcl with CORE_PERIOD_PS=1111 against signoff-38; macro inputs +141.5, hold 12.6; bank read with output slews x1.53 165.8 against 166.5; runs/critical_paths.rst"

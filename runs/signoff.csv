@@ -19,7 +19,7 @@ scf,max_delays_ns,11.111
 scf,period_ns,1.111
 scf,power_mw,58.2105
 scf,scan_cycles_over_bound,-25
-scf,setup_slack_ns,0.166523
+scf,setup_slack_ns,0.14151
 scf,synth_cells,62958
 scf,timed_endpoints,73878
 scf,wire_length_um,724474
@@ -43,7 +43,7 @@ scf_1ghz,max_delays_ns,11
 scf_1ghz,period_ns,1
 scf_1ghz,power_mw,61.6974
 scf_1ghz,scan_cycles_over_bound,-25
-scf_1ghz,setup_slack_ns,0.058923
+scf_1ghz,setup_slack_ns,0.033914
 scf_1ghz,synth_cells,62958
 scf_1ghz,timed_endpoints,73878
 scf_1ghz,wire_length_um,724474
