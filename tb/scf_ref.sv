@@ -8,6 +8,11 @@ package scf_ref_pkg;
 
   // Invalidation to recheck or scan read, as the interface guarantees it
   localparam int VISIBLE_CYCLES = 5;
+  // Least clk edges from a bank's scan read to a command that the scan leads
+  // to: read in cycle r, command sampled at edge r + 10. An invalidation
+  // accepted at edge a reaches its bank's queue for the read of cycle a + 1,
+  // so one accepted 10 edges or less before the stripe's first command is read back.
+  localparam int SCAN_LEAD = 10;
   // Earliest invalidation after the unit's program completion
   localparam int INV_AFTER_PROGRAM = 16;
   // Map queue records at or under which a new read completion is never parked
@@ -301,7 +306,7 @@ package scf_ref_pkg;
         s_passed[s] = 1;
         return;
       end
-      t_ref = (s_cmds[s] > 0) ? s_t_first_cmd[s] : t;
+      t_ref = (s_cmds[s] > 0) ? s_t_first_cmd[s] - SCAN_LEAD : t;
       for (int i = s_last_idx[s] + 1; i < STRIPE_UNITS; i++) begin
         int u = (s << 10) | i;
         if (!excused(u, t_ref))
@@ -529,9 +534,9 @@ package scf_ref_pkg;
           fail($sformatf("unit %05h numbered after unit %05h of its stripe", u, (s << 10) | s_last_idx[s]));
         else
           for (int k = s_last_idx[s] + 1; k < i; k++)
-            if (!excused((s << 10) | k, s_t_first_cmd[s]))
+            if (!excused((s << 10) | k, s_t_first_cmd[s] - SCAN_LEAD))
               fail($sformatf("valid unit %05h skipped before unit %05h", (s << 10) | k, u));
-        if (u_inv[u] >= 0 && u_inv[u] + VISIBLE_CYCLES <= s_t_closed[s] + 1)
+        if (u_inv[u] >= 0 && u_inv[u] < s_t_closed[s])
           fail($sformatf("unit %05h read back though invalidated at %0d, before its stripe closed at %0d",
                          u, u_inv[u], s_t_closed[s]));
         if (i > s_last_idx[s])
