@@ -1376,6 +1376,7 @@ module scf_tb;
   endtask
 
   `include "scf_tb_tests.svh"
+  `include "scf_tb_ports.svh"
 
   // ---------------------------------------------------------------------
   // Run selection

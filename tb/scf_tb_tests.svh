@@ -2050,6 +2050,9 @@
       "inv_stream": test_inv_stream();
       "pool_empty": test_pool_empty();
       "recheck": test_recheck();
+      "scan_race": test_scan_race();
+      "clear_ports": test_clear_ports();
+      "reset_clear": test_reset_clear();
       default: fail($sformatf("no test named %s", name));
     endcase
   endtask
