@@ -150,6 +150,69 @@ Events are registered before they are counted, so a counter moves one cycle
 after its event, and an event that meets a clear in the counter's cycle is
 counted after the clear.
 
+Firmware sees a counter's events only as transfers at the ports. A transfer
+sampled at the ``clk`` edge that begins cycle *e* is an event of cycle *e*
+for its counter, which moves at the end of cycle *e* + 1. A read in cycle *t*
+therefore returns the events up to cycle *t* - 2, and a ``CLEAR`` in cycle
+*t* keeps those from cycle *t* - 1 on. A read and a clear served in the same
+cycle split the transfers at the same edge: the first transfer that the read
+misses is the first that the clear keeps. For example, with a host unit taken
+at every edge, ``HOST_UNITS`` read some time after a clear gives the edge at
+which the clear cut the counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Counter
+     - Event
+     - Event cycle against the ports
+   * - ``HOST_UNITS``
+     - a host descriptor taken
+     - cycle *e* for ``host_valid`` and ``host_ready`` sampled at edge *e*
+   * - ``INVALIDATIONS``
+     - an invalidation taken
+     - cycle *e* for ``inv_valid`` and ``inv_ready`` sampled at edge *e*
+   * - ``MAP_UPDATES``, ``MAP_DROPS``
+     - a record leaving, by its update bit
+     - cycle *e* for ``map_valid`` and ``map_ready`` sampled at edge *e*
+   * - ``STRIPES_FREED``
+     - a stripe returned to the pool, with no port transfer of its own
+     - ``GUARD`` + 4 cycles after the cycle of the stripe's last record, or
+       ``GUARD`` + 2 after its pass without a scan, later while an older
+       stripe is still in fold
+   * - ``STRIPES_EMPTY``
+     - a stripe passed without a scan, with no port transfer of its own
+     - after the invalidation of the stripe's last valid unit, at a cycle
+       that the count read of the fold scheduler sets
+   * - ``SCAN_CYCLES_MAX``
+     - the end of a row scan, with no port transfer of its own
+     - before the row's last survivor leaves, at a cycle that the extractor
+       sets
+
+A ``CLEAR`` write can meet a reset. The outcomes are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Reset
+     - Outcome of a ``CLEAR`` write that it catches
+   * - ``ring_rst_n`` alone
+     - Every bit written takes effect, or none does: the counters, the
+       longest scan and the flag clear together or stay as they were. The
+       write gets no response, unless the response left the node before the
+       reset reached it, and then the bits have cleared. No clear takes
+       effect after the reset, and the first access that the node takes
+       after it is served normally.
+   * - ``rst_n`` alone
+     - The write is answered once, with a response or an error response. The
+       counters, the longest scan and the flag are at their reset values
+       after the reset, whatever the write did.
+   * - both together
+     - Nothing is pending afterwards, no access appears that was not sent,
+       and the registers are at their reset values.
+
 ``SCAN_CYCLES_MAX`` keeps the longest row scan, counted from the scan's first
 bank read to its last survivor, less the cycles in which the extractor was
 held by a full survivor queue. It is the figure that the scan bound of
