@@ -451,6 +451,90 @@ are numbered S1 to S5 within this section only. The runs are described in
      - The ``sdc`` check of ``signoff/scf_1ghz.toml`` in every mode
        (trial-1g and route-10).
 
+Review of release 2.0.1
+=======================
+
+The plan of release 2.0.1 was reviewed before the work started. It keeps release 2.0's
+layout, lifts the bench lock for new tests, and adds the macros' check derates. Its five cases
+are numbered V1 to V5 within this section only. The runs are described in
+``runs/recheck_stage.rst``, ``runs/ports_tests.rst``, ``runs/models.rst``,
+``runs/wrong_versions.rst`` and ``runs/critical_paths.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 32 8 28 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - V1. The scan's exact rule does not hold at the ports
+     - A scan is issued in 200 and an invalidation of a bank 5 unit is
+       accepted at edge 200. It is queued at 201, and bank 5's read in 201
+       masks it, so the unit is never read back, though the old sentence said
+       a scan issued in *a* does not see it. Rechecks to bank 5 in 201 to 203
+       move the read to 204.
+     - high
+     - The specification states the scan's rule per bank at that bank's read
+       cycle, with this example. The bench checks the two bounds the ports
+       fix: a unit invalidated before its stripe's close is never read back,
+       and one invalidated at *t* - 10 or later (9 cycles from a bank's read
+       to the first command) is read back. ``bank.m`` checks the exact rule
+       at the read cycle.
+     - ``+test=pool_empty +then=scan_race`` and the narrower bounds on every
+       run; ``bank.m`` with ``SCAN_MASK_AT_READ`` and
+       ``SCAN_MASK_REGISTERED``, which must fail; the wrong version
+       ``scan_mask_late``.
+   * - V2. An exact recheck rule on every record needs a cycle the ports give
+       only for lone completions
+     - Four completions at edge 1000, three parked: a parked recheck can lie
+       anywhere up to three cycles before its record, so an exact rule fails
+       a correct design on an invalidation at 1003.
+     - high
+     - Exact for a lone completion (the only read completion at its edge,
+       with room in the map queue, so *x* = *c* + 2); for every other record
+       a drop for *a* ≤ *c* + 1 and an update for *a* ≥ *v* - 3. The
+       directed cases are lone completions in each bank.
+     - The reference on every run (35,043 records judged exactly in the
+       workload run); ``+test=stop +then=recheck``; the wrong versions
+       ``merge_after_flop``, ``no_forward`` and ``late_kill``.
+   * - V3. A ring reset that catches a ``CLEAR`` has two correct outcomes
+     - ``CLEAR`` = 0x7 is taken at ring edge *q* and ``ring_rst_n`` falls at
+       *q* + 2: the counters clear or not, by whether the core has started
+       the access, and the register map stated neither.
+     - medium
+     - The register map states both outcomes. A 10-cycle ring reset swept
+       over every ring cycle of the write checks that the written bits clear
+       together or not at all, with no response flit and no later clear,
+       and a normal next access; core and both resets as the interface
+       notes state.
+     - ``+test=reset_ring +then=reset_clear``.
+   * - V4. The wrong-version check would pass on its own bad input
+     - After an edit of the bank RTL a kept patch no longer applies, applies
+       with fuzz elsewhere, or breaks the build, and a check that counts
+       "no pass line" as caught passes.
+     - medium
+     - Each patch applies exactly to a file of a recorded hash and must
+       change it, the copy must build, the unpatched copy must pass the run,
+       and the named run must reach the bench's own ``BENCH FAIL`` line.
+     - ``make wrong-versions`` (6 of 6 caught) and ``make wrong-versions-bad``
+       (seven bad inputs, each failing for its own cause), both in CI.
+   * - V5. The macros' setup derate was taken at the table point that gives
+       the least
+     - The flop's setup ratio is 1.46 at the first table point but 1.85 to
+       2.10 at a 20 ps clock slew, so a derate of 1.53 on the macros' setup
+       would have been optimistic.
+     - medium
+     - The setup check derate at SS is the flop's largest SS/TT setup ratio
+       at the table points that bracket the 2.0 layout's macro pin slews
+       (clock 62 to 65 ps, data 19 to 155 ps), where its typical setup is
+       10 ps or more: 1.723, so 1.73. The hold check derate at FF is 1.10.
+       The macros' checks at a 20 ps clock slew do not occur on this layout.
+     - ``scripts/sram_derates.py`` in CI and after each sign-off; paths-6
+       (macro inputs +33.9 ps, hold 12.6 ps at 1 GHz) and paths-7 (+141.5 ps
+       at 900 MHz).
+
 Recorded results
 ================
 
@@ -499,8 +583,9 @@ Recorded results
 Open points
 ===========
 
-Each point below was present in the whole sign-off run signoff-9 (commit
-feb17d7, layout of route-5). None is a failed check.
+The points below stand at release 2.0.1; the first were found at the whole
+sign-off run signoff-9 (commit feb17d7, layout of route-5). None is a failed
+check.
 
 * The pipeline condition of R3 is checked by ``fold.m`` only
   (``runs/models.rst``). The condition that a stripe leaves the window only
@@ -522,10 +607,12 @@ feb17d7, layout of route-5). None is a failed check.
   The five windows repeat seeds 1 to 5 exactly only at the clock periods of
   the bench, and the held full-row scan and the BIST length are checked
   against today's exact figures (261 and 2,564 cycles).
-* The race between a scan and an invalidation is checked one way only. A
-  unit invalidated before its stripe closed must not be read back, and a
-  unit not invalidated before the stripe's first command must be.
-  Invalidations in between may go either way and are not checked.
+* The race between a scan and an invalidation is checked at the ports by the two
+  bounds the ports fix since release 2.0.1 (``+test=pool_empty +then=scan_race``
+  and every run): a unit invalidated before its stripe's close is never read
+  back, and one invalidated 10 edges or less before the stripe's first command
+  is. Between them the exact per-bank rule is checked by ``bank.m`` only, and
+  the 10-edge bound was derived and seen at W = 4 only.
 * Mutation testing of release 1.0 (signoff-9, default draw) caught 30 of 30
   and 19 of 20 mutants. The survivor, ``look_valid`` stuck at 1 in the term
   that clears the age list's ``count_pending``, is equivalent in every state
@@ -551,35 +638,42 @@ feb17d7, layout of route-5). None is a failed check.
   trial top reaches the supply pins only with drawn M9 straps. A top supply
   grid, its vias and its drop were not tried.
 * Release 2.0's recheck stage keeps the map latency at 5 cycles, against the
-  plan's 6, because the locked bench checks the burst's records at exactly 5
-  to 8 cycles. The stage's specification was read in full against its RTL
-  and ``bank.m``, separately from their writing (``runs/recheck_stage.rst``,
-  Reading of the stage). The RTL has the stated timing; ``bank.m`` had
-  checked a kill one cycle later than the RTL's and now takes it at issue
-  (``runs/models.rst``). The bench does not pin the merge down: of five
-  mutants of ``scf_vbm_bank.v``, a merge after the flop and a missing
-  pending-word forward failed only the reset runs, by chance, and a kill
-  registered one cycle late failed no run. A bench that fails any record
-  departing from the stated visibility rule, and a directed recheck whose
-  row's pending word is written back in *x* + 1, would catch them; the
-  locked bench cannot take them in this release. The bank model covers one
-  bank, so the OR across the row rests on the RTL and the bench alone.
-* The bench never clears a counter in the cycle of one of its events: a
-  mutant that zeroes ``INVALIDATIONS`` in the clear branch, without the
-  event, passes all 16 runs (a mutant made outside the sign-off's draw). The
-  locked bench cannot take a new test in this release, so the own unit test
-  ``make regs-test`` (``runs/regs_clear.rst``) places a ``CLEAR`` at each
-  cycle round one event of every counter and fails on that mutant, on the
-  same change to ``MAP_DROPS`` and on a pool empty flag whose clear wins. At
-  the block's ports the gap stays: a test that places a ``CLEAR`` bit 0 in
-  the core cycle of exactly one accepted invalidation and expects
-  ``INVALIDATIONS`` to read 1 would close it in the bench.
+  plan's 6, because the bench checks the burst's records at exactly 5 to 8
+  cycles. Since release 2.0.1 the bench judges the visibility rule exactly on
+  every lone completion and directs rechecks whose row's pending word is
+  written back in *x* + 1 and that kill a queued invalidation, in each bank;
+  the merge after the flop, the missing forward and the late kill fail
+  ``+test=stop +then=recheck`` (``runs/recheck_stage.rst``). A forward without
+  the row compare fails five other runs but not the directed one, and a scan
+  read or a second recheck in the bank at *x* + 1 is placed only by the random
+  runs. The bank model covers one bank, so the OR across the row rests on the
+  RTL and the bench alone.
+* Since release 2.0.1 the bench lands a ``CLEAR`` in the core cycle of an
+  event and one cycle either side for ``HOST_UNITS``, ``INVALIDATIONS``,
+  ``MAP_UPDATES`` and ``MAP_DROPS``, with ``HOST_UNITS`` as the time base
+  (``+test=reset_core +then=clear_ports``), and the mutant that zeroes
+  ``INVALIDATIONS`` under a clear fails it. ``STRIPES_FREED``,
+  ``STRIPES_EMPTY`` and ``SCAN_CYCLES_MAX`` are not aimed, since their events
+  are internal (``runs/ports_tests.rst``). ``make regs-test`` stays.
 * Release 2.0's counters now carry the register block's worst path in their
   own increment, which synthesis builds as a ripple; its slack moves between
   netlists.
 * Release 1.2.1's bench places a ``CLEAR`` write in the one core cycle in
   which the free count is 0 by the bridge latency that it measures. The reads
   are seen to land in that cycle, but the clear itself is placed, not seen,
-  since the bench may not look inside the block. A ring reset that catches a
-  ``CLEAR`` write is not tested; the interface lets such an access take effect
-  or not (``runs/eco.rst``).
+  since the bench may not look inside the block. Since release 2.0.1 a ring
+  reset is swept over every ring cycle of a ``CLEAR`` write
+  (``+test=reset_ring +then=reset_clear``); the pool never runs empty there,
+  so the flag's clear is not seen in that sweep, and the core reset is swept
+  over every third core cycle.
+* The sign-off takes twelve bench runs at most, so release 2.0.1's five new
+  tests run after a 2.0 test of an existing entry through the bench's restart
+  (``+then``). The 2.0 part of each entry runs and reports as before.
+* The timing models read the core ports' hold 3.5 to 4.3 ps stricter than flat
+  timing at every corner. The cause is the ``clk`` port net (1.78 kohm from the
+  pin to the root buffer), which a Liberty model can show only as a lumped pin
+  capacitance (``runs/handoff_model.rst``). A buffer at the pin would remove
+  most of it and needs a new base.
+* The macros' check derates are read by sign-off, the views and the
+  critical-path report, not by synthesis and the layout stages, which built
+  release 2.0's layout without them (*SCF specification*, section on clocks).

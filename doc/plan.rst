@@ -324,6 +324,16 @@ queued only at 202, so that unit is read back and its record is a drop. If
 rechecks to bank 5 take its port in 201, 202 and 203, the read moves to 204
 and sees every invalidation of bank 5 accepted up to edge 203.
 
+The scan's issue and the banks' read cycles are not seen at the ports, so the
+testbench checks the two bounds that the ports fix. A unit invalidated before
+its stripe's close is never read back. The least time from a bank's scan read
+in cycle *r* to the stripe's first read-back command is 9 cycles: ``scan_done``
+in *r* + 2, the first survivor row written in *r* + 5, released in *r* + 6 and
+taken by the fold engine in *r* + 7, and the command on the channel port in
+*r* + 9, sampled at edge *r* + 10. Every step can only be later. So a unit
+invalidated at edge *t* - 10 or later, where *t* is the edge that samples the
+stripe's first command, is read back, and its record is a drop.
+
 A retire issued in cycle *s* writes each bank's row from *s* + 1 and
 acknowledges in the cycle after the write. If the slot word changes in the
 write cycle the write is repeated.
