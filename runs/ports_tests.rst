@@ -9,14 +9,14 @@ a 2.0 test of one entry, through ``+then`` and the bench's restart:
 ========================================  ====================================================
 Run (``design.json``)                     New test after the restart
 ========================================  ====================================================
-``+test=stop +then=scan_race``            invalidations swept over a stripe's close and scan
+``+test=pool_empty +then=scan_race``      invalidations swept over a stripe's close and scan
 ``+test=reset_core +then=clear_ports``    ``CLEAR`` aimed at counter events through the ports
 ``+test=reset_ring +then=reset_clear``    ring, core and both resets over a ``CLEAR`` write
 ========================================  ====================================================
 
 The 2.0 part of each run is unchanged and prints the same figures. No 2.0 check was
 dropped or loosened. The new tests are new checks, and the model change is a
-narrower tolerance on every run (commit 10ce9e3).
+narrower tolerance on every run (commit 3081b75).
 
 Scan race
 ---------
@@ -142,14 +142,25 @@ access normal and the registers at their reset values.
 Runs
 ----
 
-On commit 9a8571d (the bench and ``design.json`` as they are now)::
+The tests were written with ``scan_race`` after ``stop``. The recheck tests of the same
+release took that entry (``runs/recheck_stage.rst``), so on main ``scan_race`` runs after
+``pool_empty``, since the restart makes the second test independent of the first. On commit
+dbaa039, with both sets of tests merged (run ``bench-201``)::
 
-    signoff run signoff/scf_1ghz.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_bench
+    signoff run signoff/scf_1ghz.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/bench_main
 
-    PASS  bench        16 of 16 items passed, 116 s
-    PASS  coverage     3 of 3 items passed, 168 s
-    PASS  mutants      2 of 2 items passed, 438 s
+    PASS  bench        16 of 16 items passed, 100 s
+    PASS  coverage     3 of 3 items passed, 107 s
+    PASS  mutants      2 of 2 items passed, 371 s
+    figures: ... bench_inv_visible_cycles_max=2 bench_map_latency_cycles_max=5 bench_host_per_kcycle=1000
+      bench_inv_per_kcycle=500 bench_fold_per_kcycle=1000 bench_scan_cycles_max=178 bench_gather_width=4
+      bench_bist_cycles=2564
     SIGNOFF PARTIAL scf_1ghz (not signed off): 5 passed
+
+Coverage read 99.83% of lines and 99.42% of branches, and the mutants 30 of 30 and 20 of 20.
+The figures below the table of CPU times were taken on the branch's commit, with
+``scan_race`` after ``stop``, before the merge (``--out build/signoff_bench``, ``-j 4``: bench
+116 s, coverage 168 s, mutants 438 s, the same coverage and mutant figures).
 
 The same command on 75b6cce (the 2.0 bench, ``--only lock,design,bench``, folder
 ``build/signoff_base``) gave the 2.0 figures. Every bench figure is the same in
@@ -176,8 +187,9 @@ a second from run to run of the same bench.
 Wrong versions
 --------------
 
-Each of these was built with the bench of 9a8571d and the run named, by the
-simulator directly from a copy of the repository:
+Each of these was built with the bench before the merge (``scan_race`` after ``stop``) and the run
+named, by the simulator directly from a copy of the repository. On main, ``make wrong-versions``
+catches both in their named runs (``runs/wrong_versions.rst``):
 
 * ``scripts/wrong/regs_inv_clear.patch`` (``INVALIDATIONS`` loads 0 under a clear,
   the mutant that passed the 2.0 bench), run ``+test=reset_core +then=clear_ports``::
@@ -195,8 +207,8 @@ simulator directly from a copy of the repository:
 * a bank whose scan mask takes the queue of the capture cycle instead of the read
   cycle (``scf_vbm_bank.v``, ``read_match[i]`` made ``scan_match[i]`` in the
   queued mask), which hides an invalidation accepted at the read's own edge, run
-  ``+test=stop +then=scan_race``. The ``stop`` part passed, as the 2.0 bench
-  would, and the scan race failed on stripes 0 and 1, where units invalidated at
+  ``+test=stop +then=scan_race`` (``+test=pool_empty +then=scan_race`` on main). The ``stop``
+  part passed, as the 2.0 bench would, and the scan race failed on stripes 0 and 1, where units invalidated at
   *t* - 10 were not read back::
 
     BENCH FAIL cycle 26684: valid unit 00025 skipped before unit 00026

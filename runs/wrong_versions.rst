@@ -166,3 +166,21 @@ Not covered
 * The top, timescale and include folders of the command are read from the working tree's
   ``design.json``, the file lists from the index. The two differ only while ``design.json`` has
   unstaged edits.
+
+All six rows on main
+--------------------
+
+With the recheck and port tests merged, the table holds six rows: the no-kill bank, the
+three wrong banks of the recheck stage, the ``INVALIDATIONS`` mutant and the late scan mask.
+``make -s wrong-versions`` on commit dbaa039, 18.0 s with four runs side by side::
+
+    wrong-versions: bank_no_kill: CAUGHT by +test=race +then=burst: BENCH FAIL cycle 8439: update for unit 00d1a invalidated at 8411, recheck issued in 8435 (7.1 s)
+    wrong-versions: merge_after_flop: CAUGHT by +test=stop +then=recheck: BENCH FAIL cycle 27165: update for unit 00008 invalidated at 27158, recheck issued in 27161 (6.4 s)
+    wrong-versions: no_forward: CAUGHT by +test=stop +then=recheck: BENCH FAIL cycle 27165: update for unit 00008 invalidated at 27158, recheck issued in 27161 (3.9 s)
+    wrong-versions: late_kill: CAUGHT by +test=stop +then=recheck: BENCH FAIL cycle 27197: update for unit 00010 invalidated at 27191, recheck issued in 27193 (3.2 s)
+    wrong-versions: regs_inv_clear: CAUGHT by +test=reset_core +then=clear_ports: BENCH FAIL cycle 50467: CLEAR cut at edge 50115, INVALIDATIONS event at 50114: register 09 reads 329, expected 330 from the port transfers since edge 50115 (5.4 s)
+    wrong-versions: scan_mask_late: CAUGHT by +test=pool_empty +then=scan_race: BENCH FAIL cycle 296684: valid unit 00025 skipped before unit 00026 (18.0 s)
+    wrong-versions: 6 of 6 caught, 0 failed, 18.0 s
+
+Each unpatched run printed BENCH PASS first. The no-kill bank's first failing record is now
+reported against its recheck cycle, since the reference judges that completion exactly.
