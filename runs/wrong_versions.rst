@@ -184,3 +184,10 @@ three wrong banks of the recheck stage, the ``INVALIDATIONS`` mutant and the lat
 
 Each unpatched run printed BENCH PASS first. The no-kill bank's first failing record is now
 reported against its recheck cycle, since the reference judges that completion exactly.
+
+Once the new tests ran after ``reset_ring``, the bad input ``missed`` named a run that no longer
+stood alone in ``design.json``, and ``make wrong-versions-bad`` failed on it (``FAIL table:
+'+test=reset_ring' is not a bench run of design.json``), as it should. Its run is now
+``+test=full``: of the other entries tried, ``workload``, ``random``, ``reset_both`` and both
+``bist`` runs catch the no-kill bank under the exact recheck reference, while ``full`` and
+``inv_stream`` do not. The bad table then gave seven expected failures again.
