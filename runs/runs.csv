@@ -69,4 +69,4 @@ signoff-38,d48de53,sign-off of route-10 with the SRAM check derates at 900 MHz,1
 paths-6,5e6add2,critical paths,33.9,0,12.2,0,0,45742,74876,"make critical-paths on route-10 against signoff-37, equal to sign-off in every session; macro inputs +33.9 (from +70.4), hold 12.6 (from 17.6), bank inputs +107.8; bank read with output slews x1.53 58.2 against 58.9; slews in the setup factor's bracket; runs/critical_paths.rst"
 paths-7,5e6add2,critical paths at 900 MHz,141.5,0,12.2,0,0,45742,74876,"scripts/critical_paths.tcl with CORE_PERIOD_PS=1111 against signoff-38; macro inputs +141.5, hold 12.6; bank read with output slews x1.53 165.8 against 166.5; runs/critical_paths.rst"
 bench-201,dbaa039,bench through sign-off,,,,,,,,"signoff run signoff/scf_1ghz.toml --only lock,design,bench,coverage,mutants -j 8 with the recheck and port tests merged; 16 of 16 bench items, coverage 99.83/99.42%, mutants 30/30 and 20/20, every bench figure as at 2.0; runs/ports_tests.rst"
-wrong-1,dbaa039,wrong-version check,,,,,,,,"make wrong-versions: 6 of 6 wrong versions fail their named runs in 18.0 s; make wrong-versions-bad: each bad input fails for its own cause; runs/wrong_versions.rst"
+wrong-1,dbaa039,wrong-version check,,,,,,,,"make wrong-versions: 6 of 6 wrong versions fail their named runs in 18.0 s; make wrong-versions-bad failed there on the missed fixture, whose run had become a chained entry, and passed on c5a4858 with the fixture on +test=full; runs/wrong_versions.rst"
