@@ -16,7 +16,9 @@ checkout of fb3b91d, whose flow gives the same final DEF and differs only in
 how the timing models are written, and signed off with ``--release`` at both
 grades (runs signoff-35 and signoff-36). Its outline, pins, pin layers, M7 bands and
 supply straps equal release 1.2.1's, so the top swaps the block in place and
-takes release 2.0's GDS, netlist, SPEF, timing models and SDC views. Where
+takes release 2.0's GDS, netlist, SPEF, timing models and SDC views. Release
+2.0.1 keeps this layout and replaces two timing models and the SDC views
+(section Release 2.0.1). Where
 the sections below give figures of route-7 or earlier, they describe the
 design those runs share with release 2.0 and name their run.
 
@@ -1252,3 +1254,44 @@ with all 1,090 pin nets and 22 bus nets routed and no router violation.
 The top therefore replaces the GDS, the netlist, the SPEF and the timing
 models, keeps its floorplan, routing and supply, and times the block again.
 Firmware must know the new ``STATUS`` bit.
+
+Release 2.0.1
+=============
+
+Release 2.0.1 keeps release 2.0's layout. On a clean checkout of 1020ca7 the flow gives the
+same final DEF (sha256 5c71a32d...), and the GDS equals 2.0's apart from the dates in its
+headers (``scripts/gds_digest.py``). The block's ports, pins, register map, supply and
+behaviour are unchanged. The release adds tests, records and the macros' check derates.
+
+The SDC views of every mode now carry the SRAM macros' check derates
+(``constraints/sram_checks.sdc``): ``set_timing_derate -cell_check`` of 1.73 late and 1.10
+early on the four macro masters. A top that times the block flat should read them with the
+block's SDC, since the macros' setup and hold checks are typical-only like their delays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - View
+     - Change against release 2.0
+     - What the top does
+   * - ``scf.gds``, ``scf.lef``, ``scf.v``, SPEF of each corner
+     - none; the GDS differs in its header dates only
+     - keep
+   * - ``scf_slow.lib``
+     - minimum period of ``clk`` 964.4 ps (2.0: 948.9 ps), from the macros' setup at SS
+     - replace
+   * - ``scf_fast.lib``
+     - setup and hold of ``map_ready``, whose worst paths end at the map queue macro's
+       enables, now with the macros' checks at FF (hold 4.4 ps larger)
+     - replace
+   * - ``scf_typical.lib``
+     - none
+     - keep
+   * - ``scf_func.sdc``, ``scf_bist.sdc``, ``scf_shift.sdc`` and the 900 MHz SDCs
+     - the macros' check derates added
+     - replace
+
+The models follow flat timing within 4.83 ps in every port group at every corner, as at
+release 2.0, and the trial top routes the abstract with no violation. The block's worst setup
+at 1 GHz is now a macro input, +33.9 ps at SS (an estimate), and at 900 MHz +141.5 ps.

@@ -70,3 +70,8 @@ paths-6,5e6add2,critical paths,33.9,0,12.2,0,0,45742,74876,"make critical-paths 
 paths-7,5e6add2,critical paths at 900 MHz,141.5,0,12.2,0,0,45742,74876,"scripts/critical_paths.tcl with CORE_PERIOD_PS=1111 against signoff-38; macro inputs +141.5, hold 12.6; bank read with output slews x1.53 165.8 against 166.5; runs/critical_paths.rst"
 bench-201,dbaa039,bench through sign-off,,,,,,,,"signoff run signoff/scf_1ghz.toml --only lock,design,bench,coverage,mutants -j 8 with the recheck and port tests merged; 16 of 16 bench items, coverage 99.83/99.42%, mutants 30/30 and 20/20, every bench figure as at 2.0; runs/ports_tests.rst"
 wrong-1,dbaa039,wrong-version check,,,,,,,,"make wrong-versions: 6 of 6 wrong versions fail their named runs in 18.0 s; make wrong-versions-bad failed there on the missed fixture, whose run had become a chained entry, and passed on c5a4858 with the fixture on +test=full; runs/wrong_versions.rst"
+ci-201,1020ca7,CI on a clean clone,,,,,,,,".ci/run with an empty HOME: 11 of 11 steps passed in 9 min 15 s (bench 286 s, wrong versions 15 s, bad inputs 14 s, place 63 s, early sign-off 140 s); SLVT 3.1%, core 1.499 at 50.9% start, 16 chains of 700 to 701 flops, M7 1,408 of 4,125 tracks"
+signoff-39,1020ca7,make signoff on a clean checkout,33.9,0,12.2,0,0,45742,74876,"release 2.0.1; every stage rebuilt into an empty build folder with an empty HOME, 77 minutes with signoff-40; final DEF sha256 5c71a32d... as release 2.0, GDS digest as 2.0's; own back-end and hand-off checks passed (models within 4.83 ps); SIGNOFF PASS, 29 checks, record 26 of 26; critical paths equal sign-off; runs/signoff_pass.rst"
+signoff-40,1020ca7,make signoff on a clean checkout at 900 MHz,141.5,0,12.2,0,0,45742,74876,"the same build, signoff/scf.toml; SIGNOFF PASS, 29 checks, record 26 of 26; power 58.2 mW; runs/signoff_pass.rst"
+signoff-41,1020ca7,release sign-off at 1 GHz,33.9,0,12.2,0,0,45742,74876,"signoff run signoff/scf_1ghz.toml --release on the build of signoff-39, 35 minutes; SIGNOFF PASS, 29 checks, nothing open; every figure as signoff-39; runs/signoff_pass.rst"
+signoff-42,1020ca7,release sign-off at 900 MHz,141.5,0,12.2,0,0,45742,74876,"signoff run signoff/scf.toml --release beside signoff-41, 35 minutes; SIGNOFF PASS, 29 checks, nothing open; every figure as signoff-40; runs/signoff_pass.rst"

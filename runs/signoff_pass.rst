@@ -1,6 +1,78 @@
 Sign-off pass
 =============
 
+Release 2.0.1
+-------------
+
+Release 2.0.1 (commit 1020ca7) keeps release 2.0's layout and adds the 2.0.1 bench, the
+wrong-version check and the macros' check derates of ``constraints/sram_checks.sdc``, which
+sign-off reads after each mode's SDC. On a fresh clone of 1020ca7 with an empty build folder
+and an empty HOME:
+
+- ``signoff-39`` and ``signoff-40``: ``make signoff THREADS=8``, 77 minutes in all. It rebuilt
+  every stage, and the final DEF had release 2.0's checksum (sha256
+  5c71a32db3a9524e449cf1115413223baa06ca38e0a69e32fb7c2b6640f8722e); the GDS digest without
+  header dates equals 2.0's (8c1ff357...). The own back-end checks and the hand-off checks
+  passed, the timing models within 4.83 ps of flat timing, and both runs ended in ``SIGNOFF
+  PASS``, ``scf_1ghz: 29 passed`` and ``scf: 29 passed``, each with ``not applicable: frozen,
+  antenna, rebuilt, levels, faults``, and each record check at 26 of 26 against the setup
+  figures that the check derates moved (``runs/critical_paths.rst``). The critical-path report
+  equalled sign-off's worst slack in every session, and the macro pins' slews lay in the
+  bracket of the setup check factor.
+- ``signoff-41``: ``signoff run signoff/scf_1ghz.toml -D flow=build/flow --release --out
+  build/signoff/release -j 8``, and ``signoff-42``: the same with ``signoff/scf.toml`` into
+  ``build/signoff/release_900mhz``, side by side in the same clone after it, 35 minutes each.
+  Both ended in SIGNOFF PASS with nothing open (``scf_1ghz: 29 passed`` and ``scf: 29
+  passed``, each with ``not applicable: frozen, antenna, rebuilt, levels, faults``), and every
+  figure but the simulation time equals that of the run before it.
+
+=================================  ====================  ====================  ============
+Figure                             signoff-39 (1 GHz)    signoff-40 (900 MHz)  limit
+=================================  ====================  ====================  ============
+period                             1.000 ns              1.111 ns
+setup slack, slow, func / bist     +33.9 / +58.9 ps      +141.5 / +166.5 ps    0
+setup slack, slow, shift           +4,595 ps             +4,595 ps             0
+hold slack, fast, every mode       +12.2 ps              +12.2 ps              0
+hold slack, slow, func             +34.8 ps              +34.8 ps              0
+clock latency, slow                249.8 ps              249.8 ps
+clock skew                         27.8 ps               27.8 ps
+port skew                          9.8 ps                9.8 ps                5% or 30 ps
+clock slew (typical)               32.7 ps               32.7 ps               60 ps
+power on the workload              61.70 mW              58.21 mW              goal 76 mW
+of it macros                       45.06 mW              43.25 mW
+leakage                            2.37 mW               2.37 mW
+IR drop, worst rail                0.85%                 0.78%                 2.5%
+router violations                  0                     0                     0
+DRC markers beyond stock rules     0                     0                     0
+synthesized / placed cells         62,958 / 74,876       62,958 / 74,876
+wire length                        724,474 um            724,474 um
+mutants caught, all / control      30 of 30 / 20 of 20   30 of 30 / 20 of 20   85% / 70%
+lines / branches covered           99.8% / 99.4%         99.8% / 99.4%         90% / 90%
+=================================  ====================  ====================  ============
+
+Every figure but the functional setup equals release 2.0's. The worst setup path at 1 GHz in
+``func`` is now ``u_bist.bist_enable`` into a channel slice's in-flight memory
+(``waddr_in[4]``), whose setup check is the slow-corner estimate of 86.5 ps, so the +33.9 ps
+is an estimate; in ``bist`` the bank read into its collar stays at +58.9 ps. The worst hold,
++12.2 ps at FF, is a ring input; the macros' worst input hold reads 12.6 ps.
+
+The check lines of ``signoff-41`` as printed (times left out)::
+
+    PASS  lock         2 of 2 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  slack        54 of 54 items passed
+    PASS  sdc          30 of 30 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  goals        9 of 9 items passed
+    PASS  record       26 of 26 items passed
+    SIGNOFF PASS scf_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The other 20 checks (size, structure, design, crossings, placement, lvs, grid, equiv,
+parasitics, electrical, corners, rtl, routing, power, gatesim, macros, exceptions, clocks,
+constrained, ir) passed in the same run.
+
 Release 2.0
 -----------
 
