@@ -9,32 +9,47 @@ and FTL logic on the west edge, the four flash channels on the east edge and
 the register ring and test controller on the north edge. It routes its own
 flash-channel buses north to south over the block on reserved M7 tracks.
 
-The layout of release 2.0 is that of run route-10, built with the flow of
-commit 617d4a3 at the 1 GHz grade and signed off at 1 GHz and at 900 MHz
-(Grades and cycle contracts). The release views were built from a clean
-checkout of fb3b91d, whose flow gives the same final DEF and differs only in
-how the timing models are written, and signed off with ``--release`` at both
-grades (runs signoff-35 and signoff-36). Its outline, pins, pin layers, M7 bands and
-supply straps equal release 1.2.1's, so the top swaps the block in place and
-takes release 2.0's GDS, netlist, SPEF, timing models and SDC views. Release
-2.0.1 keeps this layout and replaces two timing models and the SDC views
-(section Release 2.0.1). Where
-the sections below give figures of route-7 or earlier, they describe the
-design those runs share with release 2.0 and name their run.
+Release 3.0 builds two layouts of the block from one synthesized netlist. The
+layout of the requirements' outline is the hand-off of record and is signed
+off at both grades of the core clock. The compact derivative is a smaller
+outline for a smaller slot in the top, signed off at 1 GHz beside it with its
+own abstract and timing models (section Compact derivative). Both keep the
+RTL, the memories, the modes, the clocks, the port budgets and the pin sides
+and their order of release 2.0.1.
 
-The layout of release 1.2 is that of run route-7, built with the flow of
-commit 780363f. It has release 1.1's RTL, outline and pins, and adds 66 groups
-of spare cells to the base layers so that a later functional change needs new
-metal only (Spare cells). Hold repair now keeps off the near-critical setup
-paths of ``map_ready``. The whole sign-off run signoff-18 judged it with the
-bench and ended in SIGNOFF PASS. Release 1.2.1 is a metal-only change of
-route-7 (run eco-1, rebuilt as eco-2 from a clean checkout and signed off by
-signoff-26), and its own section at the end lists what the top must
-replace. Release 1.1 has the layout of run route-6 and releases 1.0 and 1.0.1
-that of run route-5. Their figures are kept below only where they show what
-changed. Every figure below names its run. Where a figure rests on the SRAM
-views, which are characterized at the typical corner only, it is marked as an
-estimate.
+.. list-table:: Layouts of release 3.0
+   :header-rows: 1
+   :widths: 18 20 42 20
+
+   * - Configuration
+     - Grade
+     - Outline
+     - Sign-off
+   * - ``scf_1ghz`` and ``scf``
+     - 1 GHz and 900 MHz, one layout
+     - the requirements' outline: 1.5:1 at 50% starting utilization,
+       264.01 x 176.85 um (46,689 um2), with the pins, M7 bands and supply
+       straps of release 2.0's abstract
+     - ``signoff/scf_1ghz.toml``, ``signoff/scf.toml``
+   * - ``scf_compact``
+     - 1 GHz
+     - 1.5:1, long east-west, a die area of at most 37,350 um2
+     - ``signoff/scf_compact.toml``
+
+Release 3.0 is a new base, so every view is new. The top swaps the block of
+the requirements' outline in place, since its outline, pins, M7 bands and
+supply straps equal release 2.0's. A clock buffer is placed at each clock
+pin in release 3.0, which changes the clock pins' loads (section Clock entry
+of release 3.0).
+
+Until release 3.0's runs are recorded, the figures in the sections below are
+those of release 2.0's layout (run route-10), which release 2.0.1 kept, or of
+route-7 and earlier where they describe what those runs share with it.
+Release 1.2 has the layout of run route-7, release 1.1 that of route-6 and
+releases 1.0 and 1.0.1 that of route-5. Every figure below names its run.
+Where a figure rests on the SRAM views, which are characterized at the
+typical corner only, it is marked as an estimate. What each release changed
+for the top is given in *SCF release notes*.
 
 .. list-table:: Block figures
    :header-rows: 1
@@ -110,7 +125,39 @@ session of their own, so no view takes another corner's delays.
        extraction.
    * - ``scf_func.sdc``, ``scf_bist.sdc``, ``scf_shift.sdc``
      - The block's constraints of each mode, with the port delays written
-       against the built clock tree.
+       against the built clock tree, and the SRAM macros' check derates
+       (``constraints/sram_checks.sdc``). A top that times the block flat
+       should read the derates with the block's SDC, since the macros' setup
+       and hold checks are typical-only like their delays.
+
+Deliverables
+------------
+
+The table lists each deliverable with the make target that builds it.
+
+=====================================  ====================  =====================================
+Deliverable                            Make target           File
+=====================================  ====================  =====================================
+GDS                                    ``make handoff``      ``build/flow/views/scf.gds``
+Scan- and BIST-inserted netlist        ``make handoff``      ``build/flow/views/scf.v``
+Constraints, ``func``, ``bist``,       ``make handoff``      ``build/flow/views/scf_func.sdc``,
+``shift``, 1 GHz                                             ``scf_bist.sdc``, ``scf_shift.sdc``
+Constraints, ``func`` and ``bist``,    ``make handoff``      ``scf_func_900mhz.sdc``,
+900 MHz                                                      ``scf_bist_900mhz.sdc``
+Abstract for the controller top        ``make handoff``      ``build/flow/views/scf.lef``
+Timing model, SS, TT and FF            ``make handoff``      ``build/flow/views/scf_slow.lib``,
+                                                             ``scf_typical.lib``, ``scf_fast.lib``
+Parasitics for flat timing at the top  ``make handoff``      ``build/flow/views/scf_slow.spef``
+                                                             and the other two corners
+Ring register map                      none, a document      ``doc/registers.rst``
+Integration notes                      none, a document      ``doc/integration.rst``
+Sign-off in every mode, 1 GHz          ``make signoff``      ``build/signoff/full/report.json``
+Sign-off in every mode, 900 MHz        ``make signoff``      ``build/signoff/full_900mhz/``
+Passing BIST simulation                ``make signoff``      the ``reset_core`` and ``bist`` runs
+                                                             of ``build/signoff/full/bench`` and
+                                                             ``gatesim``
+Hand-off checks and the trial top      ``make signoff``      ``build/flow/handoff/``, ``top/``
+=====================================  ====================  =====================================
 
 Pins
 ====
@@ -245,17 +292,11 @@ each end, with channel 0 southmost. ``clk`` is fixed at the middle of the
 north edge. The scan pins were placed before the chains were stitched, so
 they sit in the two north corners rather than above their chains, and the
 long scan wires are timed in every mode. The exact place of every bit is in
-the LEF. Because the placer orders the pins afresh on every netlist, a new
-layout moves them within their regions even where the ports stay the same
-(942 of the 1,092 pins moved between route-5 and route-6), so the top must
-take the pin places from the LEF of the release it integrates. Route-7 is the
-exception. Its pins are placed before the spare cells are added, from the
-same synthesized netlist as route-6, and the ``PINS`` sections of the two
-``final.def`` files are identical, so no pin moved between releases 1.1 and
-1.2. From release 2.0 the pin stage places every signal pin at the layer,
-place and size of the committed table of release 1.2.1's abstract
-(``runs/abstract_v1.2.1.tsv``), and ``make handoff-checks`` compares the built
-LEF with that table, so no pin moves with a new netlist.
+the LEF. On the requirements' outline the pin stage places every signal pin
+at the layer, place and size of the committed table of release 1.2.1's
+abstract (``runs/abstract_v1.2.1.tsv``), and ``make handoff-checks`` compares
+the built LEF with that table, so no pin moves with a new netlist. The
+compact derivative has pins of its own (section Compact derivative).
 
 .. list-table:: Pin shapes and pitch (route-7)
    :header-rows: 1
@@ -284,15 +325,17 @@ the kit has no antenna rules.
 Grades and cycle contracts
 ==========================
 
-Release 2.0 is signed off at two grades of the core clock on one layout: the
-1 GHz grade (``signoff/scf_1ghz.toml``) and the 900 MHz grade of the 1.x
-releases (``signoff/scf.toml``). A 900 MHz top can take the 2.0 block
-unchanged. Every port budget is an absolute figure, the same in both grades,
-so at 1 GHz the block takes a larger share of the cycle and the top the same
-time as before. Every cycle count of the interface is the same in both
-grades, so each contract shrinks by 10% in time at 1 GHz. The table gives
-them in nanoseconds. The rates are one host unit and one fold a cycle and one
-invalidation every two cycles, so at 1 GHz they are 10% higher in time.
+The layout of the requirements' outline is signed off at two grades of the
+core clock: the 1 GHz grade (``signoff/scf_1ghz.toml``) and the 900 MHz grade
+of the 1.x releases (``signoff/scf.toml``), so a 900 MHz top can take the
+block unchanged. The compact derivative is signed off at the 1 GHz grade only
+(``signoff/scf_compact.toml``). Every port budget is an absolute figure, the
+same in both grades, so at 1 GHz the block takes a larger share of the cycle
+and the top the same time as before. Every cycle count of the interface is
+the same in both grades, so each contract shrinks by 10% in time at 1 GHz.
+The table gives them in nanoseconds. The rates are one host unit and one fold
+a cycle and one invalidation every two cycles, so at 1 GHz they are 10%
+higher in time.
 
 .. list-table:: Cycle contracts of the interface by grade
    :header-rows: 1
@@ -364,8 +407,9 @@ in both grades, and its latencies do not change.
 Clocks
 ======
 
-Both clocks enter on the north edge, and each pin drives one root buffer
-(``BUFx16f_ASAP7_75t_L``) and nothing else. Neither is divided or generated
+Both clocks enter on the north edge. On release 2.0 each pin drives one root
+buffer (``BUFx16f_ASAP7_75t_L``) and nothing else, and release 3.0 places a
+clock buffer at each pin (Clock entry of release 3.0). Neither is divided or generated
 inside the block, and the two are asynchronous in functional use. The block
 carries its own crossing between them, so the top needs no timed path
 between ``clk`` and ``ring_clk`` at the block's pins.
@@ -529,6 +573,23 @@ next. Between an idle block and one that accesses every macro in every cycle
 the difference is up to 58 mW, which release 1.0 drew at all times. The top's
 supply grid and decoupling must take that step, and a power estimate of the
 block must use its activity (see Power). In shift every macro is clocked.
+
+Clock entry of release 3.0
+--------------------------
+
+On release 2.0 the ``clk`` port net runs from the pin on the north edge to
+the root buffer near the middle of the die, with 1,780 ohm and 10.85 fF of
+wire. A Liberty model shows that net only as a pin capacitance, and it is the
+cause of the timing models' 3.5 to 4.3 ps of stricter hold on the core ports
+(``runs/handoff_model.rst``). In release 3.0 a clock buffer is placed at the
+``clk`` pin, and the net from it to the root of the tree is routed on M5 to
+M7 with a wider rule, so that the port net is only a few um long.
+``ring_clk`` enters the same way. The top's clock driver then sees the
+buffer's input and a short wire instead of the long net, and we expect the
+models' core-port offset against flat timing to fall under 1 ps. Whatever
+remains is traced as on release 2.0. The macro clock pins stay within the
+60 ps window of the flops, and the pin loads and insertion delays of each
+3.0 layout are given by its own timing models.
 
 Resets
 ======
@@ -1077,27 +1138,6 @@ clocked from ``clk`` and stitched into the scan chains, with D tied low. The
 spare cells sit inside the block's own rows, so the top sees no change at the
 interface.
 
-.. list-table:: What the spares change for the top (route-7 against route-6)
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Item
-     - Change
-   * - Ports, pins, outline
-     - none. The ``PINS`` sections of both ``final.def`` files are
-       identical, and so are the 1,092 pins of both abstracts.
-   * - Abstract obstructions
-     - none on M1 to M8. Only the threshold-voltage implant shapes differ,
-       because cells moved.
-   * - Supply pins
-     - none
-   * - Netlist, SPEF, timing models
-     - new, with the spare cells and 132 more ``clk`` flops (Clocks)
-   * - Scan chains
-     - 699 or 700 flops a chain, where route-6 had 691 or 692 (Scan chains)
-   * - Power on the sustained workload
-     - 0.38 mW more (Power)
-
 The spares serve the metal ECO flow (``make eco``). It starts only from the
 final database of the release, whose DEF checksum is recorded with the ECO
 (``eco/base_final_def.sha256``). It maps the change onto spare cells, routes
@@ -1110,188 +1150,82 @@ reserved M7 bands on every ECO layout. A top built around a release with
 spares can take such an ECO without a floorplan or routing change, but must
 replace the views that carry wires and connections and time the block again.
 
-Release 1.2.1
-=============
+Compact derivative
+==================
 
-Release 1.2.1 adds one sticky status bit to the register map and changes
-nothing else at the block's interface. It is a metal-only change of route-7,
-made by rewiring spare cells (run eco-1, ``make eco`` into ``build/eco``), so
-the block keeps its ports, pins, outline, supply pins and constraints. The
-ECO, its bench on the patched sources and its mask check are recorded in
-``runs/eco.rst``.
+The compact derivative (``scf_compact``) is the same block in a smaller
+outline, for a smaller slot in the top. It is built from the same synthesized netlist and signed off at the 1 GHz
+grade (``signoff/scf_compact.toml``) with every target of that grade except
+the outline: setup and hold in every mode, 16 balanced chains, SLVT at most
+28%, static IR drop within 2.5% per rail, a third of the M7 tracks, spare
+groups within a reach bound recomputed for the outline, the macro clock-pin
+window and the power goal of 76 mW on the sustained workload. Its ports,
+register map, modes, clocks, port budgets and cycle contracts are those of
+the sections above. Scan chains and spare groups are placed for each outline,
+so the derivative has its own netlist, chain order, SPEF, timing models and
+abstract, and equivalence and the scan shift simulation run on its own
+netlist. The macros' setup check factor is checked against the macro pin
+slews of each 3.0 layout, and the larger of the two is taken. The
+derivative's flow builds into ``build/flow_compact``, and the requirements'
+outline stays the hand-off of record.
 
-Register map
-------------
+Outline
+-------
 
-``STATUS.pool_empty_seen`` reads 1 once the free stripe count
-(``STATUS.free_stripes``) has been 0 in any core cycle since the last core
-reset or the last clear. Firmware that polls ``STATUS`` can thus tell that the
-host was held for want of a stripe between two polls. Writing ``CLEAR`` with
-bit 2 set clears the flag. A core reset clears it, a ring reset alone leaves
-it, and in BIST mode it keeps the value it had when BIST started. What happens
-when a set and a clear meet is given in the *SCF register map* of release
-1.2.1, section Pool empty flag.
+The outline is a rectangle of 1.5:1, long east-west, with a die area of at
+most 37,350 um2, a fifth less than the 46,689 um2 of the requirements'
+outline. At 1.5:1
+that is about 236.8 x 157.7 um, with a core of about 234.7 x 155.5 um inside
+the 1.08 um margin. The macros take 14,179 um2 and the routed cells of
+release 2.0 about 10,160 um2, so the core is about 64% full at the start and
+about 67% after routing. The requirements' outline keeps its 50% start. The
+derivative's outline is its own, and the floorplan check holds each outline
+to its own figures.
 
-.. list-table:: Register changes of release 1.2.1
-   :header-rows: 1
-   :widths: 18 41 41
+Release 2.0's south band does not fit this core. Its bank row with 18 um
+pair channels, the gap of at least 8 um in front of the in-flight memories
+and the 40.1 um channel slices need 253.9 um against 234.7 um, so the macros
+of the derivative are arranged afresh from the data flow rather than
+squeezed into 2.0's places.
 
-   * - Register
-     - Release 1.2
-     - Release 1.2.1
-   * - 0x06 ``STATUS``, RO
-     - [8:0] ``free_stripes``, [9] ``init_done``, [10] ``folding``, [11]
-       ``bist_mode``, other bits read 0
-     - as 1.2, and [12] ``pool_empty_seen`` (0)
-   * - 0x0F ``CLEAR``, WO
-     - [0] clears 0x08 to 0x0D, [1] clears ``SCAN_CYCLES_MAX``, other bits
-       ignored
-     - as 1.2, and [2] clears ``STATUS.pool_empty_seen``
+Pins and pitch
+--------------
 
-At node 5, a read of ``STATUS`` is the flit ``0x0506_0000_0000``. With 200
-stripes free, ``init_done`` set, no folding and the flag set, it is answered
-by ``0x8506_0000_12C8``, where release 1.2 answered ``0x8506_0000_02C8``.
-Clearing the flag is the write ``0x450F_0000_0004``, answered by
-``0x850F_0000_0000``. Firmware that compares whole ``STATUS`` words must mask
-bit 12, and a ``CLEAR`` write with every bit set now clears the flag too.
+The pins keep their sides and their order: the host, invalidation and map
+record pins on the west edge, channels 0 to 3 on the east edge from the
+south, and the ring, clock, reset and test pins on the north edge. Each
+channel still has its own quarter of the east edge, which is about 38.9 um
+on this outline. A channel's 199 pins would need 41.6 um at the 0.21 um
+pitch of the requirements' outline, so the compact east pins are placed at
+0.192 um, four M4 tracks, which takes 38.0 um a quarter. The pin places of
+section Pins hold for the requirements' outline only, and a top takes every
+pin place of the derivative from its own abstract. The floorplan check holds
+the pin sides and spacing, and a trial top is routed round the compact
+abstract as round the other.
 
-The RTL of release 1.2.1 is that of release 1.2 with ``eco/20-rtl.patch``
-applied, which changes ``rtl/scf_regs.v`` only. The reference model and the
-testbench carry the flag through ``eco/30-model.patch`` and
-``eco/40-bench.patch``. ``make eco`` applies every patch in ``eco/`` to a copy
-of the sources in ``build/eco/src``, so ``rtl/`` keeps the code of release
-1.2. A top that simulates the block's RTL must take the patched
-``scf_regs.v``.
+M7 bands and power
+------------------
 
-Layout
-------
+The reserved M7 bands keep 64 tracks of every 192 at the same pitch, so each
+band is 4.096 um wide in a 12.288 um period, as in section Routing over the
+block. The die is not a whole number of band periods, so the band that the
+east edge cuts is counted and shown, and the bands together hold at least a
+third of the die's M7 tracks. M8 and M9 carry power, as on the requirements'
+outline.
 
-.. list-table:: ECO layout against route-7 (eco-1)
-   :header-rows: 1
-   :widths: 24 76
+Clock entry
+-----------
 
-   * - Item
-     - eco-1
-   * - Cells
-     - 75,354 placed cells and 10,185.3 um2, as on route-7. None is added,
-       moved or resized.
-   * - Logic
-     - 23 spare gates of groups 37, 43 and 45 form the flag's next state,
-       and the spare flop ``spare_g43_dff_0``, at (174.34, 160.78) um,
-       holds the flag and keeps its name. The D pin of
-       ``u_ring.response_data[12]`` now takes the flag into the read data.
-   * - Wires
-     - 51 nets routed again, no router violation
-   * - Masks
-     - M1 to M5 and V1 to V4 differ from route-7. On M1 only the V1 vias
-       changed (178 via instances added, removed or moved), and no other M1
-       shape.
-   * - Scan chains
-     - unchanged in order, length and polarity. The flag flop keeps its
-       place in chain 10 (flop 661 of 699), so the shift above still holds.
-   * - Clock trees
-     - the own check reads the figures of route-7, within 0.1 ps
+The derivative has the clock entry of release 3.0 (section Clock entry of
+release 3.0): a clock buffer at the ``clk`` and at the ``ring_clk`` pin,
+with a short port net to each tree's root.
 
-The ECO stage times the new layout on the layout constraints. It finds a
-worst setup slack of +60.4 ps at SS and a worst hold slack of +12.2 ps at FF.
-The worst setup path into the flag has +694.0 ps at SS and its worst hold
-path +56.1 ps at FF (eco-1). The
-own back-end checks pass on eco-1 (clock trees, scan shift of all 16 chains,
-spare distance, control outputs after reset), and so do the hand-off checks
-(abstract, trial top, timing models against flat timing). These figures come
-from the ECO stage and those checks. The ECO's own sign-off
-(``signoff/scf_eco.toml``, runs signoff-24 and, with ``--release``,
-signoff-26, on the ECO layout eco-2 of a clean checkout, whose edits are those
-of eco-1) reads +68.1 ps of setup at SS and +12.1 ps of hold at FF in every
-mode, against route-7's +74.8 and +12.1 ps, and 58.1 mW on the workload. The
-other sign-off figures in the sections above are those of route-7.
+Figures
+-------
 
-Views
------
-
-``make eco`` writes the views of release 1.2.1 into ``build/eco/flow/views``,
-beside those of release 1.2 in ``build/flow/views``.
-
-.. list-table:: Views of release 1.2.1 (eco-1 against route-7)
-   :header-rows: 1
-   :widths: 28 52 20
-
-   * - View
-     - Difference
-     - At the top
-   * - ``scf.gds``
-     - M1 to M5 and V1 to V4, as above
-     - replace
-   * - ``scf.v``
-     - the 24 spare cells and ``u_ring.response_data[12]`` connected
-       anew, with the same 75,372 instances (cells and macros)
-     - replace
-   * - ``scf_slow.spef``, ``scf_typical.spef``, ``scf_fast.spef``
-     - the 51 routed nets extracted again
-     - replace
-   * - ``scf_slow.lib``, ``scf_typical.lib``, ``scf_fast.lib``
-     - the same pins and pin capacitances, arcs a few ps apart
-     - replace
-   * - ``scf.lef``
-     - none. The file is identical to route-7's, obstructions included,
-       because the change stays inside the obstructed layers and moves no
-       cell.
-     - keep
-   * - ``scf_func.sdc``, ``scf_bist.sdc``, ``scf_shift.sdc``
-     - none, the files are identical
-     - keep
-
-The timing of the ECO's own paths lies inside the block. At the ports, the
-hand-off check moves the worst slack of every port group by at most 1.9 ps
-at SS, 0.3 ps at TT and 0.9 ps at FF against route-7, in the models and in
-flat timing alike (for example, west input setup at SS from +95.99 to +94.06
-ps in flat timing). The reset pins' bound in flat timing moves by 4.6 ps at
-SS, since the patch logic adds a load on the buffered ``rst_n`` net. The
-models follow flat timing within 4.1 ps in every port group at every corner,
-as on route-7. The trial top routes the abstract of eco-1 as that of route-7,
-with all 1,090 pin nets and 22 bus nets routed and no router violation.
-
-The top therefore replaces the GDS, the netlist, the SPEF and the timing
-models, keeps its floorplan, routing and supply, and times the block again.
-Firmware must know the new ``STATUS`` bit.
-
-Release 2.0.1
-=============
-
-Release 2.0.1 keeps release 2.0's layout. On a clean checkout of 1020ca7 the flow gives the
-same final DEF (sha256 5c71a32d...), and the GDS equals 2.0's apart from the dates in its
-headers (``scripts/gds_digest.py``). The block's ports, pins, register map, supply and
-behaviour are unchanged. The release adds tests, records and the macros' check derates.
-
-The SDC views of every mode now carry the SRAM macros' check derates
-(``constraints/sram_checks.sdc``): ``set_timing_derate -cell_check`` of 1.73 late and 1.10
-early on the four macro masters. A top that times the block flat should read them with the
-block's SDC, since the macros' setup and hold checks are typical-only like their delays.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 40 30
-
-   * - View
-     - Change against release 2.0
-     - What the top does
-   * - ``scf.gds``, ``scf.lef``, ``scf.v``, SPEF of each corner
-     - none; the GDS differs in its header dates only
-     - keep
-   * - ``scf_slow.lib``
-     - minimum period of ``clk`` 964.4 ps (2.0: 948.9 ps), from the macros' setup at SS
-     - replace
-   * - ``scf_fast.lib``
-     - setup and hold of ``map_ready``, whose worst paths end at the map queue macro's
-       enables, now with the macros' checks at FF (hold 4.4 ps larger)
-     - replace
-   * - ``scf_typical.lib``
-     - none
-     - keep
-   * - ``scf_func.sdc``, ``scf_bist.sdc``, ``scf_shift.sdc`` and the 900 MHz SDCs
-     - the macros' check derates added
-     - replace
-
-The models follow flat timing within 4.83 ps in every port group at every corner, as at
-release 2.0, and the trial top routes the abstract with no violation. The block's worst setup
-at 1 GHz is now a macro input, +33.9 ps at SS (an estimate), and at 900 MHz +141.5 ps.
+The figures of the derivative come from its own runs and name them, as
+those of the requirements' outline do. A top that integrates it takes the
+die and core sizes, the pin places, the M7 bands and the supply straps from
+the compact abstract, and the pin loads, the port slacks and the clock
+arrival at the port registers from its timing models and its sign-off, not
+from the figures of the sections above.
