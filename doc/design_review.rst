@@ -535,6 +535,92 @@ are numbered V1 to V5 within this section only. The runs are described in
        (macro inputs +33.9 ps, hold 12.6 ps at 1 GHz) and paths-7 (+141.5 ps
        at 900 MHz).
 
+Review of release 3.0
+=====================
+
+The plan of release 3.0 was reviewed before the work started, with the
+floorplan and spare scripts, the layout constraints and the macro views
+behind them. It adds the compact derivative, makes the layout stages read
+sign-off's constraint files and buffers the clock entry. Its five cases are
+numbered C1 to C5 within this section only. None of the runs that cover them
+has been made yet, so every case is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 32 8 28 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1. The compact south band fits neither 2.0's arrangement nor
+       narrower pair channels
+     - The bank row's 133.76 um of macros, four pair channels of 14.2 um,
+       the 8 um kept between bank 7 and the in-flight memories, whose pins
+       face it, and 40.1 um of slices need 238.7 um against a core of at most
+       234.7 um. Below about 14.2 um a pair channel leaves no 8.1 um row run
+       for a spare group, so a flop at the bottom of the row is about 86 um
+       from its nearest spare against a reach of about 24 um, and the spare
+       stage stops the flow.
+     - high
+     - The south band is budgeted on paper first, with every keep-out,
+       clearance, spare run and pin-facing gap, and the arrangement is
+       changed rather than squeezed (for example channels 0 and 1's memories
+       north of the bank row). It is judged at global placement and global
+       route.
+     - Planned, not run: the compact trial placement and global route
+       record, and spare reach on the compact layout.
+   * - C2. The derivative starts near 64% against the requirements' 50%
+     - Cells and macros take 23,283 um2, 63.8% of a 36,497 um2 core, and the
+       floorplan check, which accepts 49% to 52%, would fail the compact
+       outline in CI.
+     - rejected in part
+     - The derivative is another outline for another slot, beside the
+       requirements' outline, which keeps its 50% start and stays the
+       hand-off of record, so no target of the requirements is relaxed. The
+       check is changed instead: it holds each outline to its own figures,
+       the requirements' outline to 49% to 52% as before, and the documents
+       state that the derivative's outline is its own.
+     - Planned, not run: the floorplan check on both outlines in CI.
+   * - C3. No layout stage reads sign-off's constraint set, so a per-stage
+       comparison fails everywhere
+     - Sign-off names the ``func``, ``bist`` and ``shift`` SDCs, each with
+       the SRAM checks. The layout stages read one merged ``layout.sdc``,
+       which leaves the test inputs free so that placement buffers the scan
+       enable, and synthesis reads ``func.sdc`` only. Forcing the stages onto
+       ``func.sdc`` would take the shift paths out of placement and tree-stage
+       hold repair, the fault of signoff-29, and the build leaves the SRAM
+       checks file out of the stage checksums.
+     - high
+     - Synthesis and ``layout.sdc`` source ``sram_checks.sdc``, and
+       ``layout.sdc`` stays the layout's merged mode with its written reason.
+       Every stage's checksum covers the file. An own check compares the
+       shared constraint files (grade, clocks, ports, crossings, SRAM checks)
+       that each stage and each sign-off mode source, and must be seen to
+       fail once.
+     - Planned, not run: the constraint comparison check
+       (``scripts/check_constraints.py``, ``make check-constraints``) in CI,
+       and its failing input, a stage that leaves a shared file out.
+   * - C4. The east pins do not fit at 2.0's pitch
+     - 199 pins a channel at 0.21 um need 41.6 um, while a compact quarter is
+       about 38.9 um, and 796 pins need 167 um on a 157.7 um die.
+     - medium
+     - The compact east pins take 0.192 um (four M4 tracks, 38.0 um a
+       quarter), stated in *SCF integration notes*, section Compact
+       derivative.
+     - Planned, not run: the floorplan check's pin sides and spacing, and the
+       trial top round the compact abstract.
+   * - C5. The macros' setup check factor rests on 2.0's macro pin slews
+     - The derate step in CI reads the slews table written from 2.0's
+       layout, so it passes 1.73 whatever the 3.0 layouts' slews are, while
+       the flop's SS/TT setup ratio runs from 1.46 to 2.10 across its
+       tables.
+     - medium
+     - The slews are measured on each 3.0 layout, the factor is checked on
+       each, and the larger one is taken.
+     - Planned, not run: the derate script on each 3.0 layout's slews.
+
 Recorded results
 ================
 
