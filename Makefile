@@ -18,6 +18,18 @@ ifeq ($(CORE_PERIOD_PS),)
 $(error GRADE=$(GRADE) is not 1ghz or 900mhz)
 endif
 
+# Outline of the layout: the requirements' outline (full), which carries both grades, or the
+# compact derivative (compact) at 1 GHz. Both place the same synthesized netlist, each in a flow
+# folder of its own.
+OUTLINE ?= full
+export SCF_OUTLINE := $(OUTLINE)
+ifeq ($(filter $(OUTLINE),full compact),)
+$(error OUTLINE=$(OUTLINE) is not full or compact)
+endif
+ifeq ($(OUTLINE)-$(GRADE),compact-900mhz)
+$(error the compact outline has the 1 GHz grade only)
+endif
+
 include tools/tools.mk
 include flow.mk
 include eco.mk
@@ -34,8 +46,10 @@ help:
 	@echo "make model      protocol models (outside CI)"
 	@echo "make proof      proof of the age list invariant behind the surviving mutant"
 	@echo "make handoff    GDS, LEF, Liberty, netlist, SPEF and SDC views"
-	@echo "make signoff    every stage to GDS, the own back-end and hand-off checks, and the whole"
-	@echo "                sign-off of the layout at 1 GHz and at 900 MHz"
+	@echo "make signoff    both outlines to GDS, the own back-end and hand-off checks, and the whole"
+	@echo "                sign-off of the requirements' outline at 1 GHz and at 900 MHz and of the"
+	@echo "                compact derivative at 1 GHz"
+	@echo "OUTLINE=compact the compact derivative for any flow target (default OUTLINE=full)"
 	@echo "make eco        a metal ECO on the final layout, once eco/ holds a request"
 	@echo "make eco-bench  testbench, coverage and mutants on an ECO's patched copy"
 	@echo "make tags       release tags from releases.tsv, which a clone of main does not carry"
@@ -116,4 +130,10 @@ ci:
 # Hand-off views and the whole sign-off
 handoff: gds views
 
-signoff: gds views backend-checks handoff-checks signoff-run critical-paths
+# Both outlines, one after the other
+.PHONY: signoff-layout
+signoff:
+	$(MAKE) OUTLINE=full signoff-layout
+	$(MAKE) OUTLINE=compact signoff-layout
+
+signoff-layout: gds views backend-checks handoff-checks signoff-run critical-paths

@@ -1,6 +1,9 @@
 # Flow stages from synthesis to placement, with the project's own checks
 
-FLOW := $(BUILD)/flow
+SYNTH_DIR := $(BUILD)/flow
+FLOW_full := $(BUILD)/flow
+FLOW_compact := $(BUILD)/flow_compact
+FLOW := $(FLOW_$(OUTLINE))
 export FLOW_DIR := $(FLOW)
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -37,14 +40,30 @@ define run_stage
 	@$(LAYOUT) flow/$(1).tcl > $(FLOW)/$(1).log 2>&1 || { tail -40 $(FLOW)/$(1).log; exit 1; }
 endef
 
-# Synthesis
+# Synthesis, once for both outlines
 synth: $(FLOW)/synth.v
 
-$(FLOW)/synth.v: $(FLOW)/sums/synth.sha256
+$(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/sums/synth.sha256
 	@echo "flow: synthesis"
-	@rm -rf $@ $(FLOW)/stages
-	@$(call SYNTHESIZE,$(FLOW)) $(RTL_FILES) > $(FLOW)/synth.log 2>&1 || { tail -40 $(FLOW)/synth.log; exit 1; }
-	@grep -E '^(cells|registers|area|worst slack)' $(FLOW)/results.txt
+	@rm -rf $@ $(SYNTH_DIR)/stages
+	@$(call SYNTHESIZE,$(SYNTH_DIR)) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack)' $(SYNTH_DIR)/results.txt
+
+# The compact flow takes the netlist, its stage records and results as they are.
+ifneq ($(FLOW),$(SYNTH_DIR))
+$(SYNTH_DIR)/sums/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(INPUTS_$*); echo "grade $(CORE_PERIOD_PS) $(CORE_SETUP_MARGIN_PS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW)/synth.v: $(SYNTH_DIR)/synth.v
+	@echo "flow: netlist from $(SYNTH_DIR)"
+	@mkdir -p $(FLOW)
+	@rm -rf $(FLOW)/stages
+	@cp -r $(SYNTH_DIR)/stages $(FLOW)/stages
+	@cp $(SYNTH_DIR)/results.txt $(FLOW)/results.txt
+	@cp $(SYNTH_DIR)/synth.v $@
+endif
 
 # Floorplan, pins, power grid, scan flops, spare cells and two global placements around the
 # stitching
@@ -258,15 +277,21 @@ backend-checks: $(FLOW)/final.def $(FLOW)/final.v
 	  $(wildcard tb/models/*.v) > $(CHECKS)/reset_x.log 2>&1; status=$$?; \
 	  grep -E 'reset_x_tb|unknown in' $(CHECKS)/reset_x.log; exit $$status
 
-# The whole sign-off on the final layout, at 1 GHz and at 900 MHz (side by side with make -j 2)
-.PHONY: signoff-run-1ghz signoff-run-900mhz
-signoff-run: signoff-run-1ghz signoff-run-900mhz
+# The whole sign-off on the final layout: the requirements' outline at 1 GHz and at 900 MHz
+# (side by side with make -j 2), the compact derivative at 1 GHz
+SIGNOFF_CONFIGS_full := scf_1ghz scf
+SIGNOFF_CONFIGS_compact := scf_compact
+SIGNOFF_OUT_scf_1ghz := full
+SIGNOFF_OUT_scf := full_900mhz
+SIGNOFF_OUT_scf_compact := compact
+SIGNOFF_CONFIGS := $(SIGNOFF_CONFIGS_$(OUTLINE))
+SIGNOFF_FIRST := $(BUILD)/signoff/$(SIGNOFF_OUT_$(firstword $(SIGNOFF_CONFIGS)))
 
-signoff-run-1ghz: $(FLOW)/final.def $(FLOW)/final.gds
-	signoff run signoff/scf_1ghz.toml -D flow=$(FLOW) --out $(BUILD)/signoff/full -j 8
+.PHONY: $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
+signoff-run: $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
 
-signoff-run-900mhz: $(FLOW)/final.def $(FLOW)/final.gds
-	signoff run signoff/scf.toml -D flow=$(FLOW) --out $(BUILD)/signoff/full_900mhz -j 8
+$(addprefix signoff-run-,$(SIGNOFF_CONFIGS)): signoff-run-%: $(FLOW)/final.def $(FLOW)/final.gds
+	signoff run signoff/$*.toml -D flow=$(FLOW) --out $(BUILD)/signoff/$(SIGNOFF_OUT_$*) -j 8
 
 # Worst paths of the final layout by mode and by the specification's risk classes, against the
 # sign-off run's parasitics and slacks
@@ -274,7 +299,7 @@ signoff-run-900mhz: $(FLOW)/final.def $(FLOW)/final.gds
 critical-paths: $(FLOW)/final.def $(FLOW)/final.v
 	@mkdir -p $(CHECKS)
 	@echo "check: critical paths"
-	@THREADS=2 SIGNOFF_DIR=$(BUILD)/signoff/full openroad -no_init -no_splash -exit scripts/critical_paths.tcl \
+	@THREADS=2 SIGNOFF_DIR=$(SIGNOFF_FIRST) openroad -no_init -no_splash -exit scripts/critical_paths.tcl \
 	  > $(CHECKS)/critical_paths.log 2>&1; status=$$?; tail -1 $(CHECKS)/critical_paths.log; [ $$status -eq 0 ] || exit $$status
 	@echo "check: SRAM check derates against this layout's macro pin slews"
 	@python3 scripts/sram_derates.py --slews $(CHECKS)/critical_paths/func_slow/macro_pin_slews.tsv \
@@ -283,7 +308,7 @@ critical-paths: $(FLOW)/final.def $(FLOW)/final.v
 
 # Own estimate of the supply drop on the final layout, for the grid's design between sign-off
 # runs, with the instance powers of the last sign-off run and the specification's macro powers
-IR_POWERS ?= $(BUILD)/signoff/full/power/instances.tsv
+IR_POWERS ?= $(SIGNOFF_FIRST)/power/instances.tsv
 IR_MACRO_MW = $(shell python3 -c 'import tomllib; print(" ".join(f"{k}={v}" for k, v in tomllib.load(open("signoff/scf_1ghz.limits.toml", "rb"))["power"]["macro_mw"].items()))')
 
 .PHONY: ir-estimate
@@ -320,8 +345,10 @@ handoff-abstract: $(VIEWS)/scf.lef $(FLOW)/final.def
 	@echo "check: abstract"
 	@python3 scripts/check_abstract.py > $(HANDOFF_CHECKS)/abstract.log 2>&1; status=$$?; \
 	  cat $(HANDOFF_CHECKS)/abstract.log; exit $$status
+ifeq ($(OUTLINE),full)
 	@echo "check: abstract against release 1.2.1's outline, pins, bands and straps"
 	@python3 scripts/abstract_table.py check $(VIEWS)/scf.lef runs/abstract_v1.2.1.tsv
+endif
 
 # Trial top that routes to every pin of an abstract and across its bands, by default the
 # abstract of this build (TOP_ABSTRACT=FILE for another one)

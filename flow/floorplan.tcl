@@ -117,19 +117,53 @@ for {set bank 0} {$bank < 8} {incr bank} {
 set bank_row_end $x
 set bank_top [expr {$core_ly + $bank_height}]
 
-# Channel slices along the east edge, channel 0 southmost. The program queue faces the port
-# strip, and the in-flight memory sits back to back with it, facing the core.
-set slice_height [expr {$core_height / 4}]
-set queue_x [expr {$core_ux - $slice_port_strip - $slice_logic_channel - [width_of [dict get $program_queues 0]]}]
-for {set channel 0} {$channel < 4} {incr channel} {
-  set middle [expr {$core_ly + ($channel + 0.5) * $slice_height}]
+# Channel slices, channel 0 southmost. The program queue faces the port strip, and the
+# in-flight memory sits back to back with it, facing the core.
+set queue_width [width_of [dict get $program_queues 0]]
+set queue_x [expr {$core_ux - $slice_port_strip - $slice_logic_channel - $queue_width}]
+proc place_slice {channel queue_x middle} {
+  global program_queues inflight
   set queue [dict get $program_queues $channel]
   set memory [dict get $inflight $channel]
   place_on_grid $queue $queue_x [expr {$middle - [height_of $queue] / 2}] MY floor
   place_on_grid $memory [expr {[left_edge $queue] - [width_of $memory]}] [expr {$middle - [height_of $memory] / 2}] R0 floor
 }
-if {[left_edge [dict get $inflight 0]] - $bank_row_end < 2 * $macro_halo + 4.0} {
-  error [format "floorplan: the core is %.1f um wide, too narrow for the bank row and the channel slices" $core_width]
+if {$outline eq "full"} {
+  # Along the east edge, each slice in the middle of its channel's quarter
+  set slice_height [expr {$core_height / 4}]
+  for {set channel 0} {$channel < 4} {incr channel} {
+    place_slice $channel $queue_x [expr {$core_ly + ($channel + 0.5) * $slice_height}]
+  }
+  if {[left_edge [dict get $inflight 0]] - $bank_row_end < 2 * $macro_halo + 4.0} {
+    error [format "floorplan: the core is %.1f um wide, too narrow for the bank row and the channel slices" $core_width]
+  }
+} else {
+  # North of the bank row in two columns: channels 2 and 3 at the east edge beside their
+  # pins, channels 0 and 1 west of them, whose port logic takes the strip east of bank 7
+  # Each in-flight memory starts just west of an M7 band's end, so that its grid holds all four
+  # M5 pair places of the open part of the period; a memory across a band gets one, whose
+  # vias the grid can lose.
+  set m7_pitch [um [[[$db getTech] findLayer $reserved_layer] getPitchX]]
+  set period [expr {$reserved_period_tracks * $m7_pitch}]
+  set band [expr {$reserved_band_tracks * $m7_pitch}]
+  proc band_end_below {x} {
+    upvar period period band band
+    expr {floor(($x - $band) / $period) * $period + $band - 0.1}
+  }
+  set memory_width [width_of [dict get $inflight 0]]
+  set memory_height [height_of [dict get $inflight 0]]
+  set lower [expr {$bank_top + 2 * $macro_halo + 1.0 + $memory_height / 2}]
+  set upper [expr {$core_uy - 6.0 - $memory_height / 2}]
+  set queue_x [expr {[band_end_below [expr {$queue_x - $memory_width}]] + $memory_width}]
+  place_slice 2 $queue_x $lower
+  place_slice 3 $queue_x $upper
+  set west_queue_x [expr {[band_end_below [expr {[left_edge [dict get $inflight 2]] - $slice_column_gap \
+    - $queue_width - $memory_width}]] + $memory_width}]
+  place_slice 0 $west_queue_x $lower
+  place_slice 1 $west_queue_x $upper
+  if {$core_ux - $bank_row_end < 2 * $macro_halo + 20.0} {
+    error [format "floorplan: the core is %.1f um wide, too narrow for the bank row and the east port strip" $core_width]
+  }
 }
 
 # Age list north of the middle of the bank row, map queue in the north-west band
@@ -138,7 +172,7 @@ set age_x [expr {($core_lx + $bank_row_end) / 2 - [width_of $age_list] / 2}]
 set age_y [expr {$bank_top + 0.55 * ($core_uy - $bank_top) - [height_of $age_list] / 2}]
 place_on_grid $age_list $age_x $age_y R0
 set map_queue [lindex $map_queue 0]
-place_on_grid $map_queue [expr {$core_lx + $mapq_west_channel}] [expr {$core_uy - [height_of $map_queue] - 5.0}] R0
+place_on_grid $map_queue [expr {$core_lx + $mapq_west_channel}] [expr {$core_uy - [height_of $map_queue] - $mapq_north_gap}] R0
 
 # Macro legality
 set placed {}

@@ -15,7 +15,7 @@ def fail(message):
 
 
 flow_dir = os.environ.get("FLOW_DIR", "build/flow")
-def_path = os.path.join(flow_dir, "final.def")
+def_path = os.environ.get("PICTURE_DEF", os.path.join(flow_dir, "final.def"))
 image_path = os.environ.get("PICTURE_PNG", os.path.join(flow_dir, "layout.png"))
 if "FLOW_HOME" not in os.environ:
     fail("FLOW_HOME is not set, so the kit's LEF files cannot be found")

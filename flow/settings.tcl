@@ -23,13 +23,18 @@ proc kit_liberty {code} {
 # Build folder
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 
+# Outline, from SCF_OUTLINE: the requirements' (full) or the compact derivative's
+set outline full
+if {[info exists ::env(SCF_OUTLINE)]} {
+  set outline $::env(SCF_OUTLINE)
+}
+
 # Floorplan
-# The outline was fixed at RTL freeze from the synthesized area of that netlist (50% starting
-# utilization at 1.5:1), so that later netlists are placed in the same core.
-set core_width 261.846
-set core_height 174.69
+# The requirements' outline was fixed at RTL freeze from the synthesized area of that netlist
+# (50% starting utilization at 1.5:1), so that later netlists are placed in the same core. The
+# compact outline is the largest core on the site and row grid whose die stays within
+# 37,350 um2 at 1.5:1 (576 rows, 4,346 sites); its starting utilization is its own figure.
 set core_margin 1.08
-set target_utilization 0.50
 set aspect_ratio 1.5
 set macro_halo 2.0
 set bank_channel 18.0
@@ -37,6 +42,28 @@ set slice_logic_channel 10.0
 set slice_port_strip 5.0
 set mapq_west_channel 20.0
 set tap_distance 25
+switch -- $outline {
+  full {
+    set core_width 261.846
+    set core_height 174.69
+    set start_utilization {0.49 0.52}
+    set mapq_north_gap 5.0
+  }
+  compact {
+    set core_width 234.684
+    set core_height 155.52
+    set start_utilization {0.62 0.66}
+    # Channels 0 and 1 keep their memories north of the bank row, west of channels 2 and 3,
+    # with this gap between the two columns' facing pin edges.
+    set slice_column_gap 10.0
+    # The map queue stands against the north edge, since a row strip above it would lie
+    # between two M8 straps and leave its M5 pieces cut off from the grid.
+    set mapq_north_gap 0.3
+  }
+  default {
+    error "settings: SCF_OUTLINE '$outline' is not full or compact"
+  }
+}
 
 # Routing layers
 set signal_layers M2-M7
@@ -52,6 +79,11 @@ set reserved_band_tracks 64
 set pin_hor_layer M4
 set pin_ver_layer M5
 set pin_table runs/abstract_v1.2.1.tsv
+# The compact outline takes the table's sides and order. West pins keep their places, north
+# pins scale with the die width at two tracks or more apart, and each channel's east pins sit
+# four M4 tracks apart in the middle of its quarter.
+set compact_east_pitch 0.192
+set compact_north_spacing 0.096
 
 # Power grid
 set rail_width 0.018

@@ -76,8 +76,12 @@ if {![string is double -strict $start]} {
   puts "check_floorplan: $start_file holds no utilization"
   exit 1
 }
-result "start utilization" [expr {$start >= $target_utilization - 0.01 && $start <= $target_utilization + 0.02}] \
-  [format "%.1f%% of the core (target %.0f%%)" [expr {100 * $start}] [expr {100 * $target_utilization}]]
+# Each outline has its own range: the requirements' 50% start, and the compact derivative's own
+# figure.
+lassign $start_utilization start_low start_high
+result "start utilization" [expr {$start >= $start_low && $start <= $start_high}] \
+  [format "%.1f%% of the core (%s outline, %.0f%% to %.0f%%)" [expr {100 * $start}] $outline \
+    [expr {100 * $start_low}] [expr {100 * $start_high}]]
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 result "placed utilization" [expr {$utilization <= $start + 0.04}] \
   [format "%.1f%% of the core" [expr {100 * $utilization}]]
@@ -114,6 +118,9 @@ if {!$found} {
   exit 1
 }
 
+proc left_edge_of {inst} {
+  um [[$inst getBBox] xMin]
+}
 proc box {inst} {
   set b [$inst getBBox]
   list [um [$b xMin]] [um [$b yMin]] [um [$b xMax]] [um [$b yMax]]
@@ -141,7 +148,9 @@ for {set bank 0} {$bank < 8} {incr bank} {
     }
   }
 }
+lassign [box [dict get $banks 7]] x1 y1 bank_row_end bank_top
 set previous_top 0
+set columns {}
 for {set channel 0} {$channel < 4} {incr channel} {
   set queue [dict get $queues $channel]
   set memory [dict get $inflight $channel]
@@ -149,13 +158,46 @@ for {set channel 0} {$channel < 4} {incr channel} {
     lappend wrong "channel $channel slice is [$queue getOrient]/[$memory getOrient]"
   }
   lassign [box $queue] x1 y1 x2 y2
-  if {abs($core_ux - $x2 - $slice_port_strip - $slice_logic_channel) > 0.5} {
-    lappend wrong "channel $channel program queue is not against the east strip"
+  lassign [box $memory] u1 v1 u2 v2
+  if {$x1 - $u2 < -0.001 || $x1 - $u2 > 0.055} {
+    lappend wrong "channel $channel in-flight memory is not back to back with its program queue"
   }
-  if {$y1 < $previous_top} {
-    lappend wrong "channel $channel slice is not north of channel [expr {$channel - 1}]"
+  if {$outline eq "full"} {
+    if {abs($core_ux - $x2 - $slice_port_strip - $slice_logic_channel) > 0.5} {
+      lappend wrong "channel $channel program queue is not against the east strip"
+    }
+    if {$y1 < $previous_top} {
+      lappend wrong "channel $channel slice is not north of channel [expr {$channel - 1}]"
+    }
+    set previous_top $y2
+  } else {
+    # Two columns north of the bank row: channels 2 and 3 east, 0 and 1 west of them, each
+    # channel above the one before it in its column
+    set column [expr {$channel < 2 ? "west" : "east"}]
+    dict set columns $channel [list $x1 $y1 $x2 $y2]
+    if {$v1 < $bank_top + 2 * $macro_halo - 0.01} {
+      lappend wrong "channel $channel slice is not north of the bank row"
+    }
+    if {$column eq "east" && $core_ux - $x2 < $slice_port_strip + $slice_logic_channel - 0.5} {
+      lappend wrong "channel $channel program queue leaves no east strip"
+    }
   }
-  set previous_top $y2
+}
+if {$outline eq "compact"} {
+  foreach {low high} {0 1 2 3} {
+    if {[lindex [dict get $columns $high] 1] < [lindex [dict get $columns $low] 3]} {
+      lappend wrong "channel $high slice is not north of channel $low"
+    }
+  }
+  foreach {west east} {0 2 1 3} {
+    set gap [expr {[left_edge_of [dict get $inflight $east]] - [lindex [dict get $columns $west] 2]}]
+    if {$gap < $slice_column_gap - 0.01} {
+      lappend wrong [format "channel %d program queue is %.2f um from the pins of channel %d's in-flight memory" $west $gap $east]
+    }
+  }
+  if {$core_ux - $bank_row_end < 2 * $macro_halo + 20.0} {
+    lappend wrong [format "the strip east of bank 7 is %.2f um wide" [expr {$core_ux - $bank_row_end}]]
+  }
 }
 lassign [box [dict get $banks 7]] x1 y1 bank_row_end bank_top
 lassign [box [dict get $others age]] x1 y1 x2 y2
@@ -167,7 +209,7 @@ if {[[dict get $others mapq] getOrient] ne "R0" || $x2 > $core_lx + $core_width 
   lappend wrong "map queue is not in the north-west band"
 }
 result "macro placement" [expr {![llength $wrong]}] \
-  [expr {[llength $wrong] ? [join $wrong "; "] : "banks MY/R0 in facing pairs on the south edge, slices east, channel 0 south"}]
+  [expr {[llength $wrong] ? [join $wrong "; "] : "banks MY/R0 in facing pairs on the south edge, [expr {$outline eq "full" ? "slices east, channel 0 south" : "slices in two columns north-east, channel 0 south-west"}]"}]
 
 # Keep-outs: no cell within the halo of a macro
 set intruders 0
@@ -227,8 +269,27 @@ for {set channel 1} {$channel < 4} {incr channel} {
     lappend misplaced "channel $channel pins reach below channel [expr {$channel - 1}]"
   }
 }
+# Each channel's east pins stay in their quarter of the edge, at least two tracks apart
+set track_step [lindex [[$block findTrackGrid [$tech findLayer $pin_hor_layer]] getGridPatternY 0] 2]
+set quarter [expr {[um [expr {[$die yMax] - [$die yMin]}]] / 4}]
+set closest ""
+for {set channel 0} {$channel < 4} {incr channel} {
+  set spans [lsort -real [dict get $channel_spans $channel]]
+  if {[lindex $spans 0] < $channel * $quarter || [lindex $spans end] > ($channel + 1) * $quarter} {
+    lappend misplaced [format "channel %d pins run from %.3f to %.3f um, outside their quarter" $channel \
+      [lindex $spans 0] [lindex $spans end]]
+  }
+  foreach low [lrange $spans 0 end-1] high [lrange $spans 1 end] {
+    if {$closest eq "" || $high - $low < $closest} {
+      set closest [expr {$high - $low}]
+    }
+  }
+}
+if {$closest < 2 * [um $track_step] - 0.001} {
+  lappend misplaced [format "east pins %.3f um apart, under two %s tracks" $closest $pin_hor_layer]
+}
 result "pin sides" [expr {![llength $misplaced]}] \
-  [expr {[llength $misplaced] ? [join [lrange $misplaced 0 4] "; "] : "host/inv/map west, ch0-ch3 east from the south, ring, test and clocks north"}]
+  [expr {[llength $misplaced] ? [join [lrange $misplaced 0 4] "; "] : [format "host/inv/map west, ch0-ch3 east from the south in their quarters at least %.3f um apart, ring, test and clocks north" $closest]}]
 
 # Scan chains, traced from each scan input to its scan output
 proc driver_of {net} {
@@ -502,7 +563,7 @@ if {$in_bands} {
   lappend uneven "$in_bands of $m7_shapes supply shapes on $reserved_layer lie in a band"
 }
 set share [expr {$tracks ? double($covered) / $tracks : 0}]
-result "M7 reservation" [expr {$tracks && abs($share - 1.0 / 3) < 0.02 && [llength $bands] > 1 && ![llength $uneven]}] \
+result "M7 reservation" [expr {$tracks && $share >= 1.0 / 3 && $share < 1.0 / 3 + 0.02 && [llength $bands] > 1 && ![llength $uneven]}] \
   [format "%d of %d tracks (%.1f%%) in %d bands, %d supply shapes on %s outside them%s" $covered $tracks \
     [expr {100 * $share}] [llength $bands] [expr {$m7_shapes - $in_bands}] $reserved_layer \
     [expr {[llength $uneven] ? ": [lindex $uneven 0]" : ""}]]
