@@ -50,6 +50,10 @@ set_keep_registers
 read_rtl -top scf -language 1364-2005 {*}$rtl_files
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
+# The macros' check derates of sign-off. Synthesis times setup alone, so only their late
+# factor counts here.
+read_sdc constraints/sram_checks.sdc
+
 # Synthesis aims 5% past the layout's late derate, which leaves room for the placed wires and
 # the scan flops for about 1% of area.
 set_timing_derate -late 1.10 -cell_delay
