@@ -7,8 +7,8 @@ FLOW := $(FLOW_$(OUTLINE))
 export FLOW_DIR := $(FLOW)
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-# The SRAM check derates are read by sign-off and the views only (constraints/sram_checks.sdc).
-CONSTRAINTS := $(filter-out constraints/sram_checks.sdc,$(sort $(wildcard constraints/*.sdc)))
+# Every constraint file, the SRAM checks included, since synthesis and layout.sdc read them too
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 STAGE_SCRIPTS := flow/open.tcl flow/settings.tcl tools/stage_checks.tcl
 
 .PHONY: synth floorplan place equivalence early check-floorplan check-slvt FORCE
@@ -363,3 +363,9 @@ handoff-top: $(TOP_ABSTRACT)
 	  if [ -f $(HANDOFF_CHECKS)/top/results.txt ]; then cat $(HANDOFF_CHECKS)/top/results.txt; \
 	  else tail -20 $(HANDOFF_CHECKS)/top/top.log; status=1; fi; \
 	  grep -qx 'trial top: 0 failed' $(HANDOFF_CHECKS)/top/results.txt 2>/dev/null || status=1; exit $$status
+
+# Constraints in the placement stages' checksums
+# These stages read layout.sdc, and their lists above name only the previous database, which
+# need not change when the constraints do.
+$(foreach stage,pins power scan_swap place spares scan_stitch placed,$(eval INPUTS_$(stage) += $(CONSTRAINTS)))
+

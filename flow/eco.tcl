@@ -13,7 +13,10 @@ set input [dict get {layout routed shift eco_layout} $mode]
 set output [dict get {layout eco_layout shift eco} $mode]
 read_db $flow_dir/$input.odb
 set ::clock_tree_built 1
+# The SRAM checks follow each mode's SDC as at sign-off. Layout mode reads them a second time,
+# which changes nothing.
 read_sdc constraints/$mode.sdc
+read_sdc constraints/sram_checks.sdc
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells

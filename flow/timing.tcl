@@ -3,6 +3,7 @@ source flow/open.tcl
 read_db $flow_dir/placed.odb
 set mode $::env(SCF_MODE)
 read_sdc constraints/$mode.sdc
+read_sdc constraints/sram_checks.sdc
 
 # The clock nets are still single nets of thousands of pins, so their edges are taken as the
 # tree will give them, or every pulse width check fails.

@@ -35,6 +35,7 @@ foreach master $sram_masters {
 read_def $def
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+read_sdc constraints/sram_checks.sdc
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
