@@ -369,3 +369,34 @@ handoff-top: $(TOP_ABSTRACT)
 # need not change when the constraints do.
 $(foreach stage,pins power scan_swap place spares scan_stitch placed,$(eval INPUTS_$(stage) += $(CONSTRAINTS)))
 
+# Constraint files of every stage and every sign-off mode, and the check on its bad inputs
+# (tests/cases/constraints/expected.tsv), each of which must fail for its own cause alone
+.PHONY: check-constraints check-constraints-bad
+
+check-constraints:
+	@mkdir -p $(BUILD)
+	@python3 scripts/check_constraints.py > $(BUILD)/check_constraints.txt 2>&1; status=$$?; \
+	  grep '^check_constraints' $(BUILD)/check_constraints.txt; exit $$status
+
+CONSTRAINTS_BAD := tests/cases/constraints/expected.tsv
+
+check-constraints-bad:
+	@test -s $(CONSTRAINTS_BAD) || { echo "check-constraints-bad: $(CONSTRAINTS_BAD) is missing"; exit 1; }
+	@status=0; cases=0; \
+	while IFS=$$'\t' read -r stage cause; do \
+	  case "$$stage" in '#'*|stage|'') continue;; esac; \
+	  cases=$$((cases + 1)); \
+	  output=$$(python3 scripts/check_constraints.py --stage $$stage 2>&1); code=$$?; \
+	  failures=$$(grep '^check_constraints: FAIL: ' <<< "$$output"); \
+	  if [ $$code -ne 1 ]; then \
+	    echo "check-constraints-bad: $$stage ended with $$code, not 1"; status=1; \
+	  elif ! grep -qF -- "$$stage: $$cause" <<< "$$failures"; then \
+	    echo "check-constraints-bad: $$stage did not fail for '$$cause'"; status=1; \
+	  elif grep -vF -- "$$stage: " <<< "$$failures" | grep -q .; then \
+	    echo "check-constraints-bad: $$stage also failed elsewhere:"; grep -vF -- "$$stage: " <<< "$$failures"; status=1; \
+	  else \
+	    echo "check-constraints-bad: $$stage fails for '$$cause'"; \
+	  fi; \
+	done < $(CONSTRAINTS_BAD); \
+	[ $$cases -gt 0 ] || { echo "check-constraints-bad: no case in $(CONSTRAINTS_BAD)"; status=1; }; \
+	exit $$status

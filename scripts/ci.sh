@@ -15,6 +15,8 @@ steps=(
   "SLVT share:make -s check-slvt"
   "SRAM corner derates from the kit:python3 scripts/sram_derates.py constraints/clocks.sdc constraints/sram_checks.sdc"
   "design files of both grades:python3 scripts/check_design_files.py design.json design_900mhz.json"
+  "constraint files of every stage and mode:make -s check-constraints"
+  "constraint check on its bad inputs:make -s check-constraints-bad"
 )
 
 passed=0
