@@ -11,13 +11,14 @@ The macros' setup check at the slow corner takes the flop's SS/TT setup ratio at
 points that bracket the slews measured at the macro pins (rising clock slew, both data edges,
 tied pins left out), over both constraint edges and every condition of the D pin, where the
 flop's typical setup is at least 10 ps, rounded up to 0.01 and never below the clock-to-output
-derate. Below 10 ps the flop's setup is a small difference of its data and clock paths, and its
+derate. Each layout has its own table of slews, and the factor is the largest that the tables
+give. Below 10 ps the flop's setup is a small difference of its data and clock paths, and its
 ratio (negative where the table crosses zero) says nothing about a 50 ps check. The hold check
 at the fast corner keeps 10%, since the flop's hold changes sign across its tables.
 
 The script prints the numbers and, given the SDCs, checks that they set them.
 
-    sram_derates.py [--slews TABLE] [constraints/clocks.sdc [constraints/sram_checks.sdc]]
+    sram_derates.py [--slews TABLE]... [constraints/clocks.sdc [constraints/sram_checks.sdc]]
 """
 
 import argparse
@@ -203,7 +204,8 @@ def check(path, expected):
 
 def main():
     parser = argparse.ArgumentParser(description="SRAM corner derates from the kit's flop")
-    parser.add_argument("--slews", default=SLEWS, help="slews at the macro pins (scripts/critical_paths.tcl)")
+    parser.add_argument("--slews", action="append", help="slews at the macro pins of one layout "
+                        f"(scripts/critical_paths.tcl), once for each layout; {SLEWS} without it")
     parser.add_argument("sdc", nargs="*", help="constraints/clocks.sdc, then constraints/sram_checks.sdc")
     arguments = parser.parse_args()
     if len(arguments.sdc) > 2:
@@ -220,14 +222,26 @@ def main():
     print(f"sram_derates: slow late {late_round:.2f} (SS/TT {late:.3f}), fast early {early_round:.2f} "
           f"(FF/TT {early:.3f})")
 
-    ratio = setup_check_ratio(arguments.slews)
-    setup_check = max(late_round, math.ceil(ratio * 100 - 1e-9) / 100)
-    print(f"sram_derates: slow setup check {setup_check:.2f} (setup SS/TT {ratio:.3f}, clock-to-output "
-          f"{late_round:.2f}), fast hold check {HOLD_CHECK_FAST:.2f}")
+    tables = arguments.slews or [SLEWS]
+    if len(set(tables)) != len(tables):
+        parser.error("a slews table is given twice")
+    factors = {}
+    for table in tables:
+        ratio = setup_check_ratio(table)
+        factors[table] = max(late_round, math.ceil(ratio * 100 - 1e-9) / 100)
+        print(f"sram_derates: {table} gives a slow setup check of {factors[table]:.2f} (setup SS/TT "
+              f"{ratio:.3f}, clock-to-output {late_round:.2f})")
+    setup_check = max(factors.values())
+    print(f"sram_derates: slow setup check {setup_check:.2f}, the largest that the slews tables give, "
+          f"fast hold check {HOLD_CHECK_FAST:.2f}")
 
     if len(arguments.sdc) > 0:
         check(arguments.sdc[0], {"sram_late_slow": late_round, "sram_early_fast": early_round})
     if len(arguments.sdc) > 1:
+        committed = read_setting(arguments.sdc[1], "sram_setup_check_slow")
+        for table, factor in factors.items():
+            verdict = "covers" if committed >= factor - 1e-9 else "is below"
+            print(f"sram_derates: the committed {committed:.2f} {verdict} the {factor:.2f} of {table}")
         check(arguments.sdc[1], {"sram_setup_check_slow": setup_check, "sram_hold_check_fast": HOLD_CHECK_FAST})
 
 
