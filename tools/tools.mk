@@ -1,6 +1,7 @@
 # Command lines of the synthesis, layout, equivalence and simulation tools
 
-THREADS ?= 4
+# Threads, pinned: synthesis and the layout stages repeat exactly only at the same count.
+THREADS ?= 8
 export FLOW_HOME ?= /opt/orfs/flow
 
 SLOW_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
