@@ -135,5 +135,11 @@ handoff: gds views
 signoff:
 	$(MAKE) OUTLINE=full signoff-layout
 	$(MAKE) OUTLINE=compact signoff-layout
+	$(MAKE) check-derates
 
-signoff-layout: gds views backend-checks handoff-checks signoff-run critical-paths
+# One outline: its layout, views and own checks, then its sign-off runs (side by side with
+# make -j 2), then its critical paths against the first run
+signoff-layout:
+	$(MAKE) gds views backend-checks handoff-checks
+	$(MAKE) signoff-run
+	$(MAKE) critical-paths

@@ -129,8 +129,12 @@ equivalence: $(FLOW)/placed.v $(FLOW)/synth.v
 	  tail -5 $(EQUIVALENCE_DIR)/run.log; exit $$status
 
 # Early sign-off on the placed layout
+EARLY_CONFIG_full := scf_$(GRADE)
+EARLY_CONFIG_compact := scf_compact
+
 early: $(FLOW)/placed.def
-	signoff run signoff/scf_$(GRADE).toml -D flow=$(FLOW) --early $(FLOW)/placed.def
+	signoff run signoff/$(EARLY_CONFIG_$(OUTLINE)).toml -D flow=$(FLOW) --early $(FLOW)/placed.def \
+	  --out $(BUILD)/signoff/early_$(OUTLINE)
 
 # The project's own checks on the placed layout
 check-floorplan: $(FLOW)/placed.def
@@ -301,10 +305,17 @@ critical-paths: $(FLOW)/final.def $(FLOW)/final.v
 	@echo "check: critical paths"
 	@THREADS=2 SIGNOFF_DIR=$(SIGNOFF_FIRST) openroad -no_init -no_splash -exit scripts/critical_paths.tcl \
 	  > $(CHECKS)/critical_paths.log 2>&1; status=$$?; tail -1 $(CHECKS)/critical_paths.log; [ $$status -eq 0 ] || exit $$status
-	@echo "check: SRAM check derates against this layout's macro pin slews"
-	@python3 scripts/sram_derates.py --slews $(CHECKS)/critical_paths/func_slow/macro_pin_slews.tsv \
-	  constraints/clocks.sdc constraints/sram_checks.sdc > $(CHECKS)/sram_derates.log 2>&1; status=$$?; \
-	  grep -E '^(slews|sram_derates)' $(CHECKS)/sram_derates.log; exit $$status
+
+# SRAM check derates against the macro pin slews of both outlines' layouts, the larger factor
+# taken (after critical-paths on each)
+SLEWS_TABLES := $(foreach outline,full compact,$(FLOW_$(outline))/checks/critical_paths/func_slow/macro_pin_slews.tsv)
+
+.PHONY: check-derates
+check-derates:
+	@echo "check: SRAM check derates against the macro pin slews of both layouts"
+	@python3 scripts/sram_derates.py $(addprefix --slews ,$(SLEWS_TABLES)) constraints/clocks.sdc \
+	  constraints/sram_checks.sdc > $(BUILD)/sram_derates.log 2>&1; status=$$?; \
+	  grep -E '^(slews|sram_derates)' $(BUILD)/sram_derates.log; exit $$status
 
 # Own estimate of the supply drop on the final layout, for the grid's design between sign-off
 # runs, with the instance powers of the last sign-off run and the specification's macro powers
