@@ -1318,6 +1318,83 @@ the drop, and their grid is the densest. The
 sign-off run signoff-4 reads 1.16% on VDD and 1.08% on VSS, worst at the map
 queue (``runs/power_grid.rst``).
 
+Compact floorplan
+-----------------
+
+The compact derivative places the same netlist in a die a fifth smaller, for a smaller slot
+in the top. It is signed off at 1 GHz beside the requirements' outline, which stays the
+hand-off of record and keeps its 50% start. The derivative's starting utilization is its own
+figure, and the floorplan check holds it to 62% to 66%.
+
+The largest core on the site and row grid whose die stays within 37,350 um2 at 1.5:1 is
+234.684 x 155.52 um (4,346 sites and 576 rows). With the 1.08 um margin the die is
+236.844 x 157.68 um, 37,345.6 um2. The 9,085 um2 of cells and the 14,179 um2 of macros take
+63.7% of the core at the start.
+
+2.0's arrangement does not fit this core. Its bank row is 205.8 um long, the floorplan
+keeps at least 8 um between bank 7 and the in-flight memories, whose pins face that gap, and
+the channel slices are 40.1 um wide, 253.9 um in all against 234.7. Narrower pair channels
+do not help. A pair channel of width *w* leaves *w* - 6 um of row run between the two 2 um
+keep-outs and the 1 um spare clearances on either side, and a spare group needs 8.1 um, so a
+channel under 14.1 um strands the bank flops at the bottom of the row far from any spare.
+The south band is therefore budgeted as follows.
+
+==========================  ==========  ================================================
+Item                        Width (um)  Reason
+==========================  ==========  ================================================
+8 banks                     133.76      16.72 um each, flush with the south edge
+4 pair channels             72.0        18 um, 12 um of row run for a spare group
+bank row                    205.83      ends at x = 206.91 after rounding to the sites
+keep-out east of bank 7     2.0         bank 7's east edge has no pins
+east strip                  26.9        channels 0 and 1 port logic, 84 um tall
+total                       234.7       the core width
+==========================  ==========  ================================================
+
+The four channel slices stand north of the bank row, in two columns. The data flow sets
+the order. Channels 2 and 3 have their pins in the northern half of the east edge, so their
+slices stand at the east edge as in 2.0, each program queue facing east. Channels 0 and 1
+have their pins beside the bank row, where no slice fits, so their port logic takes the east
+strip beside the pins and their memories stand west of channels 2 and 3. Each column keeps
+the 2.0 slice, the in-flight memory back to back with the program queue, 25.08 um wide.
+
+==========================  ==========  ================================================
+Item (east to west)         Width (um)  Reason
+==========================  ==========  ================================================
+logic and port strip        22.4        at least 15 um as in 2.0, more where the
+                                        in-flight memory is moved to the band grid
+column of channels 2 and 3  25.08       queue and in-flight memory
+pin-facing gap              11.8        at least 10 um between the pins of channel 0
+                                        and 1's queues and channel 2 and 3's in-flight
+                                        memories
+column of channels 0 and 1  25.08       queue and in-flight memory
+north-west band             150.3       gather extractor, age list, bitmap front end,
+                                        allocator, fold scheduler, registers, ring node,
+                                        map queue and BIST controller
+==========================  ==========  ================================================
+
+Each in-flight memory starts 0.1 um west of the end of an M7 band. An 8.36 um memory
+across a band holds one M5 strap pair of its macro grid, and the grid lost the only VDD vias
+of such a memory in the first trial. Placed after a band, it covers the whole open part of
+the period and holds all four pairs. The lower slices start 5 um above the bank row (two
+keep-outs and a row of clearance), and the upper slices end 6 um below the north edge,
+which leaves room for the cells under the north pins. Between the two slices of a column
+only the keep-outs remain at the in-flight memories, and 11.1 um at the queues.
+
+The age list stays over the middle of the bank row at 55% of the band's height. The map
+queue stands against the north edge, 20 um from the west edge, because a strip of rows
+above it would lie between two M8 straps and cut its M5 straps off from the grid. The
+narrower die shortens the gather extractor's 128 converging group bits and the recheck OR
+across the bank row, and makes the channel 0 and 1 port paths longer, from the east strip up
+to their memories.
+
+Pins keep the requirements' sides and order. West pins keep their places (y = 87.18 to
+148.33 um). Each channel's 199 east pins are 0.192 um apart, four M4 tracks, in 38.0 um at
+the middle of its 39.42 um quarter of the edge. North pins keep their order at x scaled by
+236.844 / 264.006, at least two M5 tracks apart, with ``clk`` at the middle of the edge.
+The die is 19.27 band periods wide, so 19 whole M7 bands and a 3.33 um band cut at the east
+edge hold 1,269 of 3,701 tracks (34.3%). The supply grid is the same design as on the
+requirements' outline.
+
 Cell budget
 ===========
 
