@@ -144,7 +144,7 @@ check-slvt: $(FLOW)/placed.def
 	python3 scripts/slvt_share.py $(FLOW)/placed.def
 
 # Clock tree, routing, ECO and the final layout, with the slow and fast corners loaded
-CORNER_SCRIPTS := flow/corners.tcl flow/settings.tcl
+CORNER_SCRIPTS := flow/corners.tcl flow/settings.tcl tools/net_routing.tcl
 
 INPUTS_cts := flow/cts.tcl $(CORNER_SCRIPTS) $(CONSTRAINTS) $(FLOW)/placed.odb
 INPUTS_groute := flow/groute.tcl $(CORNER_SCRIPTS) $(CONSTRAINTS) $(FLOW)/cts.odb

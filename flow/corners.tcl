@@ -1,6 +1,7 @@
 # Libraries at the slow and fast corners, read by the stages from the clock tree on
 source flow/settings.tcl
 source tools/stage_checks.tcl
+source tools/net_routing.tcl
 
 define_corners slow fast
 foreach {corner code} {slow SS fast FF} {
@@ -115,6 +116,21 @@ proc input_iterm {inst} {
     }
   }
   return NULL
+}
+
+# Nets from the clock entry buffers to the trees' roots
+proc clock_entry_nets {} {
+  global clock_entry_ports clock_entry_buffer
+  set nets {}
+  foreach port $clock_entry_ports {
+    set loads [[[[ord::get_db_block] findBTerm $port] getNet] getITerms]
+    set buffer [[lindex $loads 0] getInst]
+    if {[llength $loads] != 1 || [[$buffer getMaster] getName] ne $clock_entry_buffer} {
+      error "the $port pin drives no clock entry buffer alone"
+    }
+    lappend nets [[output_iterm $buffer] getNet]
+  }
+  return $nets
 }
 
 # Bank clock pins against the flops

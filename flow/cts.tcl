@@ -136,6 +136,38 @@ puts "cts: [dict size $macro_gates] macro clock gates off the clock net"
 clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root_buffer \
   -max_skew $tree_max_skew -max_slew $tree_max_slew
 
+# Clock entry buffers between each clock pin and its tree's root
+# The buffer goes in the top row, centred under the pin, and is fixed there once it is legal.
+# The repairs would take it out again as a buffer that adds delay, so it is kept.
+create_ndr -name $clock_entry_rule -width $clock_entry_width -spacing $clock_entry_spacing
+set top_row_y 0
+foreach row [$block getRows] {
+  set top_row_y [expr {max($top_row_y, [lindex [$row getOrigin] 1])}]
+}
+set entry_master [[ord::get_db] findMaster $clock_entry_buffer]
+set entry_buffers {}
+foreach port $clock_entry_ports {
+  set bterm [$block findBTerm $port]
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] != 1} {
+    error "cts: the $port port net has [llength $loads] loads, not the tree's root alone"
+  }
+  set root [[lindex $loads 0] getInst]
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax] - [$entry_master getWidth]) / 2}]
+  set buffer [insert_buffer -buffer_cell $clock_entry_buffer -net [$bterm getNet] \
+    -location [list [um $x] [um $top_row_y]] -buffer_name ${port}_entry -net_name ${port}_entry]
+  # The buffer and its net must not share a name, or the open timer of the hand-off check
+  # loses the net's extracted wire and reads the core clock 11 ps early.
+  $buffer rename ${port}_entry_buffer
+  $buffer setDoNotTouch 1
+  set entry_net [[output_iterm $buffer] getNet]
+  $entry_net rename ${port}_entry
+  assign_ndr -ndr $clock_entry_rule -net [$entry_net getName]
+  lappend entry_buffers $buffer
+  puts "cts: [$buffer getName] at the $port pin drives [$root getName]"
+}
+
 # Leaf buffers of the clk tree: repeaters that drive flop clock pins
 # The search stops at clock gates, because a macro hung on a gated branch would lose its
 # clock whenever the gate is shut.
@@ -200,6 +232,11 @@ dict for {gate iterm} $macro_gates {
 }
 global_connect
 detailed_placement
+foreach buffer $entry_buffers {
+  $buffer setPlacementStatus FIRM
+  lassign [$buffer getLocation] x y
+  puts [format "cts: %s placed at %.3f %.3f um" [$buffer getName] [um $x] [um $y]]
+}
 
 # Port buffers stay through the repairs, which take out a buffer that does not pay for itself
 # in delay, and every port that switches needs one (host_valid lost its own).

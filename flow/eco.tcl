@@ -21,6 +21,7 @@ set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
+keep_net_layers $clock_entry_layers [clock_entry_nets]
 set_global_routing_layer_adjustment $lower_routing_layers $lower_routing_adjustment
 set_global_routing_layer_adjustment $upper_routing_layers $upper_routing_adjustment
 set block [ord::get_db_block]

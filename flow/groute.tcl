@@ -14,6 +14,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
+keep_net_layers $clock_entry_layers [clock_entry_nets]
 set_global_routing_layer_adjustment $lower_routing_layers $lower_routing_adjustment
 set_global_routing_layer_adjustment $upper_routing_layers $upper_routing_adjustment
 global_route -congestion_report_file $flow_dir/congestion.rpt -verbose

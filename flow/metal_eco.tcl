@@ -10,6 +10,7 @@ read_sdc constraints/layout.sdc
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
+keep_net_layers $clock_entry_layers [clock_entry_nets]
 set_global_routing_layer_adjustment $lower_routing_layers $lower_routing_adjustment
 set_global_routing_layer_adjustment $upper_routing_layers $upper_routing_adjustment
 source $eco_dir/patch.tcl

@@ -12,6 +12,7 @@ set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
+keep_net_layers $clock_entry_layers [clock_entry_nets]
 
 detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
   -droute_time_limit $route_time_limit -output_drc $flow_dir/route_drc.rpt -verbose 1

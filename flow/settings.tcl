@@ -166,6 +166,20 @@ set tree_max_skew 20
 set tree_max_slew 45
 set macro_clock_pins {clk rclk wclk}
 
+# Clock entry
+# Each clock port drives a buffer in the top row under its pin, and that buffer drives the
+# tree's root. The port net is then a few um long, so a top that times the block by its model
+# sees the buffer's pin and not the 95 um run from the north edge to the root near the middle
+# of the die. The run from the buffer to the root takes wide wire on M5 to M7. The kit allows
+# only the widths of each layer's width table there (M5 0.12 um, M6 and M7 0.16 um), with
+# 0.072 um to the next wire, and the router writes twice the least width as taper.
+set clock_entry_ports {clk ring_clk}
+set clock_entry_buffer BUFx16f_ASAP7_75t_L
+set clock_entry_rule clock_entry
+set clock_entry_width {M1:M4 *1 M5 0.12 M6:M7 0.16 M8:Pad *1}
+set clock_entry_spacing {M1:M4 *2 M5:M7 0.072 M8:Pad *2}
+set clock_entry_layers M5-M7
+
 # Each macro clock pin has a clock gate of its own, which drives the 25 fF pin directly. It
 # is sized up in the tree stage, since the smallest one would clock the macro late.
 set macro_gate_cell ICGx4_ASAP7_75t_L
