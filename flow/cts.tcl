@@ -158,7 +158,7 @@ foreach port $clock_entry_ports {
   set buffer [insert_buffer -buffer_cell $clock_entry_buffer -net [$bterm getNet] \
     -location [list [um $x] [um $top_row_y]] -buffer_name ${port}_entry -net_name ${port}_entry]
   # The buffer and its net must not share a name, or the open timer of the hand-off check
-  # loses the net's extracted wire and reads the core clock 11 ps early.
+  # loses the net's extracted wire, and the timing models then read 10 to 18 ps off.
   $buffer rename ${port}_entry_buffer
   $buffer setDoNotTouch 1
   set entry_net [[output_iterm $buffer] getNet]
