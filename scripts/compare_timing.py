@@ -4,10 +4,9 @@
 import sys
 from pathlib import Path
 
-# Largest difference in ps between model and flat slack that passes. The model puts the core
-# clock 3.5 to 4.3 ps later than flat timing, because a top times its driver into the clock
-# pin's lumped capacitance and the model times the resistive port net behind the pin from a
-# ramp (runs/handoff_model.rst). A model of another corner is off by tens of ps.
+# Largest difference in ps between model and flat slack that passes. With a buffer at each
+# clock pin the model reads every port group within 0.8 ps of flat timing (runs/clock_entry.rst).
+# A model of another corner is off by tens of ps.
 TOLERANCE = 5.0
 
 # The resets have bounded paths only and are shown with the bounds.
