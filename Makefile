@@ -130,12 +130,15 @@ ci:
 # Hand-off views and the whole sign-off
 handoff: gds views
 
-# Both outlines, one after the other
-.PHONY: signoff-layout
+# Both outlines from the one netlist, side by side with make -j 3
+.PHONY: signoff-layout signoff-full signoff-compact
 signoff:
-	$(MAKE) OUTLINE=full signoff-layout
-	$(MAKE) OUTLINE=compact signoff-layout
+	$(MAKE) synth
+	$(MAKE) signoff-full signoff-compact
 	$(MAKE) check-derates
+
+signoff-full signoff-compact: signoff-%:
+	$(MAKE) OUTLINE=$* signoff-layout
 
 # One outline: its layout, views and own checks, then its sign-off runs (side by side with
 # make -j 2), then its critical paths against the first run

@@ -27,11 +27,12 @@ INPUTS_scan_stitch := flow/scan_stitch.tcl $(STAGE_SCRIPTS) $(FLOW)/spares.odb
 INPUTS_placed := flow/replace.tcl $(STAGE_SCRIPTS) $(FLOW)/scan_stitch.odb
 INPUTS_timing := flow/timing.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS) $(FLOW)/placed.odb
 
-# The grade's period and margin count as an input of every stage.
+# The grade's period and margin count as an input of every stage. Each make writes its own
+# temporary file, since both outlines' builds check the synthesis inputs side by side.
 $(FLOW)/sums/%.sha256: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(INPUTS_$*); echo "grade $(CORE_PERIOD_PS) $(CORE_SETUP_MARGIN_PS)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; { sha256sum $(INPUTS_$*); echo "grade $(CORE_PERIOD_PS) $(CORE_SETUP_MARGIN_PS)"; } > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # A stage's log is shown only when it fails.
 define run_stage
@@ -53,8 +54,8 @@ $(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/sums/synth.sha256
 ifneq ($(FLOW),$(SYNTH_DIR))
 $(SYNTH_DIR)/sums/%.sha256: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(INPUTS_$*); echo "grade $(CORE_PERIOD_PS) $(CORE_SETUP_MARGIN_PS)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; { sha256sum $(INPUTS_$*); echo "grade $(CORE_PERIOD_PS) $(CORE_SETUP_MARGIN_PS)"; } > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(FLOW)/synth.v: $(SYNTH_DIR)/synth.v
 	@echo "flow: netlist from $(SYNTH_DIR)"
@@ -306,9 +307,12 @@ critical-paths: $(FLOW)/final.def $(FLOW)/final.v
 	@THREADS=2 SIGNOFF_DIR=$(SIGNOFF_FIRST) openroad -no_init -no_splash -exit scripts/critical_paths.tcl \
 	  > $(CHECKS)/critical_paths.log 2>&1; status=$$?; tail -1 $(CHECKS)/critical_paths.log; [ $$status -eq 0 ] || exit $$status
 
-# SRAM check derates against the macro pin slews of both outlines' layouts, the larger factor
-# taken (after critical-paths on each)
-SLEWS_TABLES := $(foreach outline,full compact,$(FLOW_$(outline))/checks/critical_paths/func_slow/macro_pin_slews.tsv)
+# SRAM check derates against the macro pin slews of both outlines' layouts (after critical-paths
+# on each) and of release 2.0's layout, the largest factor taken. Both 3.0 layouts give less
+# than 2.0's, and the factor stays at 2.0's, so that no check is milder than the one signed
+# off before.
+SLEWS_TABLES := $(foreach outline,full compact,$(FLOW_$(outline))/checks/critical_paths/func_slow/macro_pin_slews.tsv) \
+  runs/macro_pin_slews_2.0.tsv
 
 .PHONY: check-derates
 check-derates:
