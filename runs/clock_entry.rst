@@ -9,9 +9,12 @@ driver is timed without the net's resistance and the net without the driver. Thi
 buffers the clock at the pin and checks the models again.
 
 Both builds in the tables below ran ``make final views handoff-timing backend-checks
-THREADS=4``. "Before" is commit 8174351 (build ``h_clock_base``), "after" is commit 285de4f
-(run ``clock-entry-3``, final DEF sha256 fa2f5c34...). A working build of the same flow
-scripts gave the same final DEF and SPEF, and the sign-off run below read that one.
+THREADS=4``. "Before" is commit 8174351, release 2.0.1's flow. "After" is the same commit with
+the clock entry change alone (commits 5fff03b, 481491d and f0911af on main, which came after
+the constraint change of 3.0), run ``clock-entry-3``, final DEF sha256 fa2f5c34.... A second
+build of the same scripts gave the same final DEF and SPEF, and the sign-off run below read
+that one. The release 3.0 layouts, with the SRAM checks in every stage as well, are recorded
+in ``runs/release_3.0.rst``.
 
 Fix
 ---

@@ -77,4 +77,4 @@ signoff-41,1020ca7,release sign-off at 1 GHz,33.9,0,12.2,0,0,45742,74876,"signof
 signoff-42,1020ca7,release sign-off at 900 MHz,141.5,0,12.2,0,0,45742,74876,"signoff run signoff/scf.toml --release beside signoff-41, 35 minutes; SIGNOFF PASS, 29 checks, nothing open; every figure as signoff-40; runs/signoff_pass.rst"
 clock-entry-1,8174351,route with clock entry buffers (trial),56.7,0,11.1,,0,45742,,"entry rule at twice the least width on M5 to M7, written as taper over the whole entry nets (105.9 um), clk entry net 1,806 ohm; uncommitted change; runs/clock_entry.rst"
 clock-entry-2,8174351,route and hand-off views with clock entry buffers (trial),55.1,0,9.1,,0,45742,74822,"widths from the kit's width tables; buffer and net named alike, so the hand-off check lost the net's SPEF and failed 18 groups by 10 to 18 ps; uncommitted change"
-clock-entry-3,285de4f,route and final with clock entry buffers,55.1,0,9.1,,0,45742,74822,"final DEF sha256 fa2f5c34...; clk port net 112.5 ohm and 0.16 fF (was 1,779.6 ohm and 10.85 fF); timing models within 0.71 ps of flat timing (were up to 4.83); clk skew at slow 44.5 ps (was 25.7); own back-end checks pass; sign-off slack, clocks and electrical pass, setup 33.1 hold 12.0; runs/clock_entry.rst"
+clock-entry-3,8174351,route and final with clock entry buffers,55.1,0,9.1,,0,45742,74822,"8174351 with the clock entry change of 481491d and f0911af; final DEF sha256 fa2f5c34...; clk port net 112.5 ohm and 0.16 fF (was 1,779.6 ohm and 10.85 fF); timing models within 0.71 ps of flat timing (were up to 4.83); clk skew at slow 44.5 ps (was 25.7); own back-end checks pass; sign-off slack, clocks and electrical pass, setup 33.1 hold 12.0; runs/clock_entry.rst"
