@@ -330,12 +330,12 @@ for name, x, y in pins:
     x /= dbu_per_um
     y /= dbu_per_um
     target = scan_pin_layer if group == "scan" else pin_layer
-    if y > die.top - 1:
-        side, mark = "north", db.DBox(x - 0.15, die.top, x + 0.15, die.top + tick)
-    elif x < die.left + 1:
+    if x < die.left + 1:
         side, mark = "west", db.DBox(die.left - tick, y - 0.15, die.left, y + 0.15)
-    else:
+    elif x > die.right - 1:
         side, mark = "east", db.DBox(die.right, y - 0.15, die.right + tick, y + 0.15)
+    else:
+        side, mark = "north", db.DBox(x - 0.15, die.top, x + 0.15, die.top + tick)
     add_box(target, mark)
     positions[(side, group)].append(y if side in ("west", "east") else x)
 
