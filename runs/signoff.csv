@@ -9,20 +9,20 @@ scf,bench_map_latency_cycles_max,5
 scf,bench_power_from_ns,13375.7
 scf,bench_power_to_ns,16711.7
 scf,bench_scan_cycles_max,176
-scf,cell_area_um2,10162.9
+scf,cell_area_um2,10214.9
 scf,core_area_um2,45741.9
 scf,die_area_um2,46689.5
-scf,excepted_endpoints,3590
+scf,excepted_endpoints,3594
 scf,exceptions,11
-scf,hold_slack_ns,0.012243
+scf,hold_slack_ns,0.01091
 scf,max_delays_ns,11.111
 scf,period_ns,1.111
-scf,power_mw,58.2105
+scf,power_mw,58.1512
 scf,scan_cycles_over_bound,-25
-scf,setup_slack_ns,0.14151
-scf,synth_cells,62958
-scf,timed_endpoints,73878
-scf,wire_length_um,724474
+scf,setup_slack_ns,0.165099
+scf,synth_cells,62888
+scf,timed_endpoints,73873
+scf,wire_length_um,721386
 scf_1ghz,bench_bist_cycles,2564
 scf_1ghz,bench_fold_per_kcycle,1000
 scf_1ghz,bench_gather_width,4
@@ -33,20 +33,44 @@ scf_1ghz,bench_map_latency_cycles_max,5
 scf_1ghz,bench_power_from_ns,12058.5
 scf_1ghz,bench_power_to_ns,15058.5
 scf_1ghz,bench_scan_cycles_max,178
-scf_1ghz,cell_area_um2,10162.9
+scf_1ghz,cell_area_um2,10214.9
 scf_1ghz,core_area_um2,45741.9
 scf_1ghz,die_area_um2,46689.5
-scf_1ghz,excepted_endpoints,3590
+scf_1ghz,excepted_endpoints,3594
 scf_1ghz,exceptions,11
-scf_1ghz,hold_slack_ns,0.012243
+scf_1ghz,hold_slack_ns,0.01091
 scf_1ghz,max_delays_ns,11
 scf_1ghz,period_ns,1
-scf_1ghz,power_mw,61.6974
+scf_1ghz,power_mw,61.6308
 scf_1ghz,scan_cycles_over_bound,-25
-scf_1ghz,setup_slack_ns,0.033914
-scf_1ghz,synth_cells,62958
-scf_1ghz,timed_endpoints,73878
-scf_1ghz,wire_length_um,724474
+scf_1ghz,setup_slack_ns,0.057499
+scf_1ghz,synth_cells,62888
+scf_1ghz,timed_endpoints,73873
+scf_1ghz,wire_length_um,721386
+scf_compact,bench_bist_cycles,2564
+scf_compact,bench_fold_per_kcycle,1000
+scf_compact,bench_gather_width,4
+scf_compact,bench_host_per_kcycle,1000
+scf_compact,bench_inv_per_kcycle,500
+scf_compact,bench_inv_visible_cycles_max,2
+scf_compact,bench_map_latency_cycles_max,5
+scf_compact,bench_power_from_ns,12058.5
+scf_compact,bench_power_to_ns,15058.5
+scf_compact,bench_scan_cycles_max,178
+scf_compact,cell_area_um2,10246
+scf_compact,core_area_um2,36498.1
+scf_compact,die_area_um2,37345.6
+scf_compact,excepted_endpoints,3586
+scf_compact,exceptions,11
+scf_compact,hold_slack_ns,0.011618
+scf_compact,max_delays_ns,11
+scf_compact,period_ns,1
+scf_compact,power_mw,61.5635
+scf_compact,scan_cycles_over_bound,-25
+scf_compact,setup_slack_ns,0.044488
+scf_compact,synth_cells,62888
+scf_compact,timed_endpoints,73888
+scf_compact,wire_length_um,728614
 scf_eco,bench_bist_cycles,2564
 scf_eco,bench_fold_per_kcycle,1000
 scf_eco,bench_gather_width,4
