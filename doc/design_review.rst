@@ -542,8 +542,10 @@ The plan of release 3.0 was reviewed before the work started, with the
 floorplan and spare scripts, the layout constraints and the macro views
 behind them. It adds the compact derivative, makes the layout stages read
 sign-off's constraint files and buffers the clock entry. Its five cases are
-numbered C1 to C5 within this section only. None of the runs that cover them
-has been made yet, so every case is open.
+numbered C1 to C5 within this section only. Each is covered by the runs
+and checks of release 3.0 named in the last column (``runs/compact_trial.rst``,
+``runs/release_3.0.rst``). C5 is closed with the factor of release 2.0 kept,
+which the 3.0 layouts do not need (section Open points).
 
 .. list-table::
    :header-rows: 1
@@ -569,8 +571,11 @@ has been made yet, so every case is open.
        changed rather than squeezed (for example channels 0 and 1's memories
        north of the bank row). It is judged at global placement and global
        route.
-     - Planned, not run: the compact trial placement and global route
-       record, and spare reach on the compact layout.
+     - The compact floorplan's budget (*SCF specification*, section Compact
+       floorplan) and trials compact-1 to compact-3: 9 congested gcells at
+       global route, pair channels 37% to 45% full, no router violation,
+       spare reach 25.7 um of a 31.4 um bound (``runs/compact_trial.rst``),
+       and the compact sign-off of release 3.0.
    * - C2. The derivative starts near 64% against the requirements' 50%
      - Cells and macros take 23,283 um2, 63.8% of a 36,497 um2 core, and the
        floorplan check, which accepts 49% to 52%, would fail the compact
@@ -582,7 +587,9 @@ has been made yet, so every case is open.
        check is changed instead: it holds each outline to its own figures,
        the requirements' outline to 49% to 52% as before, and the documents
        state that the derivative's outline is its own.
-     - Planned, not run: the floorplan check on both outlines in CI.
+     - ``make check-floorplan`` on both outlines in CI: 50.9% against 49%
+       to 52% on the requirements' outline and 63.7% against the
+       derivative's own 62% to 66%.
    * - C3. No layout stage reads sign-off's constraint set, so a per-stage
        comparison fails everywhere
      - Sign-off names the ``func``, ``bist`` and ``shift`` SDCs, each with
@@ -599,9 +606,10 @@ has been made yet, so every case is open.
        shared constraint files (grade, clocks, ports, crossings, SRAM checks)
        that each stage and each sign-off mode source, and must be seen to
        fail once.
-     - Planned, not run: the constraint comparison check
-       (``scripts/check_constraints.py``, ``make check-constraints``) in CI,
-       and its failing input, a stage that leaves a shared file out.
+     - ``make check-constraints`` in CI: 25 stage sessions against the 9
+       sign-off modes pass, and release 2.0.1's tree fails 18 sessions.
+       ``make check-constraints-bad`` in CI: each of three bad stage scripts
+       fails for its named cause (``runs/release_3.0.rst``).
    * - C4. The east pins do not fit at 2.0's pitch
      - 199 pins a channel at 0.21 um need 41.6 um, while a compact quarter is
        about 38.9 um, and 796 pins need 167 um on a 157.7 um die.
@@ -609,8 +617,10 @@ has been made yet, so every case is open.
      - The compact east pins take 0.192 um (four M4 tracks, 38.0 um a
        quarter), stated in *SCF integration notes*, section Compact
        derivative.
-     - Planned, not run: the floorplan check's pin sides and spacing, and the
-       trial top round the compact abstract.
+     - ``make check-floorplan OUTLINE=compact``: east pins 0.192 um apart,
+       each channel in its quarter. The trial top round the compact abstract
+       routes all 1,090 signal pins with no violation (``make handoff-top
+       OUTLINE=compact``).
    * - C5. The macros' setup check factor rests on 2.0's macro pin slews
      - The derate step in CI reads the slews table written from 2.0's
        layout, so it passes 1.73 whatever the 3.0 layouts' slews are, while
@@ -619,7 +629,9 @@ has been made yet, so every case is open.
      - medium
      - The slews are measured on each 3.0 layout, the factor is checked on
        each, and the larger one is taken.
-     - Planned, not run: the derate script on each 3.0 layout's slews.
+     - ``make check-derates`` in ``make signoff``: each 3.0 layout's slews
+       give 1.62, release 2.0's 1.73, and the largest, 1.73, is kept
+       (``runs/release_3.0.rst``).
 
 Recorded results
 ================
@@ -665,11 +677,18 @@ Recorded results
    * - Power breakdown, the clock gates and their saving
      - signoff-11 before, signoff-14 after
      - ``runs/power.rst``
+   * - Compact floorplan trials and closure (C1, C2, C4)
+     - compact-1 to compact-3, signoff-43 and signoff-45
+     - ``runs/runs.csv`` and ``runs/compact_trial.rst``
+   * - Constraints of the layout, clock entry, critical paths by class and
+       release 3.0's sign-off (C3, C5)
+     - clock-entry-1 to clock-entry-3, signoff-44 to signoff-52
+     - ``runs/clock_entry.rst`` and ``runs/release_3.0.rst``
 
 Open points
 ===========
 
-The points below stand at release 2.0.1; the first were found at the whole
+The points below stand at release 3.0; the first were found at the whole
 sign-off run signoff-9 (commit feb17d7, layout of route-5). None is a failed
 check.
 
@@ -755,11 +774,14 @@ check.
 * The sign-off takes twelve bench runs at most, so release 2.0.1's five new
   tests run after a 2.0 test of an existing entry through the bench's restart
   (``+then``). The 2.0 part of each entry runs and reports as before.
-* The timing models read the core ports' hold 3.5 to 4.3 ps stricter than flat
-  timing at every corner. The cause is the ``clk`` port net (1.78 kohm from the
-  pin to the root buffer), which a Liberty model can show only as a lumped pin
-  capacitance (``runs/handoff_model.rst``). A buffer at the pin would remove
-  most of it and needs a new base.
-* The macros' check derates are read by sign-off, the views and the
-  critical-path report, not by synthesis and the layout stages, which built
-  release 2.0's layout without them (*SCF specification*, section on clocks).
+* Release 3.0 closed two points of 2.0.1. The timing models' core-port hold
+  now agrees with flat timing within 0.29 ps (3.5 to 4.3 ps before), since a
+  buffer at each clock pin takes the long port net out of the models, and
+  every stage reads the macros' check derates (``runs/release_3.0.rst``).
+* Both 3.0 layouts' macro pin slews give a setup check factor of 1.62, and
+  the factor stays at release 2.0's 1.73, the largest of the three layouts.
+  The macro setup checks are therefore about 5.5 ps stricter than the 3.0
+  layouts need. Lowering the factor would need a new build and sign-off of
+  every configuration.
+* The compact derivative was built in one floorplan arrangement, which met
+  every target, so no narrower pair channel or smaller die was tried.

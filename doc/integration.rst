@@ -577,19 +577,18 @@ block must use its activity (see Power). In shift every macro is clocked.
 Clock entry of release 3.0
 --------------------------
 
-On release 2.0 the ``clk`` port net runs from the pin on the north edge to
-the root buffer near the middle of the die, with 1,780 ohm and 10.85 fF of
-wire. A Liberty model shows that net only as a pin capacitance, and it is the
-cause of the timing models' 3.5 to 4.3 ps of stricter hold on the core ports
-(``runs/handoff_model.rst``). In release 3.0 a clock buffer is placed at the
-``clk`` pin, and the net from it to the root of the tree is routed on M5 to
-M7 with a wider rule, so that the port net is only a few um long.
-``ring_clk`` enters the same way. The top's clock driver then sees the
-buffer's input and a short wire instead of the long net, and we expect the
-models' core-port offset against flat timing to fall under 1 ps. Whatever
-remains is traced as on release 2.0. The macro clock pins stay within the
-60 ps window of the flops, and the pin loads and insertion delays of each
-3.0 layout are given by its own timing models.
+On release 2.0 the ``clk`` port net ran from the pin on the north edge to the root buffer
+near the middle of the die, with 1,780 ohm and 10.85 fF of wire. A Liberty model shows that
+net only as a pin capacitance, and it was the cause of the timing models' 3.5 to 4.3 ps of
+stricter hold on the core ports (``runs/handoff_model.rst``). In release 3.0 a
+``BUFx16f`` is placed in the top row under each clock pin, and the net from it to the root
+of the tree is routed on M5 to M7 with a wider rule. The ``clk`` port net is then 112.5 ohm
+and 0.16 fF (``runs/clock_entry.rst``). ``ring_clk`` enters the same way. The top's clock
+driver sees the buffer's input and a short wire, and the models' core-port hold agrees with
+flat timing within 0.29 ps on the requirements' outline (``runs/release_3.0.rst``). The
+buffer adds about 5 ps to the ``clk`` insertion delay and 30 ps to that of ``ring_clk``. The
+macro clock pins stay within the 60 ps window of the flops, and the pin loads and insertion
+delays of each 3.0 layout are given by its own timing models.
 
 Resets
 ======
@@ -1153,79 +1152,83 @@ replace the views that carry wires and connections and time the block again.
 Compact derivative
 ==================
 
-The compact derivative (``scf_compact``) is the same block in a smaller
-outline, for a smaller slot in the top. It is built from the same synthesized netlist and signed off at the 1 GHz
-grade (``signoff/scf_compact.toml``) with every target of that grade except
-the outline: setup and hold in every mode, 16 balanced chains, SLVT at most
-28%, static IR drop within 2.5% per rail, a third of the M7 tracks, spare
-groups within a reach bound recomputed for the outline, the macro clock-pin
-window and the power goal of 76 mW on the sustained workload. Its ports,
-register map, modes, clocks, port budgets and cycle contracts are those of
-the sections above. Scan chains and spare groups are placed for each outline,
-so the derivative has its own netlist, chain order, SPEF, timing models and
-abstract, and equivalence and the scan shift simulation run on its own
-netlist. The macros' setup check factor is checked against the macro pin
-slews of each 3.0 layout, and the larger of the two is taken. The
-derivative's flow builds into ``build/flow_compact``, and the requirements'
-outline stays the hand-off of record.
+The compact derivative (``scf_compact``) is the same block in a smaller outline, for a
+smaller slot in the top. It is built from the same synthesized netlist and signed off at
+the 1 GHz grade (``signoff/scf_compact.toml``) with every target of that grade except the
+outline. Its ports, register map, modes, clocks, port budgets and cycle contracts are those
+of the sections above. Scan chains and spare groups are placed for each outline, so the
+derivative has its own netlist, chain order, SPEF, timing models and abstract, built by
+``make views OUTLINE=compact`` into ``build/flow_compact/views/``. The requirements' outline
+stays the hand-off of record. The floorplan and its budget are given in *SCF
+specification*, section *Compact floorplan*, and the trial and closure in
+``runs/compact_trial.rst``.
+
+.. image:: layout_compact.png
+   :width: 480
 
 Outline
 -------
 
-The outline is a rectangle of 1.5:1, long east-west, with a die area of at
-most 37,350 um2, a fifth less than the 46,689 um2 of the requirements'
-outline. At 1.5:1
-that is about 236.8 x 157.7 um, with a core of about 234.7 x 155.5 um inside
-the 1.08 um margin. The macros take 14,179 um2 and the routed cells of
-release 2.0 about 10,160 um2, so the core is about 64% full at the start and
-about 67% after routing. The requirements' outline keeps its 50% start. The
-derivative's outline is its own, and the floorplan check holds each outline
-to its own figures.
+The die is 236.844 x 157.68 um (37,345.6 um2, a fifth less than the 46,689 um2 of the
+requirements' outline), with a core of 234.684 x 155.52 um inside the 1.08 um margin. The
+cells and macros take 63.7% of the core at the start and 66.9% after routing (signoff-45).
+The requirements' outline keeps its 50% start. The derivative's outline is its own, and the
+floorplan check holds each outline to its own figures.
 
-Release 2.0's south band does not fit this core. Its bank row with 18 um
-pair channels, the gap of at least 8 um in front of the in-flight memories
-and the 40.1 um channel slices need 253.9 um against 234.7 um, so the macros
-of the derivative are arranged afresh from the data flow rather than
-squeezed into 2.0's places.
+The bank row stands along the south edge as on the requirements' outline, with its 18 um
+pair channels, and ends 28.9 um short of the east edge. The port logic of channels 0 and 1
+lies in that strip. The four channel slices stand north of the bank row in two columns,
+channels 2 and 3 at the east edge and channels 0 and 1 west of them.
 
 Pins and pitch
 --------------
 
-The pins keep their sides and their order: the host, invalidation and map
-record pins on the west edge, channels 0 to 3 on the east edge from the
-south, and the ring, clock, reset and test pins on the north edge. Each
-channel still has its own quarter of the east edge, which is about 38.9 um
-on this outline. A channel's 199 pins would need 41.6 um at the 0.21 um
-pitch of the requirements' outline, so the compact east pins are placed at
-0.192 um, four M4 tracks, which takes 38.0 um a quarter. The pin places of
-section Pins hold for the requirements' outline only, and a top takes every
-pin place of the derivative from its own abstract. The floorplan check holds
-the pin sides and spacing, and a trial top is routed round the compact
-abstract as round the other.
+The pins keep their sides and their order. The host, invalidation and map record pins keep
+their places on the west edge (y = 87.18 to 148.33 um). Each channel's 199 pins are 0.192 um
+apart, four M4 tracks, in 38.0 um at the middle of its 39.42 um quarter of the east edge.
+The north pins keep their order at places scaled by 236.844 / 264.006 from those of the
+requirements' outline, at least two M5 tracks apart, with ``clk`` at the middle of the edge
+(x = 118.43 um). A top takes every pin place from the compact abstract. The floorplan check
+holds the pin sides, the quarters and the spacing, and a trial top routes to all 1,090
+signal pins of the compact abstract with no violation (``make handoff-top
+OUTLINE=compact``).
 
 M7 bands and power
 ------------------
 
-The reserved M7 bands keep 64 tracks of every 192 at the same pitch, so each
-band is 4.096 um wide in a 12.288 um period, as in section Routing over the
-block. The die is not a whole number of band periods, so the band that the
-east edge cuts is counted and shown, and the bands together hold at least a
-third of the die's M7 tracks. M8 and M9 carry power, as on the requirements'
-outline.
+The reserved M7 bands keep 64 tracks of every 192, 4.096 um in each 12.288 um period from
+the west edge. The die is 19.27 periods wide, so 19 whole bands and a 3.33 um band cut at
+the east edge hold 1,269 of the die's 3,701 M7 tracks (34.3%). M8 and M9 carry power as on
+the requirements' outline, with 10 VDD and 10 VSS straps on M9 as the supply pins. The
+static IR drop is 0.77% on VDD and 0.74% on VSS (signoff-45).
 
 Clock entry
 -----------
 
-The derivative has the clock entry of release 3.0 (section Clock entry of
-release 3.0): a clock buffer at the ``clk`` and at the ``ring_clk`` pin,
-with a short port net to each tree's root.
+The derivative has the clock entry of release 3.0 (section Clock entry of release 3.0).
+Its ``clk`` tree reaches the flops 248.5 to 281.4 ps after the pin at the slow corner, with
+32.9 ps of skew, and the macro clock pins lie -39.8 to +34.5 ps from the flops' mean
+(``make backend-checks OUTLINE=compact``).
 
 Figures
 -------
 
-The figures of the derivative come from its own runs and name them, as
-those of the requirements' outline do. A top that integrates it takes the
-die and core sizes, the pin places, the M7 bands and the supply straps from
-the compact abstract, and the pin loads, the port slacks and the clock
-arrival at the port registers from its timing models and its sign-off, not
+========================================  ==================  ======================
+Figure                                    Compact             Run or check
+========================================  ==================  ======================
+Setup at SS, worst mode                   +44.5 ps            signoff-45
+Hold at FF, worst mode                    +11.6 ps            signoff-45
+Power on the sustained workload           61.6 mW             signoff-45
+Placed cells, taps and fillers aside      75,730              signoff-45
+Timing models against flat timing         within 0.50 ps      make handoff-checks
+Spare reach, flop bound 31.4 um           25.7 um             make backend-checks
+Scan chains                               16 of 700 to 701    make check-floorplan
+========================================  ==================  ======================
+
+The own checks ran with ``OUTLINE=compact`` on the layout of signoff-45.
+
+Power is that of the requirements' outline within 0.1 mW, since the netlist, the workload
+and the macros are the same and the shorter wires of the smaller die weigh little against
+the macros' 45 mW. A top that integrates the derivative takes the pin loads, the port slacks
+and the clock arrival at the port registers from its timing models and its sign-off, not
 from the figures of the sections above.

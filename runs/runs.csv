@@ -78,3 +78,9 @@ signoff-42,1020ca7,release sign-off at 900 MHz,141.5,0,12.2,0,0,45742,74876,"sig
 clock-entry-1,8174351,route with clock entry buffers (trial),56.7,0,11.1,,0,45742,,"entry rule at twice the least width on M5 to M7, written as taper over the whole entry nets (105.9 um), clk entry net 1,806 ohm; uncommitted change; runs/clock_entry.rst"
 clock-entry-2,8174351,route and hand-off views with clock entry buffers (trial),55.1,0,9.1,,0,45742,74822,"widths from the kit's width tables; buffer and net named alike, so the hand-off check lost the net's SPEF and failed 18 groups by 10 to 18 ps; uncommitted change"
 clock-entry-3,8174351,route and final with clock entry buffers,55.1,0,9.1,,0,45742,74822,"8174351 with the clock entry change of 481491d and f0911af; final DEF sha256 fa2f5c34...; clk port net 112.5 ohm and 0.16 fF (was 1,779.6 ohm and 10.85 fF); timing models within 0.71 ps of flat timing (were up to 4.83); clk skew at slow 44.5 ps (was 25.7); own back-end checks pass; sign-off slack, clocks and electrical pass, setup 33.1 hold 12.0; runs/clock_entry.rst"
+compact-1,32effc8,compact derivative route (trial),33.7,0,10.5,,0,36498,,"first compact floorplan on release 2.0.1's netlist, die 236.844 x 157.68 um, 63.7% start; placed -5.8 ps before the tree; runs/compact_trial.rst"
+compact-2,a1a2147,compact derivative route,23.1,0,11.1,,0,36498,,"SRAM checks in synthesis and every stage; pair channels 37% to 44%, spare reach 25.5 um of 31.4; runs/compact_trial.rst"
+signoff-43,a1a2147,sign-off of compact-2 (scf_compact),32.9,0,10.5,0,0,36498,,"every check passes but record (no scf_compact row yet); IR 0.76%, power 61.5 mW; runs/compact_trial.rst"
+compact-3,d60f0a8,compact derivative route with clock entry,35.6,0,11.0,9,0,36498,75730,"9 congested gcells at global route; pair channels 37% to 45%, spare reach 25.7 um of 31.4, clk skew 32.9 ps, macro clock pins -39.8 to +34.5 ps, models within 0.50 ps, trial top 0 violations; runs/compact_trial.rst"
+signoff-44,d60f0a8,sign-off of the requirements' outline at 1 GHz with --record,57.5,0,10.9,16,0,45742,75244,"SIGNOFF PASS; route +48.3/+10.7 ps; IR 0.82%, power 61.6 mW, port skew 10.7 ps; critical paths: macro inputs +74.9 (2.0.1: +33.9); models within 0.54 ps; runs/release_3.0.rst"
+signoff-45,d60f0a8,sign-off of compact-3 (scf_compact) with --record,44.5,0,11.6,9,0,36498,75730,"SIGNOFF PASS; IR 0.77%, power 61.6 mW, port skew 20.7 ps; SRAM setup factor 1.62 from its slews; runs/compact_trial.rst"
