@@ -1,9 +1,9 @@
 # A metal-only ECO on the final database, for a request in eco/: its patches to the sources
 # (NN-NAME.patch, applied in order), the request (NAME.json), its patch logic (NAME.v) and the
 # start checksum of the final DEF (base_final_def.sha256). The patches go on a copy of the
-# sources under $(ECO)/src; rtl/, tb/ and the base flow stay as they are. Release 2.0 has no
-# request, and every ECO target stops at eco-request until one is committed; release 1.2.1's
-# ECO rebuilds from its tag.
+# sources under $(ECO)/src; rtl/, tb/ and the base flow, the requirements' outline at 1 GHz,
+# stay as they are. Release 3.0 has no request, and every ECO target stops at eco-request
+# until one is committed; release 1.2.1's ECO rebuilds from its tag.
 
 ECO := $(BUILD)/eco
 ECO_FLOW := $(ECO)/flow

@@ -1,11 +1,11 @@
 include = ["signoff/scf_1ghz.limits.toml", "signoff/scf_common.toml"]
 design = "$eco/design.json"
 
-# A metal-only ECO on the spare cells of release 2.0, at the 1 GHz grade. The design is the
-# patched copy that make writes under $eco from the patches of a request in eco/, and the layout
-# is the ECO stage's output, judged against the base's final database, which it must leave
-# unchanged below the metal. Release 2.0 has no request, so nothing runs it yet; release 1.2.1's
-# ECO rebuilds from its tag.
+# A metal-only ECO on the spare cells of release 3.0's layout of the requirements' outline, at
+# the 1 GHz grade. The design is the patched copy that make writes under $eco from the patches
+# of a request in eco/, and the layout is the ECO stage's output, judged against the base's
+# final database, which it must leave unchanged below the metal. Release 3.0 has no request,
+# so nothing runs it yet; release 1.2.1's ECO rebuilds from its tag.
 [vars]
 flow = "build/flow"
 eco = "build/eco"
@@ -19,7 +19,7 @@ gds = "$eco/flow/final.gds"
 start = "$flow/final.def"
 keep = ["base_layers", "pins", "outline"]
 layers = ["M8", "M9", "V7", "V8"]
-reason = "a metal and via change on the spare cells of release 2.0, with the supply straps untouched"
+reason = "a metal and via change on the spare cells of release 3.0, with the supply straps untouched"
 
 [[goal]]
 figure = "cells_added"
