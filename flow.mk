@@ -297,15 +297,15 @@ signoff-run: $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
 
 # At most two sign-off runs go at once, since three side by side ran out of memory (the
 # compact run's routing check was killed): each configuration takes one of two slots, and the
-# compact derivative waits for the 1 GHz run.
+# 900 MHz run waits for the compact derivative's. SIGNOFF_JOBS sets each run's processes.
 SIGNOFF_SLOT_scf_1ghz := 1
+SIGNOFF_SLOT_scf_compact := 2
 SIGNOFF_SLOT_scf := 2
-SIGNOFF_SLOT_scf_compact := 1
 
 $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)): signoff-run-%: $(FLOW)/final.def $(FLOW)/final.gds
 	@mkdir -p $(BUILD)/signoff
 	flock $(BUILD)/signoff/slot$(SIGNOFF_SLOT_$*).lock \
-	  signoff run signoff/$*.toml -D flow=$(FLOW) --out $(BUILD)/signoff/$(SIGNOFF_OUT_$*) -j 8
+	  signoff run signoff/$*.toml -D flow=$(FLOW) --out $(BUILD)/signoff/$(SIGNOFF_OUT_$*) -j $(SIGNOFF_JOBS)
 
 # Worst paths of the final layout by mode and by the specification's risk classes, against the
 # sign-off run's parasitics and slacks
