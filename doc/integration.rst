@@ -42,14 +42,14 @@ supply straps equal release 2.0's. A clock buffer is placed at each clock
 pin in release 3.0, which changes the clock pins' loads (section Clock entry
 of release 3.0).
 
-Until release 3.0's runs are recorded, the figures in the sections below are
-those of release 2.0's layout (run route-10), which release 2.0.1 kept, or of
-route-7 and earlier where they describe what those runs share with it.
-Release 1.2 has the layout of run route-7, release 1.1 that of route-6 and
-releases 1.0 and 1.0.1 that of route-5. Every figure below names its run.
-Where a figure rests on the SRAM views, which are characterized at the
-typical corner only, it is marked as an estimate. What each release changed
-for the top is given in *SCF release notes*.
+Release 3.0's figures name their runs: signoff-47 to signoff-52 for the release, and the
+development runs signoff-44 to signoff-46 of the same layouts (``runs/release_3.0.rst``).
+Where a section below gives a figure of release 2.0's layout (run route-10), which release
+2.0.1 kept, or of route-7 and earlier, it names that run and describes what the 3.0 layout
+of the requirements' outline shares with it: the outline, pins, bands, straps, macro places
+and the design of the trees and the grid. Where a figure rests on the SRAM views, which are
+characterized at the typical corner only, it is marked as an estimate. What each release
+changed for the top is given in *SCF release notes*.
 
 .. list-table:: Block figures
    :header-rows: 1
@@ -66,11 +66,11 @@ for the top is given in *SCF release notes*.
      - route-7, signoff-18
    * - Placed cells, buffers and spare cells included, taps, fillers and
        macros not counted
-     - 75,354 (route-6, signoff-14: 73,159)
-     - signoff-18
+     - 75,244 (release 2.0, route-10: 74,876)
+     - signoff-47
    * - Utilization of the core after routing
-     - 53.7% (route-6, signoff-14: 53.2%)
-     - signoff-18
+     - 53.3% (release 2.0: 53.2%)
+     - signoff-47
    * - Signal pins, supply pins
      - 1,090 and 2
      - route-7

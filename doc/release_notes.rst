@@ -46,6 +46,23 @@ what it changed for the top. The current layouts are described in *SCF integrati
      - 109baa8
      - first release, 900 MHz
 
+Release 3.0
+-----------
+
+Release 3.0 is a new base with the RTL and the bench of 2.0.1. One synthesized netlist is
+built into two layouts: the requirements' outline, signed off at 1 GHz and at 900 MHz, and a
+compact derivative at 1 GHz on a die of 37,346 um2, a fifth less (*SCF integration notes*,
+section Compact derivative). Synthesis and every layout stage read the macros' check
+derates that sign-off reads, and a buffer at each clock pin takes the long port net out of
+the timing models, whose core-port hold now agrees with flat timing within 0.29 ps. The
+README gives every target with its run, ``runs/release_3.0.rst`` the constraint, clock entry
+and critical path records, and ``runs/compact_trial.rst`` the compact floorplan's trials.
+
+For the top, the requirements' outline keeps its outline, pins, M7 bands and supply straps,
+so it swaps in place. Every view is new: the clock pins now load an entry buffer, the
+``clk`` insertion delay is about 5 ps longer and that of ``ring_clk`` about 30 ps, and the
+models' hold on the core ports is 3.5 to 4.3 ps less strict than 2.0.1's.
+
 Release 2.0.1
 -------------
 

@@ -107,3 +107,120 @@ slow     -3.85                -0.29                -0.21
 typical  -4.34                -0.07                -0.19
 fast     -3.54                -0.20                -0.18
 =======  ===================  ===================  ===================
+
+Release
+-------
+
+Release 3.0 was built on a clean clone with an empty build folder and an empty HOME. The
+clone started at commit 8297ee6, and its ``make -j 3 signoff THREADS=8`` synthesized once,
+built both layouts and ran their views and own checks, all of which passed. The final DEFs
+equal the development builds' (sha256 cf3e7d1e... for the requirements' outline and
+20346a48... for the compact derivative). The 900 MHz run passed (signoff-48). The 1 GHz run
+and the compact run, side by side with it, were killed: the compact run's routing check
+ended with ``openroad exited with -9`` and the 1 GHz run with ``Killed``, for memory. The
+script then started the three ``--release`` runs side by side, and these were killed or
+stopped with no space left on the device, since the old build folders had filled the disk.
+No result of those runs is used.
+
+Commits bc0f158 and edcb75b change ``flow.mk`` alone, outside every stage's inputs: make
+runs two sign-off runs at most, by two slots, and ``SIGNOFF_JOBS`` sets each run's
+processes. With the disk cleared, the clone was moved to edcb75b, and ``make
+signoff-run-scf_1ghz`` and ``make signoff-run-scf_compact OUTLINE=compact`` with
+``SIGNOFF_JOBS=5`` ran the two sign-off runs of ``make signoff`` again in the same build
+(signoff-47, signoff-49), beside the 900 MHz ``--release`` run. The three ``--release``
+runs followed (signoff-50 to signoff-52). Release 3.0 is therefore built from edcb75b, with
+make's 900 MHz run made on 8297ee6, whose stage inputs are the same.
+
+=============  ===========  ===================================  ==========  ==========  =======
+Run            Config       Kind                                 Setup (ps)  Hold (ps)   Verdict
+=============  ===========  ===================================  ==========  ==========  =======
+signoff-47     scf_1ghz     ``make signoff-run-scf_1ghz``        +57.5       +10.9       PASS
+signoff-48     scf          ``make -j 3 signoff``                +165.1      +10.9       PASS
+signoff-49     scf_compact  ``make signoff-run-scf_compact``     +44.5       +11.6       PASS
+signoff-50     scf_1ghz     ``--release``                        +57.5       +10.9       PASS
+signoff-51     scf          ``--release``                        +165.1      +10.9       PASS
+signoff-52     scf_compact  ``--release``                        +44.5       +11.6       PASS
+=============  ===========  ===================================  ==========  ==========  =======
+
+Every figure of each ``--release`` run equals that of the make run of its configuration,
+and each make run's figures equal its development run's (signoff-44 to signoff-46), so the
+record check passed 26 of 26 in each. ``make critical-paths`` in the release build gave
+the classes above, and ``make check-derates`` read the slews of both layouts and of
+release 2.0 and kept 1.73. Excerpts of the reports (``report.json`` of each run):
+
+.. code-block:: text
+
+   signoff-47: scf_1ghz, PASS, 29 checks passed
+     slack    setup/func/SS: 0.057499 ns (at least 0), u_vbm.g_bank[2].u_bank.u_sram.u_macro/rd_out[20] to u_vbm.g_bank[2].u
+     slack    setup/bist/SS: 0.057499 ns (at least 0), u_vbm.g_bank[2].u_bank.u_sram.u_macro/rd_out[20] to u_vbm.g_bank[2].u
+     slack    hold/func/FF: 0.01091 ns (at least 0), ch3_cpl[2] to u_fold.g_chan[3].u_chan.read_lba[2]$_DFF_P_/D
+     ir       drop/VDD: 0.80257 % (at most 2.5), 5.62 mV at input6154 (262.656, 90.99)
+     ir       drop/VSS: 0.82471 % (at most 2.5), 5.77 mV at hold10473 (262.629, 91.26)
+     power    total: 61.63 mW on the run test=workload, mode func, corner TT
+     clocks   port_skew/func/SS/clk: 0.010727 ns (at most 0.05), g_progq[0].u_progq.prog_desc[51]$_DFF_P_/CLK at 0.248, mean 0.2587;
+     drc      pass, 3 of 3 items
+     lvs      pass, 7 of 7 items
+     record   pass, 26 of 26 items
+
+   signoff-48: scf, PASS, 29 checks passed
+     slack    setup/func/SS: 0.1651 ns (at least 0), u_vbm.g_bank[2].u_bank.u_sram.u_macro/rd_out[20] to u_vbm.g_bank[2].u_b
+     slack    setup/bist/SS: 0.1651 ns (at least 0), u_vbm.g_bank[2].u_bank.u_sram.u_macro/rd_out[20] to u_vbm.g_bank[2].u_b
+     slack    hold/func/FF: 0.01091 ns (at least 0), ch3_cpl[2] to u_fold.g_chan[3].u_chan.read_lba[2]$_DFF_P_/D
+     ir       drop/VDD: 0.72214 % (at most 2.5), 5.05 mV at input6154 (262.656, 90.99)
+     ir       drop/VSS: 0.74829 % (at most 2.5), 5.24 mV at input6108 (262.602, 86.94)
+     power    total: 58.15 mW on the run test=workload, mode func, corner TT
+     clocks   port_skew/func/SS/clk: 0.010727 ns (at most 0.05555), g_progq[0].u_progq.prog_desc[51]$_DFF_P_/CLK at 0.248, mean 0.25
+     drc      pass, 3 of 3 items
+     lvs      pass, 7 of 7 items
+     record   pass, 26 of 26 items
+
+   signoff-49: scf_compact, PASS, 29 checks passed
+     slack    setup/func/SS: 0.044488 ns (at least 0), u_fold.g_chan[2].u_chan.pick_tag[0]$_DFF_P_/QN to u_fold.g_chan[2].u_
+     slack    setup/bist/SS: 0.058598 ns (at least 0), u_gather.fetch_bits[0]$_DFFE_PP_/QN to u_gather.count_block[4]$_DFFE_
+     slack    hold/func/FF: 0.011618 ns (at least 0), spare_g29_dff_1/QN to u_vbm.g_bank[7].u_bank.win_set_slot$_DFF_P_/SI
+     ir       drop/VDD: 0.77271 % (at most 2.5), 5.41 mV at rebuffer1313 (179.118, 113.67)
+     ir       drop/VSS: 0.73543 % (at most 2.5), 5.15 mV at clkbuf_leaf_176_clk (185.652, 118.8)
+     power    total: 61.56 mW on the run test=workload, mode func, corner TT
+     clocks   port_skew/func/SS/clk: 0.020673 ns (at most 0.05), u_vbm.inv_held_unit[8]$_DFFE_PP_/CLK at 0.2833, mean 0.2626; 0 of 8
+     drc      pass, 3 of 3 items
+     lvs      pass, 7 of 7 items
+     record   pass, 26 of 26 items
+
+   signoff-51: scf, PASS (--release), 29 checks passed
+     slack    setup/func/SS: 0.1651 ns (at least 0), u_vbm.g_bank[2].u_bank.u_sram.u_macro/rd_out[20] to u_vbm.g_bank[2].u_b
+     slack    setup/bist/SS: 0.1651 ns (at least 0), u_vbm.g_bank[2].u_bank.u_sram.u_macro/rd_out[20] to u_vbm.g_bank[2].u_b
+     slack    hold/func/FF: 0.01091 ns (at least 0), ch3_cpl[2] to u_fold.g_chan[3].u_chan.read_lba[2]$_DFF_P_/D
+     ir       drop/VDD: 0.72214 % (at most 2.5), 5.05 mV at input6154 (262.656, 90.99)
+     ir       drop/VSS: 0.74829 % (at most 2.5), 5.24 mV at input6108 (262.602, 86.94)
+     power    total: 58.15 mW on the run test=workload, mode func, corner TT
+     clocks   port_skew/func/SS/clk: 0.010727 ns (at most 0.05555), g_progq[0].u_progq.prog_desc[51]$_DFF_P_/CLK at 0.248, mean 0.25
+     drc      pass, 3 of 3 items
+     lvs      pass, 7 of 7 items
+     record   pass, 26 of 26 items
+
+   signoff-50: scf_1ghz, PASS (--release), 29 checks passed
+     slack    setup/func/SS: 0.057499 ns (at least 0), u_vbm.g_bank[2].u_bank.u_sram.u_macro/rd_out[20] to u_vbm.g_bank[2].u
+     slack    setup/bist/SS: 0.057499 ns (at least 0), u_vbm.g_bank[2].u_bank.u_sram.u_macro/rd_out[20] to u_vbm.g_bank[2].u
+     slack    hold/func/FF: 0.01091 ns (at least 0), ch3_cpl[2] to u_fold.g_chan[3].u_chan.read_lba[2]$_DFF_P_/D
+     ir       drop/VDD: 0.80257 % (at most 2.5), 5.62 mV at input6154 (262.656, 90.99)
+     ir       drop/VSS: 0.82471 % (at most 2.5), 5.77 mV at hold10473 (262.629, 91.26)
+     power    total: 61.63 mW on the run test=workload, mode func, corner TT
+     clocks   port_skew/func/SS/clk: 0.010727 ns (at most 0.05), g_progq[0].u_progq.prog_desc[51]$_DFF_P_/CLK at 0.248, mean 0.2587;
+     drc      pass, 3 of 3 items
+     lvs      pass, 7 of 7 items
+     record   pass, 26 of 26 items
+
+   signoff-52: scf_compact, PASS (--release), 29 checks passed
+     slack    setup/func/SS: 0.044488 ns (at least 0), u_fold.g_chan[2].u_chan.pick_tag[0]$_DFF_P_/QN to u_fold.g_chan[2].u_
+     slack    setup/bist/SS: 0.058598 ns (at least 0), u_gather.fetch_bits[0]$_DFFE_PP_/QN to u_gather.count_block[4]$_DFFE_
+     slack    hold/func/FF: 0.011618 ns (at least 0), spare_g29_dff_1/QN to u_vbm.g_bank[7].u_bank.win_set_slot$_DFF_P_/SI
+     ir       drop/VDD: 0.77271 % (at most 2.5), 5.41 mV at rebuffer1313 (179.118, 113.67)
+     ir       drop/VSS: 0.73543 % (at most 2.5), 5.15 mV at clkbuf_leaf_176_clk (185.652, 118.8)
+     power    total: 61.56 mW on the run test=workload, mode func, corner TT
+     clocks   port_skew/func/SS/clk: 0.020673 ns (at most 0.05), u_vbm.inv_held_unit[8]$_DFFE_PP_/CLK at 0.2833, mean 0.2626; 0 of 8
+     drc      pass, 3 of 3 items
+     lvs      pass, 7 of 7 items
+     record   pass, 26 of 26 items
+
+The slews tables of the release build are committed as ``runs/macro_pin_slews_3.0.tsv``
+(signoff-47's parasitics) and ``runs/macro_pin_slews_3.0_compact.tsv`` (signoff-49's).

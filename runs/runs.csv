@@ -84,3 +84,11 @@ signoff-43,a1a2147,sign-off of compact-2 (scf_compact),32.9,0,10.5,0,0,36498,,"e
 compact-3,d60f0a8,compact derivative route with clock entry,35.6,0,11.0,9,0,36498,75730,"9 congested gcells at global route; pair channels 37% to 45%, spare reach 25.7 um of 31.4, clk skew 32.9 ps, macro clock pins -39.8 to +34.5 ps, models within 0.50 ps, trial top 0 violations; runs/compact_trial.rst"
 signoff-44,d60f0a8,sign-off of the requirements' outline at 1 GHz with --record,57.5,0,10.9,16,0,45742,75244,"SIGNOFF PASS; route +48.3/+10.7 ps; IR 0.82%, power 61.6 mW, port skew 10.7 ps; critical paths: macro inputs +74.9 (2.0.1: +33.9); models within 0.54 ps; runs/release_3.0.rst"
 signoff-45,d60f0a8,sign-off of compact-3 (scf_compact) with --record,44.5,0,11.6,9,0,36498,75730,"SIGNOFF PASS; IR 0.77%, power 61.6 mW, port skew 20.7 ps; SRAM setup factor 1.62 from its slews; runs/compact_trial.rst"
+signoff-46,d60f0a8,sign-off of the requirements' outline at 900 MHz with --record,165.1,0,10.9,16,0,45742,75244,"SIGNOFF PASS on the layout of signoff-44; IR 0.75%, power 58.2 mW; runs/release_3.0.rst"
+ci-300,8297ee6,CI on a clean clone,,,,,,,,".ci/run with an empty HOME: 18 of 18 steps passed in 15 min 31 s beside make signoff on another clone (bench 337 s, early sign-off 169 s and 223 s for the compact outline); SLVT 4.4% and 3.5%, starts 50.9% and 63.7%, 16 chains of 700 to 701 flops on each outline"
+signoff-47,edcb75b,make signoff at 1 GHz on a clean clone,57.5,0,10.9,0,0,45742,75244,"make signoff-run-scf_1ghz in the clean clone's build after make -j 3 signoff's 1 GHz run was killed for memory; SIGNOFF PASS, 29 checks, record 26 of 26; final DEF sha256 cf3e7d1e... as signoff-44; runs/release_3.0.rst"
+signoff-48,8297ee6,make signoff at 900 MHz on a clean clone,165.1,0,10.9,0,0,45742,75244,"make -j 3 signoff on a clean clone of 8297ee6, which built both layouts, their views and own checks (all passed); SIGNOFF PASS, 29 checks, record 26 of 26; runs/release_3.0.rst"
+signoff-49,edcb75b,make signoff of the compact derivative on a clean clone,44.5,0,11.6,0,0,36498,75730,"make signoff-run-scf_compact OUTLINE=compact in the same build after the first was killed for memory; SIGNOFF PASS, 29 checks, record 26 of 26; final DEF sha256 20346a48... as signoff-45; runs/release_3.0.rst"
+signoff-50,edcb75b,release sign-off at 1 GHz,57.5,0,10.9,0,0,45742,75244,"signoff run signoff/scf_1ghz.toml --release on the build of signoff-47; SIGNOFF PASS, 29 checks, nothing open; every figure as signoff-47; runs/release_3.0.rst"
+signoff-51,edcb75b,release sign-off at 900 MHz,165.1,0,10.9,0,0,45742,75244,"signoff run signoff/scf.toml --release -j 5 on the build of signoff-48; SIGNOFF PASS, nothing open; every figure as signoff-48; runs/release_3.0.rst"
+signoff-52,edcb75b,release sign-off of the compact derivative,44.5,0,11.6,0,0,36498,75730,"signoff run signoff/scf_compact.toml --release -j 5 on the build of signoff-49; SIGNOFF PASS, 29 checks, nothing open; every figure as signoff-49; runs/release_3.0.rst"
