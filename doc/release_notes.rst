@@ -17,6 +17,10 @@ what it changed for the top. The current layouts are described in *SCF integrati
      - Records
      - Built from
      - Content
+   * - ``v3.0``
+     - 7d10215
+     - edcb75b
+     - two outlines, layout constraints equal to sign-off's, buffered clock entry
    * - ``v2.0.1``
      - 0732e16
      - 1020ca7
