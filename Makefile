@@ -18,16 +18,17 @@ ifeq ($(CORE_PERIOD_PS),)
 $(error GRADE=$(GRADE) is not 1ghz or 900mhz)
 endif
 
-# Outline of the layout: the requirements' outline (full), which carries both grades, or the
-# compact derivative (compact) at 1 GHz. Both place the same synthesized netlist, each in a flow
-# folder of its own.
+# Outline of the layout: the requirements' outline (full), which carries both grades, the
+# compact derivative (compact) at 1 GHz, or the wide derivative (wide), the requirements' outline
+# with four 256x256 bitmap banks, at 1 GHz. The first two place the same synthesized netlist, and
+# each layout has a flow folder of its own.
 OUTLINE ?= full
 export SCF_OUTLINE := $(OUTLINE)
-ifeq ($(filter $(OUTLINE),full compact),)
-$(error OUTLINE=$(OUTLINE) is not full or compact)
+ifeq ($(filter $(OUTLINE),full compact wide),)
+$(error OUTLINE=$(OUTLINE) is not full, compact or wide)
 endif
-ifeq ($(OUTLINE)-$(GRADE),compact-900mhz)
-$(error the compact outline has the 1 GHz grade only)
+ifneq ($(filter $(OUTLINE)-$(GRADE),compact-900mhz wide-900mhz),)
+$(error the $(OUTLINE) layout has the 1 GHz grade only)
 endif
 
 include tools/tools.mk

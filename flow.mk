@@ -1,12 +1,22 @@
 # Flow stages from synthesis to placement, with the project's own checks
 
-SYNTH_DIR := $(BUILD)/flow
+# The requirements' and compact outlines place one netlist of design.json, synthesized in the
+# first one's folder. The wide derivative has its own design file, netlist and folder.
+DESIGN_FILE_full := design.json
+DESIGN_FILE_compact := design.json
+DESIGN_FILE_wide := design_wide.json
+DESIGN_FILE := $(DESIGN_FILE_$(OUTLINE))
 FLOW_full := $(BUILD)/flow
 FLOW_compact := $(BUILD)/flow_compact
+FLOW_wide := $(BUILD)/flow_wide
 FLOW := $(FLOW_$(OUTLINE))
+SYNTH_DIR := $(if $(filter wide,$(OUTLINE)),$(FLOW_wide),$(FLOW_full))
 export FLOW_DIR := $(FLOW)
 
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
+# SRAM masters of the design, the bitmap bank's first, for synthesis and every stage
+SRAM_MASTERS := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["macros"]))')
+export SCF_SRAM_MASTERS := $(SRAM_MASTERS)
 # Every constraint file, the SRAM checks included, since synthesis and layout.sdc read them too
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 STAGE_SCRIPTS := flow/open.tcl flow/settings.tcl tools/stage_checks.tcl
@@ -16,7 +26,7 @@ STAGE_SCRIPTS := flow/open.tcl flow/settings.tcl tools/stage_checks.tcl
 # Checksums of a stage's inputs
 # A stage runs again when the content of its inputs changes, not their dates: it depends on a
 # checksum file that is rewritten only when a checksum differs.
-INPUTS_synth := design.json tools/synth.tcl tools/tools.mk $(CONSTRAINTS) $(RTL_FILES)
+INPUTS_synth := $(DESIGN_FILE) tools/synth.tcl tools/tools.mk $(CONSTRAINTS) $(RTL_FILES)
 INPUTS_floorplan := flow/floorplan.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS) $(FLOW)/synth.v
 INPUTS_pins := flow/pins.tcl runs/abstract_v1.2.1.tsv $(STAGE_SCRIPTS) $(FLOW)/floorplan.odb
 INPUTS_power := flow/power.tcl flow/grid.tcl $(STAGE_SCRIPTS) $(FLOW)/pins.odb
@@ -41,7 +51,7 @@ define run_stage
 	@$(LAYOUT) flow/$(1).tcl > $(FLOW)/$(1).log 2>&1 || { tail -40 $(FLOW)/$(1).log; exit 1; }
 endef
 
-# Synthesis, once for both outlines
+# Synthesis, once for the requirements' and compact outlines
 synth: $(FLOW)/synth.v
 
 $(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/sums/synth.sha256
@@ -132,6 +142,7 @@ equivalence: $(FLOW)/placed.v $(FLOW)/synth.v
 # Early sign-off on the placed layout
 EARLY_CONFIG_full := scf_$(GRADE)
 EARLY_CONFIG_compact := scf_compact
+EARLY_CONFIG_wide := scf_wide
 
 early: $(FLOW)/placed.def
 	signoff run signoff/$(EARLY_CONFIG_$(OUTLINE)).toml -D flow=$(FLOW) --early $(FLOW)/placed.def \
@@ -201,7 +212,7 @@ $(FLOW)/final.odb $(FLOW)/final.def $(FLOW)/final.v &: $(FLOW)/sums/final.sha256
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(foreach master,fakeram_256x128 fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(master).lef)
+  $(foreach master,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(master).lef)
 GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 gds: $(FLOW)/final.gds
@@ -283,12 +294,14 @@ backend-checks: $(FLOW)/final.def $(FLOW)/final.v
 	  grep -E 'reset_x_tb|unknown in' $(CHECKS)/reset_x.log; exit $$status
 
 # The whole sign-off on the final layout: the requirements' outline at 1 GHz and at 900 MHz
-# (side by side with make -j 2), the compact derivative at 1 GHz
+# (side by side with make -j 2), the compact and wide derivatives at 1 GHz
 SIGNOFF_CONFIGS_full := scf_1ghz scf
 SIGNOFF_CONFIGS_compact := scf_compact
+SIGNOFF_CONFIGS_wide := scf_wide
 SIGNOFF_OUT_scf_1ghz := full
 SIGNOFF_OUT_scf := full_900mhz
 SIGNOFF_OUT_scf_compact := compact
+SIGNOFF_OUT_scf_wide := wide
 SIGNOFF_CONFIGS := $(SIGNOFF_CONFIGS_$(OUTLINE))
 SIGNOFF_FIRST := $(BUILD)/signoff/$(SIGNOFF_OUT_$(firstword $(SIGNOFF_CONFIGS)))
 
@@ -301,6 +314,7 @@ signoff-run: $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
 SIGNOFF_SLOT_scf_1ghz := 1
 SIGNOFF_SLOT_scf_compact := 2
 SIGNOFF_SLOT_scf := 2
+SIGNOFF_SLOT_scf_wide := 1
 
 $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)): signoff-run-%: $(FLOW)/final.def $(FLOW)/final.gds
 	@mkdir -p $(BUILD)/signoff
@@ -333,7 +347,8 @@ check-derates:
 # Own estimate of the supply drop on the final layout, for the grid's design between sign-off
 # runs, with the instance powers of the last sign-off run and the specification's macro powers
 IR_POWERS ?= $(SIGNOFF_FIRST)/power/instances.tsv
-IR_MACRO_MW = $(shell python3 -c 'import tomllib; print(" ".join(f"{k}={v}" for k, v in tomllib.load(open("signoff/scf_1ghz.limits.toml", "rb"))["power"]["macro_mw"].items()))')
+IR_LIMITS := signoff/$(if $(filter wide,$(OUTLINE)),scf_wide,scf_1ghz).limits.toml
+IR_MACRO_MW = $(shell python3 -c 'import tomllib; print(" ".join(f"{k}={v}" for k, v in tomllib.load(open("$(IR_LIMITS)", "rb"))["power"]["macro_mw"].items()))')
 
 .PHONY: ir-estimate
 ir-estimate: $(FLOW)/final.odb
@@ -369,7 +384,7 @@ handoff-abstract: $(VIEWS)/scf.lef $(FLOW)/final.def
 	@echo "check: abstract"
 	@python3 scripts/check_abstract.py > $(HANDOFF_CHECKS)/abstract.log 2>&1; status=$$?; \
 	  cat $(HANDOFF_CHECKS)/abstract.log; exit $$status
-ifeq ($(OUTLINE),full)
+ifneq ($(filter $(OUTLINE),full wide),)
 	@echo "check: abstract against release 1.2.1's outline, pins, bands and straps"
 	@python3 scripts/abstract_table.py check $(VIEWS)/scf.lef runs/abstract_v1.2.1.tsv
 endif
@@ -424,3 +439,22 @@ check-constraints-bad:
 	done < $(CONSTRAINTS_BAD); \
 	[ $$cases -gt 0 ] || { echo "check-constraints-bad: no case in $(CONSTRAINTS_BAD)"; status=1; }; \
 	exit $$status
+
+# Release 3.0's netlist of design.json and its two final DEFs, which stay unchanged as the ECO
+# base, and the check on a bad table, which must fail on the netlist's row alone
+BASE_SUMS := runs/release_3.0.sha256
+BASE_SUMS_BAD := tests/cases/base_sums/wrong_netlist.sha256
+BASE_SUMS_ONLY ?=
+
+.PHONY: check-base-sums check-base-sums-bad
+check-base-sums:
+	@echo "check: release 3.0's netlist and final DEFs"
+	@python3 scripts/check_base_sums.py $(BASE_SUMS) --build $(BUILD) $(addprefix --only ,$(BASE_SUMS_ONLY))
+
+check-base-sums-bad:
+	@output=$$(python3 scripts/check_base_sums.py $(BASE_SUMS_BAD) --build $(BUILD) --only flow/synth.v 2>&1); code=$$?; \
+	  if [ $$code -eq 1 ] && grep -q '^check_base_sums: FAIL: flow/synth.v is ' <<< "$$output"; then \
+	    echo "check-base-sums-bad: $(BASE_SUMS_BAD) fails on the netlist as expected"; \
+	  else \
+	    echo "check-base-sums-bad: expected a failure on flow/synth.v, got status $$code:"; echo "$$output"; exit 1; \
+	  fi

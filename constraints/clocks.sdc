@@ -40,8 +40,7 @@ switch -- $sram_corner_role {
   both    { set sram_derates [list $sram_early_fast $sram_late_slow] }
   default { error "clocks.sdc: corner role '$sram_corner_role' is not slow, typical or fast" }
 }
-set sram_masters {fakeram_256x128 fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64}
-foreach master $sram_masters {
-  set_timing_derate -early [lindex $sram_derates 0] -cell_delay [get_lib_cells */$master]
-  set_timing_derate -late [lindex $sram_derates 1] -cell_delay [get_lib_cells */$master]
-}
+# Every SRAM master that the design holds, so that the wide derivative's banks take them too
+set sram_cells [get_lib_cells {*/fakeram* */fakeregfile*}]
+set_timing_derate -early [lindex $sram_derates 0] -cell_delay $sram_cells
+set_timing_derate -late [lindex $sram_derates 1] -cell_delay $sram_cells

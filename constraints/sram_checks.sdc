@@ -29,7 +29,6 @@ switch -- $sram_check_role {
   both    { set sram_checks [list $sram_hold_check_fast $sram_setup_check_slow] }
   default { error "sram_checks.sdc: corner role '$sram_check_role' is not slow, typical or fast" }
 }
-foreach master {fakeram_256x128 fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64} {
-  set_timing_derate -early [lindex $sram_checks 0] -cell_check [get_lib_cells */$master]
-  set_timing_derate -late [lindex $sram_checks 1] -cell_check [get_lib_cells */$master]
-}
+set sram_check_cells [get_lib_cells {*/fakeram* */fakeregfile*}]
+set_timing_derate -early [lindex $sram_checks 0] -cell_check $sram_check_cells
+set_timing_derate -late [lindex $sram_checks 1] -cell_check $sram_check_cells

@@ -63,7 +63,7 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set name [string map {\\ ""} [$inst getName]]
   set master [[$inst getMaster] getName]
-  if {[regexp {^u_vbm\.g_bank\[(\d)\]\.} $name -> index] && $master eq "fakeram_256x128"} {
+  if {[regexp {^u_vbm\.g_bank\[(\d)\]\.} $name -> index] && $master eq $bank_master} {
     dict set banks $index $inst
   } elseif {[regexp {^g_progq\[(\d)\]\.} $name -> index] && $master eq "fakeram7_128x64"} {
     dict set program_queues $index $inst
@@ -77,9 +77,9 @@ foreach inst [$block getInsts] {
     error "floorplan: macro $name ($master) has no place in the floorplan"
   }
 }
-if {[dict size $banks] != 8 || [dict size $program_queues] != 4 || [dict size $inflight] != 4 \
+if {[dict size $banks] != $bank_count || [dict size $program_queues] != 4 || [dict size $inflight] != 4 \
     || [llength $age_list] != 1 || [llength $map_queue] != 1} {
-  error "floorplan: expected 8 banks, 4 program queues, 4 in-flight memories, an age list and a map queue"
+  error "floorplan: expected $bank_count banks, 4 program queues, 4 in-flight memories, an age list and a map queue"
 }
 
 proc width_of {inst} { um [[$inst getMaster] getWidth] }
@@ -104,7 +104,7 @@ proc left_edge {inst} { um [[$inst getBBox] xMin] }
 # the west, so each pair shares one logic channel between its pin edges.
 set bank_height [height_of [dict get $banks 0]]
 set x $core_lx
-for {set bank 0} {$bank < 8} {incr bank} {
+for {set bank 0} {$bank < $bank_count} {incr bank} {
   set inst [dict get $banks $bank]
   if {$bank % 2 == 0} {
     place_on_grid $inst $x $core_ly MY
@@ -128,7 +128,7 @@ proc place_slice {channel queue_x middle} {
   place_on_grid $queue $queue_x [expr {$middle - [height_of $queue] / 2}] MY floor
   place_on_grid $memory [expr {[left_edge $queue] - [width_of $memory]}] [expr {$middle - [height_of $memory] / 2}] R0 floor
 }
-if {$outline eq "full"} {
+if {$outline in {full wide}} {
   # Along the east edge, each slice in the middle of its channel's quarter
   set slice_height [expr {$core_height / 4}]
   for {set channel 0} {$channel < 4} {incr channel} {

@@ -2,9 +2,16 @@
 
 # Kit
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set sram_masters {fakeram_256x128 fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64}
 set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
+
+# SRAM masters, the bitmap bank's first: make passes the design file's list, which differs for
+# the wide derivative
+set sram_masters {fakeram_256x128 fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64}
+if {[info exists ::env(SCF_SRAM_MASTERS)]} {
+  set sram_masters $::env(SCF_SRAM_MASTERS)
+}
+set bank_master [lindex $sram_masters 0]
 
 # Kit views of one corner (SS, TT or FF), each group by its date, because the fast corner has
 # a later SIMPLE view too
@@ -23,7 +30,8 @@ proc kit_liberty {code} {
 # Build folder
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 
-# Outline, from SCF_OUTLINE: the requirements' (full) or the compact derivative's
+# Outline, from SCF_OUTLINE: the requirements' (full), the compact derivative's, or the wide
+# derivative's, which is the requirements' outline with four 256x256 banks
 set outline full
 if {[info exists ::env(SCF_OUTLINE)]} {
   set outline $::env(SCF_OUTLINE)
@@ -42,12 +50,22 @@ set slice_logic_channel 10.0
 set slice_port_strip 5.0
 set mapq_west_channel 20.0
 set tap_distance 25
+set bank_count 8
 switch -- $outline {
   full {
     set core_width 261.846
     set core_height 174.69
     set start_utilization {0.49 0.52}
     set mapq_north_gap 5.0
+  }
+  wide {
+    set core_width 261.846
+    set core_height 174.69
+    set start_utilization {0.49 0.52}
+    set mapq_north_gap 5.0
+    # Two facing pairs, each channel serving two 256-bit pin edges and two banks' logic
+    set bank_count 4
+    set bank_channel 36.0
   }
   compact {
     set core_width 234.684
@@ -61,7 +79,7 @@ switch -- $outline {
     set mapq_north_gap 0.3
   }
   default {
-    error "settings: SCF_OUTLINE '$outline' is not full or compact"
+    error "settings: SCF_OUTLINE '$outline' is not full, compact or wide"
   }
 }
 
@@ -188,7 +206,7 @@ set macro_gate_cell ICGx4_ASAP7_75t_L
 # further up at global route where the routed estimate still has the pin late, so that the
 # banks are clocked with the flops around them rather than 21 to 39 ps after. That moves slack
 # from the banks' input pins to their reads, which carry the slow corner's estimate.
-set early_macro_masters {fakeram_256x128}
+set early_macro_masters [list $bank_master]
 
 # The age list's 212 pins face the gather and bank front end, so its pin side keeps the cells
 # further off than the 2 um keep-out.

@@ -40,15 +40,15 @@ foreach inst [$block getInsts] {
     dict set banks $index [$inst getBBox]
   }
 }
-if {[dict size $banks] != 8} {
-  puts "channel_density: found [dict size $banks] banks, not 8"
+if {[dict size $banks] != $bank_count} {
+  puts "channel_density: found [dict size $banks] banks, not $bank_count"
   exit 1
 }
 
 # Bins of 4.32 um, 16 rows
 set bin [expr {int(4.32 * $dbu)}]
 set failures 0
-foreach pair {0 1 2 3} {
+for {set pair 0} {$pair < $bank_count / 2} {incr pair} {
   set left [dict get $banks [expr {2 * $pair}]]
   set right [dict get $banks [expr {2 * $pair + 1}]]
   set x1 [$left xMax]

@@ -111,8 +111,8 @@ foreach inst $macros {
     dict set others $unit $inst
   }
 }
-set found [expr {[dict size $banks] == 8 && [dict size $queues] == 4 && [dict size $inflight] == 4 && [dict size $others] == 2}]
-result "macro count" [expr {$found && [llength $macros] == 18}] "[llength $macros] macros"
+set found [expr {[dict size $banks] == $bank_count && [dict size $queues] == 4 && [dict size $inflight] == 4 && [dict size $others] == 2}]
+result "macro count" [expr {$found && [llength $macros] == $bank_count + 10}] "[llength $macros] macros"
 if {!$found} {
   puts "check_floorplan: $failures failed"
   exit 1
@@ -128,7 +128,7 @@ proc box {inst} {
 
 # Orientation and arrangement
 set wrong {}
-for {set bank 0} {$bank < 8} {incr bank} {
+for {set bank 0} {$bank < $bank_count} {incr bank} {
   set inst [dict get $banks $bank]
   set expected [expr {$bank % 2 ? "R0" : "MY"}]
   if {[$inst getOrient] ne $expected} {
@@ -148,7 +148,7 @@ for {set bank 0} {$bank < 8} {incr bank} {
     }
   }
 }
-lassign [box [dict get $banks 7]] x1 y1 bank_row_end bank_top
+lassign [box [dict get $banks [expr {$bank_count - 1}]]] x1 y1 bank_row_end bank_top
 set previous_top 0
 set columns {}
 for {set channel 0} {$channel < 4} {incr channel} {
@@ -162,7 +162,7 @@ for {set channel 0} {$channel < 4} {incr channel} {
   if {$x1 - $u2 < -0.001 || $x1 - $u2 > 0.055} {
     lappend wrong "channel $channel in-flight memory is not back to back with its program queue"
   }
-  if {$outline eq "full"} {
+  if {$outline in {full wide}} {
     if {abs($core_ux - $x2 - $slice_port_strip - $slice_logic_channel) > 0.5} {
       lappend wrong "channel $channel program queue is not against the east strip"
     }
@@ -199,7 +199,7 @@ if {$outline eq "compact"} {
     lappend wrong [format "the strip east of bank 7 is %.2f um wide" [expr {$core_ux - $bank_row_end}]]
   }
 }
-lassign [box [dict get $banks 7]] x1 y1 bank_row_end bank_top
+lassign [box [dict get $banks [expr {$bank_count - 1}]]] x1 y1 bank_row_end bank_top
 lassign [box [dict get $others age]] x1 y1 x2 y2
 if {[[dict get $others age] getOrient] ne "R0" || $y1 < $bank_top || $x1 > $bank_row_end} {
   lappend wrong "age list is not north of the bank row"
@@ -209,7 +209,7 @@ if {[[dict get $others mapq] getOrient] ne "R0" || $x2 > $core_lx + $core_width 
   lappend wrong "map queue is not in the north-west band"
 }
 result "macro placement" [expr {![llength $wrong]}] \
-  [expr {[llength $wrong] ? [join $wrong "; "] : "banks MY/R0 in facing pairs on the south edge, [expr {$outline eq "full" ? "slices east, channel 0 south" : "slices in two columns north-east, channel 0 south-west"}]"}]
+  [expr {[llength $wrong] ? [join $wrong "; "] : "banks MY/R0 in facing pairs on the south edge, [expr {$outline in {full wide} ? "slices east, channel 0 south" : "slices in two columns north-east, channel 0 south-west"}]"}]
 
 # Keep-outs: no cell within the halo of a macro
 set intruders 0

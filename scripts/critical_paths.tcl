@@ -38,6 +38,8 @@ set classes {
   test_in       {-from ports scan_in*}
   test_out      {-to ports scan_out*}
 }
+# The wide derivative's banks are of another master
+dict set classes bank_inputs [list -to macro_inputs $bank_master]
 
 # Objects of one class option
 proc select {kind pattern} {
