@@ -14,7 +14,11 @@ set_thread_count $threads
 foreach vt {RVT LVT SLVT} {
   read_liberty [glob $lib_dir/asap7sc7p5t_*_${vt}_SS_nldm_*.lib*]
 }
+# The design file's SRAM masters, which make passes, since the wide derivative has others
 set sram_masters {fakeram_256x128 fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64}
+if {[info exists ::env(SCF_SRAM_MASTERS)]} {
+  set sram_masters $::env(SCF_SRAM_MASTERS)
+}
 foreach master $sram_masters {
   read_liberty $lib_dir/$master.lib
 }

@@ -6,7 +6,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 SLOW_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
   $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
-SRAM_LIBS = $(foreach master,fakeram_256x128 fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64, \
+SRAM_LIBS = $(foreach master,$(SRAM_MASTERS), \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/$(master).lib)
 
 # Synthesis: $(call SYNTHESIZE,output folder) RTL files
