@@ -38,7 +38,8 @@ include eco.mk
 .PHONY: help model proof bench regs-test ci signoff handoff tags
 
 help:
-	@echo "make bench      testbench on the RTL through the sign-off command"
+	@echo "make bench      testbench on the RTL through the sign-off command (OUTLINE=wide: the wide"
+	@echo "                derivative's RTL)"
 	@echo "make regs-test  own unit test of the registers: CLEAR against counter events"
 	@echo "make place      synthesis, floorplan, scan and global placement"
 	@echo "make ci         the checks that run on every landing"
@@ -47,10 +48,11 @@ help:
 	@echo "make model      protocol models (outside CI)"
 	@echo "make proof      proof of the age list invariant behind the surviving mutant"
 	@echo "make handoff    GDS, LEF, Liberty, netlist, SPEF and SDC views"
-	@echo "make signoff    both outlines to GDS, the own back-end and hand-off checks, and the whole"
-	@echo "                sign-off of the requirements' outline at 1 GHz and at 900 MHz and of the"
-	@echo "                compact derivative at 1 GHz"
-	@echo "OUTLINE=compact the compact derivative for any flow target (default OUTLINE=full)"
+	@echo "make signoff    the three layouts to GDS, the own back-end and hand-off checks, and the"
+	@echo "                whole sign-off of the requirements' outline at 1 GHz and at 900 MHz and of"
+	@echo "                the compact and wide derivatives at 1 GHz, with make -j 3"
+	@echo "OUTLINE=compact the compact derivative for any flow target (default OUTLINE=full), and"
+	@echo "OUTLINE=wide    the wide derivative"
 	@echo "make eco        a metal ECO on the final layout, once eco/ holds a request"
 	@echo "make eco-bench  testbench, coverage and mutants on an ECO's patched copy"
 	@echo "make tags       release tags from releases.tsv, which a clone of main does not carry"
@@ -66,8 +68,10 @@ proof:
 # Bench on the RTL, with its coverage and mutants
 SIGNOFF_JOBS ?= 8
 
+BENCH_CONFIG := $(if $(filter wide,$(OUTLINE)),scf_wide,scf_1ghz)
+
 bench:
-	signoff run signoff/scf_1ghz.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(BENCH_CONFIG).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
 
 # Own unit test of the register block, beside the locked bench: CLEAR against the counter
 # events of its own cycle and the cycles round it, the scan maximum and the pool empty flag,
@@ -131,14 +135,18 @@ ci:
 # Hand-off views and the whole sign-off
 handoff: gds views
 
-# Both outlines from the one netlist, side by side with make -j 3
-.PHONY: signoff-layout signoff-full signoff-compact
+# The three layouts side by side with make -j 3: the requirements' and compact outlines from one
+# netlist, and the wide derivative from its own. Release 3.0's netlist and final DEFs are then
+# compared with their checksums.
+.PHONY: signoff-layout signoff-full signoff-compact signoff-wide
 signoff:
 	$(MAKE) synth
-	$(MAKE) signoff-full signoff-compact
+	$(MAKE) synth OUTLINE=wide
+	$(MAKE) signoff-full signoff-compact signoff-wide
+	$(MAKE) check-base-sums
 	$(MAKE) check-derates
 
-signoff-full signoff-compact: signoff-%:
+signoff-full signoff-compact signoff-wide: signoff-%:
 	$(MAKE) OUTLINE=$* signoff-layout
 
 # One outline: its layout, views and own checks, then its sign-off runs (side by side with

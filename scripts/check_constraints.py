@@ -28,7 +28,7 @@ import tomllib
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
-CONFIGURATIONS = ("signoff/scf_1ghz.toml", "signoff/scf.toml", "signoff/scf_compact.toml")
+CONFIGURATIONS = ("signoff/scf_1ghz.toml", "signoff/scf.toml", "signoff/scf_compact.toml", "signoff/scf_wide.toml")
 STAGE_FOLDERS = ("tools", "flow", "scripts")
 MAKE_FILES = ("Makefile", "flow.mk", "eco.mk", "tools/tools.mk")
 MERGED_MODES = {"constraints/layout.sdc": ("func", "bist")}
