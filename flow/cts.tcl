@@ -1,4 +1,4 @@
-# Clock tree: clk from its north pin to the flops and the 18 macros, ring_clk on its own,
+# Clock tree: clk from its north pin to the flops and the macros, ring_clk on its own,
 # then setup repair at the slow corner and hold repair at the fast one
 source flow/corners.tcl
 
@@ -128,8 +128,8 @@ foreach inst [$block getInsts] {
     [$gate findITerm CLK] disconnect
   }
 }
-if {[dict size $macro_gates] != 24} {
-  error "cts: [dict size $macro_gates] macro clock gates, not one for each of the 24 macro clock pins"
+if {[dict size $macro_gates] != $macro_clock_pin_count} {
+  error "cts: [dict size $macro_gates] macro clock gates, not one for each of the $macro_clock_pin_count macro clock pins"
 }
 puts "cts: [dict size $macro_gates] macro clock gates off the clock net"
 

@@ -183,6 +183,8 @@ set tree_root_buffer BUFx16f_ASAP7_75t_L
 set tree_max_skew 20
 set tree_max_slew 45
 set macro_clock_pins {clk rclk wclk}
+# One on each bank, two on each of the eight register files
+set macro_clock_pin_count [expr {$bank_count + 16}]
 
 # Clock entry
 # Each clock port drives a buffer in the top row under its pin, and that buffer drives the

@@ -48,8 +48,8 @@ set macro_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name 
 # The macros' Liberty views do not mark them as macros, so their clock pins are told apart by name.
 set macro_names {}
 foreach pin $macro_pins { dict set macro_names [get_full_name $pin] 1 }
-if {[llength $macro_pins] != 24} {
-  puts "clock_tree: found [llength $macro_pins] macro clock pins, not the 24 of the 18 macros"
+if {[llength $macro_pins] != $macro_clock_pin_count} {
+  puts "clock_tree: found [llength $macro_pins] macro clock pins, not the $macro_clock_pin_count of the [expr {$bank_count + 10}] macros"
   incr failures
 }
 foreach clock {clk ring_clk} {
