@@ -17,6 +17,7 @@ def fail(message):
 flow_dir = os.environ.get("FLOW_DIR", "build/flow")
 def_path = os.environ.get("PICTURE_DEF", os.path.join(flow_dir, "final.def"))
 image_path = os.environ.get("PICTURE_PNG", os.path.join(flow_dir, "layout.png"))
+congestion_path = os.environ.get("PICTURE_CONGESTION")
 if "FLOW_HOME" not in os.environ:
     fail("FLOW_HOME is not set, so the kit's LEF files cannot be found")
 lef_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
@@ -239,8 +240,10 @@ for name, (master, x, y, _) in instances.items():
     else:
         label = name
     macros.append((label, box))
-if len(macros) != 18:
-    fail("expected 18 macros in " + def_path + ", found %d" % len(macros))
+# Eight banks, or four in the wide derivative, and the ten other memories
+banks = sum(1 for label, _ in macros if label.startswith("bank "))
+if banks not in (4, 8) or len(macros) != banks + 10:
+    fail("expected 18 or 14 macros in " + def_path + ", found %d with %d banks" % (len(macros), banks))
 
 # Cell area by unit on a grid
 # Cells are counted on a 1.35 um grid (five rows) and each square takes the colour of the unit
@@ -281,7 +284,7 @@ def add_box(target, box):
     top.shapes(layer(target)).insert(box)
 
 
-die_layer, band_layer, macro_layer, pin_layer, scan_pin_layer, text_layer, spare_layer = range(1, 8)
+die_layer, band_layer, macro_layer, pin_layer, scan_pin_layer, text_layer, spare_layer, congestion_layer = range(1, 9)
 unit_layer = 10
 
 # M7 bands, drawn under everything and a little past the die
@@ -303,6 +306,21 @@ for records in spare_groups.values():
     middle_y = sum(y / dbu_per_um + sizes[master][1] / 2 for master, _, y, _ in records) / len(records)
     middle_x = (left + right) / 2
     add_box(spare_layer, db.DBox(middle_x - 1.6, middle_y - 1.6, middle_x + 1.6, middle_y + 1.6))
+
+# Congested gcells of a global route report, as marks of a fixed size over the cells
+congested = 0
+if congestion_path:
+    if not os.path.isfile(congestion_path):
+        fail("missing " + congestion_path)
+    with open(congestion_path) as report:
+        for line in report:
+            match = re.search(r"bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)", line)
+            if not match:
+                continue
+            x1, y1, x2, y2 = (float(value) for value in match.groups())
+            middle_x, middle_y = (x1 + x2) / 2, (y1 + y2) / 2
+            add_box(congestion_layer, db.DBox(middle_x - 1.2, middle_y - 1.2, middle_x + 1.2, middle_y + 1.2))
+            congested += 1
 
 # Macro names as large as the macro allows, up to 5 um
 for label, box in macros:
@@ -364,6 +382,8 @@ entries += [("other logic", unit_layer + other), ("SRAM macro", macro_layer),
             ("M7 band kept for the top", band_layer), ("scan in and out pins", scan_pin_layer)]
 if spare_groups:
     entries.append(("spare cell group", spare_layer))
+if congestion_path:
+    entries.append(("congested gcell, global route", congestion_layer))
 columns = 4
 entry_width = die.width() / columns
 legend_top = die.bottom - 8
@@ -405,6 +425,7 @@ for index, (_, _, colour) in enumerate(units):
 show(macro_layer, "#d8d8d8", "#202020", width=2)
 show(scan_pin_layer, "#a0a0a0", "#a0a0a0")
 show(spare_layer, "#39ff14", "#000000", width=1)
+show(congestion_layer, "#ff0000", "#800000", width=1)
 show(pin_layer, "#303030", "#303030")
 show(text_layer, "#000000", "#000000")
 
@@ -419,4 +440,5 @@ if not os.path.isfile(image_path) or not os.path.getsize(image_path):
     fail("no image written to " + image_path)
 print("picture: %s from %s, %d x %d px, %d cells in %d units, %d left to other logic"
       % (image_path, os.path.abspath(def_path), width, height,
-         sum(1 for record in instances.values() if record[3] >= 0), len(units), len(open_cells)))
+         sum(1 for record in instances.values() if record[3] >= 0), len(units), len(open_cells))
+      + (", %d congested gcells from %s" % (congested, congestion_path) if congestion_path else ""))

@@ -26,6 +26,7 @@ set classes {
   inflight_read {-from cells u_fold.g_chan*.u_chan.u_sram.u_macro}
   age_read      {-from cells u_age.u_sram.u_macro}
   mapq_read     {-from cells u_mapq.u_sram.u_macro}
+  fold_channel  {-from cells u_fold.g_chan*.u_chan.* -to inputs u_fold.g_chan*.u_chan.*}
   macro_inputs  {-to macro_inputs fake*}
   bank_inputs   {-to macro_inputs fakeram_256x128}
   macro_gates   {-to gate_enables *.u_sram.u_*gate.u_icg}
@@ -420,6 +421,30 @@ foreach session $sessions {
 }
 puts $report ""
 
+# Every setup session's worst path must fall in a class, so that the table above names it.
+puts $report "Class of each session's worst path (the classes whose worst path of the mode has its slack)"
+set unclassified {}
+foreach session $sessions {
+  lassign $session mode corner
+  set check [dict get {slow setup fast hold} $corner]
+  set slack [lindex [dict get $session_worst $session] 0]
+  set names {}
+  dict for {name checks} $class_worst {
+    set path [dict get $checks $check $mode]
+    if {$path ne "" && abs([lindex $path 0] - $slack) < 0.0005} {
+      lappend names $name
+    }
+  }
+  if {![llength $names]} {
+    lappend names "no class"
+    if {$check eq "setup"} {
+      lappend unclassified "$check in $mode"
+    }
+  }
+  puts $report [format "%-6s %-6s %10.3f  %s" $mode $check $slack [join $names ", "]]
+}
+puts $report ""
+
 puts $report "Worst path of each session"
 foreach session $sessions {
   lassign $session mode corner
@@ -434,5 +459,9 @@ foreach session $sessions {
 }
 close $report
 
+if {[llength $unclassified]} {
+  puts "critical_paths: the worst path of [join $unclassified { and }] falls in no class, report $checks_dir/critical_paths.txt"
+  exit 1
+}
 puts "critical_paths: [llength $sessions] sessions in $elapsed s, report $checks_dir/critical_paths.txt"
 exit 0
