@@ -155,3 +155,18 @@ signoff-layout:
 	$(MAKE) gds views backend-checks handoff-checks
 	$(MAKE) signoff-run
 	$(MAKE) critical-paths
+
+# The wide derivative's design file against the base's, and the check on its bad input, a
+# stuck-bit run in the half of the word that a 256x128 bank also has
+.PHONY: check-wide-design check-wide-design-bad
+check-wide-design:
+	@python3 scripts/check_wide_design.py design.json design_wide.json
+
+check-wide-design-bad:
+	@output=$$(python3 scripts/check_wide_design.py design.json tests/cases/design_files/narrow_stuck_bit.json 2>&1); \
+	  code=$$?; \
+	  if [ $$code -eq 1 ] && grep -q "not a wide bank's bit above 127" <<< "$$output"; then \
+	    echo "check-wide-design-bad: fails as expected: $$output"; \
+	  else \
+	    echo "check-wide-design-bad: expected a failure on the stuck bit, got status $$code: $$output"; exit 1; \
+	  fi

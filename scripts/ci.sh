@@ -14,6 +14,8 @@ bench_lane=(
   "wrong-version check on its bad inputs:make -s wrong-versions-bad"
   "SRAM corner derates from the kit:python3 scripts/sram_derates.py constraints/clocks.sdc constraints/sram_checks.sdc"
   "design files of both grades:python3 scripts/check_design_files.py design.json design_900mhz.json"
+  "wide derivative's design file:make -s check-wide-design"
+  "wide design file check on its bad input:make -s check-wide-design-bad"
   "constraint files of every stage and mode:make -s check-constraints"
   "constraint check on its bad inputs:make -s check-constraints-bad"
 )
