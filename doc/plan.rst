@@ -1395,6 +1395,164 @@ The die is 19.27 band periods wide, so 19 whole M7 bands and a 3.33 um band cut 
 edge hold 1,269 of 3,701 tracks (34.3%). The supply grid is the same design as on the
 requirements' outline.
 
+Wide derivative
+===============
+
+The wide derivative (``scf_wide``) holds the validity bitmap in four ``fakeram7_256x256``
+banks (1RW, 256 words of 256 bits, 33.25 x 84 um) in place of eight 256x128 banks, so the
+block has 14 macros. The ports and their protocol, the units, the ten other macros, the
+modes, the clocks, the ring, the scan chains and the spare groups are those of the 1 GHz
+grade, and so are the outline, pins, M7 bands and supply straps, so a top can take either
+block. The derivative's RTL differs only in four files that its own design file lists
+(``design_wide.json``): the bitmap (``scf_vbm_wide.v``, module ``scf_vbm`` with the
+eight-bank port list), its bank (``scf_vbm_bank_wide.v``), the 256x256 wrapper and its BIST
+collar. Every other file, and the netlist and layouts of the eight-bank block, stay as
+released.
+
+Mapping
+-------
+
+=====================  ==============  ============================================
+Mapping                Rule            Reason
+=====================  ==============  ============================================
+channel                ``index[1:0]``  as in the eight-bank block
+bitmap bank            ``index[1:0]``  bank *c* takes channel *c*'s sets alone
+bit in the bank word   ``index[9:2]``  a stripe is one 1,024-bit row over the banks
+bitmap row             stripe          one SRAM word per stripe in every bank
+=====================  ==============  ============================================
+
+Unit ``0x152C`` (stripe 5, index 300) goes to channel 0 in both blocks. In the eight-bank
+block its valid bit is bit 37 of row 5 in bank 4. In the wide derivative it is bit 75 of
+row 5 in bank 0. A scan still finds it in group 2 at ``group_bits[69]``.
+
+Bank equals channel, so each bank keeps one set port, as each eight-bank bank does with
+its one channel. A mapping that spreads a channel over several banks would put up to four
+sets into one bank in a cycle. Completions cannot be refused, and the bench's ``race`` and
+``burst`` runs complete units of all four channels in the same cycles for 512 cycles,
+so such a bank would fall 256 sets behind.
+
+The gather extractor still takes 128 bits a group (units 128\ *j* to 128\ *j* + 127) in
+the eight-bank order, where ``group_bits[16b + k]`` is the unit at offset 8\ *k* + *b* of the
+group. In the wide bank the unit at offset *o* is bit 32\ *j* + (*o* >> 2) of bank *o* & 3,
+so each bank drives a 32-bit 8:1 group mux and the bitmap's top level only permutes the
+wires.
+
+Wide bank
+---------
+
+The bank is the eight-bank block's bank at twice the width: two 256-bit flop row words for
+the window, a queue of four invalidations, one 256-bit pending word, a 256-bit scan capture
+and a queue of two count reports. The port order, the visibility rules, the row compares
+and the cycle of every step are unchanged. The 8-bit row compare and the 256-bit merge of
+the pending word stay in the cycle after the read, so forwarding keeps its cycle. The
+recheck takes a 256:1 bit select in that cycle into the bank's ``rck_hit`` flop, and the OR
+across the row shrinks from eight bank flops to four.
+
+The bitmap's per-bank outputs keep eight positions. ``retire_ack`` repeats bank *k*'s
+acknowledge at bits *k* and *k* + 4, because the allocator waits for all eight. The change
+reports (``win_*``) read 0 at bits 4 to 7, because the allocator adds them up. The room
+rule of ``inv_ready`` is per bank and holds for four banks as written.
+
+Bank port budget
+----------------
+
+With four banks each port carries twice an eight-bank port's share. At the sustained rates
+a bank spends on average a quarter of its cycles on rechecks (one a cycle over four banks)
+and a quarter on invalidation reads and writes (one invalidation every two cycles, each a
+read and a write, over four banks), plus one scan read and one retire write per stripe.
+That is about half the port, against a quarter in the eight-bank block.
+
+========================================  ==================  ==================
+Port load of one bank                     Eight banks         Four wide banks
+========================================  ==================  ==================
+Rechecks, sustained                       0.125               0.25
+Invalidation reads and writes, sustained  0.125               0.25
+Sets                                      none (flop words)   none (flop words)
+Scan reads and retire writes              1 each a stripe     1 each a stripe
+Rechecks in a burst of one channel        up to 1             1
+========================================  ==================  ==================
+
+Read completions can arrive back to back on one channel, and each puts a recheck on that
+channel's bank in every cycle of the burst. The recheck takes the port first, so the
+bank's invalidation reads wait, its queue of four fills with the invalidations that arrive
+for it (about one in eight cycles at the sustained rate), and ``inv_ready`` falls for the
+whole block until the burst ends and the queue drains, as the eight-bank specification
+already accepts. A scan read waits too, at most the burst's length. The invalidation rate
+of one every two cycles is therefore a sustained figure over the workload, which the bench
+measures on every workload seed, and bursts only delay it. The ``race`` and ``burst`` runs
+put one set a cycle on each bank, which the flop words take without the port.
+
+A queue deeper than four entries would hold more invalidations through a burst, but each
+entry adds a 256-bit decode to the scan and recheck merge, the bank's longest logic. It is
+a fix for a measured shortfall of the invalidation rate on some seed or of ``inv_ready`` in
+a bench run, and no run shows one, so the queue stays at four.
+
+BIST
+----
+
+The sequencer is unchanged and broadcasts to 14 collars. ``BIST_FAIL`` keeps the bit
+positions of the eight-bank block, so banks 0 to 3 are bits 0 to 3 and bits 4 to 7 read 0
+(*SCF register map*, section *BIST*). March C- still takes 2,564 cycles from start to done.
+The wide collar compares each 32-bit group of the read word into a sticky fail flop of its
+own and reports the OR of the eight flops. A registered compare stage would set the fail
+flop one cycle after ``done``, and a ``BIST_STATUS`` read sampled in that cycle would show
+done without the last read's fail. The group flops take the same clear and are set in the
+same cycle as the base collar's single flop, so the result is exact, and the compare into
+each flop is a 32-bit OR instead of a 128-bit one.
+
+Macro power for supply drop
+---------------------------
+
+Each 256x256 bank counts 4.0 mW and every other macro 1.0 mW, because a wide bank holds
+the bits and carries the traffic of two 256x128 banks (2.0 mW each). The fixed macro load
+is 26 mW in both blocks.
+
+Bank model
+----------
+
+The bank pipeline model (``make model``) is the eight-bank bank's cycle model, whose rows
+and bits are abstract. At the wide width the bank differs in its port load, not in its
+rules, and the model's run at the wide derivative's configuration is recorded with the
+model.
+Wide floorplan
+--------------
+
+The wide derivative keeps the requirements' outline, pin table, M7 bands and supply straps,
+and only the bank row changes. Its four banks stand along the south edge in two facing pairs,
+bank 0 (MY) and bank 1 (R0), then bank 2 (MY) and bank 3 (R0), so that each pair's pin edges
+face one shared logic channel and banks 1 and 2 stand back to back.
+
+The pair channel was budgeted from its pins and cells before the first placement. In 3.0 an
+18 um channel serves two 256x128 pin edges (267 signal pins each, 0.288 um apart) and two
+banks' pipelines and collars (688 flops each after scan). A 256x256 bank has 523 signal pins
+on the same 84 um edge, 0.144 um apart, and its pipeline and collar hold 1,213 flops, so a
+pair channel carries twice the pins and 1.8 times the flops of a 3.0 channel:
+
+==========================================  ================  ================
+Pair channel                                3.0 (8 banks)     Wide (4 banks)
+==========================================  ================  ================
+Pin edges, signal pins                      2 x 267           2 x 523
+Pin pitch on M4                             0.288 um          0.144 um
+Bank flops served (scan flops)              2 x 688           2 x 1,213
+Flop area served                            504 um2           887 um2
+Channel width                               18.0 um           36.0 um
+Channel area between the pin edges          1,512 um2         3,024 um2
+Flop area per channel area                  33%               29%
+==========================================  ================  ================
+
+Doubling the channel keeps the pins per um of channel and the flop area per channel area
+at 3.0's figures, whose channels were 24% to 33% full after routing. A narrower channel would
+put the two 256-bit read and write buses of a pair through less than 3.0's width per bus.
+
+The row is then 4 x 33.25 + 2 x 36.0 = 205.0 um, against 3.0's 205.8 um, and leaves about
+16 um before the in-flight memories, so the channel slices keep the east column as in 3.0,
+and the age list, the map queue and the slices stand where they stood. The macro area is
+14,114.7 um2 against 14,178.6 um2. The floorplan stage measured the wide netlist at 49.1%
+of the core at the start, within the requirements' 49% to 52% (*Wide derivative: trial and
+closure* gives the runs).
+The floorplan check (``make check-floorplan OUTLINE=wide``) holds the arrangement, the 36 um
+channels and the starting utilization.
+
 Cell budget
 ===========
 

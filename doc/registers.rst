@@ -302,6 +302,9 @@ Bits      Macros                                  Instances
 17        map queue                               ``u_mapq.u_sram.u_macro``
 ========  ======================================  ==========================================
 
+The wide derivative (four 256x256 banks) keeps these positions. Bits 0 to 3 are its banks
+0 to 3, bits 4 to 7 read 0, and bits 8 to 17 are as above.
+
 BIST runs March C- on every macro at once: up(w0), up(r0,w1), up(r1,w0),
 down(r0,w1), down(r1,w0), up(r0), one operation a cycle over addresses 0 to
 255. A memory ignores the addresses past its depth. A typical sequence over the
