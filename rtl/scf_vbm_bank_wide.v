@@ -381,8 +381,12 @@ module scf_vbm_bank_wide (
   assign dec_row = dec_entry[dec_read];
   assign dec_drop = dec_dead[dec_read] | dec_stale[dec_read];
 
+  // The free entry takes the row at every invalidation merge, and only a push makes it
+  // count. This keeps the merge result, which follows the 256:1 select, off the entry's
+  // eight load enables. An invalidation read issues only with an entry free, and no other
+  // merge falls between its issue and its merge.
   always @(posedge clk) begin
-    if (dec_push)
+    if (read_inv)
       dec_entry[dec_write] <= head_stripe;
   end
 
