@@ -170,3 +170,26 @@ check-wide-design-bad:
 	  else \
 	    echo "check-wide-design-bad: expected a failure on the stuck bit, got status $$code: $$output"; exit 1; \
 	  fi
+
+# Own unit test of the wide BIST collar against the base collar at 256 bits, cycle by cycle, and
+# its bad input, a collar whose fail comes a cycle late, which must fail it
+COLLAR_TEST_FILES := scripts/collar_wide_tb.sv rtl/scf_bist_collar.v
+.PHONY: collar-test collar-test-bad
+collar-test:
+	@mkdir -p $(BUILD)/collar_test
+	@$(call SIMULATE_UNIT,collar_wide_tb) $(COLLAR_TEST_FILES) rtl/scf_bist_collar_wide.v \
+	  > $(BUILD)/collar_test/run.log 2>&1; status=$$?; \
+	  grep -E '^collar_wide_tb|PASS|FAIL' $(BUILD)/collar_test/run.log | head -8; \
+	  grep -q '^PASS collar_wide_tb' $(BUILD)/collar_test/run.log || status=1; exit $$status
+
+collar-test-bad:
+	@mkdir -p $(BUILD)/collar_test
+	@cp rtl/scf_bist_collar_wide.v $(BUILD)/collar_test/late_compare.v
+	@patch -s $(BUILD)/collar_test/late_compare.v tests/cases/collar/late_compare.patch
+	@$(call SIMULATE_UNIT,collar_wide_tb) $(COLLAR_TEST_FILES) $(BUILD)/collar_test/late_compare.v \
+	  > $(BUILD)/collar_test/bad.log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q 'FAIL collar_wide_tb' $(BUILD)/collar_test/bad.log; then \
+	    echo "collar-test-bad: the late collar fails: $$(grep -m1 differences $(BUILD)/collar_test/bad.log)"; \
+	  else \
+	    echo "collar-test-bad: the late collar was not caught (status $$status)"; exit 1; \
+	  fi

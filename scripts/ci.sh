@@ -22,6 +22,8 @@ bench_lane=(
 
 wide_bench_lane=(
   "wide derivative's lock, design and bench:make -s bench OUTLINE=wide SIGNOFF_JOBS=4"
+  "wide BIST collar against the base collar:make -s collar-test"
+  "collar test on its bad input:make -s collar-test-bad"
 )
 
 layout_lane=(
