@@ -95,3 +95,27 @@ scf_eco,setup_slack_ns,0.068067
 scf_eco,synth_cells,61959
 scf_eco,timed_endpoints,73782
 scf_eco,wire_length_um,707496
+scf_wide,bench_bist_cycles,2564
+scf_wide,bench_fold_per_kcycle,1000
+scf_wide,bench_gather_width,4
+scf_wide,bench_host_per_kcycle,1000
+scf_wide,bench_inv_per_kcycle,500
+scf_wide,bench_inv_visible_cycles_max,2
+scf_wide,bench_map_latency_cycles_max,5
+scf_wide,bench_power_from_ns,12058.5
+scf_wide,bench_power_to_ns,15058.5
+scf_wide,bench_scan_cycles_max,178
+scf_wide,cell_area_um2,9577.05
+scf_wide,core_area_um2,45741.9
+scf_wide,die_area_um2,46689.5
+scf_wide,excepted_endpoints,3316
+scf_wide,exceptions,11
+scf_wide,hold_slack_ns,0.011138
+scf_wide,max_delays_ns,11
+scf_wide,period_ns,1
+scf_wide,power_mw,60.5404
+scf_wide,scan_cycles_over_bound,-25
+scf_wide,setup_slack_ns,0.053174
+scf_wide,synth_cells,56938
+scf_wide,timed_endpoints,69879
+scf_wide,wire_length_um,590214

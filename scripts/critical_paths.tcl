@@ -27,6 +27,7 @@ set classes {
   age_read      {-from cells u_age.u_sram.u_macro}
   mapq_read     {-from cells u_mapq.u_sram.u_macro}
   fold_channel  {-from cells u_fold.g_chan*.u_chan.* -to inputs u_fold.g_chan*.u_chan.*}
+  age_list      {-from cells u_age.* -to inputs u_age.*}
   macro_inputs  {-to macro_inputs fake*}
   bank_inputs   {-to macro_inputs fakeram_256x128}
   macro_gates   {-to gate_enables *.u_sram.u_*gate.u_icg}
