@@ -35,7 +35,7 @@ include tools/tools.mk
 include flow.mk
 include eco.mk
 
-.PHONY: help model proof bench regs-test ci signoff handoff tags
+.PHONY: help model model-wide proof bench regs-test ci signoff handoff tags
 
 help:
 	@echo "make bench      testbench on the RTL through the sign-off command (OUTLINE=wide: the wide"
@@ -46,6 +46,7 @@ help:
 	@echo "make wrong-versions  each wrong version in scripts/wrong/ fails its named bench run"
 	@echo "make wrong-versions-bad  the wrong-version check fails on each of its bad inputs"
 	@echo "make model      protocol models (outside CI)"
+	@echo "make model-wide the bank model at the wide derivative's row, about 40 minutes (outside CI)"
 	@echo "make proof      proof of the age list invariant behind the surviving mutant"
 	@echo "make handoff    GDS, LEF, Liberty, netlist, SPEF and SDC views"
 	@echo "make signoff    the three layouts to GDS, the own back-end and hand-off checks, and the"
@@ -60,6 +61,9 @@ help:
 # Protocol models
 model:
 	$(MAKE) -C model
+
+model-wide:
+	$(MAKE) -C model wide
 
 # Proof that the one surviving mutant of the bench cannot change the age list's behaviour
 proof:

@@ -20,11 +20,17 @@ const
   SCAN_MASK_AT_READ: true;
   SCAN_MASK_REGISTERED: true;
 
+  -- The drain property is proved in a second pass over every state on one thread, which
+  -- at three bits a row would take hours, so the wide configuration sets this false and
+  -- leaves the property to the two-bit run
+  CHECK_DRAIN: true;
+
 type
   Row: 0..ROWS-1;
-  Bit: 0..BITS-1;
+  -- Bits of a row are interchangeable, so the checker keeps one state of each set of
+  -- states that differ only by a permutation of the bits
+  Bit: scalarset(BITS);
   Slot: 0..SLOTS-1;
-  UnitChoice: 0..ROWS*BITS;
   QueueCount: 0..QUEUE;
   ReportCount: 0..REPORTS;
   Count: 0..BITS;
@@ -36,6 +42,14 @@ type
   PortUse: enum {Idle, RecheckRead, ScanRead, RetireWrite, PendingWrite, InvalidationRead};
 
   Request: record
+    row: Row;
+    bit: Bit;
+  end;
+
+  -- Set, invalidation or recheck offered to the bank in a cycle, row and bit undefined
+  -- when none is offered
+  Offer: record
+    present: boolean;
     row: Row;
     bit: Bit;
   end;
@@ -110,14 +124,22 @@ begin
   endif;
 end;
 
-function RowOf(u: UnitChoice): Row;
+function NoOffer(): Offer;
+var offer: Offer;
 begin
-  return u / BITS;
+  offer.present := false;
+  undefine offer.row;
+  undefine offer.bit;
+  return offer;
 end;
 
-function BitOf(u: UnitChoice): Bit;
+function UnitOffer(r: Row; b: Bit): Offer;
+var offer: Offer;
 begin
-  return u % BITS;
+  offer.present := true;
+  offer.row := r;
+  offer.bit := b;
+  return offer;
 end;
 
 function SlotHolds(r: Row): boolean;
@@ -302,24 +324,29 @@ end;
 
 -- Inputs allowed in this cycle
 
-function SetAllowed(u: UnitChoice): boolean;
+function ScanAllowed(): boolean;
 begin
-  return u = ROWS*BITS
-    | (rows[RowOf(u)] = Window & units[RowOf(u)][BitOf(u)] = Unset);
+  return rows[scanNext] = Closed & !scanWanted & !scanRead.busy;
 end;
 
-function InvalidationAllowed(u: UnitChoice): boolean;
+function OpenAllowed(): boolean;
 begin
-  return u = ROWS*BITS
-    | (queueCount < QUEUE
-       & rows[RowOf(u)] != Free
-       & units[RowOf(u)][BitOf(u)] = Live);
+  return rows[openNext] = Free & FreeSlot();
 end;
 
-function RecheckAllowed(u: UnitChoice): boolean;
+function SetAllowed(r: Row; b: Bit): boolean;
 begin
-  return u = ROWS*BITS
-    | (rows[RowOf(u)] = Folding & fold[RowOf(u)][BitOf(u)] = Waiting);
+  return rows[r] = Window & units[r][b] = Unset;
+end;
+
+function InvalidationAllowed(r: Row; b: Bit): boolean;
+begin
+  return queueCount < QUEUE & rows[r] != Free & units[r][b] = Live;
+end;
+
+function RecheckAllowed(r: Row; b: Bit): boolean;
+begin
+  return rows[r] = Folding & fold[r][b] = Waiting;
 end;
 
 -- Reset
@@ -372,31 +399,17 @@ end;
 
 -- One clock cycle
 
-ruleset setUnit: UnitChoice; invUnit: UnitChoice; recheckUnit: UnitChoice;
-        grant: boolean; openRow: boolean; startScan: boolean; freeRow: boolean do
--- The guard is tried for all 2,000 parameter sets in every state, so the cheap terms come
--- first. This order takes about a third off the run time.
-rule "cycle"
-  (!grant | reportCount > 0)
-  & (!freeRow | rows[freeNext] = Guard)
-  & (!startScan | (rows[scanNext] = Closed & !scanWanted & !scanRead.busy))
-  & (!openRow | (rows[openNext] = Free & FreeSlot()))
-  & RecheckAllowed(recheckUnit)
-  & SetAllowed(setUnit)
-  & InvalidationAllowed(invUnit)
-==>
+procedure Cycle(setUnit: Offer; invUnit: Offer; recheckUnit: Offer;
+                grant: boolean; openRow: boolean; startScan: boolean; freeRow: boolean);
 var word: Word;
 var head: Request;
 var port: PortUse;
 var headNeedsRead: boolean;
 var headInSlot: boolean;
 var room: boolean;
-var none: UnitChoice;
 var r: Row;
 var b: Bit;
 begin
-  none := ROWS*BITS;
-
   -- Record takes the bank's recheck bit
   if rckBit.busy then
     assert rows[rckBit.row] = Folding "recheck bit taken after its stripe left fold";
@@ -503,7 +516,7 @@ begin
   endif;
 
   -- Port priority: recheck, scan, retire, pending word, invalidation read
-  if recheckUnit != none then
+  if recheckUnit.present then
     port := RecheckRead;
   elsif scanWanted then
     port := ScanRead;
@@ -539,9 +552,9 @@ begin
   endif;
 
   -- Set from a program completion
-  if setUnit != none then
-    r := RowOf(setUnit);
-    b := BitOf(setUnit);
+  if setUnit.present then
+    r := setUnit.row;
+    b := setUnit.bit;
     for s: Slot do
       if slots[s].used & slots[s].row = r then
         assert !slots[s].word[b] "set finds the bit already set";
@@ -556,12 +569,12 @@ begin
   switch port
   case RecheckRead:
     recheck.busy := true;
-    recheck.row := RowOf(recheckUnit);
-    recheck.bit := BitOf(recheckUnit);
-    recheck.data := sram[RowOf(recheckUnit)];
-    recheck.kill := KILL_QUEUED & Queued(RowOf(recheckUnit), BitOf(recheckUnit));
-    recheck.live := units[RowOf(recheckUnit)][BitOf(recheckUnit)] = Live;
-    fold[RowOf(recheckUnit)][BitOf(recheckUnit)] := Checked;
+    recheck.row := recheckUnit.row;
+    recheck.bit := recheckUnit.bit;
+    recheck.data := sram[recheckUnit.row];
+    recheck.kill := KILL_QUEUED & Queued(recheckUnit.row, recheckUnit.bit);
+    recheck.live := units[recheckUnit.row][recheckUnit.bit] = Live;
+    fold[recheckUnit.row][recheckUnit.bit] := Checked;
   case ScanRead:
     scanRead.busy := true;
     scanRead.row := scanNext;
@@ -623,11 +636,11 @@ begin
   endif;
 
   -- Invalidation accepted into the queue
-  if invUnit != none then
-    queue[queueCount].row := RowOf(invUnit);
-    queue[queueCount].bit := BitOf(invUnit);
+  if invUnit.present then
+    queue[queueCount].row := invUnit.row;
+    queue[queueCount].bit := invUnit.bit;
     queueCount := queueCount + 1;
-    units[RowOf(invUnit)][BitOf(invUnit)] := Dead;
+    units[invUnit.row][invUnit.bit] := Dead;
   endif;
 
   -- Alloc: retire a full row, open the next stripe
@@ -688,6 +701,100 @@ begin
     freeNext := NextRow(freeNext);
   endif;
 end;
+
+-- Every combination of offers, each present one over every unit. A separate rule for each
+-- combination keeps the absent offers from repeating a rule once per unit. The guard is
+-- tried for every parameter set in every state, so its cheap terms come first, and they are
+-- written out in each rule because a shared function that takes the four flags doubled the
+-- run time.
+ruleset grant: boolean; openRow: boolean; startScan: boolean; freeRow: boolean do
+
+  rule "cycle"
+    (!grant | reportCount > 0) & (!freeRow | rows[freeNext] = Guard)
+      & (!startScan | ScanAllowed()) & (!openRow | OpenAllowed())
+  ==> begin
+    Cycle(NoOffer(), NoOffer(), NoOffer(), grant, openRow, startScan, freeRow);
+  end;
+
+  ruleset setRow: Row; setBit: Bit do
+    rule "cycle with a set"
+      (!grant | reportCount > 0) & (!freeRow | rows[freeNext] = Guard)
+      & (!startScan | ScanAllowed()) & (!openRow | OpenAllowed())
+      & SetAllowed(setRow, setBit)
+    ==> begin
+      Cycle(UnitOffer(setRow, setBit), NoOffer(), NoOffer(), grant, openRow, startScan, freeRow);
+    end;
+  end;
+
+  ruleset invRow: Row; invBit: Bit do
+    rule "cycle with an invalidation"
+      (!grant | reportCount > 0) & (!freeRow | rows[freeNext] = Guard)
+      & (!startScan | ScanAllowed()) & (!openRow | OpenAllowed())
+      & InvalidationAllowed(invRow, invBit)
+    ==> begin
+      Cycle(NoOffer(), UnitOffer(invRow, invBit), NoOffer(), grant, openRow, startScan, freeRow);
+    end;
+  end;
+
+  ruleset recheckRow: Row; recheckBit: Bit do
+    rule "cycle with a recheck"
+      (!grant | reportCount > 0) & (!freeRow | rows[freeNext] = Guard)
+      & (!startScan | ScanAllowed()) & (!openRow | OpenAllowed())
+      & RecheckAllowed(recheckRow, recheckBit)
+    ==> begin
+      Cycle(NoOffer(), NoOffer(), UnitOffer(recheckRow, recheckBit), grant, openRow, startScan, freeRow);
+    end;
+  end;
+
+  ruleset setRow: Row; setBit: Bit; invRow: Row; invBit: Bit do
+    rule "cycle with a set and an invalidation"
+      (!grant | reportCount > 0) & (!freeRow | rows[freeNext] = Guard)
+      & (!startScan | ScanAllowed()) & (!openRow | OpenAllowed())
+      & SetAllowed(setRow, setBit)
+      & InvalidationAllowed(invRow, invBit)
+    ==> begin
+      Cycle(UnitOffer(setRow, setBit), UnitOffer(invRow, invBit), NoOffer(),
+            grant, openRow, startScan, freeRow);
+    end;
+  end;
+
+  ruleset setRow: Row; setBit: Bit; recheckRow: Row; recheckBit: Bit do
+    rule "cycle with a set and a recheck"
+      (!grant | reportCount > 0) & (!freeRow | rows[freeNext] = Guard)
+      & (!startScan | ScanAllowed()) & (!openRow | OpenAllowed())
+      & RecheckAllowed(recheckRow, recheckBit)
+      & SetAllowed(setRow, setBit)
+    ==> begin
+      Cycle(UnitOffer(setRow, setBit), NoOffer(), UnitOffer(recheckRow, recheckBit),
+            grant, openRow, startScan, freeRow);
+    end;
+  end;
+
+  ruleset invRow: Row; invBit: Bit; recheckRow: Row; recheckBit: Bit do
+    rule "cycle with an invalidation and a recheck"
+      (!grant | reportCount > 0) & (!freeRow | rows[freeNext] = Guard)
+      & (!startScan | ScanAllowed()) & (!openRow | OpenAllowed())
+      & RecheckAllowed(recheckRow, recheckBit)
+      & InvalidationAllowed(invRow, invBit)
+    ==> begin
+      Cycle(NoOffer(), UnitOffer(invRow, invBit), UnitOffer(recheckRow, recheckBit),
+            grant, openRow, startScan, freeRow);
+    end;
+  end;
+
+  ruleset setRow: Row; setBit: Bit; invRow: Row; invBit: Bit; recheckRow: Row; recheckBit: Bit do
+    rule "cycle with a set, an invalidation and a recheck"
+      (!grant | reportCount > 0) & (!freeRow | rows[freeNext] = Guard)
+      & (!startScan | ScanAllowed()) & (!openRow | OpenAllowed())
+      & RecheckAllowed(recheckRow, recheckBit)
+      & SetAllowed(setRow, setBit)
+      & InvalidationAllowed(invRow, invBit)
+    ==> begin
+      Cycle(UnitOffer(setRow, setBit), UnitOffer(invRow, invBit), UnitOffer(recheckRow, recheckBit),
+            grant, openRow, startScan, freeRow);
+    end;
+  end;
+
 end;
 
 -- Properties
@@ -700,5 +807,6 @@ invariant "no invalidated unit is set in a row word"
   endforall;
 
 liveness "the bank can drain"
-  queueCount = 0 & !pending.busy & !invRead.busy & reportCount = 0
-  & forall x: Row do rows[x] = Free endforall;
+  !CHECK_DRAIN
+  | (queueCount = 0 & !pending.busy & !invRead.busy & reportCount = 0
+     & forall x: Row do rows[x] = Free endforall);

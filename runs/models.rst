@@ -168,3 +168,87 @@ with the load of the machine: ``bank.m`` of commit 75b6cce, built and run alone 
 threads in the same session with the same flags, explored its 364,522 states in 231 s,
 against 219 s when it was recorded. The model has one bank, so the read cycles of the
 other banks and ``scan_done`` are outside it.
+
+Wide derivative's bank
+----------------------
+
+The wide derivative's bank has a 256-bit row and keeps every resource of the narrow bank:
+two window slots, a queue of four invalidations, one pending word, the recheck bit flop and
+two report entries (*SCF specification*, section Wide derivative). Its inputs in a cycle are
+still at most one set, one invalidation and one recheck, because a bank takes the sets of
+one channel and the block takes one invalidation and forms one record a cycle. ``bank.m``
+already offers any of these in every cycle, so the doubled port load and a recheck in every
+cycle of one channel's burst lie inside what it explores at any width. Of its constants,
+only the row follows the width.
+
+============  =====================================  ===========  ===========  ============
+Constant      Stands for                             Narrow bank  Wide bank    Model
+============  =====================================  ===========  ===========  ============
+``BITS``      bits of the bank's row                 128          256          2, wide 3
+``ROWS``      stripes                                256          256          2
+``SLOTS``     window stripes in flop row words       2            2            2
+``QUEUE``     invalidation queue                     4            4            2
+``REPORTS``   count report entries                   2            2            1
+============  =====================================  ===========  ===========  ============
+
+A wider row lets more units of one row be in the pipeline at once, and it lengthens the
+longest burst of rechecks, which in the model is bounded by the survivors of the rows in
+fold. With three bits, three distinct units of one row can hold the pending word, a queue
+entry and the recheck read together, which two bits cannot show, and rechecks can hold the
+port for six cycles against a queue of two.
+
+The proportional row is four bits, twice the narrow model's two, and it is out of reach.
+In the old model the bits were a range, so states that differ only by the order of the bits
+were all kept, and each offer was one number per unit, which a scalarset cannot be. The
+model now declares the bits a scalarset, and the model checker keeps one state of each set
+of states that differ only by the order of the bits. The cycle is a procedure called by one rule for each combination of offers, so an
+absent offer is not tried once per unit, and the cheap terms of the guard are written out
+in each rule, because a shared function of the four control flags doubled the run time
+(464 s against 241 s at two bits with the reduction off). With the reduction switched off the new model explores
+368,396 states and fires 2,253,792 rules, exactly the figures of the old one, so its
+behaviour is unchanged. With the reduction the two-bit model has 185,010 states.
+
+At three bits the model still has about 4.75 million states after the reduction. The first
+run of ``make -C model wide`` kept the drain property, which rumur proves in a second pass
+over every state on one thread. The exploration ended after about 2,180 s without an error,
+and the pass then proved about 360 states a second, with 4,550,696 of 4,737,858 left after about
+17 minutes. It was stopped 54 minutes after its start, since the pass alone would have
+taken hours. The old model at three bits, without the reduction, had explored 2.42 million
+states after 627 s with 586,000 waiting, and that run was stopped too. Four bits were not run. The wide
+configuration therefore checks every assertion and the invariant at three bits
+(``CHECK_DRAIN`` false), and the drain property stays with the two-bit run.
+
+``make -C model THREADS=2`` and then ``make -C model wide THREADS=2`` were run one after the
+other into an empty build folder, with the model files of this record's commit and other
+jobs on the machine. The first took 2 minutes 51 seconds and ended with ``models: 2 passed, 10 variants failed as expected``. The second took
+38 minutes 11 seconds and ended with ``wide bank model: passed, 8 variants failed as
+expected``.
+
+=====================================  ===========================  ==========================================================
+Model or variant                       States, rules fired          Result
+=====================================  ===========================  ==========================================================
+``fold.m``                             202,192, 838,676 in 3 s      no error
+``bank.m``, two bits                   185,010, 1,133,104 in        no error, drain property proved
+                                       108 s
+``bank.m``, three bits                 4,759,371, 44,773,072 in     no error, drain property left out
+                                       2,208 s
+three bits, FORWARD_QUEUED             1,719, 5,060                 count differs from the row at scan
+three bits, HOLD_ON_FULL_REPORTS       3,107, 9,964                 count differs from the row at scan
+three bits, SQUASH_AT_OPEN             54,446, 215,239 in 9 s       decrement for a stripe in the window
+three bits, MERGE_AT_READ              42,780, 157,473 in 6 s       recheck result differs from arrival order
+three bits, FOLD_WAITS_FOR_BIT         28,952, 115,862 in 4 s       recheck bit taken after its stripe left fold
+three bits, KILL_QUEUED                13,979, 60,019 in 2 s        recheck result differs from arrival order at issue
+three bits, SCAN_MASK_AT_READ          68,662, 281,835 in 11 s      scan capture differs from arrival order at its read
+three bits, SCAN_MASK_REGISTERED       1,526, 4,600                 scan capture differs from arrival order at its read
+=====================================  ===========================  ==========================================================
+
+The two-bit variants failed with the messages of the last run, except ``FORWARD_QUEUED``,
+whose first counterexample is now the count check at the scan (250 states). Each variant
+reaches its counterexample at three bits as well, after more states. The wide run's state
+is 182 bits, against 150 at two bits.
+
+The model has one bank, so the OR across the four bank flops, the one ``inv_ready`` of the
+four queues and the rule that one bank takes the sets of one channel (D1 of the review of
+release 4.0) lie outside it. The set port takes one set a cycle in the model by
+construction. These rest on the RTL and the locked bench's ``race`` and ``burst`` runs on
+the derivative.
