@@ -1425,11 +1425,17 @@ Unit ``0x152C`` (stripe 5, index 300) goes to channel 0 in both blocks. In the e
 block its valid bit is bit 37 of row 5 in bank 4. In the wide derivative it is bit 75 of
 row 5 in bank 0. A scan still finds it in group 2 at ``group_bits[69]``.
 
-Bank equals channel, so each bank keeps one set port, as each eight-bank bank does with
-its one channel. A mapping that spreads a channel over several banks would put up to four
-sets into one bank in a cycle. Completions cannot be refused, and the bench's ``race`` and
-``burst`` runs complete units of all four channels in the same cycles for 512 cycles,
-so such a bank would fall 256 sets behind.
+Bank equals channel, so each bank takes the sets of one channel, at most one a cycle, and
+keeps one set port, as each eight-bank bank does with its one channel (*SCF design
+review*, section Review of release 4.0, D1). Under any mapping that puts units of several
+channels into one bank, those channels can complete units of that bank in the same cycle,
+up to four sets against one port, and completions cannot be refused. With four banks and
+four channels, ``index[1:0]`` is the only mapping that avoids this, up to a renaming of the
+banks. For example, with bank = ``index[3:2]`` the ``burst`` run, which completes units
+``(j << 3) | (c + 4*half)`` on all four channels in one cycle for 512 cycles, puts all four
+into bank ``{j[0], half}``. That is two sets a cycle on average against one port, and 256
+sets behind after 256 cycles. The ``race`` run's four completions of one cycle (units
+``0x00205``, ``0x00600``, ``0x00602`` and ``0x00603``) would put three sets into bank 0.
 
 The gather extractor still takes 128 bits a group (units 128\ *j* to 128\ *j* + 127) in
 the eight-bank order, where ``group_bits[16b + k]`` is the unit at offset 8\ *k* + *b* of the
@@ -1447,6 +1453,25 @@ and the cycle of every step are unchanged. The 8-bit row compare and the 256-bit
 the pending word stay in the cycle after the read, so forwarding keeps its cycle. The
 recheck takes a 256:1 bit select in that cycle into the bank's ``rck_hit`` flop, and the OR
 across the row shrinks from eight bank flops to four.
+
+========  ================================================================
+Cycle     Recheck issued in cycle *x* to wide bank *b*
+========  ================================================================
+*x*       ``rck_valid`` and ``rck_unit`` from the fold engine's flops, bank
+          decode of ``index[1:0]`` and SRAM pins, with the kill and forward
+          compares registered at the end of the cycle
+*x* + 1   SRAM read data, 256-bit pending-word merge, kill of queued
+          invalidations and 256:1 bit select on ``index[9:2]`` into
+          ``g_bank[b].u_bank.rck_hit``
+*x* + 2   OR of the four bank flops (``u_vbm.rck_hit``, a wire), record
+          formed in the fold engine's stage 4 and pushed to the map queue
+========  ================================================================
+
+The hazards of *Recheck bit stage* hold as stated there, so the merge and the kill stay
+ahead of the bank flop. The 256:1 select has one 2:1 level more than the eight-bank
+block's 128:1 select, and the OR one level less. On the wide layout the recheck class
+reads +96.4 ps of setup against 3.0's +155.4 ps, and the record path gains from the
+shorter OR (``runs/wide_trial.rst``).
 
 The bitmap's per-bank outputs keep eight positions. ``retire_ack`` repeats bank *k*'s
 acknowledge at bits *k* and *k* + 4, because the allocator waits for all eight. The change
@@ -1482,10 +1507,20 @@ of one every two cycles is therefore a sustained figure over the workload, which
 measures on every workload seed, and bursts only delay it. The ``race`` and ``burst`` runs
 put one set a cycle on each bank, which the flop words take without the port.
 
+The locked ``race`` run makes such a burst on both blocks. It returns at least twelve held
+read-backs of units with ``index[2:0]`` = 2 on channel 2, one a cycle, and these units are
+in bank 2 of either block, so bank 2's port serves a recheck in every cycle of the burst.
+Six invalidations of the burst's last units are offered during it, more than the queue
+takes while rechecks hold the port, so ``inv_ready`` falls. Every one must be accepted, and
+the reference judges each record by the recheck rule.
+
 A queue deeper than four entries would hold more invalidations through a burst, but each
 entry adds a 256-bit decode to the scan and recheck merge, the bank's longest logic. It is
-a fix for a measured shortfall of the invalidation rate on some seed or of ``inv_ready`` in
-a bench run, and no run shows one, so the queue stays at four.
+therefore a fix for a measured shortfall, not a default. The measurement that would call
+for it is an ``inv_per_kcycle`` below 500 on a workload seed of the derivative, with the
+refused cycles traced to a bank whose full queue waited behind rechecks. The wide
+sign-off reads 500 in the lowest of the workload's five windows (signoff-54), so the queue
+stays at four.
 
 BIST
 ----
@@ -1498,7 +1533,11 @@ own and reports the OR of the eight flops. A registered compare stage would set 
 flop one cycle after ``done``, and a ``BIST_STATUS`` read sampled in that cycle would show
 done without the last read's fail. The group flops take the same clear and are set in the
 same cycle as the base collar's single flop, so the result is exact, and the compare into
-each flop is a 32-bit OR instead of a 128-bit one.
+each flop is a 32-bit OR instead of a 128-bit one. The plan allowed a registered compare,
+since the result is read over the ring much later, on the condition that March C- stays
+exact, ``done`` and the ring read see every read's result, and BIST mode closes at the core
+clock with no timing exception. The group flops meet it without a stage, and the wide
+sign-off's ``bist`` mode reads +59.0 ps (signoff-54).
 
 Macro power for supply drop
 ---------------------------
@@ -1510,10 +1549,33 @@ is 26 mW in both blocks.
 Bank model
 ----------
 
-The bank pipeline model (``make model``) is the eight-bank bank's cycle model, whose rows
-and bits are abstract. At the wide width the bank differs in its port load, not in its
-rules, and the model's run at the wide derivative's configuration is recorded with the
-model.
+``bank.m`` models one bank cycle by cycle (*Verification*). The wide bank keeps every
+resource that the model has, and its inputs in a cycle are still at most one set, one
+invalidation and one recheck. The model offers any of them in every cycle, so a wide port's
+doubled load and a recheck in every cycle of a burst are inside what it explores. The width
+changes only the row, for which the model's ``BITS`` stands. A wider row lets more units of
+one row be in the pipeline at once and lengthens the longest burst of rechecks.
+
+``make model-wide`` runs ``bank.m`` with three bits a row. Three distinct units of one row
+can then hold the pending word, a queue entry and the recheck together, and rechecks can
+hold the port for six cycles against the model's queue of two. Four bits, the proportional
+row, are out of reach. At three bits the drain property would take hours in its own pass,
+so the wide run checks every assertion and the invariant, and the drain property stays with
+the two-bit run (``runs/models.rst``).
+
+===============================  ============  ==============  =========================
+Run (``make``, two threads)      Row           States          Result
+===============================  ============  ==============  =========================
+``model``, ``bank.m``            two bits      185,010         no error, drain property
+                                                               proved, in 108 s
+``model-wide``, ``bank.m``       three bits    4,759,371       no error, drain property
+                                                               left out, in 2,208 s
+``model-wide``, the eight        three bits    1,526 to        each fails on an
+weakened variants                              68,662          assertion, as expected
+===============================  ============  ==============  =========================
+
+The runs are those of commit 370e25b, recorded in ``runs/models.rst``.
+
 Wide floorplan
 --------------
 
@@ -1724,7 +1786,9 @@ The ordering between sets, invalidations, scans, rechecks, map records and
 stripe reuse is the core of the block, so it is model-checked in two Murphi
 models under ``model/``, at the smallest size at which requests collide.
 ``make model`` runs them outside CI, each with a five-minute limit, together
-with weakened variants that must each fail.
+with weakened variants that must each fail. The bits of ``bank.m`` are a scalarset, so the
+model checker keeps one state for every order of the bits, and ``make model-wide`` runs it
+with the wide derivative's row (*Wide derivative*, section Bank model).
 
 .. list-table::
    :header-rows: 1
