@@ -633,6 +633,79 @@ which the 3.0 layouts do not need (section Open points).
        give 1.62, release 2.0's 1.73, and the largest, 1.73, is kept
        (``runs/release_3.0.rst``).
 
+Review of release 4.0
+=====================
+
+The plan of release 4.0 was reviewed before the work started, with release 3.0's
+specification, RTL, flow and locks and the views of both bank macros. It adds the derivative
+``scf_wide``, whose bitmap uses four 256x256 banks in place of eight 256x128
+(*SCF specification*, section Wide derivative). Its three cases keep the review's numbers
+D1 to D3 within this section only, apart from the findings during design. The last column
+names the make target, the model or the bench run that covers each case, and the run that
+recorded it where one has (``runs/wide_trial.rst``, ``runs/models.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 32 8 28 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1. Spreading a channel over the banks puts four sets into one bank in a cycle
+     - 3.0 feeds bank *b* only from channel *b* mod 4, through one set port. With the plan's
+       example mapping ``index[3:2]``, the locked burst run completes units
+       ``(j << 3) | (c + 4*half)`` on all four channels in one cycle, and all four fall in
+       bank ``{j[0], half}``. That is two sets a cycle on average against one port, 256
+       behind after 256 cycles, and completions cannot be refused. The race run's four
+       completions of one cycle put three sets into bank 0. The recheck burst that the
+       example meant to avoid is already accepted by 3.0, and no mapping removes it.
+     - high
+     - Bank = ``index[1:0]`` and bit = ``index[9:2]``, so each bank takes one channel's sets
+       and keeps one set port. Group *j* stays units 128\ *j* to 128\ *j* + 127. The
+       specification gives the port budget with the bursts that the interface allows and
+       keeps the queue at four entries until a measured shortfall calls for more.
+     - ``make model-wide``: ``bank.m`` with three bits a row, whose eight weakened
+       variants must each fail (commit 370e25b: 4,759,371 states, no error, and each
+       variant failed). The workload's ``inv_per_kcycle`` of at least 500 on each of its
+       five seeds and the locked ``+test=race +then=burst`` on the
+       derivative (``make bench OUTLINE=wide`` in CI, ``signoff/scf_wide.toml``): signoff-54
+       passed both and read 500.
+   * - D2. The plan edits the locked bench
+     - The bench is locked byte for byte, and its map from macro to bit puts ``g_bank[k]``
+       at bit *k*, the program queues at 8 to 11, the age list at 12, the in-flight memories
+       at 13 to 16 and the map queue at 17. Packing 14 bits moves the in-flight memories to
+       9 to 12, and the locked run ``+test=bist +stuck_macro=u_fold.g_chan[2]`` reads bit 11
+       against an expected bit 15. Teaching the bench the bank count fails the lock on
+       every configuration.
+     - medium
+     - The derivative keeps 3.0's ``BIST_FAIL`` positions, and bits 4 to 7 read 0. Its
+       design file's stuck-bit run names wide bank 2 with a bit above 127. The bench is
+       unchanged, and the model of ``fakeram7_256x256`` is a new file in ``tb/models``.
+     - The lock check in the sign-off of every configuration and in ``make bench
+       OUTLINE=wide`` in CI. It read N/A in signoff-54, whose clone had no locked folder.
+       The derivative's two BIST runs in ``design_wide.json``: ``+test=bist
+       +stuck_macro=u_vbm.g_bank[2] +stuck_word=200 +stuck_bit=205`` must set exactly bit
+       2, and ``+test=bist +stuck_macro=u_fold.g_chan[2] +stuck_word=37 +stuck_bit=11
+       +stuck_value=0`` exactly bit 15. Both passed in signoff-54, with 2,564 cycles.
+       ``make check-wide-design`` holds the stuck-bit run to a wide bank's bit above 127.
+   * - D3. Rewriting the shared bitmap files can move release 3.0's masks
+     - One parameterized text for both widths changes the base's RTL, and any change of the
+       synthesized netlist, names included, moves placement. The released final DEFs and
+       the ECO configuration's frozen start would then no longer be release 3.0's, and the
+       wrong versions' recorded hashes would go stale.
+     - medium
+     - Release 3.0's netlist and final DEFs keep their checksums, make checks them, and
+       release 4.0 depends on that check. The derivative's differences go into files of its
+       own, listed only in ``design_wide.json``, and shared modules change only where the
+       base's netlist stays byte-identical.
+     - ``make check-base-sums`` in ``make signoff``, against ``runs/release_3.0.sha256``:
+       base-40-1 rebuilt release 3.0's netlist and both final DEFs with the 4.0 flow, 3 of
+       3 equal. In CI it checks the netlist, and ``make check-base-sums-bad`` must fail on
+       a wrong netlist checksum. ``make wrong-versions`` on the base files, whose patches
+       apply only to the recorded hashes.
+
 Recorded results
 ================
 
@@ -684,13 +757,22 @@ Recorded results
        release 3.0's sign-off (C3, C5)
      - clock-entry-1 to clock-entry-3, signoff-44 to signoff-52
      - ``runs/clock_entry.rst`` and ``runs/release_3.0.rst``
+   * - Release 3.0's netlist and final DEFs rebuilt with the flow of release 4.0 (D3)
+     - base-40-1 on commit 7853a3a
+     - ``runs/runs.csv`` and ``runs/release_3.0.sha256``
+   * - The wide derivative's layout and sign-off, its bench runs included (D1, D2)
+     - wide-2 and signoff-54 on commit 1612ae5
+     - ``runs/runs.csv``, ``runs/signoff.csv`` and ``runs/wide_trial.rst``
+   * - Bank model at three bits a row for the wide derivative (D1)
+     - ``make model-wide`` on commit 370e25b
+     - ``runs/models.rst``
 
 Open points
 ===========
 
-The points below stand at release 3.0; the first were found at the whole
-sign-off run signoff-9 (commit feb17d7, layout of route-5). None is a failed
-check.
+The points below stand at release 3.0, and the last one at release 4.0; the first were
+found at the whole sign-off run signoff-9 (commit feb17d7, layout of route-5). None is a
+failed check.
 
 * The pipeline condition of R3 is checked by ``fold.m`` only
   (``runs/models.rst``). The condition that a stripe leaves the window only
@@ -785,3 +867,8 @@ check.
   every configuration.
 * The compact derivative was built in one floorplan arrangement, which met
   every target, so no narrower pair channel or smaller die was tried.
+* The bank model checks the wide derivative's bank at three bits a row, not at the
+  proportional four, and without the drain property, which at three bits would take hours
+  in its own pass. The drain property is proved at two bits (``runs/models.rst``).
+  The lock check read N/A in the wide sign-off signoff-54, whose clone had no locked
+  folder, so on the derivative the lock rests on ``make bench OUTLINE=wide`` in CI.
