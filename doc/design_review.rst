@@ -642,7 +642,8 @@ specification, RTL, flow and locks and the views of both bank macros. It adds th
 (*SCF specification*, section Wide derivative). Its three cases keep the review's numbers
 D1 to D3 within this section only, apart from the findings during design. The last column
 names the make target, the model or the bench run that covers each case, and the run that
-recorded it where one has (``runs/wide_trial.rst``, ``runs/models.rst``).
+recorded it where one has (``runs/wide_trial.rst``, ``runs/models.rst``,
+``runs/release_4.0.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -670,8 +671,8 @@ recorded it where one has (``runs/wide_trial.rst``, ``runs/models.rst``).
        variants must each fail (commit 370e25b: 4,759,371 states, no error, and each
        variant failed). The workload's ``inv_per_kcycle`` of at least 500 on each of its
        five seeds and the locked ``+test=race +then=burst`` on the
-       derivative (``make bench OUTLINE=wide`` in CI, ``signoff/scf_wide.toml``): signoff-54
-       passed both and read 500.
+       derivative (``make bench OUTLINE=wide`` in CI, ``signoff/scf_wide.toml``): signoff-54,
+       signoff-58 and signoff-62 passed both and read 500.
    * - D2. The plan edits the locked bench
      - The bench is locked byte for byte, and its map from macro to bit puts ``g_bank[k]``
        at bit *k*, the program queues at 8 to 11, the age list at 12, the in-flight memories
@@ -684,11 +685,13 @@ recorded it where one has (``runs/wide_trial.rst``, ``runs/models.rst``).
        design file's stuck-bit run names wide bank 2 with a bit above 127. The bench is
        unchanged, and the model of ``fakeram7_256x256`` is a new file in ``tb/models``.
      - The lock check in the sign-off of every configuration and in ``make bench
-       OUTLINE=wide`` in CI. It read N/A in signoff-54, whose clone had no locked folder.
+       OUTLINE=wide`` in CI. It passed in signoff-58 and signoff-62 on the release clone, and
+       read N/A in signoff-54, whose clone had no locked folder.
        The derivative's two BIST runs in ``design_wide.json``: ``+test=bist
        +stuck_macro=u_vbm.g_bank[2] +stuck_word=200 +stuck_bit=205`` must set exactly bit
        2, and ``+test=bist +stuck_macro=u_fold.g_chan[2] +stuck_word=37 +stuck_bit=11
-       +stuck_value=0`` exactly bit 15. Both passed in signoff-54, with 2,564 cycles.
+       +stuck_value=0`` exactly bit 15. Both passed in signoff-54, signoff-58 and
+       signoff-62, with 2,564 cycles.
        ``make check-wide-design`` holds the stuck-bit run to a wide bank's bit above 127.
    * - D3. Rewriting the shared bitmap files can move release 3.0's masks
      - One parameterized text for both widths changes the base's RTL, and any change of the
@@ -702,7 +705,8 @@ recorded it where one has (``runs/wide_trial.rst``, ``runs/models.rst``).
        base's netlist stays byte-identical.
      - ``make check-base-sums`` in ``make signoff``, against ``runs/release_3.0.sha256``:
        base-40-1 rebuilt release 3.0's netlist and both final DEFs with the 4.0 flow, 3 of
-       3 equal. In CI it checks the netlist, and ``make check-base-sums-bad`` must fail on
+       3 equal, and the release's ``make signoff`` on a clean clone of 28e830c found the
+       same (``runs/release_4.0.rst``). In CI it checks the netlist, and ``make check-base-sums-bad`` must fail on
        a wrong netlist checksum. ``make wrong-versions`` on the base files, whose patches
        apply only to the recorded hashes.
 
@@ -766,13 +770,20 @@ Recorded results
    * - Bank model at three bits a row for the wide derivative (D1)
      - ``make model-wide`` on commit 370e25b
      - ``runs/models.rst``
+   * - The wide derivative against release 3.0's ``scf_1ghz``
+     - signoff-54 and signoff-47
+     - ``runs/wide_comparison.rst``
+   * - Release 4.0: make signoff on a clean clone, release 3.0's checksums,
+       and ``--release`` on the four configurations (D2, D3)
+     - signoff-55 to signoff-63 on commit 28e830c
+     - ``runs/runs.csv`` and ``runs/release_4.0.rst``
 
 Open points
 ===========
 
-The points below stand at release 3.0, and the last one at release 4.0; the first were
-found at the whole sign-off run signoff-9 (commit feb17d7, layout of route-5). None is a
-failed check.
+The points below stand at release 4.0; the first were found at the whole
+sign-off run signoff-9 (commit feb17d7, layout of route-5). None is a failed
+check.
 
 * The pipeline condition of R3 is checked by ``fold.m`` only
   (``runs/models.rst``). The condition that a stripe leaves the window only
@@ -870,5 +881,18 @@ failed check.
 * The bank model checks the wide derivative's bank at three bits a row, not at the
   proportional four, and without the drain property, which at three bits would take hours
   in its own pass. The drain property is proved at two bits (``runs/models.rst``).
-  The lock check read N/A in the wide sign-off signoff-54, whose clone had no locked
-  folder, so on the derivative the lock rests on ``make bench OUTLINE=wide`` in CI.
+* The wide derivative's slews give 1.62 too, and it keeps the base's 1.73.
+* The wide derivative was built in one floorplan arrangement, which met every
+  target, so 36 um pair channels were not narrowed. Its netlist starts at
+  49.1% of the core, 0.1 points above the floor of the requirements' range.
+* In the wide derivative's mutant draw (signoff-54, 28 of 30 and 19 of 20)
+  three mutants survive. ``look_valid`` stuck at 1 in the age list is the
+  mutant that ``make proof`` shows equivalent. ``close_held[0]`` stuck at 0
+  in the age list's ``close_held == 2'd1`` (a base file) would lose a second
+  stripe close that arrives while one close waits for the age port; the bench
+  never closes two stripes while the port is busy, and the case was not
+  proven unreachable. ``ctl_read | ctl_write`` stuck at 0 in wide bank 0's
+  collar leaves that bank without BIST access, which the bench's one
+  wide-bank stuck-bit run (bank 2) does not see. The bench is locked, so no
+  test was added to it; ``make collar-test`` catches the collar mutant in
+  CI, and the age list mutant needs a new bench test.

@@ -17,7 +17,12 @@ own abstract and timing models (section Compact derivative). Both keep the
 RTL, the memories, the modes, the clocks, the port budgets and the pin sides
 and their order of release 2.0.1.
 
-.. list-table:: Layouts of release 3.0
+Release 4.0 keeps release 3.0's layouts and masks as they are and adds a
+derivative with other memories, ``scf_wide``, which holds its validity bitmap
+in four 256x256 banks on the requirements' outline with the same pins, bands
+and straps, so a top can take either block (section Wide derivative).
+
+.. list-table:: Layouts of releases 3.0 and 4.0
    :header-rows: 1
    :widths: 18 20 42 20
 
@@ -35,6 +40,11 @@ and their order of release 2.0.1.
      - 1 GHz
      - 1.5:1, long east-west, a die area of at most 37,350 um2
      - ``signoff/scf_compact.toml``
+   * - ``scf_wide`` (4.0)
+     - 1 GHz
+     - the requirements' outline, pins, bands and straps, with four
+       256x256 bitmap banks (14 macros)
+     - ``signoff/scf_wide.toml``
 
 Release 3.0 is a new base, so every view is new. The top swaps the block of
 the requirements' outline in place, since its outline, pins, M7 bands and
@@ -1232,3 +1242,78 @@ and the macros are the same and the shorter wires of the smaller die weigh littl
 the macros' 45 mW. A top that integrates the derivative takes the pin loads, the port slacks
 and the clock arrival at the port registers from its timing models and its sign-off, not
 from the figures of the sections above.
+
+Wide derivative
+===============
+
+The wide derivative (``scf_wide``) is the block with its validity bitmap in four
+``fakeram7_256x256`` banks in place of eight ``fakeram_256x128``, so it holds 14 macros. It
+is signed off at the 1 GHz grade (``signoff/scf_wide.toml``) on the requirements' outline,
+with the same die, pins, pin layers, M7 bands and supply straps as ``scf_1ghz``, so a top
+can take either block in the same place. Its ports, register map, modes, clocks, port
+budgets, cycle contracts and rates are those of the sections above. It has its own netlist,
+chain order, SPEF, timing models and abstract, built by ``make views OUTLINE=wide`` into
+``build/flow_wide/views/``. The design is given in *SCF specification*, section *Wide
+derivative*, and the trial, closure and comparison in ``runs/wide_trial.rst`` and
+``runs/wide_comparison.rst``.
+
+.. image:: layout_wide.png
+   :width: 480
+
+Banks
+-----
+
+Bank *c* holds the valid bits of channel *c*'s units (bank = ``index[1:0]``, bit =
+``index[9:2]``), so each bank keeps one set port. The four banks stand along the south
+edge in two facing pairs with 36 um logic channels, and the channel slices, the age list
+and the map queue stand where they stand on ``scf_1ghz``. Each bank port carries about half
+its cycles at the sustained rates, twice a narrow bank's share, and the rates, latencies,
+visibility and scan bound are the grade's.
+
+BIST bits
+---------
+
+BIST runs March C- on the 14 macros in the same 2,564 cycles. ``BIST_FAIL`` keeps the bit
+positions of the eight-bank block: bits 0 to 3 are banks 0 to 3, bits 4 to 7 read 0, and
+bits 8 to 17 are the program queues, the age list, the in-flight memories and the map queue
+as before. A tester that reads the 18 bits of ``scf_1ghz`` reads the derivative's unchanged,
+and a stuck bit in a wide bank sets the bit of that bank alone.
+
+Macro power
+-----------
+
+Each 256x256 bank counts 4.0 mW for the supply drop, since it holds the bits and carries
+the traffic of two 256x128 banks at 2.0 mW, and every other macro 1.0 mW. The fixed macro
+load is 26 mW, as on ``scf_1ghz``. Because each wide bank draws its 4 mW in half the width
+that two narrow banks took, the static IR drop rises from 0.82% to 1.02% on the worst rail
+(signoff-58), against the 2.5% limit.
+
+Abstract
+--------
+
+The abstract is pin for pin that of ``scf_1ghz``: ``make handoff-abstract OUTLINE=wide``
+compares it with the committed table of release 1.2.1's outline, pins, obstructions, bands
+and straps, and finds it equal, obstructions included.
+The timing models are the derivative's own, and a top that swaps the block takes the
+pin loads, port slacks and clock arrival from them.
+
+Figures
+-------
+
+========================================  ==================  ======================
+Figure                                    Wide                Run or check
+========================================  ==================  ======================
+Setup at SS, ``func`` / ``bist``          +53.2 / +59.0 ps    signoff-58, -62
+Hold at FF, worst mode                    +11.1 ps            signoff-58, -62
+Static IR drop, worst rail                1.02%               signoff-58, -62
+Power on the sustained workload           60.5 mW             signoff-58, -62
+Synthesized, placed cells                 56,938, 70,434      signoff-58, -62
+Starting utilization                      49.1%               make check-floorplan
+Timing models against flat timing         within 0.74 ps      make handoff-checks
+Spare reach, flop bound 31.4 um           23.5 um             make backend-checks
+Scan chains                               16 of 660 to 661    make check-floorplan
+``clk`` skew at SS, macro clock pins      20.9 ps, -13.6 to   make backend-checks
+                                          +25.4 ps
+========================================  ==================  ======================
+
+The own checks ran with ``OUTLINE=wide`` in the release build of signoff-58.

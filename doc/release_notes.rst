@@ -17,6 +17,10 @@ what it changed for the top. The current layouts are described in *SCF integrati
      - Records
      - Built from
      - Content
+   * - ``v4.0``
+     - (records)
+     - 28e830c
+     - wide derivative with four 256x256 banks, 3.0 unchanged
    * - ``v3.0``
      - 7d10215
      - edcb75b
@@ -49,6 +53,41 @@ what it changed for the top. The current layouts are described in *SCF integrati
      - 52d5dba
      - 109baa8
      - first release, 900 MHz
+
+Release 4.0
+-----------
+
+Release 4.0 keeps release 3.0's three configurations as they are, with the same RTL,
+netlist and masks, and adds the wide derivative ``scf_wide``. It holds the validity bitmap
+in four ``fakeram7_256x256`` banks (bank = ``index[1:0]``, bit = ``index[9:2]``) in place
+of eight 256x128, so it has 14 macros, and it is signed off at 1 GHz on the requirements'
+outline with the same die, pins, M7 bands and supply straps, so a top can take either block
+(*SCF integration notes*, section Wide derivative). The derivative's differences stand in
+four RTL files that only ``design_wide.json`` lists, the locked bench runs on it unchanged,
+and ``BIST_FAIL`` keeps 3.0's bit positions with bits 4 to 7 at 0. Against ``scf_1ghz`` it
+has 9.5% fewer synthesized cells, 6.2% less cell area and 1.1 mW less power, and pays 59 ps
+of recheck slack and 0.2 points of supply drop (``runs/wide_comparison.rst``).
+
+The SRAM derates now take every SRAM master by pattern and the flow takes the design file's
+masters, which left 3.0's netlist byte-equal. ``make check-base-sums`` compares 3.0's
+netlist and final DEFs with their checksums, and ``make signoff`` builds the three layouts
+and signs off the four configurations, two at a time, in one run. The critical-path report
+names the class of each layout's worst path, with two new classes (fold channel, age list).
+CI runs its checks in four lanes side by side and adds the derivative's bench, placement,
+equivalence, early sign-off, floorplan and SLVT checks, a check of its design file and an
+own unit test of its BIST collar.
+
+For the top, the three 3.0 configurations and their views are unchanged. The wide
+derivative's abstract equals ``scf_1ghz``'s, and its timing models, SPEF and netlist are its
+own.
+
+Release 4.0 is built from commit 28e830c. On a clean clone with an empty build folder and an
+empty HOME, one ``make -j 3 signoff THREADS=8`` (80 minutes) built the three layouts, passed
+every own check, found 3.0's checksums unchanged, and ended in SIGNOFF PASS on all four
+configurations (signoff-55 to signoff-58). ``signoff run --release`` then passed on each
+(signoff-59, signoff-63, signoff-61 and signoff-62; a first 900 MHz run, signoff-60, was
+killed for memory and run again). CI passed 30 of 30 steps in 8 minutes (ci-400). The figures are
+in the README and ``runs/release_4.0.rst``.
 
 Release 3.0
 -----------

@@ -97,3 +97,13 @@ wide-1,c0ac7ee,wide derivative route (trial),51.6,0,11.7,4,0,45742,,"first wide 
 signoff-53,c0ac7ee,sign-off of wide-1 (scf_wide),53.2,0,11.1,,0,45742,,"every check passes but record (no scf_wide row yet); runs/wide_trial.rst"
 wide-2,1612ae5,wide derivative route,49.4,0,9.5,3,0,45742,70063,"committed bitmap RTL; placed -30.7 ps before the tree (one allocator count register), global route +36.9/+12.1 ps; pair channels 37.4% and 45.4%, spare reach 23.5 of 31.4 um, clk skew 20.9 ps, models within 0.74 ps, trial top 0 violations; runs/wide_trial.rst"
 signoff-54,1612ae5,sign-off of wide-2 (scf_wide) with --record,53.2,0,11.1,3,0,45742,70434,"SIGNOFF PASS, 27 checks (lock N/A in the clone); bist +59.0 ps, IR drop 1.02%, power 60.54 mW; SRAM setup factor 1.62 from its slews; runs/wide_trial.rst, runs/wide_comparison.rst"
+ci-400,c958a31,CI on a clean clone,,,,,,,,".ci/run with an empty HOME: 30 of 30 steps passed in 7 min 54 s, four lanes side by side (bench 420 s, wide bench 438 s, early sign-off 168 s, 147 s compact and 151 s wide); SLVT 4.4%, 3.5% and 3.5%; starts 50.9%, 63.7% and 49.1%; 16 chains on each layout (700 to 701 flops, 660 to 661 wide); release 3.0's netlist checksum as released"
+signoff-55,28e830c,make signoff at 1 GHz on a clean clone,57.5,0,10.9,0,0,45742,75244,"make -j 3 signoff THREADS=8 on a clean clone of 28e830c, 79 min 43 s in one run with status 0 for all four configurations; SIGNOFF PASS, 29 checks, record 26 of 26; final DEF cf3e7d1e... and netlist c0490090... as release 3.0 (make check-base-sums 3 of 3); runs/release_4.0.rst"
+signoff-56,28e830c,make signoff at 900 MHz on a clean clone,165.1,0,10.9,0,0,45742,75244,"the same make run, signoff/scf.toml; SIGNOFF PASS, 29 checks, record 26 of 26; runs/release_4.0.rst"
+signoff-57,28e830c,make signoff of the compact derivative on a clean clone,44.5,0,11.6,0,0,36498,75730,"the same make run; SIGNOFF PASS, 29 checks, record 26 of 26; final DEF 20346a48... as release 3.0; runs/release_4.0.rst"
+signoff-58,28e830c,make signoff of the wide derivative on a clean clone,53.2,0,11.1,0,0,45742,70434,"the same make run; SIGNOFF PASS, 29 checks, record 26 of 26; final DEF f091ef5a... as wide-2; bist +59.0 ps, IR 1.02%, 60.54 mW; runs/release_4.0.rst"
+signoff-59,28e830c,release sign-off at 1 GHz,57.5,0,10.9,0,0,45742,75244,"signoff run signoff/scf_1ghz.toml --release -j 8 on the build of signoff-55; SIGNOFF PASS, 29 checks, nothing open; every figure as signoff-55; runs/release_4.0.rst"
+signoff-60,28e830c,release sign-off at 900 MHz (killed),,,,,,,,"signoff run signoff/scf.toml --release -j 8 beside signoff-59; killed by the kernel for memory 4 minutes in, no result; run again as signoff-63; runs/release_4.0.rst"
+signoff-61,28e830c,release sign-off of the compact derivative,44.5,0,11.6,0,0,36498,75730,"signoff run signoff/scf_compact.toml --release -j 8 on the build of signoff-57; SIGNOFF PASS, 29 checks, nothing open; every figure as signoff-57; runs/release_4.0.rst"
+signoff-62,28e830c,release sign-off of the wide derivative,53.2,0,11.1,0,0,45742,70434,"signoff run signoff/scf_wide.toml --release -j 8 on the build of signoff-58; SIGNOFF PASS, 29 checks, nothing open; every figure as signoff-58; runs/release_4.0.rst"
+signoff-63,28e830c,release sign-off at 900 MHz,165.1,0,10.9,0,0,45742,75244,"signoff run signoff/scf.toml --release -j 8 on the build of signoff-56, after signoff-60 was killed; SIGNOFF PASS, 29 checks, nothing open; every figure as signoff-56; runs/release_4.0.rst"
