@@ -18,7 +18,7 @@ what it changed for the top. The current layouts are described in *SCF integrati
      - Built from
      - Content
    * - ``v4.0``
-     - (records)
+     - ce08f1b
      - 28e830c
      - wide derivative with four 256x256 banks, 3.0 unchanged
    * - ``v3.0``
