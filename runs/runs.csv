@@ -94,7 +94,7 @@ signoff-51,edcb75b,release sign-off at 900 MHz,165.1,0,10.9,0,0,45742,75244,"sig
 signoff-52,edcb75b,release sign-off of the compact derivative,44.5,0,11.6,0,0,36498,75730,"signoff run signoff/scf_compact.toml --release -j 5 on the build of signoff-49; SIGNOFF PASS, 29 checks, nothing open; every figure as signoff-49; runs/release_3.0.rst"
 base-40-1,7853a3a,3.0 layouts rebuilt with the 4.0 flow,48.3,0,10.7,,0,45742,74981,"make final gds on both outlines after the SRAM derates took every SRAM master by pattern and the flow took the design file's masters; synthesized netlist c0490090..., final DEFs cf3e7d1e... and 20346a48..., as release 3.0 (make check-base-sums 3 of 3); rebuilt again after c0ac7ee with the same sums"
 wide-1,c0ac7ee,wide derivative route (trial),51.6,0,11.7,4,0,45742,,"first wide floorplan (two pairs, 36 um channels) with a draft of the bitmap RTL that was not committed; 49.1% start; pair channels 33.9% and 44.9%, spare reach 26.0 of 31.4 um; runs/wide_trial.rst"
-signoff-53,c0ac7ee,sign-off of wide-1 (scf_wide),53.2,0,11.1,,0,45742,,"every check passes but record (no scf_wide row yet); runs/wide_trial.rst"
+signoff-53,c0ac7ee,sign-off of wide-1 (scf_wide),57.7,0,9.9,,0,45742,,"every check passes but record (no scf_wide row yet); IR 0.93%, power 60.55 mW; runs/wide_trial.rst"
 wide-2,1612ae5,wide derivative route,49.4,0,9.5,3,0,45742,70063,"committed bitmap RTL; placed -30.7 ps before the tree (one allocator count register), global route +36.9/+12.1 ps; pair channels 37.4% and 45.4%, spare reach 23.5 of 31.4 um, clk skew 20.9 ps, models within 0.74 ps, trial top 0 violations; runs/wide_trial.rst"
 signoff-54,1612ae5,sign-off of wide-2 (scf_wide) with --record,53.2,0,11.1,3,0,45742,70434,"SIGNOFF PASS, 27 checks (lock N/A in the clone); bist +59.0 ps, IR drop 1.02%, power 60.54 mW; SRAM setup factor 1.62 from its slews; runs/wide_trial.rst, runs/wide_comparison.rst"
 ci-400,c958a31,CI on a clean clone,,,,,,,,".ci/run with an empty HOME: 30 of 30 steps passed in 7 min 54 s, four lanes side by side (bench 420 s, wide bench 438 s, early sign-off 168 s, 147 s compact and 151 s wide); SLVT 4.4%, 3.5% and 3.5%; starts 50.9%, 63.7% and 49.1%; 16 chains on each layout (700 to 701 flops, 660 to 661 wide); release 3.0's netlist checksum as released"

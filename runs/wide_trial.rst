@@ -21,13 +21,14 @@ Builds
 Run                Commit        Change                                  Setup (ps)  Hold (ps)   DRC
 =================  ============  ======================================  ==========  ==========  ======
 wide-1             c0ac7ee       first wide floorplan, draft bitmap RTL  +51.6       +11.7       0
-signoff-53         c0ac7ee       full sign-off of wide-1                 +53.2       +11.1       0
+signoff-53         c0ac7ee       full sign-off of wide-1                 +57.7       +9.9        0
 wide-2             1612ae5       committed bitmap RTL                    +49.4       +9.5        0
 signoff-54         1612ae5       full sign-off of wide-2, ``--record``   +53.2       +11.1       0
 =================  ============  ======================================  ==========  ==========  ======
 
 wide-1 placed a draft of the bitmap RTL that was not committed, and signoff-53 passed every
-check but ``record``, since ``runs/signoff.csv`` had no row for ``scf_wide``. wide-2 placed
+check but ``record``, since ``runs/signoff.csv`` had no row for ``scf_wide``. Its worst
+setup path ran in the ring node, and its worst hold was an invalidation port input. wide-2 placed
 the committed RTL, whose last change takes the merge result off the report entries' load
 enables. Its build ran in a clone holding the same flow and RTL files as 1612ae5.
 signoff-54 wrote the record rows and ended in SIGNOFF PASS with 27 checks (the clone has no
@@ -120,6 +121,26 @@ no violation.
 The macro pin slews of the wide layout (``make critical-paths OUTLINE=wide``) give a slow
 setup check factor of 1.62, below the committed 1.73, so the derivative keeps the base's
 SRAM check derates, and ``make check-derates`` reads the three layouts' slews.
+
+Excerpts of the two sign-off reports (``report.json``):
+
+.. code-block:: text
+
+   signoff-53: scf_wide, FAIL, 27 checks passed
+     slack    setup/func/SS: 0.057715 ns (at least 0), u_ring.ack$_DFF_P_/QN to u_ring.access_wdata[6]$_DFFE_PP_/D
+     slack    hold/func/FF: 0.009883 ns (at least 0), inv_unit[14] to u_vbm.inv_held_unit[14]$_DFFE_PP_/D
+     ir       drop/VSS: 0.926 % (at most 2.5), 6.48 mV at input4868 (262.656, 86.4)
+     power    total: 60.55 mW on the run test=workload, mode func, corner TT
+     record   error, 0 of 1 items
+
+   signoff-54: scf_wide, PASS, 27 checks passed
+     slack    setup/func/SS: 0.053174 ns (at least 0), u_vbm.g_bank[2].u_bank.u_sram.u_macro/rd_out[10] to u_vbm.g_bank[2].u
+     slack    setup/bist/SS: 0.059025 ns (at least 0), u_age.slot_stripe[2][6]$_DFFE_PP_/QN to u_age.slot_pending[2][10]$_DF
+     slack    hold/func/FF: 0.011138 ns (at least 0), spare_g54_dff_0/QN to spare_g54_dff_1/SI
+     ir       drop/VDD: 1.0169 % (at most 2.5), 7.12 mV at clkbuf_leaf_13_clk (233.766, 53.73)
+     power    total: 60.54 mW on the run test=workload, mode func, corner TT
+     drc      pass, 3 of 3 items
+     lvs      pass, 7 of 7 items
 
 What was not run
 ----------------
