@@ -210,7 +210,11 @@ module scf (
   wire [3:0]   cmd_valid;
   wire [191:0] cmd;
   wire [3:0]   cmd_credit = {ch3_cmd_credit, ch2_cmd_credit, ch1_cmd_credit, ch0_cmd_credit};
-  wire [3:0]   cpl_valid = {ch3_cpl_valid, ch2_cpl_valid, ch1_cpl_valid, ch0_cpl_valid};
+
+  // Completions are ignored until the initialisation after a core reset is done. The
+  // units leave reset three cycles after rst_n rises, and a channel that leaves its own
+  // reset a little later must not reach the in-flight entries of the previous run.
+  wire [3:0]   cpl_valid = {ch3_cpl_valid, ch2_cpl_valid, ch1_cpl_valid, ch0_cpl_valid} & {4{init_done}};
   wire [255:0] cpl = {ch3_cpl, ch2_cpl, ch1_cpl, ch0_cpl};
 
   assign ch0_prog_valid = prog_valid[0];
