@@ -12,6 +12,7 @@
     "rtl/scf_alloc.v",
     "rtl/scf_progq.v",
     "rtl/scf_vbm_bank.v",
+    "rtl/scf_scan_wait.v",
     "rtl/scf_vbm.v",
     "rtl/scf_age.v",
     "rtl/scf_gather.v",

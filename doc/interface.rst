@@ -257,7 +257,10 @@ empty stripes one after another.
 An invalidation accepted at edge *a* is seen by every recheck or scan
 capture whose bank read is at cycle *a* + 5 or later (design target *a* + 2).
 A lone read completion, with no other completion in the record pipeline or
-parked, sampled at edge *c*, reads its bank at cycle *c* + 3. So for a unit
+parked, sampled at edge *c*, reads its bank at cycle *c* + 3. It reads at
+*c* + 4 instead when the record pipeline takes no completion in cycle *c* + 1,
+which happens once a row scan's bank read has waited 8 cycles behind rechecks.
+So for a unit
 invalidated at edge *a* whose read-back completes alone at edge *c*:
 
 ================================  ========================
@@ -272,8 +275,8 @@ Under contention the recheck reads its bank later, so *a* ≤ *c* - 2 still
 gives a drop, and the range in which either can happen extends to the
 recheck's read. In the RTL an invalidation is seen by a bank read two cycles
 after its acceptance and never by one a cycle after it, so a lone completion
-at *c* gives a drop for *a* ≤ *c* + 1 and an update for *a* ≥ *c* + 2. The
-workload run measures this as ``inv_visible_cycles_max`` = 2.
+at *c* gives a drop for *a* ≤ *c* + 1 and an update for *a* ≥ *c* + 2, each a
+cycle later when the pipeline is held for a scan. The workload run measures this as ``inv_visible_cycles_max`` = 2.
 
 Map records
 ===========

@@ -263,7 +263,16 @@ The bank's SRAM port is given in this order:
 The pending write goes before the retire write, so that a late write of a
 reused stripe's old row can never overwrite a freshly retired row. Every
 request after the recheck is one-shot, so none of them starves while rechecks
-pause. ``inv_ready`` falls for the next cycle when, in any bank, the queued
+pause.
+
+Rechecks can hold one bank's port for as long as completions of that bank
+arrive one a cycle, so the bitmap bounds how long a scan read waits behind
+them. It counts the cycles from the scan's first bank request, and when a bank
+is still waiting in the 8th, it raises ``scan_hold`` in the next cycle. The
+fold engine takes no completion into the record pipeline in that cycle, so two
+cycles later no recheck reaches any bank and every waiting bank reads its row.
+A bank whose read falls in the 8th cycle itself still raises the hold, which
+then costs one record slot and nothing else. ``inv_ready`` falls for the next cycle when, in any bank, the queued
 invalidations plus the one held at the port plus one taken in this cycle
 would exceed three.
 
@@ -287,7 +296,8 @@ The ports give the recheck's cycle *x* of a read completion sampled at edge
 *c* only where it is the only read completion sampled at that edge and at most
 123 records are owed (read completions sampled before *c* whose records have
 not been taken at the map port). The map queue then has room, so *x* = *c* + 2,
-and the record is a drop exactly when the unit was invalidated before *x*. Any
+and the record is a drop exactly when the unit was invalidated before *x*. A
+scan hold in cycle *c* + 1, which the ports do not show, makes *x* = *c* + 3. Any
 other completion is rechecked in *c* + 3 or later if it was parked, in *c* + 2
 otherwise, and never later than three cycles before its record first shows
 on ``map_valid`` (cycle *v*). Its record is a drop for an invalidation at or
@@ -295,9 +305,11 @@ before *c* + 1 and an update for one at *v* - 3 or later.
 
 A scan issued in cycle *s* (``scan_valid``) raises every bank's scan request
 for *s* + 1. Each bank reads its row in the first cycle from *s* + 1 on in
-which no recheck takes its port, and that cycle *r* is the bank's own. The
-capture is merged in *r* + 1 and loaded at the end of it, and ``scan_done``
-is 1 two cycles after the last bank's read, in *s* + 3 at the earliest. A
+which no recheck takes its port, and that cycle *r* is the bank's own. With a
+hold in *s* + 9, no recheck is issued in *s* + 11, so *r* is *s* + 11 at the
+latest. The capture is merged in *r* + 1 and loaded at the end of it, and
+``scan_done`` is 1 two cycles after the last bank's read, from *s* + 3 to
+*s* + 13. A
 capture register holds until its bank's next scan read.
 
 What a scan sees is decided per bank, in that bank's read cycle *r*. The
@@ -557,7 +569,7 @@ converge on the extractor, through a 16-bit 8:1 mux at each bank
 The extractor works as a pipeline. Counting from the cycle of ``scan_valid``
 (cycle 0), the capture is complete and ``scan_done`` is 1 in cycle 3 when
 no recheck delays a bank's read, and two cycles after the last bank's read
-otherwise.
+otherwise, in cycle 13 at the latest.
 
 ======  =========================================================================
 Stage   Work
@@ -578,6 +590,7 @@ ceil(*n*/W) write cycles, and a queue row holds the survivors of one write
 cycle in lanes 0 upward, so the end of a group can leave a row partly filled.
 At W = 4 a full row of 1,024 survivors is written in cycles 6 to 261, which
 the scan time counts as 261 cycles against the bound of 1,024/4 + 32 = 288.
+Rechecks can delay the capture by 10 cycles at most, which gives 271.
 Any W from 4 to 16 works. A power of two takes the lane from the low bits of
 the rank, and other widths keep a relative rank per unit that falls by W each
 write cycle, which costs more cells.
@@ -688,8 +701,9 @@ one survivor is accepted a cycle, such cycles come at least as often as
 completions are parked over time, but a parked completion's latency has no
 fixed bound. Because a parked completion is eligible in the cycle after it
 parks, the pipeline never idles while a sampled completion is waiting and the
-map queue has room. A cycle without a record is then always a cycle in which no
-completion is waiting anywhere in the block.
+map queue has room, except in a cycle of scan hold. A cycle without a record is
+otherwise always a cycle in which no completion is waiting anywhere in the
+block.
 
 The park buffer replaced a single park register after the RTL freeze, and it was
 the first RTL change made since commit 857a003. That register wrote every parked

@@ -137,6 +137,7 @@ module scf (
   wire        scan_valid;
   wire [7:0]  scan_stripe;
   wire        scan_done;
+  wire        scan_hold;
   wire [2:0]  group_sel;
   wire [127:0] group_bits;
   wire        row_taken;
@@ -167,6 +168,10 @@ module scf (
   wire        rec_left;
   wire [7:0]  rec_stripe;
   wire        rec_update;
+
+  // A row scan that has waited long behind rechecks holds the record pipeline's entry for
+  // a cycle, which frees every bank's port two cycles later
+  wire        fold_room = mapq_room & ~scan_hold;
 
   // Program queues
   wire [3:0]  progq_push;
@@ -331,6 +336,7 @@ module scf (
     .scan_valid      (scan_valid),
     .scan_stripe     (scan_stripe),
     .scan_done       (scan_done),
+    .scan_hold       (scan_hold),
     .group_sel       (group_sel),
     .group_bits      (group_bits),
     .rck_valid       (rck_valid),
@@ -425,7 +431,7 @@ module scf (
     .rck_hit    (rck_hit),
     .rec_valid  (rec_valid),
     .rec_data   (rec_data),
-    .mapq_room  (mapq_room),
+    .mapq_room  (fold_room),
     .bist_ctl   (bist_ctl),
     .bist_fail  (bist_fail[16:13])
   );

@@ -37,6 +37,7 @@ module scf_vbm (
   input              scan_valid,
   input      [7:0]   scan_stripe,
   output reg         scan_done,
+  output             scan_hold,
   input      [2:0]   group_sel,
   output     [127:0] group_bits,
 
@@ -96,6 +97,18 @@ module scf_vbm (
       scan_done <= scan_last;
     end
   end
+
+  // Scan wait bound
+  // Rechecks take a bank's port before a waiting scan read, and rechecks of one bank in a
+  // row would hold the read for as long as they last, so a long wait holds the fold
+  // engine's entry for a cycle.
+  scf_scan_wait u_scan_wait (
+    .clk          (clk),
+    .rst          (rst),
+    .scan_valid   (scan_valid),
+    .scan_waiting (scan_active & (|bank_scan_wait)),
+    .scan_hold    (scan_hold)
+  );
 
   // Banks
   wire [7:0]  bank_rck_hit;
