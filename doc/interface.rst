@@ -358,8 +358,12 @@ testbench can predict it.
      - Independent. Sets never use the record pipeline.
    * - Read completions on several channels in one cycle.
      - The lowest channel's completion goes on at once and the others are
-       parked, then served round-robin with any other parked completion in
-       cycles without a new read completion, from the cycle after they park.
+       parked. Parked completions are served round-robin over the channels,
+       from the cycle after they park, in cycles without a new read
+       completion. When new completions have gone on ahead of parked ones in
+       16 cycles in a row, a parked one is served in the next cycle and that
+       cycle's new completions are parked. So while any completion is parked,
+       one is served at least every 17th cycle, however the new ones arrive.
        None is lost. Four completions sampled at edge *c*, with the map port
        ready and nothing else arriving, reach ``map_valid`` at cycles *c* + 5,
        *c* + 6, *c* + 7 and *c* + 8. Only the lone-completion latency is

@@ -292,16 +292,17 @@ An invalidation accepted at edge *a* is seen by a recheck issued in
 cycle *a* + 1, whose bank read is at *a* + 2, and not by one issued in *a*.
 The requirement allows five cycles, which leaves three cycles of margin.
 
-The ports give the recheck's cycle *x* of a read completion sampled at edge
-*c* only where it is the only read completion sampled at that edge and at most
-123 records are owed (read completions sampled before *c* whose records have
-not been taken at the map port). The map queue then has room, so *x* = *c* + 2,
-and the record is a drop exactly when the unit was invalidated before *x*. A
-scan hold in cycle *c* + 1, which the ports do not show, makes *x* = *c* + 3. Any
-other completion is rechecked in *c* + 3 or later if it was parked, in *c* + 2
-otherwise, and never later than three cycles before its record first shows
-on ``map_valid`` (cycle *v*). Its record is a drop for an invalidation at or
-before *c* + 1 and an update for one at *v* - 3 or later.
+The ports give the recheck's cycle *x* of a read completion sampled at edge *c*
+only where it is the only read completion sampled at that edge, at most 123
+records are owed (read completions sampled before *c* whose records have not
+been taken at the map port), and cycle *c* + 1 is not one in which parked
+completions go first (*Fold engine and record pipeline*). The map queue then has
+room, so *x* = *c* + 2, and the record is a drop exactly when the unit was
+invalidated before *x*. A scan hold in cycle *c* + 1, which the ports do not
+show, makes *x* = *c* + 3. Any other completion is rechecked in *c* + 3 or later
+if it was parked, in *c* + 2 otherwise, and never later than three cycles before
+its record first shows on ``map_valid`` (cycle *v*). Its record is a drop for an
+invalidation at or before *c* + 1 and an update for one at *v* - 3 or later.
 
 A scan issued in cycle *s* (``scan_valid``) raises every bank's scan request
 for *s* + 1. Each bank reads its row in the first cycle from *s* + 1 on in
@@ -688,22 +689,31 @@ port from an issue. The issue register then holds and its channel stops taking
 survivors for that cycle, which needs two parked completions of one channel
 waiting while that channel issues.
 
-Parked entries enter the pipeline only in cycles with room in the map queue and
-no new read completion, round-robin over the channels starting after the last
-one served. Within a channel, the entries in the memory go first, in circular
-tag order, and the older buffer entry after them. Completions are therefore
-never refused or lost, read-backs are bounded only by the 256 tags, and the map
-queue needs no reservation. Four completions in one cycle, with the map port
-open and nothing else arriving, reach ``map_valid`` at cycles 5, 6, 7 and 8.
+Parked entries enter the pipeline in cycles with room in the map queue and no
+new read completion, round-robin over the channels starting after the last one
+served. The fold engine counts the cycles in a row in which a new completion
+entered while one was parked. At 16 a parked entry goes first in the next cycle,
+and every slice that holds parked entries then reads a parked one, so its new
+completion parks behind them. The count restarts whenever a parked entry enters
+or none is parked. A cycle without room holds it. Within a channel, the entries
+in the memory go first, in circular tag order, and the older buffer entry after
+them. Completions are therefore never refused or lost, read-backs are bounded
+only by the 256 tags, and the map queue needs no reservation. Four completions
+in one cycle, with the map port open and nothing else arriving, reach
+``map_valid`` at cycles 5, 6, 7 and 8.
 
-Parked entries wait for a cycle without a new read completion. Since at most
-one survivor is accepted a cycle, such cycles come at least as often as
-completions are parked over time, but a parked completion's latency has no
-fixed bound. Because a parked completion is eligible in the cycle after it
-parks, the pipeline never idles while a sampled completion is waiting and the
-map queue has room, except in a cycle of scan hold. A cycle without a record is
-otherwise always a cycle in which no completion is waiting anywhere in the
-block.
+While any completion is parked and the map queue has room, a parked one
+enters at least every 17th cycle, however the new ones arrive. A parked
+completion therefore waits at most 17 cycles for each parked entry served
+before it, and the round-robin and the circular tag order bound how many those
+are. New completions still go first in every other cycle, so a lone
+completion keeps its fixed latency. The number of parked completions does not
+depend on this order, because the pipeline takes one completion in every
+cycle in which one is waiting and the map queue has room. Because a parked
+completion is eligible in the cycle after it parks, the pipeline never idles
+while a sampled completion is waiting and the map queue has room, except in a
+cycle of scan hold. A cycle without a record is otherwise always a cycle in
+which no completion is waiting anywhere in the block.
 
 The park buffer replaced a single park register after the RTL freeze, and it was
 the first RTL change made since commit 857a003. That register wrote every parked

@@ -2,8 +2,9 @@
 // read-back command. One record pipeline serves the four slices: a new read
 // completion enters it in the cycle after it is sampled (channel 0 first among those
 // of one cycle) and the others park in their slices, while parked entries enter,
-// round-robin over the channels, in cycles without a new completion. A parked entry
-// brings its LBA from its slice's park buffer or from its in-flight entry. The
+// round-robin over the channels, in cycles without a new completion and after new
+// completions have gone ahead of them 16 times in a row. A parked entry brings its
+// LBA from its slice's park buffer or from its in-flight entry. The
 // pipeline reads the in-flight entry (stage 1), sends the recheck (2), waits for the
 // bank read (3) and pushes the record with the bit that the bank registered (4).
 
@@ -51,6 +52,7 @@ module scf_fold (
   wire [255:0] entry;
   reg  [3:0]   grant_read;
   reg  [3:0]   grant_parked;
+  wire         parked_first;
 
   // Completion bits [62:38] carry nothing for either kind
   wire [99:0] cpl_unused = {cpl[254:230], cpl[190:166], cpl[126:102], cpl[62:38]};
@@ -110,6 +112,7 @@ module scf_fold (
         .entry         (entry[c*64 +: 64]),
         .grant_read    (grant_read[c]),
         .grant_parked  (grant_parked[c]),
+        .parked_first  (parked_first),
         .free_valid    (s1_valid & (s1_chan == c)),
         .free_tag      (s1_tag),
         .bist_ctl      (bist_ctl),
@@ -119,15 +122,24 @@ module scf_fold (
   endgenerate
 
   // Pipeline entry
-  // New completions go first because they cannot wait. Parked ones are served only
-  // in a cycle without any, so a parked read never meets a new one at a slice.
+  // New completions go first, which keeps a lone completion's latency fixed. With
+  // completions arriving every cycle that alone would leave a parked one waiting for
+  // as long as they last, so once new completions have gone ahead of parked ones
+  // PASS_LIMIT times in a row, the parked ones go first for a cycle. Every slice with
+  // parked entries then reads a parked one, and its new completion parks behind it.
+  localparam [4:0] PASS_LIMIT = 5'd16;
   reg  [1:0] read_chan;
   reg  [1:0] parked_chan;
   reg  [1:0] parked_last;
+  reg  [4:0] passed;
   wire       any_read = |read_valid;
-  wire       serve_read = mapq_room & any_read;
-  wire       serve_parked = mapq_room & ~any_read & (|parked_valid);
-  wire [1:0] enter_chan = serve_read ? read_chan : parked_chan;
+  wire       any_parked = |parked_valid;
+
+  assign parked_first = (passed == PASS_LIMIT);
+
+  wire       serve_parked = mapq_room & any_parked & (~any_read | parked_first);
+  wire       serve_read = mapq_room & any_read & ~serve_parked;
+  wire [1:0] enter_chan = serve_parked ? parked_chan : read_chan;
   integer    k;
 
   always @(*) begin
@@ -160,6 +172,13 @@ module scf_fold (
       parked_last <= parked_chan;
   end
 
+  always @(posedge clk) begin
+    if (rst | serve_parked | ~any_parked)
+      passed <= 5'd0;
+    else if (serve_read)
+      passed <= passed + 5'd1;
+  end
+
   // Stage 1: entry read
   always @(posedge clk) begin
     if (rst)
@@ -171,8 +190,8 @@ module scf_fold (
   always @(posedge clk) begin
     s1_chan <= enter_chan;
     s1_tag <= entry_tag[enter_chan*6 +: 6];
-    s1_stored <= ~serve_read & parked_stored[parked_chan];
-    s1_lba <= serve_read ? read_lba[read_chan*32 +: 32] : held_lba[parked_chan*32 +: 32];
+    s1_stored <= serve_parked & parked_stored[parked_chan];
+    s1_lba <= serve_parked ? held_lba[parked_chan*32 +: 32] : read_lba[read_chan*32 +: 32];
   end
 
   // Stage 2: recheck request

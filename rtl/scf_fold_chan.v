@@ -2,7 +2,8 @@
 // credit, is written into the in-flight memory at that tag and then leaves as a
 // read-back command. A read completion either enters the shared record pipeline at
 // once or waits in a two-entry park buffer, from which it can enter in the next
-// cycle. The older buffer entry moves its LBA into its own in-flight entry whenever
+// cycle. In a cycle in which parked entries go first, the slice offers a parked one
+// and a new completion parks. The older buffer entry moves its LBA into its own in-flight entry whenever
 // the issue side leaves the write port free, and parked tags in the memory are
 // visited in circular order.
 
@@ -40,6 +41,7 @@ module scf_fold_chan (
   output     [63:0] entry,
   input             grant_read,
   input             grant_parked,
+  input             parked_first,
   input             free_valid,
   input      [5:0]  free_tag,
 
@@ -324,7 +326,9 @@ module scf_fold_chan (
   wire [63:0] mem_wmask = spill ? {32'd0, {32{1'b1}}} : {{32{1'b1}}, 32'd0};
   wire        mem_read = read_valid | (parked_valid & room);
 
-  assign entry_tag = read_valid ? read_tag : (pick_valid ? pick_tag : head_tag);
+  wire offer_parked = parked_valid & (parked_first | ~read_valid);
+
+  assign entry_tag = offer_parked ? (pick_valid ? pick_tag : head_tag) : read_tag;
 
   scf_sram_rf64x64 u_sram (
     .clk       (clk),
