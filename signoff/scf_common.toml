@@ -33,14 +33,14 @@ reason = "the flops are swapped for scan flops after the floorplan and stitched 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
-modes = ["func"]
-reason = "asynchronous resets, each through its own three-flop synchronizer"
+modes = ["func", "bist"]
+reason = "asynchronous resets, each through its own three-flop synchronizer, which acts alone while test_mode is 0 as it is in both modes"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "ring_rst_n"]
-modes = ["bist", "shift"]
-reason = "the test mode bypass of each synchronizer is a hazard-free multiplexer, so the pin reaches the reset logic in structure in every mode; the synchronizers are judged in functional mode, where they alone act, and in test mode the tester drives the resets"
+modes = ["shift"]
+reason = "test_mode is 1 in shift mode, so a plain two-input multiplexer behind each synchronizer passes the pin straight to the reset logic, as the tester drives the resets; the tester holds them steady while it shifts and changes them only between shift and capture"
 
 [[crossing]]
 scheme = "static"
