@@ -3,16 +3,16 @@
 # configuration includes it beside its own limits, design file and modes.
 
 # Port budgets beyond the specification's, the same absolute figures in both grades: scan data
-# 444 ps (40% of the 900 MHz period), every port in shift mode at no less than the tightest
-# functional budget, and one driver and load for all
+# 444 ps (40% of the 900 MHz period) in every mode, the other data ports in shift mode at no
+# less than the tightest functional budget, and one driver and load for all
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
-modes = ["func", "bist"]
+modes = ["func", "bist", "shift"]
 input_ns = [0.0, 0.444]
 output_ns = [0.0, 0.444]
 
 [[timing.port]]
-name = ["*"]
+name = ["host_*", "inv_*", "map_*", "ch*", "ring_in*", "ring_out*", "ring_node_id*"]
 modes = ["shift"]
 input_ns = [0.0, 0.445]
 output_ns = [0.0, 0.445]
