@@ -167,9 +167,10 @@ set spare_units {
 }
 # Every register is within reach of a group, so that an ECO's wire to the nearest spare and
 # back adds at most 10% of the core period, and at most 2% of the synthesized cells are
-# spares.
+# spares: 74 groups of 15 spare cells stay within 2% of the wide derivative's 55,589 synthesized
+# cells, the smallest netlist.
 set spare_reach 24.0
-set spare_max_groups 68
+set spare_max_groups 74
 # Spares keep this far from a macro, beyond its keep-out, because the tree stage aligns the
 # macros to the tracks and widens the pin-side keep-out after they are fixed in place.
 set spare_macro_clearance 1.0

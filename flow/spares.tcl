@@ -262,6 +262,7 @@ set reach [expr {round($spare_reach * $dbu)}]
 while 1 {
   set worst ""
   set worst_distance -1
+  set far {}
   foreach point $registers {
     lassign $point x y
     set nearest -1
@@ -270,6 +271,9 @@ while 1 {
       if {$nearest < 0 || $distance < $nearest} {
         set nearest $distance
       }
+    }
+    if {$nearest > $reach} {
+      lappend far $point
     }
     if {$nearest > $worst_distance} {
       set worst $point
@@ -280,7 +284,27 @@ while 1 {
   if {$group >= $spare_max_groups} {
     error "spares: a register is [um $worst_distance] um from the nearest group after $group groups"
   }
-  lappend centres [place_group [format g%02d $group] reach {*}$worst]
+
+  # The group goes to the register out of reach that has the most others out of reach
+  # around it, among those within half the reach of the furthest one. Half, because the
+  # group lands on the nearest free run of sites, which can be a few microns off.
+  set target $worst
+  set target_count 0
+  foreach candidate $far {
+    lassign $candidate cx cy
+    if {abs($cx - [lindex $worst 0]) + abs($cy - [lindex $worst 1]) > $reach / 2} continue
+    set count 0
+    foreach point $far {
+      if {abs([lindex $point 0] - $cx) + abs([lindex $point 1] - $cy) <= $reach} {
+        incr count
+      }
+    }
+    if {$count > $target_count} {
+      set target $candidate
+      set target_count $count
+    }
+  }
+  lappend centres [place_group [format g%02d $group] reach {*}$target]
   incr group
 }
 close $report
