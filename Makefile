@@ -147,7 +147,6 @@ signoff:
 	$(MAKE) synth
 	$(MAKE) synth OUTLINE=wide
 	$(MAKE) signoff-full signoff-compact signoff-wide
-	$(MAKE) check-base-sums
 	$(MAKE) check-derates
 
 signoff-full signoff-compact signoff-wide: signoff-%:

@@ -440,8 +440,10 @@ check-constraints-bad:
 	[ $$cases -gt 0 ] || { echo "check-constraints-bad: no case in $(CONSTRAINTS_BAD)"; status=1; }; \
 	exit $$status
 
-# Release 3.0's netlist of design.json and its two final DEFs, which stay unchanged as the ECO
-# base, and the check on a bad table, which must fail on the netlist's row alone
+# Release 3.0's netlist of design.json and its two final DEFs, which release 4.0 rebuilt
+# unchanged (run at commit 28e830c), and the check on a bad table, which must fail on the
+# netlist's row alone. Release 4.1 changes the RTL and lays the block out again, so neither
+# runs in make signoff or CI.
 BASE_SUMS := runs/release_3.0.sha256
 BASE_SUMS_BAD := tests/cases/base_sums/wrong_netlist.sha256
 BASE_SUMS_ONLY ?=

@@ -28,8 +28,6 @@ wide_bench_lane=(
 
 layout_lane=(
   "flow through global placement:make -s place"
-  "release 3.0's netlist unchanged:make -s check-base-sums BASE_SUMS_ONLY=flow/synth.v"
-  "netlist checksum check on its bad table:make -s check-base-sums-bad"
   "equivalence of the placed netlist:make -s equivalence"
   "early sign-off on the placed layout:make -s early"
   "floorplan and scan targets:make -s check-floorplan"
