@@ -36,11 +36,10 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func", "bist"]
 reason = "asynchronous resets, each through its own three-flop synchronizer, which acts alone while test_mode is 0 as it is in both modes"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "test_mode is 1 in shift mode, so a plain two-input multiplexer behind each synchronizer passes the pin straight to the reset logic, as the tester drives the resets; the tester holds them steady while it shifts and changes them only between shift and capture"
+# Shift mode has no entry: sign-off does not search it for crossings, since it only shifts
+# the scan chains, and an entry that matches nothing fails. There test_mode is 1, and a plain
+# two-input multiplexer behind each synchronizer passes the pin straight to the reset logic,
+# because the tester drives the resets.
 
 [[crossing]]
 scheme = "static"
