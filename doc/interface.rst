@@ -490,7 +490,10 @@ after ``rst_n`` falls.
        cleared. The ring node keeps forwarding flits. A register access caught
        by the reset, or arriving during it, is answered with an error
        response, unless its response was already presented before the
-       reset, in which case it completes normally.
+       reset, in which case it completes normally. A request sampled at the
+       last ``ring_clk`` edge before ``rst_n`` rises can instead be served
+       normally, with the registers at their reset values, because it
+       reaches the core after the reset has ended.
    * - ``ring_rst_n`` alone
      - 10 ``ring_clk`` cycles, both clocks running
      - ``ring_out_valid`` is 0 and ``ring_in`` is ignored. No core state
