@@ -181,11 +181,14 @@ whose valid bit is set when the stripe's row is captured. Survivors are taken
 in increasing index order within a stripe, stripes oldest first, and are
 numbered (program unit, position) in exactly that order. Commands of one
 channel leave in survivor order. Across channels the order is free, because a
-channel's command is held for a cycle when its park buffer is full and the
-older parked completion takes the in-flight memory's write port, so commands
-of different channels can leave a few cycles out of survivor order. A survivor whose channel has no free tag or no
-credit holds back the survivors behind it. Any free tag may be used, and a
-credit returned in a cycle can be used in that cycle.
+channel's command is held while its park buffer is full and the older parked
+completion takes the in-flight memory's write port. The buffer stays full only
+while the channel parks a read completion in every cycle, and each of these
+completions keeps one of the channel's 64 tags, so commands of different
+channels can leave out of survivor order by up to 63 cycles. A survivor whose
+channel has no free tag or no credit holds back the survivors behind it. Any
+free tag may be used, and a credit returned in a cycle can be used in that
+cycle.
 
 A stripe's row is captured after its last program completion and before its
 first command. An invalidation accepted at least 5 cycles before the capture
