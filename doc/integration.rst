@@ -660,11 +660,10 @@ clock gate of the queue's read port inside the 633 ps.
 The block is timed for hold with zero external delay. ``ring_node_id`` is a
 static strap and must not change while the ring is out of reset. ``scan_en``
 and ``test_mode`` are held by case analysis in the functional and BIST
-modes. ``scan_in`` and ``scan_out`` have 40% of the ``clk`` period in every
-mode (444 ps in the functional and BIST modes, 4.0 ns in shift), and in shift
-every other port keeps its functional budget in ns. The block is timed with a
-``BUFx4_ASAP7_75t_R`` driving every input, the clocks included, and 5 fF on
-every output.
+modes. ``scan_in`` and ``scan_out`` have 444 ps in every mode, shift
+included, and in shift every other port keeps its functional budget in ns. The
+block is timed with a ``BUFx4_ASAP7_75t_R`` driving every input, the clocks
+included, and 5 fF on every output.
 
 .. list-table:: Slack at the ports (route-7, sign-off extraction)
    :header-rows: 1
@@ -1065,7 +1064,7 @@ A shift goes as follows, as ``scripts/scan_shift_tb.sv`` does it.
 #. Run ``clk`` and ``ring_clk`` at 10 ns, with their rising edges together at
    the pins.
 #. Change each ``scan_in[k]`` after a rising edge and let it settle within
-   its 4.0 ns input budget, so that the next rising edge takes it. The
+   its 444 ps input budget, so that the next rising edge takes it. The
    simulation, which has no delays, changes it at the falling edge.
 #. After as many edges as the chain has flops (700 or 699), ``scan_out[k]``
    shows ahead of each rising edge the bit that went in that many edges
