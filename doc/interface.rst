@@ -130,6 +130,13 @@ to channel 1 as unit ``0x00405``.
 Otherwise it is 1, so with nothing blocking, one descriptor is taken every
 cycle, including across channel turns and stripe boundaries.
 
+The older window stripe leaves the window after its last program completion.
+With that completion sampled at edge *c*, ``host_ready`` is 1 for the next
+stripe's first unit from cycle *c* + 10 at the earliest. Rechecks, scan reads
+and pending writes at its banks, and invalidations of that stripe, can delay
+its leaving, because each bank writes the stripe's row to its SRAM only in a
+cycle free of them. The delay has no stated bound.
+
 Program descriptors
 ===================
 
