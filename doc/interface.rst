@@ -516,9 +516,11 @@ after ``rst_n`` falls.
 
 After ``rst_n`` is released, the logic leaves reset within three ``clk``
 cycles and then clears the age list in 128 cycles. ``STATUS.init_done`` then
-reads 1, and only then can ``host_ready`` and ``inv_ready`` rise. The first
-unit assigned is stripe 0, index 0, and the first survivor program unit 0,
-position 0.
+reads 1, and ``host_ready`` and ``inv_ready`` rise in the next cycle. With
+``test_mode`` at 0 and *R* the first ``clk`` edge that samples ``rst_n`` high,
+both rise in cycle *R* + 131, so the first transfer is taken at edge *R* + 132.
+The first unit assigned is stripe 0, index 0, and the first survivor program
+unit 0, position 0.
 
 After ``ring_rst_n`` rises the node ignores ``ring_in`` at the first three
 ``ring_clk`` edges and takes flits from the fourth, so a request sampled then
