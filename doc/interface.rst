@@ -555,11 +555,17 @@ off the ring. Its response carries the same node id and address, with the read
 data for a read and 0 for a write, and is sent in the first cycle in which the
 node has no flit to forward, normally 4 ``ring_clk`` cycles after the request
 was sampled (5 in some clock phases). A request that arrives while the node is
-still working on the previous one is answered with an error response at once,
-in its own slot, one cycle later like a forwarded flit. Accesses to unknown
-addresses, writes to read-only registers and accesses caught by a core reset
-also get an error response. The flit format and the registers are in *SCF
-register map*.
+still working on the previous one, that is, one sampled after the previous
+request and before the edge that launches its response, is answered with an
+error response at once, in its own slot, one cycle later like a forwarded
+flit. When that slot is the one the response would have taken, the response
+leaves a cycle later. A request sampled at the launch edge or later is taken,
+and its access waits until the bridge handshake of the previous one has
+returned to rest. Its response is then launched up to 7 ``ring_clk`` cycles
+after the request was sampled, when no flit is forwarded meanwhile. Accesses
+to unknown addresses, writes to read-only registers and accesses caught by a
+core reset also get an error response. The flit format and the registers are
+in *SCF register map*.
 
 BIST
 ====
