@@ -310,6 +310,8 @@ down(r0,w1), down(r1,w0), up(r0), one operation a cycle over addresses 0 to
 255. A memory ignores the addresses past its depth. A typical sequence over the
 ring is to write 1 to ``BIST_CONTROL``, poll ``BIST_STATUS`` until ``done``
 reads 1, then read ``BIST_FAIL``. ``STATUS.bist_mode`` reads 1 from the start
-until the next core reset, and every register stays accessible meanwhile. A
-start written while BIST runs is ignored, and one written after done clears
-the fail bits and runs BIST again.
+until the next core reset, and every register stays accessible meanwhile.
+``STATUS.init_done`` reads 0 from the start until the initialisation after
+that reset has ended, because the units are held in reset. A start written
+while BIST runs is ignored, and one written after done clears the fail bits
+and runs BIST again.
