@@ -89,7 +89,10 @@ Registers
    * - 0x07
      - ``STRIPES``
      - RO
-     - [7:0] oldest stripe, [15:8] open stripe, [23:16] next stripe to fold
+     - [7:0] next stripe to be freed, which is the oldest stripe in use, or
+       the next to open when none is in use, [15:8] stripe of the last unit
+       assigned, [23:16] next stripe to be scanned or passed. All three read
+       0 after reset.
    * - 0x08
      - ``HOST_UNITS``
      - RO
