@@ -212,14 +212,17 @@ the program unit number (6 bits, wrapping) advances after position 31 and
 after a close.
 
 The close flag is 1 on position 31 and on the last survivor before a fold
-stop, that is, when no further row follows that survivor. No further row
-follows when folding is off, when no closed stripe is waiting to be folded, or
-when three stripes are already in fold (scanned or passed, and not yet freed).
-A program unit is therefore never left open when folding pauses, unless it was
-already closed at position 31, in which case there is nothing to close. For
-example, if folding stops after a row whose last survivor is numbered program
-unit 9, position 7, that survivor carries close = 1, and when folding resumes
-the next survivor is program unit 10, position 0.
+stop, that is, when no further survivor follows it before folding pauses.
+Folding pauses once every row already scanned has been extracted and no further
+row follows, because folding is off, no closed stripe is waiting to be folded,
+or three stripes are already in fold (scanned or passed, and not yet freed).
+When a scanned row gives no survivor, the flag still goes on the last survivor
+before the stop. A program unit is therefore never left open when folding
+pauses, unless it was already closed at position 31, in which case there is
+nothing to close. For example, if folding stops after a row whose last
+survivor is numbered program unit 9, position 7, that survivor carries
+close = 1, and when folding resumes the next survivor is program unit 10,
+position 0.
 
 Folding starts and stops under the rules of ``FOLD_LOW``, ``FOLD_HIGH`` and
 ``CONTROL.fold_enable`` (*SCF register map*). A stop takes effect at a row
