@@ -61,12 +61,12 @@
       "+test=stop +then=recheck",
       "+test=reset_core +then=clear_ports",
       "+test=reset_ring +then=reset_clear",
-      "+test=reset_both +seed=3",
+      "+test=reset_both +seed=3 +then=init_completions",
       "+test=bist +stuck_macro=u_vbm.g_bank[5] +stuck_word=200 +stuck_bit=77",
       "+test=bist +stuck_macro=u_fold.g_chan[2] +stuck_word=37 +stuck_bit=11 +stuck_value=0",
-      "+test=inv_stream",
+      "+test=inv_stream +then=parked_completion",
       "+test=pool_empty +then=scan_race",
-      "+test=random +seed=2"
+      "+test=random +seed=2 +then=scan_rechecks"
     ]
   },
   "spec": "doc/plan.rst",

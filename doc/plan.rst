@@ -1871,13 +1871,16 @@ The self-checking testbench under ``tb/`` is written from this specification
 and *SCF interface*. It has a reference model of the stripe pool, the bitmap,
 the valid counts, the fold order and the records. It sorts commands by program
 unit and position before it checks the fold order, because commands of
-different channels may leave a few cycles out of that order. Every run ends
+different channels may leave out of that order. Every run ends
 with a drain, in which the host stops at a stripe boundary and folding
 continues until ``STRIPES_FREED`` equals the closed stripes, and then compares
 the model with ``HOST_UNITS``, ``INVALIDATIONS``, ``MAP_UPDATES``,
-``MAP_DROPS`` and ``STRIPES_EMPTY``. The bench has twelve tests, selected by
-plusargs. ``+test=recheck`` runs after ``+test=stop`` in one run, because the
-sign-off command takes twelve runs at most.
+``MAP_DROPS`` and ``STRIPES_EMPTY``. Its tests are selected by plusargs, and a
+second test can follow the first in one run (``+then=``), because the sign-off
+command takes twelve runs at most. ``+test=recheck`` runs after
+``+test=stop``, ``+test=init_completions`` after ``+test=reset_both``,
+``+test=parked_completion`` after ``+test=inv_stream`` and
+``+test=scan_rechecks`` after ``+test=random``.
 
 .. list-table::
    :header-rows: 1
@@ -1967,6 +1970,27 @@ sign-off command takes twelve runs at most.
        behind it. Offsets -2 and -1 leave the invalidation queued, so the
        recheck must kill it, and one at *x* must not be seen. Each record must
        be a drop exactly for an invalidation before *x*.
+   * - ``+test=init_completions``
+     - 32 core resets of 48 cycles. After each, one read completion of a tag
+       that was in flight is sampled at edge *R* + *j* (*j* = 0 to 11, then
+       every sixth cycle to 126) and a program completion on another channel.
+       No record may appear, and the registers and the traffic after the
+       initialisation must be those of a clean reset.
+   * - ``+test=scan_rechecks``
+     - A first row keeps only the survivors of one bank (64 at ``index[3:0]``
+       = 3 with read round trips of 1 to 12 cycles, then 128 at ``index[2:0]``
+       = 0, 5 and 6 with fixed round trips of 20, 33 and 52), a second row
+       keeps every unit, and the fold starts with both closed.
+       ``SCAN_CYCLES_MAX`` must read at most 289. It prints
+       ``scan_cycles_max``.
+   * - ``+test=parked_completion``
+     - Fixed channel latencies inside the contracts (program completion 600,
+       program credit 24, read 150, command credit 48 cycles), 20,000 units
+       written with 70% of the aligned groups of four invalidated, then the
+       fold. One read completion of channel 0 is moved onto the edge of
+       channel 1's next one. Every 1,000-cycle window with survivors left
+       must send 1,000 commands, and no record may come more than 22 cycles
+       after its completion. It prints ``fold_per_kcycle``.
 
 The bench prints the figures below, which the limits use. Their measured
 values are under Rates and latencies.

@@ -265,6 +265,7 @@ module scf_tb;
   int  read_hi = 200;
   int  cred_lo = 1;
   int  cred_hi = 6;
+  int  cmd_cred_fixed = -1;
   bit  read_hold = 0;
   bit  read_hold_stripe [STRIPES];
   int  read_hold_unit = -1;
@@ -305,6 +306,16 @@ module scf_tb;
   int   cmd_ret [4][$];
   int   outstanding [4];
   int unsigned lba_next = 32'h1000_0000;
+
+  // Completions outside the channel contract, driven at their edge and never
+  // told to the model, in the order of their edges
+  typedef struct {
+    int at;
+    int channel;
+    logic [63:0] word;
+  } stray_t;
+
+  stray_t stray_q [$];
 
   // Invalidation generator
   typedef struct {
@@ -359,6 +370,14 @@ module scf_tb;
   int   ready_reads [4];
   int   reads_delayed = 0;
   bit   read_held [64];
+
+  // Record pipeline entry as the ports show it: the read completions parked,
+  // the cycles in a row in which a new one went ahead of them, and whether
+  // the two are known. Parked ones go first after 16 such cycles.
+  localparam int PARKED_PASSES = 16;
+  int   parked = 0;
+  int   passes = 0;
+  bit   parked_known = 1;
 
   function automatic void channels_reset();
     for (int c = 0; c < 4; c++) begin
@@ -420,7 +439,10 @@ module scf_tb;
     item.unit = command[17:0];
     item.tag = command[23:18];
     item.lone = 0;
-    cmd_ret[c].push_back(e + rnd_range(cred_lo, cred_hi));
+    if (cmd_cred_fixed >= 0)
+      cmd_ret[c].push_back(e + cmd_cred_fixed);
+    else
+      cmd_ret[c].push_back(e + rnd_range(cred_lo, cred_hi));
     outstanding[c]++;
     if (read_hold || read_hold_stripe[item.unit >> 10] || item.unit == read_hold_unit)
       held_read[c].push_back(item);
@@ -702,6 +724,8 @@ module scf_tb;
     if (rst_n && !core_down && !bist_quiet) begin
       int unsigned first_lba = lba_next;
       int records_owed = model.pending_records() + recorded;
+      int sampled;
+      bit parked_first;
       for (int c = 0; c < 4; c++) begin
         if (prog_ret[c].size() > 0 && prog_ret[c][0] <= e) begin
           void'(prog_ret[c].pop_front());
@@ -736,9 +760,43 @@ module scf_tb;
         end
       end
 
-      // The records still owed bound the map queue's fill in the cycle before
-      if (lba_next == first_lba + 1 && records_owed <= MAP_ROOM)
+      // The records still owed bound the map queue's fill in the cycle before.
+      // With none owed nothing is parked. With more than MAP_ROOM owed the queue
+      // may have no room, which holds every entry, so the parked count is
+      // unknown until none is owed.
+      sampled = lba_next - first_lba;
+      if (records_owed == 0) begin
+        parked = 0;
+        passes = 0;
+        parked_known = 1;
+      end else if (records_owed > MAP_ROOM)
+        parked_known = 0;
+      parked_first = parked > 0 && passes == PARKED_PASSES;
+
+      // The only read completion of an edge enters at once, unless parked ones go first
+      if (sampled == 1 && parked_known && !parked_first)
         model.read_alone(e, first_lba);
+
+      if (parked > 0 && (sampled == 0 || parked_first)) begin
+        parked += sampled - 1;
+        passes = 0;
+      end else if (sampled > 0) begin
+        passes = parked > 0 ? passes + 1 : 0;
+        parked += sampled - 1;
+      end
+    end
+
+    // Stray completions, in reset and initialisation too
+    while (stray_q.size() > 0 && stray_q[0].at <= e) begin
+      stray_t item = stray_q.pop_front();
+      if (item.at < e)
+        fail("bench: stray completion missed its cycle");
+      else if (cpl_valid[item.channel] === 1'b1)
+        fail($sformatf("bench: stray completion meets another one on ch%0d", item.channel));
+      else begin
+        cpl_valid[item.channel] = 1'b1;
+        cpl[item.channel] = item.word;
+      end
     end
 
     // Read completions held back at this edge
@@ -1198,6 +1256,7 @@ module scf_tb;
     read_hi = 200;
     cred_lo = 1;
     cred_hi = 6;
+    cmd_cred_fixed = -1;
     read_hold = 0;
     map_mode = MAP_HIGH;
     map_pct = 50;
@@ -1363,6 +1422,10 @@ module scf_tb;
     inv_accepted_unit = -1;
     read_hold_unit = -1;
     prog_fast_unit = -1;
+    stray_q.delete();
+    parked = 0;
+    passes = 0;
+    parked_known = 1;
     map_shown = 0;
     records_seen = 0;
     window_on = 0;

@@ -2035,6 +2035,371 @@
     reg_expect(REG_STATUS, 32'h0000_0300, "STATUS after the core reset that ends BIST mode");
   endtask
 
+  // ---------------------------------------------------------------------
+  // (13) Completions in the initialisation after a core reset. A read
+  // completion with a tag that was in flight before the reset, and a program
+  // completion on another channel, are sent at offsets from the edge that
+  // first samples rst_n high to just before the ports open. Neither may give
+  // a record or leave anything that a clean reset does not.
+
+  task automatic test_init_completions();
+    int offsets [$];
+    watchdog_cycles = 200000;
+
+    for (int j = 0; j < 12; j++)
+      offsets.push_back(j);
+    for (int j = 12; j <= 126; j += 6)
+      offsets.push_back(j);
+
+    check_reset_registers("power-up");
+    foreach (offsets[k]) begin
+      int j = offsets[k];
+      int channel = k % 4;
+      int prog_channel = (channel + 1 + (k / 4) % 3) % 4;
+      int prog_offset = (j + 61) % 127;
+      int tag;
+      int unit;
+      int released;
+      int seen;
+      int busy [$];
+      stray_t read_item;
+      stray_t prog_item;
+      string what;
+
+      // Traffic with read-backs in flight
+      fold_settings(FOLD_ALWAYS, FOLD_ALWAYS, 64, 1);
+      traffic_on();
+      read_lo = 40;
+      read_hi = 200;
+      `WAIT_FOR(model.n_cmd >= 128 && model.outstanding_tags() >= 16, 8000, "read-backs in flight")
+      cycles(rnd_range(0, 100));
+
+      // A tag in flight on one channel, and a unit of another
+      busy.delete();
+      for (int t = 0; t < 64; t++)
+        if (model.tags[channel][t].busy)
+          busy.push_back(t);
+      tag = busy.size() > 0 ? busy[rnd_range(0, busy.size() - 1)] : rnd_range(0, 63);
+      unit = (int'((model.host_count - 1) % UNITS) & ~3) | prog_channel;
+
+      // Core reset at its minimum length, the map port open
+      host_on = 0;
+      inv_mode = INV_OFF;
+      map_mode = MAP_HIGH;
+      rst_left = CORE_RESET_CYCLES;
+      while (rst_n === 1'b1)
+        @(posedge clk);
+      released = rst_fall + CORE_RESET_CYCLES;
+
+      read_item.at = released + j;
+      read_item.channel = channel;
+      read_item.word = rnd64();
+      read_item.word[63] = 1'b1;
+      read_item.word[37:32] = tag[5:0];
+      read_item.word[31:0] = 32'hbad0_0000 | j;
+      prog_item.at = released + prog_offset;
+      prog_item.channel = prog_channel;
+      prog_item.word = rnd64();
+      prog_item.word[63] = 1'b0;
+      prog_item.word[17:0] = unit[17:0];
+      if (prog_offset < j) begin
+        stray_q.push_back(prog_item);
+        stray_q.push_back(read_item);
+      end else begin
+        stray_q.push_back(read_item);
+        stray_q.push_back(prog_item);
+      end
+      what = $sformatf("read completion of ch%0d tag %0d at R + %0d, program completion of unit %05h on ch%0d at R + %0d",
+                       channel, tag, j, unit, prog_channel, prog_offset);
+
+      `WAIT_FOR(cyc > rst_fall + rst_lag, 100, "the core logic to enter reset")
+      seen = records_seen;
+      `WAIT_FOR(cyc > released + INIT_CYCLES + 40, 400, "the initialisation")
+      if (rst_rise != released)
+        fail($sformatf("bench: rst_n first sampled high at edge %0d, planned for %0d", rst_rise, released));
+      if (records_seen != seen)
+        fail($sformatf("%s, in the initialisation after a core reset (R = edge %0d): %0d map records",
+                       what, released, records_seen - seen));
+
+      // Everything as after a clean reset
+      wait_init();
+      check_reset_registers(what);
+      reg_expect(REG_STATUS, 32'h0000_0300, what);
+      reg_expect(REG_STRIPES, 32'd0, what);
+      reg_expect(REG_STRIPES_FREED, 32'd0, what);
+      reg_expect(REG_SCAN_CYCLES_MAX, 32'd0, what);
+      check_counters(what);
+    end
+    $display("scf_tb: %0d core resets, each with a read and a program completion in the initialisation after it",
+             offsets.size());
+
+    // The traffic after the last one
+    fold_settings(FOLD_ALWAYS, FOLD_ALWAYS, 64, 1);
+    traffic_on();
+    cycles(3000);
+    drain_and_check(40000);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // (14) A full row scanned behind a burst of rechecks in one bank. The
+  // first of two rows keeps only units of one bank, whose read completions
+  // then recheck that bank back to back while the fully valid second row
+  // is captured. Its scan must still meet 1,024/W + 32 cycles, and the
+  // register may read one cycle more.
+
+  task automatic scan_behind_rechecks(input int keep_mask, input int keep_value, input int latency_lo,
+                                      input int latency_hi, output int scan_cycles);
+    int first = int'(model.host_count >> 10);
+    int kept = 0;
+    int bound = STRIPE_UNITS / model.gather_width + 32;
+    logic [31:0] data;
+    string what;
+
+    fold_settings(511, 511, 64, 0);
+    for (int s = 0; s < STRIPES; s++)
+      inv_pct[s] = (s == first) ? 100 : 0;
+    for (int i = 0; i < STRIPE_UNITS; i++)
+      if ((i & keep_mask) == keep_value) begin
+        inv_keep[(first << 10) | i] = 1;
+        kept++;
+      end
+    prog_lo = 20;
+    prog_hi = 100;
+    read_lo = latency_lo;
+    read_hi = latency_hi;
+    cred_lo = 1;
+    cred_hi = 1;
+    map_mode = MAP_HIGH;
+    program_stripes(2, "a sparse row and a full one");
+
+    reg_write(REG_CLEAR, 32'h2);
+    reg_write(REG_CONTROL, 1);
+    cycles(2500);
+    reg_read(REG_SCAN_CYCLES_MAX, data);
+    scan_cycles = data[10:0];
+    if (latency_lo == latency_hi)
+      what = $sformatf("%0d survivors at index %0d modulo %0d, read round trip %0d cycles",
+                       kept, keep_value, keep_mask + 1, latency_lo);
+    else
+      what = $sformatf("%0d survivors at index %0d modulo %0d, read round trips of %0d to %0d cycles",
+                       kept, keep_value, keep_mask + 1, latency_lo, latency_hi);
+    $display("scf_tb: full row behind %s: SCAN_CYCLES_MAX %0d", what, scan_cycles);
+    if (model.s_cmds[first] != kept || model.s_cmds[first + 1] != STRIPE_UNITS)
+      fail($sformatf("bench: %0d and %0d read-backs of the two rows, expected %0d and %0d",
+                     model.s_cmds[first], model.s_cmds[first + 1], kept, STRIPE_UNITS));
+    if (scan_cycles > bound + 1)
+      fail($sformatf("SCAN_CYCLES_MAX %0d for a full row behind %s, above 1,024/W + 32 = %0d and its one cycle more",
+                     scan_cycles, what, bound));
+    drain_and_check(40000);
+  endtask
+
+  task automatic test_scan_rechecks();
+    int masks [6] = '{15, 15, 15, 7, 7, 7};
+    int values [6] = '{3, 3, 3, 0, 5, 6};
+    int lows [6] = '{1, 1, 1, 20, 33, 52};
+    int highs [6] = '{12, 12, 12, 20, 33, 52};
+    int worst = 0;
+    watchdog_cycles = 100000;
+
+    check_reset_registers("power-up");
+    foreach (masks[k]) begin
+      int scan_cycles;
+      scan_behind_rechecks(masks[k], values[k], lows[k], highs[k], scan_cycles);
+      if (scan_cycles > worst)
+        worst = scan_cycles;
+    end
+    print_figure("scan_cycles_max", worst);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // (15) One fold a cycle with every channel inside its contract, until one
+  // read completion comes a cycle late and meets another one. From then on a
+  // new read completion arrives in every cycle, so a completion parked for
+  // a cycle without one would wait for as long as the fold runs.
+
+  int quad_survivors;
+
+  // Of the aligned groups of four units from 0 to units - 1, pct percent are
+  // invalidated, each unit at a random 16 to 300 cycles after its program
+  // completion. Groups in closed stripes that stay valid are counted.
+  task automatic timed_quad_invalidations(input int units, input int pct);
+    int due [int][$];
+    int next_quad = 0;
+    int closed_units = (units / STRIPE_UNITS) * STRIPE_UNITS;
+    quad_survivors = 0;
+    while (next_quad * 4 < units || due.size() > 0) begin
+      int e;
+      @(posedge clk);
+      e = model.now;
+      while (next_quad * 4 + 3 < units && next_quad * 4 + 3 < model.host_count &&
+             model.u_prog[next_quad * 4] >= 0 && model.u_prog[next_quad * 4 + 1] >= 0 &&
+             model.u_prog[next_quad * 4 + 2] >= 0 && model.u_prog[next_quad * 4 + 3] >= 0) begin
+        if (rnd_range(1, 100) <= pct) begin
+          for (int j = 0; j < 4; j++) begin
+            int u = next_quad * 4 + j;
+            due[model.u_prog[u] + rnd_range(16, 300)].push_back(u);
+          end
+        end else if (next_quad * 4 < closed_units)
+          quad_survivors += 4;
+        next_quad++;
+      end
+      if (due.exists(e + 1)) begin
+        int units_due [$] = due[e + 1];
+        foreach (units_due[k])
+          inv_push('{units_due[k], model.s_inc[units_due[k] >> 10], 0});
+        due.delete(e + 1);
+      end
+    end
+  endtask
+
+  // One read completion of channel from, due at edge earliest or later, is
+  // moved a cycle later onto the edge of the next read completion of channel
+  // onto. Returns that edge, or -1 while no such pair is scheduled.
+  function automatic int delay_read_completion(int from, int onto, int earliest);
+    for (int x = earliest; x < earliest + 64; x++) begin
+      int slot = from * WHEEL + (x % WHEEL);
+      int next = from * WHEEL + ((x + 1) % WHEEL);
+      int other = onto * WHEEL + ((x + 1) % WHEEL);
+      bit meets = 0;
+      foreach (wheel[other][k])
+        if (wheel[other][k].read && wheel[other][k].at == x + 1)
+          meets = 1;
+      if (!meets || wheel[next].size() > 0 || ready_q[from].size() > 0 || ready_q[onto].size() > 0)
+        continue;
+      foreach (wheel[slot][k])
+        if (wheel[slot][k].read && wheel[slot][k].at == x) begin
+          cpl_t item = wheel[slot][k];
+          wheel[slot].delete(k);
+          item.at = x + 1;
+          wheel[next].push_back(item);
+          return x + 1;
+        end
+    end
+    return -1;
+  endfunction
+
+  task automatic test_parked_completion();
+    int host_units = 20000;
+    int window = 1000;
+    // While a read completion is parked, one enters the record pipeline at
+    // least every 17th cycle. Only one is parked at a time here, so none may
+    // show its record later than a lone completion's 5 cycles and 17 more.
+    int record_bound = 22;
+    int filled;
+    int fold_from;
+    int window_start;
+    longint window_cmds;
+    longint last_cmds;
+    int last_cmd_edge;
+    int windows = 0;
+    int worst = window;
+    int worst_start = -1;
+    int late_at = -1;
+    int wait_worst = 0;
+    int wait_cpl = -1;
+    int gap_worst = 0;
+    int parked_most = 0;
+    int inv_count = 0;
+    int inv_latest = 0;
+    string counts = "";
+    watchdog_cycles = 100000;
+
+    check_reset_registers("power-up");
+    fold_settings(511, 511, 64, 0);
+    prog_lo = 600;
+    prog_hi = 600;
+    read_lo = 150;
+    read_hi = 150;
+    cred_lo = 24;
+    cred_hi = 24;
+    cmd_cred_fixed = 48;
+    map_mode = MAP_HIGH;
+    inv_mode = INV_OFF;
+    inv_period = 1;
+
+    // The fill with folding off, and the invalidations of 70% of the groups
+    fork
+      timed_quad_invalidations(host_units, 70);
+    join_none
+    filled = cyc;
+    host_on = 1;
+    host_stop = host_units;
+    `WAIT_FOR(model.host_count == host_stop, host_units + 2000, "the host's units")
+    filled = cyc - filled;
+
+    // The fold from here, one command a cycle after 600 cycles
+    reg_write(REG_CONTROL, 1);
+    cycles(600);
+    fold_from = model.now;
+    window_start = model.now;
+    window_cmds = model.n_cmd;
+    last_cmds = model.n_cmd;
+    last_cmd_edge = model.now;
+    while (!(model.n_cmd >= quad_survivors && model.pending_records() == 0) && model.now < fold_from + 30000) begin
+      int e;
+      int oldest;
+      @(posedge clk);
+      e = model.now;
+
+      // One read completion of ch0 a cycle late, once a window has passed
+      if (late_at < 0 && windows > 0 && model.n_cmd < quad_survivors - 1000)
+        late_at = delay_read_completion(0, 1, e + 4);
+
+      // The oldest read completion still without its record
+      if (model.unrecorded.first(oldest) && e - oldest > wait_worst) begin
+        wait_worst = e - oldest;
+        wait_cpl = oldest;
+      end
+      if (parked_known && parked > parked_most)
+        parked_most = parked;
+
+      // Gaps between commands, and the commands of each window
+      if (model.n_cmd != last_cmds) begin
+        last_cmds = model.n_cmd;
+        last_cmd_edge = e;
+      end else if (model.n_cmd < quad_survivors && e - last_cmd_edge > gap_worst)
+        gap_worst = e - last_cmd_edge;
+      if (e == window_start + window) begin
+        if (model.n_cmd < quad_survivors) begin
+          windows++;
+          counts = {counts, $sformatf(" %0d", model.n_cmd - window_cmds)};
+          if (model.n_cmd - window_cmds < worst) begin
+            worst = model.n_cmd - window_cmds;
+            worst_start = window_start;
+          end
+        end
+        window_start = e;
+        window_cmds = model.n_cmd;
+      end
+    end
+
+    for (int u = 0; u < host_units; u++)
+      if (model.u_inv[u] >= 0) begin
+        inv_count++;
+        if (model.u_inv[u] - model.u_prog[u] > inv_latest)
+          inv_latest = model.u_inv[u] - model.u_prog[u];
+      end
+    $display("scf_tb: %0d host units in %0d cycles, %0d invalidated up to %0d cycles after their program completion, %0d survivors in closed stripes",
+             host_units, filled, inv_count, inv_latest, quad_survivors);
+    $display("scf_tb: read completion of ch0 moved onto edge %0d; commands in each window of %0d cycles with survivors left:%s; the lowest from edge %0d; longest gap between commands %0d cycles; longest wait for a record %0d cycles, of the read completion sampled at edge %0d; at most %0d parked",
+             late_at, window, counts, worst_start, gap_worst, wait_worst, wait_cpl, parked_most);
+    if (late_at < 0)
+      fail("bench: no read completion of ch0 could be moved onto one of ch1");
+    if (windows == 0)
+      fail("bench: no whole window of folding while survivors were left");
+    if (model.n_cmd < quad_survivors || model.pending_records() != 0)
+      fail($sformatf("%0d of %0d survivors read back and %0d records owed after %0d cycles of folding",
+                     model.n_cmd, quad_survivors, model.pending_records(), model.now - fold_from));
+    if (worst < window)
+      fail($sformatf("%0d commands in the %0d cycles from edge %0d while survivors were left, expected one a cycle; the longest gap was %0d cycles",
+                     worst, window, worst_start, gap_worst));
+    if (wait_worst > record_bound)
+      fail($sformatf("read completion sampled at edge %0d waited %0d cycles for its record, more than the %0d of one parked completion",
+                     wait_cpl, wait_worst, record_bound));
+    print_figure("fold_per_kcycle", 1000.0 * worst / window);
+    drain_and_check(60000);
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "workload": test_workload();
@@ -2053,6 +2418,9 @@
       "scan_race": test_scan_race();
       "clear_ports": test_clear_ports();
       "reset_clear": test_reset_clear();
+      "init_completions": test_init_completions();
+      "scan_rechecks": test_scan_rechecks();
+      "parked_completion": test_parked_completion();
       default: fail($sformatf("no test named %s", name));
     endcase
   endtask
