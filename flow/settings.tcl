@@ -220,11 +220,12 @@ set setup_margin 10
 set hold_margin 12
 
 # Hold repair puts no buffer on the nets of map_ready's paths into the map queue's count and
-# port registers, because those carry its worst setup. The paths are named by their ends, not
-# by a slack: at 1 GHz a slack bound also took in the queue macro's enables, which need their
-# hold delay on their own branches.
+# valid registers, to keep their setup for the late map_ready. The paths are named by their
+# ends, not by a slack: at 1 GHz a slack bound also took in the queue macro's enables, which
+# need their hold delay on their own branches. The paths into map_data keep over 150 ps of
+# setup slack at global route, so hold repair may pad their own nets.
 set hold_free_ports map_ready
-set hold_free_ends {u_mapq.stored* u_mapq.map_valid* u_mapq.map_data*}
+set hold_free_ends {u_mapq.stored* u_mapq.map_valid*}
 # The queue macro's enables share a net with those paths, so each gets a buffer of its own
 # for hold repair to pad.
 set hold_own_branches {u_mapq.u_sram.u_macro/ren_in u_mapq.u_sram.u_macro/wen_in}
