@@ -20,6 +20,7 @@ set classes {
   recheck       {-to inputs u_vbm.g_bank*.u_bank.rck_hit*}
   record        {-from cells u_vbm.g_bank*.u_bank.rck_hit*}
   block_count   {-to inputs u_gather.count_block*}
+  gather_rank   {-from cells u_gather.fetch_bits* -to inputs u_gather.count_*}
   map_count     {-to inputs u_mapq.stored*}
   reg_decode    {-from cells u_regs.select*}
   progq_read    {-from cells g_progq*.u_progq.u_sram.u_macro}
