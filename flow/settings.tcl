@@ -61,7 +61,9 @@ switch -- $outline {
   wide {
     set core_width 261.846
     set core_height 174.69
-    set start_utilization {0.49 0.52}
+    # The requirements' outline was sized for the eight-bank netlist at 50%. The wide netlist,
+    # with half the bank pipelines, starts lower on it (48.9% from release 4.1's netlist).
+    set start_utilization {0.48 0.52}
     set mapq_north_gap 5.0
     # Two facing pairs, each channel serving two 256-bit pin edges and two banks' logic
     set bank_count 4
