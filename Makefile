@@ -177,6 +177,28 @@ check-wide-design-bad:
 # Own unit test of the wide BIST collar against the base collar at 256 bits, cycle by cycle, and
 # its bad input, a collar whose fail comes a cycle late, which must fail it
 COLLAR_TEST_FILES := scripts/collar_wide_tb.sv rtl/scf_bist_collar.v
+# Own unit test of the scan wait bound against its rule, and the check on its bad input, the
+# count with bit 2 of each increment inverted (a mutant that the bench does not catch)
+.PHONY: scan-wait-test scan-wait-test-bad
+scan-wait-test:
+	@mkdir -p $(BUILD)/scan_wait_test
+	@$(call SIMULATE_UNIT,scan_wait_tb) scripts/scan_wait_tb.sv rtl/scf_scan_wait.v \
+	  > $(BUILD)/scan_wait_test/run.log 2>&1; status=$$?; \
+	  grep -E '^scan_wait_tb|PASS|FAIL' $(BUILD)/scan_wait_test/run.log | head -8; \
+	  grep -q '^PASS scan_wait_tb' $(BUILD)/scan_wait_test/run.log || status=1; exit $$status
+
+scan-wait-test-bad:
+	@mkdir -p $(BUILD)/scan_wait_test
+	@cp rtl/scf_scan_wait.v $(BUILD)/scan_wait_test/count_bit2.v
+	@patch -s $(BUILD)/scan_wait_test/count_bit2.v tests/cases/scan_wait/count_bit2.patch
+	@$(call SIMULATE_UNIT,scan_wait_tb) scripts/scan_wait_tb.sv $(BUILD)/scan_wait_test/count_bit2.v \
+	  > $(BUILD)/scan_wait_test/bad.log 2>&1; status=$$?; \
+	  if grep -q '^FAIL scan_wait_tb' $(BUILD)/scan_wait_test/bad.log; then \
+	    echo "scan-wait-test-bad: the bad count fails: $$(grep -m1 FAIL $(BUILD)/scan_wait_test/bad.log)"; \
+	  else \
+	    echo "scan-wait-test-bad: the bad count was not caught (status $$status)"; exit 1; \
+	  fi
+
 .PHONY: collar-test collar-test-bad
 collar-test:
 	@mkdir -p $(BUILD)/collar_test

@@ -24,6 +24,8 @@ wide_bench_lane=(
   "wide derivative's lock, design and bench:make -s bench OUTLINE=wide SIGNOFF_JOBS=4"
   "wide BIST collar against the base collar:make -s collar-test"
   "collar test on its bad input:make -s collar-test-bad"
+  "scan wait bound against its rule:make -s scan-wait-test"
+  "scan wait test on its bad input:make -s scan-wait-test-bad"
 )
 
 layout_lane=(
