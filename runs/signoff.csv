@@ -9,20 +9,20 @@ scf,bench_map_latency_cycles_max,5
 scf,bench_power_from_ns,13375.7
 scf,bench_power_to_ns,16711.7
 scf,bench_scan_cycles_max,176
-scf,cell_area_um2,10214.9
+scf,cell_area_um2,10210.2
 scf,core_area_um2,45741.9
 scf,die_area_um2,46689.5
-scf,excepted_endpoints,3594
+scf,excepted_endpoints,3606
 scf,exceptions,11
-scf,hold_slack_ns,0.01091
+scf,hold_slack_ns,0.01171
 scf,max_delays_ns,11.111
 scf,period_ns,1.111
-scf,power_mw,58.1512
-scf,scan_cycles_over_bound,-25
-scf,setup_slack_ns,0.165099
-scf,synth_cells,62888
-scf,timed_endpoints,73873
-scf,wire_length_um,721386
+scf,power_mw,58.3137
+scf,scan_cycles_over_bound,-21
+scf,setup_slack_ns,0.214624
+scf,synth_cells,63003
+scf,timed_endpoints,73956
+scf,wire_length_um,716318
 scf_1ghz,bench_bist_cycles,2564
 scf_1ghz,bench_fold_per_kcycle,1000
 scf_1ghz,bench_gather_width,4
@@ -33,20 +33,20 @@ scf_1ghz,bench_map_latency_cycles_max,5
 scf_1ghz,bench_power_from_ns,12058.5
 scf_1ghz,bench_power_to_ns,15058.5
 scf_1ghz,bench_scan_cycles_max,178
-scf_1ghz,cell_area_um2,10214.9
+scf_1ghz,cell_area_um2,10210.2
 scf_1ghz,core_area_um2,45741.9
 scf_1ghz,die_area_um2,46689.5
-scf_1ghz,excepted_endpoints,3594
+scf_1ghz,excepted_endpoints,3606
 scf_1ghz,exceptions,11
-scf_1ghz,hold_slack_ns,0.01091
+scf_1ghz,hold_slack_ns,0.01171
 scf_1ghz,max_delays_ns,11
 scf_1ghz,period_ns,1
-scf_1ghz,power_mw,61.6308
-scf_1ghz,scan_cycles_over_bound,-25
-scf_1ghz,setup_slack_ns,0.057499
-scf_1ghz,synth_cells,62888
-scf_1ghz,timed_endpoints,73873
-scf_1ghz,wire_length_um,721386
+scf_1ghz,power_mw,61.7618
+scf_1ghz,scan_cycles_over_bound,-21
+scf_1ghz,setup_slack_ns,0.107024
+scf_1ghz,synth_cells,63003
+scf_1ghz,timed_endpoints,73956
+scf_1ghz,wire_length_um,716318
 scf_compact,bench_bist_cycles,2564
 scf_compact,bench_fold_per_kcycle,1000
 scf_compact,bench_gather_width,4
@@ -57,20 +57,20 @@ scf_compact,bench_map_latency_cycles_max,5
 scf_compact,bench_power_from_ns,12058.5
 scf_compact,bench_power_to_ns,15058.5
 scf_compact,bench_scan_cycles_max,178
-scf_compact,cell_area_um2,10246
+scf_compact,cell_area_um2,10267.8
 scf_compact,core_area_um2,36498.1
 scf_compact,die_area_um2,37345.6
-scf_compact,excepted_endpoints,3586
+scf_compact,excepted_endpoints,3602
 scf_compact,exceptions,11
-scf_compact,hold_slack_ns,0.011618
+scf_compact,hold_slack_ns,0.011615
 scf_compact,max_delays_ns,11
 scf_compact,period_ns,1
-scf_compact,power_mw,61.5635
-scf_compact,scan_cycles_over_bound,-25
-scf_compact,setup_slack_ns,0.044488
-scf_compact,synth_cells,62888
-scf_compact,timed_endpoints,73888
-scf_compact,wire_length_um,728614
+scf_compact,power_mw,62.1263
+scf_compact,scan_cycles_over_bound,-21
+scf_compact,setup_slack_ns,0.071466
+scf_compact,synth_cells,63003
+scf_compact,timed_endpoints,73937
+scf_compact,wire_length_um,770258
 scf_eco,bench_bist_cycles,2564
 scf_eco,bench_fold_per_kcycle,1000
 scf_eco,bench_gather_width,4
@@ -105,17 +105,17 @@ scf_wide,bench_map_latency_cycles_max,5
 scf_wide,bench_power_from_ns,12058.5
 scf_wide,bench_power_to_ns,15058.5
 scf_wide,bench_scan_cycles_max,178
-scf_wide,cell_area_um2,9577.05
+scf_wide,cell_area_um2,9504.5
 scf_wide,core_area_um2,45741.9
 scf_wide,die_area_um2,46689.5
-scf_wide,excepted_endpoints,3316
+scf_wide,excepted_endpoints,3344
 scf_wide,exceptions,11
-scf_wide,hold_slack_ns,0.011138
+scf_wide,hold_slack_ns,0.012187
 scf_wide,max_delays_ns,11
 scf_wide,period_ns,1
-scf_wide,power_mw,60.5404
-scf_wide,scan_cycles_over_bound,-25
-scf_wide,setup_slack_ns,0.053174
-scf_wide,synth_cells,56938
-scf_wide,timed_endpoints,69879
-scf_wide,wire_length_um,590214
+scf_wide,power_mw,60.9508
+scf_wide,scan_cycles_over_bound,-21
+scf_wide,setup_slack_ns,0.05021
+scf_wide,synth_cells,55575
+scf_wide,timed_endpoints,69939
+scf_wide,wire_length_um,580584
