@@ -23,6 +23,7 @@ set classes {
   gather_rank   {-from cells u_gather.fetch_bits* -to inputs u_gather.count_*}
   map_count     {-to inputs u_mapq.stored*}
   reg_decode    {-from cells u_regs.select*}
+  reg_counters  {-from cells u_regs.* -to inputs u_regs.*}
   progq_read    {-from cells g_progq*.u_progq.u_sram.u_macro}
   inflight_read {-from cells u_fold.g_chan*.u_chan.u_sram.u_macro}
   age_read      {-from cells u_age.u_sram.u_macro}
