@@ -939,8 +939,9 @@ Rates and latencies
      - 1,000 per 1,000 cycles
    * - Scan of a row
      - 1,024/W + 32 cycles, 288 at W = 4
-     - 1,024/W + 5 cycles for a full row, 261 at W = 4.
-     - 263 cycles
+     - 1,024/W + 5 cycles for a full row, 261 at W = 4, and 10 more behind
+       rechecks of one bank.
+     - 267 cycles
    * - Invalidation visible
      - 5 cycles
      - Merged from the bank queue from cycle *a* + 2.
@@ -955,8 +956,8 @@ Rates and latencies
        last cycles.
      - 2,564 cycles
 
-The measured column is from the whole sign-off run signoff-9 (commit
-feb17d7). Each figure is the worst over the runs that measure it. The rates
+The measured column is from the whole sign-off run signoff-64 (release 4.1).
+Each figure is the worst over the runs that measure it. The rates
 come from the workload run's five sustained windows of 3,000 cycles, each
 opening 1,000 cycles after the first map record. The first window follows
 power-up with ``+seed=1``, and the other four follow an exact restart of the
@@ -965,7 +966,9 @@ cycle. The scan figure comes from ``+test=stop``, which scans full rows (every
 unit programmed, none invalidated): a row alone and a row whose extractor a
 full survivor queue holds for 426 cycles both read 261, and a full row right
 behind another reads 263, because the first row's last unheld cycles count
-toward the second. The workload's own rows are not full and read up to 189.
+toward the second. The workload's own rows are not full and read up to 178. The
+worst, 267, comes from ``+test=scan_rechecks``, whose second row waits behind
+the first row's rechecks of one bank until the scan hold.
 
 A window counts host units, invalidations and records, and also the read-back
 commands sent on the four channels and its starved record slots. A slot is

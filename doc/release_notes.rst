@@ -54,6 +54,40 @@ what it changed for the top. The current layouts are described in *SCF integrati
      - 109baa8
      - first release, 900 MHz
 
+Release 4.1
+-----------
+
+Release 4.1 mends three RTL defects of release 4.0 in every configuration. Read and
+program completions are ignored until the initialisation after a core reset is done, as
+the interface states, where 4.0 made map records from them. A row scan held by rechecks of
+one bank now stops the record pipeline's entry for a cycle once it has waited 8 cycles,
+which bounds the scan at 271 cycles at W = 4 where 4.0 read up to 336. Parked read
+completions go first once new ones have gone ahead of them 16 cycles in a row, so none
+waits without bound and the fold keeps one unit a cycle where 4.0 fell to 764 per 1,000
+cycles. The bench has a test for each (``init_completions``, ``scan_rechecks``,
+``parked_completion``), and its exact recheck rule follows the new service order. The
+reset crossings are judged in BIST mode as in functional mode, with no waiver left for
+them, and the configuration carries the SDC's 444 ps for the scan ports in shift mode. The
+specification gains the statements and bounds that 4.0's left open (resets, the register
+ring, the window stripe, the close flag, ``STRIPES`` and ``STATUS`` in BIST mode).
+
+All three layouts are new (``runs/release_4.1.rst``). Spare groups for reach go where they
+cover most and are capped by the 2% rule, hold repair may pad the map queue's data paths,
+and the critical-path report has a class for the extractor's rank stage. ``make
+check-base-sums`` belongs to release 4.0 and leaves ``make signoff`` and CI.
+
+For the top, every view is new, with the same outlines, pins, M7 bands and supply straps.
+The compact derivative's timing model misses its 5 ps tolerance by 0.10 ps on one west
+input's hold at the typical corner, and is optimistic there, so a top should keep 5.1 ps of
+its own hold margin on the compact block's west inputs.
+
+Release 4.1 is built from commit 776bb42. The layouts were built in a development checkout
+with the make targets of each outline at eight threads and signed off there, each run
+with ``--record``: SIGNOFF PASS on all four configurations (signoff-64 at 1 GHz,
+signoff-65 at 900 MHz, signoff-66 wide, signoff-67 compact). No clean clone was built
+through ``make signoff`` and no ``--release`` run was made. The figures are in the README
+and ``runs/release_4.1.rst``.
+
 Release 4.0
 -----------
 

@@ -107,3 +107,9 @@ signoff-60,28e830c,release sign-off at 900 MHz (killed),,,,,,,,"signoff run sign
 signoff-61,28e830c,release sign-off of the compact derivative,44.5,0,11.6,0,0,36498,75730,"signoff run signoff/scf_compact.toml --release -j 8 on the build of signoff-57; SIGNOFF PASS, 29 checks, nothing open; every figure as signoff-57; runs/release_4.0.rst"
 signoff-62,28e830c,release sign-off of the wide derivative,53.2,0,11.1,0,0,45742,70434,"signoff run signoff/scf_wide.toml --release -j 8 on the build of signoff-58; SIGNOFF PASS, 29 checks, nothing open; every figure as signoff-58; runs/release_4.0.rst"
 signoff-63,28e830c,release sign-off at 900 MHz,165.1,0,10.9,0,0,45742,75244,"signoff run signoff/scf.toml --release -j 8 on the build of signoff-56, after signoff-60 was killed; SIGNOFF PASS, 29 checks, nothing open; every figure as signoff-56; runs/release_4.0.rst"
+build-41,f117927,layouts of the three outlines,102.1,0,10.8,,0,45742,75448,"make synth and make gds views backend-checks handoff-checks THREADS=8 in a development checkout; figures of the requirements' outline from the flow's last stage; compact +62.0/+10.6 ps, 76159 cells; wide +51.1/+5.4 ps, 68668 cells; starts 50.8%, 63.6% and 48.9%; spare groups 68, 65 and 69; own checks pass but the compact timing model (5.10 ps on host_desc[55] hold at TT); final DEFs a5e579d9..., 974efb46..., f176cfcd...; runs/release_4.1.rst"
+signoff-64,776bb42,sign-off at 1 GHz of build-41 with --record,107.0,0,11.7,,0,45742,75448,"SIGNOFF PASS, 28 checks, record N/A (written); bist +110.8 ps, IR 0.87%, power 61.76 mW, scan 267 cycles, fold 1000; mutants 28 of 30 and 19 of 20; runs/release_4.1.rst"
+signoff-65,776bb42,sign-off at 900 MHz of build-41 with --record,214.6,0,11.7,,0,45742,75448,"SIGNOFF PASS, 28 checks, record N/A (written); IR 0.78%, power 58.31 mW; mutants 29 of 30 and 19 of 20; runs/release_4.1.rst"
+signoff-66,776bb42,sign-off of the wide derivative of build-41 with --record,50.2,0,12.2,,0,45742,68668,"SIGNOFF PASS, 28 checks, record N/A (written); IR 1.01%, power 60.95 mW; mutants 27 of 30 (1 set aside) and 19 of 20; runs/release_4.1.rst"
+signoff-67,776bb42,sign-off of the compact derivative of build-41 with --record,71.5,0,11.6,,0,36498,76159,"SIGNOFF PASS, 28 checks, record N/A (written); IR 0.90%, power 62.13 mW; mutants 28 of 30 and 19 of 20; runs/release_4.1.rst"
+ci-402,b032469,CI on a clean clone,,,,,,,,".ci/run with an empty HOME: 30 of 30 steps passed in 10 min 58 s, beside the critical-path runs of build-41 (bench 612 s, wide bench 585 s); SLVT 3.5%, 4.3% and 3.4%; starts 50.8%, 63.6% and 48.9%; 16 chains (701 to 702 flops, 661 wide); placed DEFs of all three outlines byte-equal to build-41's"
