@@ -94,8 +94,11 @@ The compact layout's timing model reads the typical-corner hold of ``host_desc[5
 ``u_alloc.progq_desc[55]`` at 42.23 ps against 37.13 ps flat, 5.10 ps over the tolerance
 (4.72 ps at the slow corner, which passes). Flat timing shows why: the port drives a 17.8
 fF net straight to ``rebuffer95``, whose input sees a 51.8 ps slew and 26.1 ps of delay at
-the port, because repair removed the port's own buffer; the model carries a lumped pin load
-instead. The make target stopped at that check, so the compact abstract and trial top were
+the port, where the model carries a lumped pin load. In the requirements' layout the same
+port drives its own buffer at the pin (``input6148``). Why the compact port has none was not
+traced: a trial build of the compact outline with ``set_dont_touch`` on the port buffers
+right after ``buffer_ports`` (not committed) gave the same layout, 76,159 cells, and the same
+5.10 ps. The make target stopped at that check, so the compact abstract and trial top were
 run by their scripts on the same views afterwards, and passed. The wide netlist starts at
 48.94% of the core, under the requirements' 49% (776bb42). Both misses are open.
 
