@@ -779,7 +779,8 @@ Recorded results
      - ``runs/runs.csv`` and ``runs/release_4.0.rst``
    * - Release 4.1: the tests of the three RTL defects on the RTL of d051291 and
        on the mended RTL, the new layouts and the four sign-off runs (E1 to E5)
-     - build-41 and signoff-64 to signoff-67 on commit 776bb42
+     - build-41, signoff-64 to signoff-67 and the release runs signoff-68 to
+       signoff-71 on commit 776bb42
      - ``runs/runs.csv`` and ``runs/release_4.1.rst``
 
 Defects of release 4.0

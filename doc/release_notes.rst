@@ -84,8 +84,9 @@ its own hold margin on the compact block's west inputs.
 Release 4.1 is built from commit 776bb42. The layouts were built in a development checkout
 with the make targets of each outline at eight threads and signed off there, each run
 with ``--record``: SIGNOFF PASS on all four configurations (signoff-64 at 1 GHz,
-signoff-65 at 900 MHz, signoff-66 wide, signoff-67 compact). No clean clone was built
-through ``make signoff`` and no ``--release`` run was made. The figures are in the README
+signoff-65 at 900 MHz, signoff-66 wide, signoff-67 compact). ``signoff run --release``
+then passed on each with the same figures (signoff-68 to signoff-71). No clean clone was
+built through ``make signoff``. The figures are in the README
 and ``runs/release_4.1.rst``.
 
 Release 4.0

@@ -103,8 +103,8 @@ run by their scripts on the same views afterwards, and passed. The wide netlist 
 48.94% of the core, under the requirements' 49% (776bb42). Both misses are open.
 
 The flow commit after the build (776bb42) changes only the wide floorplan check's range,
-which no layout stage reads, so the layouts are those of 776bb42. No clean clone was built through ``make signoff`` for this release, and
-``signoff run --release`` was not run.
+which no layout stage reads, so the layouts are those of 776bb42. No clean clone was built
+through ``make signoff`` for this release.
 
 Sign-off
 --------
@@ -122,6 +122,12 @@ signoff-67     scf_compact  compact       +71.5       +11.6       PASS
 =============  ===========  ============  ==========  ==========  =======
 
 Each passed 28 checks, with ``record`` not applicable because each run wrote its figures.
+After the records were committed (b032469), ``signoff run signoff/NAME.toml -D flow=FOLDER
+-j 6 --release`` on the same layouts, two at a time, passed on each with 29 checks, nothing
+open and ``record`` passing: signoff-68 (``scf_compact``), signoff-69 (``scf_1ghz``),
+signoff-70 (``scf``) and signoff-71 (``scf_wide``). Every figure of each equals its
+``--record`` run's but the bench's simulation time.
+
 Excerpts of the reports (``report.json`` of each run):
 
 .. code-block:: text

@@ -113,3 +113,7 @@ signoff-65,776bb42,sign-off at 900 MHz of build-41 with --record,214.6,0,11.7,,0
 signoff-66,776bb42,sign-off of the wide derivative of build-41 with --record,50.2,0,12.2,,0,45742,68668,"SIGNOFF PASS, 28 checks, record N/A (written); IR 1.01%, power 60.95 mW; mutants 27 of 30 (1 set aside) and 19 of 20; runs/release_4.1.rst"
 signoff-67,776bb42,sign-off of the compact derivative of build-41 with --record,71.5,0,11.6,,0,36498,76159,"SIGNOFF PASS, 28 checks, record N/A (written); IR 0.90%, power 62.13 mW; mutants 28 of 30 and 19 of 20; runs/release_4.1.rst"
 ci-402,b032469,CI on a clean clone,,,,,,,,".ci/run with an empty HOME: 30 of 30 steps passed in 10 min 58 s, beside the critical-path runs of build-41 (bench 612 s, wide bench 585 s); SLVT 3.5%, 4.3% and 3.4%; starts 50.8%, 63.6% and 48.9%; 16 chains (701 to 702 flops, 661 wide); placed DEFs of all three outlines byte-equal to build-41's"
+signoff-68,776bb42,release sign-off of the compact derivative of build-41,71.5,0,11.6,,0,36498,76159,"signoff run signoff/scf_compact.toml --release -j 6 after b032469; SIGNOFF PASS, 29 checks, nothing open, record passes; every figure as signoff-67; runs/release_4.1.rst"
+signoff-69,776bb42,release sign-off at 1 GHz of build-41,107.0,0,11.7,,0,45742,75448,"signoff run signoff/scf_1ghz.toml --release -j 6 after b032469; SIGNOFF PASS, 29 checks, nothing open, record passes; every figure as signoff-64; runs/release_4.1.rst"
+signoff-70,776bb42,release sign-off at 900 MHz of build-41,214.6,0,11.7,,0,45742,75448,"signoff run signoff/scf.toml --release -j 6 after b032469; SIGNOFF PASS, 29 checks, nothing open, record passes; every figure as signoff-65; runs/release_4.1.rst"
+signoff-71,776bb42,release sign-off of the wide derivative of build-41,50.2,0,12.2,,0,45742,68668,"signoff run signoff/scf_wide.toml --release -j 6 after b032469; SIGNOFF PASS, 29 checks, nothing open, record passes; every figure as signoff-66; runs/release_4.1.rst"
