@@ -17,6 +17,10 @@ what it changed for the top. The current layouts are described in *SCF integrati
      - Records
      - Built from
      - Content
+   * - ``v4.1``
+     - 39016b7
+     - 776bb42
+     - three RTL defects mended, new layouts of all three outlines
    * - ``v4.0``
      - ce08f1b
      - 28e830c
@@ -81,7 +85,7 @@ The compact derivative's timing model misses its 5 ps tolerance by 0.10 ps on on
 input's hold at the typical corner, and is optimistic there, so a top should keep 5.1 ps of
 its own hold margin on the compact block's west inputs.
 
-Release 4.1 is built from commit 776bb42. The layouts were built in a development checkout
+Release 4.1 is built from commit 776bb42, and its tag is set on the records, 39016b7. The layouts were built in a development checkout
 with the make targets of each outline at eight threads and signed off there, each run
 with ``--record``: SIGNOFF PASS on all four configurations (signoff-64 at 1 GHz,
 signoff-65 at 900 MHz, signoff-66 wide, signoff-67 compact). ``signoff run --release``
