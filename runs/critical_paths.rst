@@ -495,6 +495,44 @@ mask), and ``make critical-paths`` checks them against the bracket of the setup 
 clock pins read 62.2 to 64.9 ps rising and the data pins 19.4 to 154.7 ps, as on
 ``runs/macro_pin_slews_2.0.tsv``.
 
+Port groups of release 4.1
+--------------------------
+
+Run ``paths-8`` is this report on build-41's layout of the requirements' outline (final DEF
+sha256 a5e579d9...) against ``signoff-64`` at 1 GHz, and ``paths-9`` the same against
+``signoff-65`` at 900 MHz (``CORE_PERIOD_PS=1111``, ``CORE_SETUP_MARGIN_PS=33.4``), both
+with the script of d326018 at commit 0c139a0 and two threads. Every session's worst slack
+equals sign-off's in both. The port groups' worst slacks, setup at SS and hold at FF, each
+in ``func``, which is the worst mode of every port group:
+
+==========  =================  =================  ========  ==============================================
+Group       Setup, 1 GHz       Setup, 900 MHz     Hold      Worst setup path; worst hold path
+==========  =================  =================  ========  ==============================================
+west in     +107.0 (SRAM)      +214.6 (SRAM)      +22.5     ``map_ready`` to the map queue macro's
+                                                            ``ren_in``; ``map_ready`` to
+                                                            ``u_mapq.map_data[63]``
+west out    +210.0             +317.6             +57.1     ``u_alloc.host_ready`` to ``host_ready``;
+                                                            ``u_mapq.map_data[5]`` to ``map_data[5]``
+east in     +124.4             +232.0             +32.8     ``ch0_cpl[63]`` to ``u_fold.g_chan[0]``'s
+                                                            ``cpl_prog``; ``ch1_cpl[17]`` to
+                                                            ``u_fold.g_chan[1]``'s ``read_lba[17]``
+east out    +199.1             +306.7             +43.2     ``u_fold.g_chan[1]``'s ``cmd_fields[11]`` to
+                                                            ``ch1_cmd[11]``;
+                                                            ``g_progq[0].u_progq.prog_desc[5]`` to
+                                                            ``ch0_prog_desc[5]``
+ring in     +2,706.0           +2,706.0           +11.7     ``ring_in[17]`` to ``u_ring.in_flit[17]``;
+                                                            ``ring_in[16]`` to ``u_ring.in_flit[16]``
+ring out    +2,501.8           +2,501.8           +47.2     ``u_ring.out_flit[28]`` to ``ring_out[28]``;
+                                                            ``u_ring.out_valid`` to ``ring_out_valid``
+scan in     +233.7             +344.7             +20.5     ``scan_in[9]`` to ``u_ring.out_flit[28]/SI``;
+                                                            ``scan_in[13]`` to a collar flop's ``SI``
+scan out    +227.2             +334.8             +45.7     ``u_mapq.write_ptr[3]`` to ``scan_out[0]``;
+                                                            ``spare_g52_dff_1`` to ``scan_out[15]``
+==========  =================  =================  ========  ==============================================
+
+Hold does not change with the grade, and both runs read the same hold figures. The ring
+groups' setup does not either, since the ring clock is 200 MHz in both.
+
 Bad inputs
 ----------
 
