@@ -9,22 +9,25 @@ and FTL logic on the west edge, the four flash channels on the east edge and
 the register ring and test controller on the north edge. It routes its own
 flash-channel buses north to south over the block on reserved M7 tracks.
 
-Release 3.0 builds two layouts of the block from one synthesized netlist. The
-layout of the requirements' outline is the hand-off of record and is signed
-off at both grades of the core clock. The compact derivative is a smaller
-outline for a smaller slot in the top, signed off at 1 GHz beside it with its
-own abstract and timing models (section Compact derivative). Both keep the
-RTL, the memories, the modes, the clocks, the port budgets and the pin sides
-and their order of release 2.0.1.
+Release 4.1 delivers three layouts of the block, and all three are new. The layout of the
+requirements' outline is the hand-off of record and is signed off at both grades of the core
+clock. The compact derivative is a smaller outline for a smaller slot in the top, placed
+from the same synthesized netlist and signed off at 1 GHz with its own abstract and timing
+models (section Compact derivative). The wide derivative, ``scf_wide``, holds its validity
+bitmap in four 256x256 banks on the requirements' outline, so a top can take either block
+in the same place (section Wide derivative).
 
-Release 4.0 keeps release 3.0's layouts and masks as they are and adds a
-derivative with other memories, ``scf_wide``, which holds its validity bitmap
-in four 256x256 banks on the requirements' outline with the same pins, bands
-and straps, so a top can take either block (section Wide derivative).
+Each 4.1 layout keeps the outline, pins, pin order, M7 bands and supply straps of release
+4.0's layout of the same outline: the stages that place them are those of release 4.0, and
+the abstracts of the requirements' outline and of the wide derivative compare equal to the
+committed table of release 1.2.1's abstract (build-41). The block keeps its memories, modes,
+clocks and port budgets, so the top swaps the block in place. Every view is new: the netlist, GDS, SPEF,
+timing models and abstract, and the top times the block again with them. What each release
+changed for the top is given in *SCF release notes*.
 
-.. list-table:: Layouts of releases 3.0 and 4.0
+.. list-table:: Layouts of release 4.1
    :header-rows: 1
-   :widths: 18 20 42 20
+   :widths: 16 16 40 28
 
    * - Configuration
      - Grade
@@ -32,34 +35,32 @@ and straps, so a top can take either block (section Wide derivative).
      - Sign-off
    * - ``scf_1ghz`` and ``scf``
      - 1 GHz and 900 MHz, one layout
-     - the requirements' outline: 1.5:1 at 50% starting utilization,
-       264.01 x 176.85 um (46,689 um2), with the pins, M7 bands and supply
-       straps of release 2.0's abstract
-     - ``signoff/scf_1ghz.toml``, ``signoff/scf.toml``
+     - the requirements' outline: 1.5:1, 264.006 x 176.85 um (46,689 um2), with the pins,
+       M7 bands and supply straps of release 2.0's abstract
+     - ``signoff/scf_1ghz.toml``: signoff-64, signoff-69 (release); ``signoff/scf.toml``:
+       signoff-65, signoff-70 (release)
    * - ``scf_compact``
      - 1 GHz
      - 1.5:1, long east-west, a die area of at most 37,350 um2
-     - ``signoff/scf_compact.toml``
-   * - ``scf_wide`` (4.0)
+     - ``signoff/scf_compact.toml``: signoff-67, signoff-68 (release)
+   * - ``scf_wide``
      - 1 GHz
-     - the requirements' outline, pins, bands and straps, with four
-       256x256 bitmap banks (14 macros)
-     - ``signoff/scf_wide.toml``
+     - the requirements' outline, pins, bands and straps, with four 256x256 bitmap banks
+       (14 macros)
+     - ``signoff/scf_wide.toml``: signoff-66, signoff-71 (release)
 
-Release 3.0 is a new base, so every view is new. The top swaps the block of
-the requirements' outline in place, since its outline, pins, M7 bands and
-supply straps equal release 2.0's. A clock buffer is placed at each clock
-pin in release 3.0, which changes the clock pins' loads (section Clock entry
-of release 3.0).
+The three layouts are those of build-41, built from commit 776bb42, and the runs behind
+their figures are in ``runs/release_4.1.rst``. The README's targets table gives each
+configuration's sign-off figures: slack in every mode, hold, IR drop, power, cell counts,
+starting and placed utilization, scan chains, SLVT share, clock skew, spare reach and how
+closely the timing models follow flat timing. The sections below do not repeat them.
 
-Release 3.0's figures name their runs: signoff-47 to signoff-52 for the release, and the
-development runs signoff-44 to signoff-46 of the same layouts (``runs/release_3.0.rst``).
-Where a section below gives a figure of release 2.0's layout (run route-10), which release
-2.0.1 kept, or of route-7 and earlier, it names that run and describes what the 3.0 layout
-of the requirements' outline shares with it: the outline, pins, bands, straps, macro places
-and the design of the trees and the grid. Where a figure rests on the SRAM views, which are
-characterized at the typical corner only, it is marked as an estimate. What each release
-changed for the top is given in *SCF release notes*.
+The sections Pins, Clocks, Clock trees, Routing over the block, Power, Test and Spare cells
+still give figures of earlier layouts of the requirements' outline (route-7, route-10,
+signoff-18), each with the run that made it. They describe those layouts, with which the
+4.1 layout shares the outline, pins, M7 bands, supply straps, macro places and the design
+of the clock trees and the supply grid, not their figures. Where a figure rests on the SRAM
+views, which are characterized at the typical corner only, it is marked as an estimate.
 
 .. list-table:: Block figures
    :header-rows: 1
