@@ -62,7 +62,7 @@ signoff-18), each with the run that made it. They describe those layouts, with w
 of the clock trees and the supply grid, not their figures. Where a figure rests on the SRAM
 views, which are characterized at the typical corner only, it is marked as an estimate.
 
-.. list-table:: Block figures
+.. list-table:: Block figures of the requirements' outline (release 4.1)
    :header-rows: 1
    :widths: 40 35 25
 
@@ -71,23 +71,21 @@ views, which are characterized at the typical corner only, it is marked as an es
      - Run
    * - Die (the LEF outline)
      - 264.006 x 176.85 um
-     - route-7, signoff-18
+     - build-41, ``final.def``
    * - Core, inside a 1.08 um margin
      - 261.846 x 174.69 um
-     - route-7, signoff-18
-   * - Placed cells, buffers and spare cells included, taps, fillers and
-       macros not counted
-     - 75,244 (release 2.0, route-10: 74,876)
-     - signoff-47
-   * - Utilization of the core after routing
-     - 53.3% (release 2.0: 53.2%)
-     - signoff-47
+     - build-41, floorplan
+   * - Utilization of the core after routing, as sign-off measures it
+     - 53.8%
+     - signoff-64
    * - Signal pins, supply pins
      - 1,090 and 2
-     - route-7
+     - build-41, ``final.def``
    * - Signal routing layers
-     - M2 to M7, no signal wire on M8 or M9
-     - signoff-18
+     - M2 to M7, no signal wire on M1, M8 or M9
+     - signoff-64
+
+The placed cell count and the starting utilization are in the README's targets table.
 
 Hand-off views
 ==============
