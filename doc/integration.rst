@@ -1178,9 +1178,9 @@ Outline
 -------
 
 The die is 236.844 x 157.68 um (37,345.6 um2, a fifth less than the 46,689 um2 of the
-requirements' outline), with a core of 234.684 x 155.52 um inside the 1.08 um margin. The
-cells and macros take 63.7% of the core at the start and 66.9% after routing (signoff-45).
-The requirements' outline keeps its 50% start. The derivative's outline is its own, and the
+requirements' outline), with a core of 234.684 x 155.52 um inside the 1.08 um margin. After
+routing the cells and macros take 67.5% of the core as sign-off measures it (signoff-67); the
+start is in the README's targets table. The derivative's outline is its own, and the
 floorplan check holds each outline to its own figures.
 
 The bank row stands along the south edge as on the requirements' outline, with its 18 um
@@ -1208,38 +1208,39 @@ The reserved M7 bands keep 64 tracks of every 192, 4.096 um in each 12.288 um pe
 the west edge. The die is 19.27 periods wide, so 19 whole bands and a 3.33 um band cut at
 the east edge hold 1,269 of the die's 3,701 M7 tracks (34.3%). M8 and M9 carry power as on
 the requirements' outline, with 10 VDD and 10 VSS straps on M9 as the supply pins. The
-static IR drop is 0.77% on VDD and 0.74% on VSS (signoff-45).
+static IR drop is in the README's targets table.
 
 Clock entry
 -----------
 
 The derivative has the clock entry of release 3.0 (section Clock entry of release 3.0).
-Its ``clk`` tree reaches the flops 248.5 to 281.4 ps after the pin at the slow corner, with
-32.9 ps of skew, and the macro clock pins lie -39.8 to +34.5 ps from the flops' mean
-(``make backend-checks OUTLINE=compact``).
+Its ``clk`` tree reaches the flops 262.7 to 288.3 ps after the pin at the slow corner and
+154.7 to 177.4 ps at the fast one (build-41, ``make backend-checks OUTLINE=compact``). The
+skew and the macro clock pins' place against the flops are in the README's targets table.
 
-Figures
--------
+Timing models and hold at the west inputs
+-----------------------------------------
 
-========================================  ==================  ======================
-Figure                                    Compact             Run or check
-========================================  ==================  ======================
-Setup at SS, worst mode                   +44.5 ps            signoff-45
-Hold at FF, worst mode                    +11.6 ps            signoff-45
-Power on the sustained workload           61.6 mW             signoff-45
-Placed cells, taps and fillers aside      75,730              signoff-45
-Timing models against flat timing         within 0.50 ps      make handoff-checks
-Spare reach, flop bound 31.4 um           25.7 um             make backend-checks
-Scan chains                               16 of 700 to 701    make check-floorplan
-========================================  ==================  ======================
+The compact block's sign-off figures, cell count, spare reach and scan chains are in the
+README's targets table (signoff-67 and build-41). Its timing models miss the 5 ps
+tolerance of ``make handoff-checks OUTLINE=compact`` (build-41). At the typical corner the
+model gives the hold slack of ``host_desc[55]`` into ``u_alloc.progq_desc[55]`` as
+42.23 ps, with the clock arrival at the block's reference register added, where flat timing
+of the netlist and SPEF gives 37.13 ps: the model is 5.10 ps optimistic. At the slow corner
+the two differ by 4.72 ps, within the tolerance. In this layout the port has no buffer at
+its pin. It drives a 17.8 fF net straight to a repair buffer (``rebuffer95``),
+whose input sees a 51.8 ps slew and 26.1 ps of delay from the port, which the model's lumped
+pin load does not give. Why the port has no buffer of its own was not traced.
 
-The own checks ran with ``OUTLINE=compact`` on the layout of signoff-45.
+A top that times the compact block with its models should keep 5.1 ps of hold margin of its
+own on the block's west inputs, or time the block flat with ``scf.v`` and the SPEF, which
+gives the true figure. Flat, the block has no hold violation at any corner (signoff-67).
 
-Power is that of the requirements' outline within 0.1 mW, since the netlist, the workload
-and the macros are the same and the shorter wires of the smaller die weigh little against
-the macros' 45 mW. A top that integrates the derivative takes the pin loads, the port slacks
-and the clock arrival at the port registers from its timing models and its sign-off, not
-from the figures of the sections above.
+Power is within 0.4 mW of the requirements' outline at the same grade (README's targets
+table), since the netlist, the workload and the macros are the same and the wires of the
+smaller die weigh little against the macros' 45.1 mW (signoff-67). A top that integrates the derivative takes the pin loads, the port slacks and
+the clock arrival at the port registers from its timing models, with the hold margin above,
+and from its sign-off, not from the figures of the sections above.
 
 Wide derivative
 ===============
