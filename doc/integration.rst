@@ -1283,9 +1283,11 @@ Macro power
 
 Each 256x256 bank counts 4.0 mW for the supply drop, since it holds the bits and carries
 the traffic of two 256x128 banks at 2.0 mW, and every other macro 1.0 mW. The fixed macro
-load is 26 mW, as on ``scf_1ghz``. Because each wide bank draws its 4 mW in half the width
-that two narrow banks took, the static IR drop rises from 0.82% to 1.02% on the worst rail
-(signoff-58), against the 2.5% limit.
+load is 26 mW, as on ``scf_1ghz``. Each wide bank draws its 4 mW in half the width that two
+narrow banks took. The wide layout has the highest static IR drop of the four
+configurations, on ``VSS`` at a clock buffer north of the bank row, at (110.43, 132.3) um,
+against the 2.5% limit (signoff-66; each configuration's figure is in the README's targets
+table).
 
 Abstract
 --------
@@ -1299,20 +1301,7 @@ pin loads, port slacks and clock arrival from them.
 Figures
 -------
 
-========================================  ==================  ======================
-Figure                                    Wide                Run or check
-========================================  ==================  ======================
-Setup at SS, ``func`` / ``bist``          +53.2 / +59.0 ps    signoff-58, -62
-Hold at FF, worst mode                    +11.1 ps            signoff-58, -62
-Static IR drop, worst rail                1.02%               signoff-58, -62
-Power on the sustained workload           60.5 mW             signoff-58, -62
-Synthesized, placed cells                 56,938, 70,434      signoff-58, -62
-Starting utilization                      49.1%               make check-floorplan
-Timing models against flat timing         within 0.74 ps      make handoff-checks
-Spare reach, flop bound 31.4 um           23.5 um             make backend-checks
-Scan chains                               16 of 660 to 661    make check-floorplan
-``clk`` skew at SS, macro clock pins      20.9 ps, -13.6 to   make backend-checks
-                                          +25.4 ps
-========================================  ==================  ======================
-
-The own checks ran with ``OUTLINE=wide`` in the release build of signoff-58.
+The wide block's sign-off figures in every mode, its cell counts, starting utilization,
+timing model agreement, spare reach, scan chains and ``clk`` skew are in the README's
+targets table (signoff-66 and build-41). Its netlist starts under the requirements' 49%
+of the outline, which was sized for the eight-bank netlist; the README lists this as open.
