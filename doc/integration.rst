@@ -116,15 +116,8 @@ session of their own, so no view takes another corner's delays.
    * - ``scf_slow.lib``, ``scf_typical.lib``, ``scf_fast.lib``
      - A timing model of the block at SS, TT and FF, written in the ``func``
        mode without the SDC's port drivers, and with each input of a gate
-       timed on its own as flat timing reads it. On route-10 every port
-       group's worst slack through the models is within 5 ps of flat timing
-       of the netlist and SPEF, the hold of the core ports 3.5 to 4.3 ps on
-       the strict side (``runs/handoff_model.rst``). The model shows the
-       1.78 kohm net from the ``clk`` pin to the root buffer as the pin's
-       13.56 fF, so a top times its driver without that resistance and the
-       model times the net from a ramp. That puts the core clock 3.5 to
-       4.3 ps later than flat timing with a ``BUFx4`` driver, and later
-       still with a weaker one.
+       timed on its own as flat timing reads it. How closely the models
+       follow flat timing is given under Timing model and flat timing.
    * - ``scf.v``
      - The final netlist, with scan chains, lockup latches, BIST, the clock
        trees with their gates and the spare cells.
@@ -664,60 +657,86 @@ included, and in shift every other port keeps its functional budget in ns. The
 block is timed with a ``BUFx4_ASAP7_75t_R`` driving every input, the clocks
 included, and 5 fF on every output.
 
-.. list-table:: Slack at the ports (route-7, sign-off extraction)
+.. list-table:: Slack at the ports of the requirements' outline (release 4.1, ``func``)
    :header-rows: 1
-   :widths: 28 14 42 16
+   :widths: 14 13 13 10 50
 
-   * - Check
-     - Slack
-     - Worst path
-     - Run
-   * - Input setup, SS, ``func``
-     - +93.2 ps
-     - ``host_valid`` to ``u_alloc.unit_stripe[7]``, and +110.8 ps on
-       ``map_ready`` (to ``u_mapq.stored[7]``)
-     - paths-4
-   * - Setup, SS, ``func`` and ``bist``, every path
-     - +74.8 ps
-     - internal, ``u_gather.fetch_bits[2]`` to ``u_gather.count_block[4]``
-     - signoff-18
-   * - Output setup, SS, ``func``
-     - +250.1 ps
-     - ``u_gather.count_half[44]`` to ``scan_out[4]``, and +315.4 ps on
-       the channel ports (``ch0_cmd[21]``, run paths-4)
-     - signoff-18
-   * - Output hold, FF
-     - +39.7 ps
-     - ``g_progq[2].u_progq.prog_desc[37]`` to ``ch2_prog_desc[37]``
-     - signoff-18
-   * - Hold at FF, every mode, ports and internal paths
-     - +12.1 ps
-     - ``ring_in[8]`` to ``u_ring.in_flit[8]``
-     - signoff-18
-   * - Output setup, SS, ``shift``
-     - +5,316.9 ps
-     - ``u_gather.count_half[44]`` to ``scan_out[4]``
-     - signoff-18
+   * - Port group
+     - Setup at SS, 1 GHz
+     - Setup at SS, 900 MHz
+     - Hold at FF
+     - Worst setup path; worst hold path
+   * - west inputs
+     - +107.0 ps
+     - +214.6 ps
+     - +22.5 ps
+     - ``map_ready`` to the map queue macro's ``ren_in`` (an SRAM estimate);
+       ``map_ready`` to ``u_mapq.map_data[63]``
+   * - west outputs
+     - +210.0 ps
+     - +317.6 ps
+     - +57.1 ps
+     - ``u_alloc.host_ready`` to ``host_ready``; ``u_mapq.map_data[5]`` to
+       ``map_data[5]``
+   * - east inputs
+     - +124.4 ps
+     - +232.0 ps
+     - +32.8 ps
+     - ``ch0_cpl[63]`` to ``u_fold.g_chan[0].u_chan.cpl_prog``; ``ch1_cpl[17]`` to
+       ``u_fold.g_chan[1].u_chan.read_lba[17]``
+   * - east outputs
+     - +199.1 ps
+     - +306.7 ps
+     - +43.2 ps
+     - ``u_fold.g_chan[1].u_chan.cmd_fields[11]`` to ``ch1_cmd[11]``;
+       ``g_progq[0].u_progq.prog_desc[5]`` to ``ch0_prog_desc[5]``
+   * - ring inputs
+     - +2,706.0 ps
+     - +2,706.0 ps
+     - +11.7 ps
+     - ``ring_in[17]`` to ``u_ring.in_flit[17]``; ``ring_in[16]`` to
+       ``u_ring.in_flit[16]``
+   * - ring outputs
+     - +2,501.8 ps
+     - +2,501.8 ps
+     - +47.2 ps
+     - ``u_ring.out_flit[28]`` to ``ring_out[28]``; ``u_ring.out_valid`` to
+       ``ring_out_valid``
+   * - ``scan_in``
+     - +233.7 ps
+     - +344.7 ps
+     - +20.5 ps
+     - ``scan_in[9]`` to a scan input of ``u_ring``; ``scan_in[13]`` to a collar flop's
+       scan input
+   * - ``scan_out``
+     - +227.2 ps
+     - +334.8 ps
+     - +45.7 ps
+     - ``u_mapq.write_ptr[3]`` to ``scan_out[0]``; ``spare_g52_dff_1`` to
+       ``scan_out[15]``
+
+The figures are the worst of each port group in ``func``, which is the worst mode of every
+group, with setup at SS and hold at FF (run paths-8 at 1 GHz and paths-9 at 900 MHz,
+``runs/critical_paths.rst``). Those runs time build-41's netlist with the parasitics of
+signoff-64 and signoff-65, and the worst setup slack of ``func`` and ``bist`` and the worst
+hold slack of every mode equal the sign-off run's. Hold does not change with the grade, nor
+does the ring groups' setup. In ``shift`` the worst output has +7,351.8 ps of setup at SS,
+``ring_out[28]`` (signoff-64 and signoff-65).
 
 The ring crossing inside the block is bounded to one ``clk`` period (1,111
 ps) in both directions in the functional and BIST modes, and in shift the two
-clocks are timed together. Sign-off (signoff-18) timed setup and hold of
-every mode at SS (0.63 V, 100 C), TT and FF, with 5% OCV on cells and nets
-and 10% on the SRAM macros, and found no negative slack. The input and
-channel port figures come from the critical path report of route-7 (run
-paths-4, ``runs/critical_paths.rst``), which times the same netlist with
-sign-off's own extraction and matches its worst slacks.
+clocks are timed together. Sign-off (signoff-64 at 1 GHz, signoff-65 at 900 MHz) timed
+setup and hold of every mode at SS (0.63 V, 100 C), TT and FF, with 5% of variation on
+cells and nets and the SRAM corner derates of the constraints on the macros, and found no
+negative slack.
 
-On route-6 the block's worst setup path was the input ``map_ready`` at +42.6
-ps (signoff-14), because the hold repairs had put three buffers (127 ps) on
-the stem behind the pin. Only the map queue macro's read and write enables
-needed that delay. Route-7 keeps the hold repairs off ``map_ready``'s setup
-paths, so the delay sits on the enables' own branches and ``map_ready`` has
-+110.8 ps with no hold buffer on its path (paths-4). The worst hold path is
-now at a port. The ring flits are timed for hold with zero external delay, so
-a ``ring_in`` bit that changes earlier than the ``ring_clk`` edge reaches the
-block's port registers takes that time out of the 12.1 ps. A path through
-a macro is timed with the macro's typical-only view, so its slack is an
+The block's worst setup path in ``func`` at both grades is the input ``map_ready`` into the
+map queue macro's read enable. The hold repair's buffers on it sit on the enable's own
+branch, which the macro's hold check needs, and none sits on the stem behind the pin. The
+block's worst hold path is at a port: the ring flits are timed for hold with zero external
+delay, so a ``ring_in`` bit that changes earlier than the ``ring_clk`` edge reaches the
+block's port registers takes that time out of the ring inputs' hold slack in the table. A
+path through a macro is timed with the macro's typical-only view, so its slack is an
 estimate.
 
 Timing model and flat timing
@@ -741,20 +760,24 @@ The models leave out the following:
 * the bounds on the paths between the two clocks, which lie wholly inside
   the block, since every ring port is registered on ``ring_clk``,
 * any corner of the SRAMs but the typical one. The kit characterizes the
-  macros at the typical corner only, and every model uses that view with a
-  10% derate, so every arc through a macro is an estimate in every corner.
+  macros at the typical corner only, and every model uses that view with its
+  corner's SRAM derates of the constraints (``constraints/clocks.sdc``: late
+  delays x1.53 in the slow model, early delays x0.70 in the fast one, 10% on
+  the other side and in the typical model), so every arc through a macro is
+  an estimate in every corner.
 
 The models suit floorplanning and timing closure of the top. For its sign-off,
 the top should time the block flat with ``scf.v`` and the SPEF of each corner,
 and it must do so for the ``bist`` and ``shift`` modes and for hold at FF. The
-block's own hold margin is only 12.1 ps (signoff-18), and a flat run also
-shows the top's clock skew into the block's port registers directly. How
-closely the models follow flat timing, and the check of the abstract against
-the layout, are given in the hand-off record (``runs/handoff_views.rst``). On
-route-7 the models follow flat timing within 4.1 ps in every port group at
-every corner (``make handoff-checks``, which allows 5.0 ps), once the clock
-arrival at the block's reference register is added to their port delays. On
-route-6 they were within 3.0 ps.
+block's own hold margin is small (the ring inputs' row of the table Slack at the ports),
+and a flat run also shows the top's clock skew into the block's port registers directly.
+``make handoff-checks`` compares each layout's models with flat timing of its netlist and
+SPEF in every port group at every corner, once the clock arrival at the block's reference
+register is added to the models' port delays, and allows 5.0 ps. The README's targets table
+gives each layout's figure. The models of the requirements' outline and of the wide
+derivative pass, and those of the compact derivative miss on one west input's hold (section
+Compact derivative). How the check and the check of the abstract against the layout work
+is given in the hand-off record (``runs/handoff_views.rst``).
 
 Every macro clock and several register groups sit behind clock gates
 (``ICGx*`` cells). The kit's views of these cells pass the clock from CLK to
