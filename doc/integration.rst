@@ -602,8 +602,8 @@ and ``ring_rst_n`` for at least 10 ``ring_clk`` cycles, both with both
 clocks running. After ``rst_n`` the block clears its age list in 128 cycles
 before the host and invalidation ports open. Inside the block each reset pin
 is timed with an input delay of 0 and a maximum delay of one ``clk`` period
-of the mode (1.111 ns, 10 ns in shift) to the logic it reaches, with no hold
-check.
+of the mode to the logic it reaches, with no hold check: 1.0 ns at the 1 GHz grade and
+1.111 ns at the 900 MHz grade in ``func`` and ``bist``, and 10 ns in ``shift`` at both.
 
 The flash channels must be reset together with the core, since a core reset
 forgets every outstanding descriptor and command and restarts the credits.
@@ -618,37 +618,45 @@ Port timing
 
 The budgets below are the external share of each port's path, counted from
 the mean clock arrival at the block's port registers, with a minimum of 0.
-The top must deliver inputs and take outputs within them.
+The top must deliver inputs and take outputs within them. They are the same at both grades
+of the core clock. The share left inside the block is the clock period less the budget and
+the setup uncertainty (30 ps at 1 GHz, 33.4 ps at 900 MHz, 150 ps on ``ring_clk``), so it
+differs between the grades on the core clock's ports.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 36 14 14 22
+   :widths: 12 30 12 12 17 17
 
    * - Side
      - Ports
      - Input delay
      - Output delay
-     - Left inside the block
+     - Left inside, 1 GHz
+     - Left inside, 900 MHz
    * - west
      - ``host_*``, ``inv_*``, ``map_*``
      - 445 ps
      - 445 ps
+     - 525 ps
      - 633 ps
    * - east
      - ``chN_*``
      - 555 ps
      - 555 ps
+     - 415 ps
      - 523 ps
    * - north
      - ``ring_in*``, ``ring_out*``, ``ring_node_id``
      - 2.0 ns
      - 2.0 ns
      - 2.85 ns
+     - 2.85 ns
 
 Every output comes from a flop through a port buffer and every input goes to
 a flop through a port buffer, except ``map_ready``, which drives the enable of
 the map output register, the map queue's read enable and the enable of the
-clock gate of the queue's read port inside the 633 ps.
+clock gate of the queue's read port inside the west share (525 ps at 1 GHz, 633 ps at
+900 MHz).
 The block is timed for hold with zero external delay. ``ring_node_id`` is a
 static strap and must not change while the ring is out of reset. ``scan_en``
 and ``test_mode`` are held by case analysis in the functional and BIST
@@ -723,9 +731,9 @@ hold slack of every mode equal the sign-off run's. Hold does not change with the
 does the ring groups' setup. In ``shift`` the worst output has +7,351.8 ps of setup at SS,
 ``ring_out[28]`` (signoff-64 and signoff-65).
 
-The ring crossing inside the block is bounded to one ``clk`` period (1,111
-ps) in both directions in the functional and BIST modes, and in shift the two
-clocks are timed together. Sign-off (signoff-64 at 1 GHz, signoff-65 at 900 MHz) timed
+The ring crossing inside the block is bounded to one ``clk`` period (1,000 ps at 1 GHz,
+1,111 ps at 900 MHz) in both directions in the functional and BIST modes, and in shift the
+two clocks are timed together. Sign-off (signoff-64 at 1 GHz, signoff-65 at 900 MHz) timed
 setup and hold of every mode at SS (0.63 V, 100 C), TT and FF, with 5% of variation on
 cells and nets and the SRAM corner derates of the constraints on the macros, and found no
 negative slack.
