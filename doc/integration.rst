@@ -424,7 +424,7 @@ between ``clk`` and ``ring_clk`` at the block's pins.
      - ``clk``
      - ``ring_clk``
    * - Period, ``func`` and ``bist``
-     - 1.111 ns (900 MHz)
+     - 1.0 ns (1 GHz grade) or 1.111 ns (900 MHz grade)
      - 5.0 ns (200 MHz)
    * - Period, ``shift``
      - 10 ns, in phase with ``ring_clk``
@@ -433,7 +433,7 @@ between ``clk`` and ``ring_clk`` at the block's pins.
      - 50% duty cycle
      - 50% duty cycle
    * - Setup uncertainty the block was closed with
-     - 33.4 ps (300 ps in shift)
+     - 30 ps at 1 GHz, 33.4 ps at 900 MHz (300 ps in shift)
      - 150 ps (300 ps in shift)
    * - Hold uncertainty the block was closed with
      - 8 ps
@@ -999,7 +999,7 @@ and sign-off compares the RTL with the netlists at ``scan_en`` = 0.
      - ``test_mode``
      - Also held
    * - ``func``
-     - ``clk`` 1.111 ns, ``ring_clk`` 5.0 ns, asynchronous
+     - ``clk`` 1.0 ns (1 GHz) or 1.111 ns (900 MHz), ``ring_clk`` 5.0 ns, asynchronous
      - 0
      - 0
      -
