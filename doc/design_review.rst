@@ -965,3 +965,10 @@ completion, which can make its exact recheck rule fail wrongly but not pass wron
   survives in the draws of ``scf_1ghz`` and ``scf_compact``, and the scan wait
   count's bit 2 inverted survives every draw; ``make scan-wait-test`` catches
   it in CI.
+* The integration notes describe the 4.1 layouts in their opening, block figures, port
+  timing, timing model and derivative sections. Their sections on pins, clocks and clock
+  trees, routing over the block, power, test and spare cells still give figures of earlier
+  layouts of the requirements' outline (route-7, route-10, signoff-18), each with its run,
+  and were not rewritten for release 4.1. The open point above on paths through an SRAM
+  still speaks of a 10% derate, where the constraints give each corner its own SRAM
+  derates (``constraints/clocks.sdc``).
