@@ -330,10 +330,11 @@ Grades and cycle contracts
 The layout of the requirements' outline is signed off at two grades of the
 core clock: the 1 GHz grade (``signoff/scf_1ghz.toml``) and the 900 MHz grade
 of the 1.x releases (``signoff/scf.toml``), so a 900 MHz top can take the
-block unchanged. The compact derivative is signed off at the 1 GHz grade only
-(``signoff/scf_compact.toml``). Every port budget is an absolute figure, the
-same in both grades, so at 1 GHz the block takes a larger share of the cycle
-and the top the same time as before. Every cycle count of the interface is
+block unchanged. The compact and wide derivatives are signed off at the 1 GHz grade only
+(``signoff/scf_compact.toml``, ``signoff/scf_wide.toml``). Every port budget is an absolute
+figure, the same in both grades, so at 1 GHz the top's budget is a larger share of the
+cycle, and the time left inside the block is about 108 ps shorter than at 900 MHz (section
+Port timing). Every cycle count of the interface is
 the same in both grades, so each contract shrinks by 10% in time at 1 GHz.
 The table gives them in nanoseconds. The rates are one host unit and one fold
 a cycle and one invalidation every two cycles, so at 1 GHz they are 10%
