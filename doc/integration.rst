@@ -21,9 +21,9 @@ Each 4.1 layout keeps the outline, pins, pin order, M7 bands and supply straps o
 4.0's layout of the same outline: the stages that place them are those of release 4.0, and
 the abstracts of the requirements' outline and of the wide derivative compare equal to the
 committed table of release 1.2.1's abstract (build-41). The block keeps its memories, modes,
-clocks and port budgets, so the top swaps the block in place. Every view is new: the netlist, GDS, SPEF,
-timing models and abstract, and the top times the block again with them. What each release
-changed for the top is given in *SCF release notes*.
+clocks and port budgets, so the top swaps the block in place. Every view is new: the
+netlist, GDS, SPEF, timing models and abstract, and the top times the block again with them.
+What each release changed for the top is given in *SCF release notes*.
 
 .. list-table:: Layouts of release 4.1
    :header-rows: 1
@@ -1270,9 +1270,10 @@ gives the true figure. Flat, the block has no hold violation at any corner (sign
 
 Power is within 0.4 mW of the requirements' outline at the same grade (README's targets
 table), since the netlist, the workload and the macros are the same and the wires of the
-smaller die weigh little against the macros' 45.1 mW (signoff-67). A top that integrates the derivative takes the pin loads, the port slacks and
-the clock arrival at the port registers from its timing models, with the hold margin above,
-and from its sign-off, not from the figures of the sections above.
+smaller die weigh little against the macros' 45.1 mW (signoff-67). A top that integrates
+the derivative takes the pin loads, the port slacks and the clock arrival at the port
+registers from its timing models, with the hold margin above, and from its sign-off, not
+from the figures of the sections above.
 
 Wide derivative
 ===============
