@@ -170,7 +170,7 @@ no pin. Positions in the table are the pin centres, in um from the
 south-west corner of the die, so the west and east rows give y and the north
 rows give x.
 
-.. list-table:: Pins by interface (route-7, ``final.def``)
+.. list-table:: Pins by interface (build-41, ``final.def``)
    :header-rows: 1
    :widths: 30 10 8 8 22 22
 
@@ -254,7 +254,7 @@ rows give x.
      - 262.956
      - 263.148
 
-.. list-table:: Clock, reset and test pins on the north edge (route-7)
+.. list-table:: Clock, reset and test pins on the north edge (build-41, ``final.def``)
    :header-rows: 1
    :widths: 24 16 60
 
@@ -263,16 +263,17 @@ rows give x.
      - First cell inside
    * - ``clk``
      - 132.012
-     - clock root buffer ``BUFx16f_ASAP7_75t_L``, placed near the centre of
-       the die
+     - clock entry buffer ``BUFx16f_ASAP7_75t_L`` (``clk_entry_buffer``), centred under
+       the pin in the second row of the core from the north edge; it drives the tree's root
+       buffer near the centre of the die
    * - ``scan_en``
      - 167.436
      - port buffer ``BUFx3_ASAP7_75t_SL``, then a buffer tree to every scan
        flop and clock gate
    * - ``ring_clk``
      - 171.852
-     - clock root buffer ``BUFx16f_ASAP7_75t_L``, placed in the top row
-       about 30 um west of the pin
+     - clock entry buffer ``BUFx16f_ASAP7_75t_L`` (``ring_clk_entry_buffer``) in the top
+       row of the core under the pin; it drives the tree's root buffer about 3 um west of it
    * - ``rst_n``
      - 178.188
      - port buffer ``BUFx3_ASAP7_75t_SL``, then the synchronizer and its
@@ -300,7 +301,7 @@ abstract (``runs/abstract_v1.2.1.tsv``), and ``make handoff-checks`` compares
 the built LEF with that table, so no pin moves with a new netlist. The
 compact derivative has pins of its own (section Compact derivative).
 
-.. list-table:: Pin shapes and pitch (route-7)
+.. list-table:: Pin shapes and pitch (build-41, ``scf.lef``)
    :header-rows: 1
    :widths: 30 35 35
 
