@@ -411,10 +411,9 @@ in both grades, and its latencies do not change.
 Clocks
 ======
 
-Both clocks enter on the north edge. On release 2.0 each pin drives one root
-buffer (``BUFx16f_ASAP7_75t_L``) and nothing else, and release 3.0 places a
-clock buffer at each pin (Clock entry of release 3.0). Neither is divided or generated
-inside the block, and the two are asynchronous in functional use. The block
+Both clocks enter on the north edge. Each pin drives one clock entry buffer
+(``BUFx16f_ASAP7_75t_L``) under it and nothing else (section Clock entry). Neither clock is
+divided or generated inside the block, and the two are asynchronous in functional use. The block
 carries its own crossing between them, so the top needs no timed path
 between ``clk`` and ``ring_clk`` at the block's pins.
 
@@ -443,19 +442,18 @@ between ``clk`` and ``ring_clk`` at the block's pins.
    * - Driver the block was timed with
      - ``BUFx4_ASAP7_75t_R``
      - ``BUFx4_ASAP7_75t_R``
-   * - Pin load, SS and FF (timing models of route-7)
-     - 11.77 fF and 12.23 fF
-     - 5.43 fF and 5.88 fF
+   * - Pin load, SS and FF (timing models of build-41)
+     - 2.42 fF and 2.88 fF
+     - 2.45 fF and 2.90 fF
 
-Most of each pin load is the wire to the root buffer, which is placed well
-inside the block (9.5 fF on ``clk`` and 3.2 fF on ``ring_clk`` in the hand-off
-extraction of route-7, against 9.9 fF and 4.4 fF on route-6), so the top's
-clock driver must be sized for it. The clock jitter that the top delivers at
-the pins must fit within these uncertainties. Anything beyond them comes out
-of the block's slack (under Port timing). The narrowest pulse-width margin in
-the block is 483.1 ps on ``clk`` at SS (signoff-18). A slower clock slew at
-the pin is still covered by the timing model, whose tables reach 295.1 ps at
-``clk`` and 316.3 ps at ``ring_clk`` (route-7, SS).
+Nearly all of each pin load is the entry buffer's input. The port net from the pin to the
+buffer is 0.16 fF and 112.5 ohm on ``clk`` and 0.19 fF and 114.8 ohm on ``ring_clk`` in the
+hand-off extraction of build-41. The clock jitter that the top delivers at the pins must fit
+within these uncertainties. Anything beyond them comes out of the block's slack (under Port
+timing). The narrowest pulse-width margin in the block is on ``clk`` at SS: 431.7 ps at 1 GHz
+(signoff-64) and 487.2 ps at 900 MHz (signoff-65). A slower clock slew at the pin is still
+covered by the timing model, whose tables reach 319.4 ps at both clock pins (build-41,
+SS).
 
 Clock trees
 -----------
