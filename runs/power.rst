@@ -363,3 +363,44 @@ this window. What remains is the fixed macro load (26.0 mW, 45% of the figure), 
 leakage (2.3 mW) and the clock pins of the accessed macros, then the registers (6.9 mW), of
 which 6.6 mW is clock-pin power on 5,390 registers of ungated branches, led by the gather
 extractor (1.5 mW). The static drop fell from 1.16% to 0.93% of the supply (``signoff-14``).
+
+Release 4.1
+-----------
+
+The same script split the power of the two sign-off runs of build-41's layout of the
+requirements' outline, ``signoff-64`` at 1 GHz and ``signoff-65`` at 900 MHz (commit 776bb42),
+from their run folders and build-41's routed netlist::
+
+    python3 scripts/power_breakdown.py build/signoff/dev_1ghz build/flow/final.v --json p64.json
+    python3 scripts/power_breakdown.py build/signoff/dev_900 build/flow/final.v --json p65.json
+
+Both windows hold 3,000 ``clk`` cycles: 12,058.5 to 15,058.5 ns of the run at 1 GHz and
+13,375.7 to 16,711.7 ns at 899.3 MHz. Each table sums to its run's ``power_mw`` with the fixed
+macro load of 26.0 mW and a remainder under 1 nW.
+
+=============================  ==================  ==================
+Part (mW)                      1 GHz               900 MHz
+                               (``signoff-64``)    (``signoff-65``)
+=============================  ==================  ==================
+Macros, Liberty power          19.080              17.304
+Registers                      7.794               7.015
+Clock tree buffers             3.653               3.290
+Clock gates                    0.140               0.125
+Other buffers and inverters    2.933               2.638
+Combinational cells            2.163               1.942
+Sum of the table               35.762              32.314
+Fixed macro load               26.000              26.000
+``power_mw``                   61.762              58.314
+=============================  ==================  ==================
+
+The registers, clock tree buffers and other cells include their leakage (2.379 mW in all at
+either grade, 2.320 mW of it in the macros, which the macro row includes too). The 24 macro
+clock pins take 16.438 mW at 1 GHz and 14.698 mW at 900 MHz. Each pin is clocked in the
+window's cycles that access its port: 23.7% to 23.8% of the cycles on the banks at 1 GHz
+(23.4% to 24.1% at 900 MHz), 25.3% to 89.5% on the fold channels' register files (25.2% to
+83.8%), 44.2% on the age list (44.0%), and none on the program queues and the map queue. Per
+cycle that clocks it, the SRAM views charge a pin 2.688 to 2.692 mW at 1 GHz and 2.418 to
+2.421 mW at 900 MHz, the pin's power divided by its enabled share, so the 24 pins clocked in
+every cycle would take 64.6 mW and 58.1 mW. The 136 spare flops and the three scan lockup
+latches, the registers at the top of the hierarchy, take 0.165 mW and 0.148 mW, 0.159 mW and
+0.143 mW of it at their clock pins. The 85 clock gates take 0.140 mW and 0.125 mW.
