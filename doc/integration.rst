@@ -464,16 +464,13 @@ collar's enable of that port (``ce``, or ``ren`` and ``wen`` on the register
 files), so a macro is clocked only in the cycles that read or write it, in
 functional use and in BIST alike. In shift, ``scan_en`` on the gate's test
 enable passes every edge. The tree stage hangs each of these gates on the
-net of the leaf buffer nearest to its pin, beside the pin and swapped to
-``ICGx4_ASAP7_75t_L``, where release 1.0 had a ``BUFx8_ASAP7_75t_L`` macro
-clock buffer, so the macro is still clocked with the flops around it. Each
+net of the leaf buffer nearest to its pin, beside the pin and sized to
+``ICGx4_ASAP7_75t_L``, so the macro is clocked with the flops around it. Each
 fold channel's 64-bit ``parked`` register also sits behind a gate of its
-own. The ``clk`` tree also clocks the 132 spare flops, so it reaches 11,058
-flops where route-6 had 10,926. The mean insertion delay of the ``ring_clk``
-tree fell from 130.0 ps on route-6 to 105.9 ps at SS, with its root buffer
-about 8 um closer to the pin. The table gives both the project's own clock
-tree check (``scripts/clock_tree.tcl`` in ``make backend-checks``) and what
-sign-off measured.
+own. The ``clk`` tree also clocks the 136 spare flops. The table gives both the project's
+own clock tree check (``scripts/clock_tree.tcl`` in ``make backend-checks``) on build-41 and
+what sign-off measured on the same layout. The tree does not change with the grade, so
+signoff-64 at 1 GHz and signoff-65 at 900 MHz measure the same arrivals.
 
 .. list-table:: Clock trees
    :header-rows: 1
@@ -482,99 +479,78 @@ sign-off measured.
    * - Figure
      - SS
      - FF
-     - Limit
+     - Bar
      - Run
-   * - ``clk`` flops
-     - 11,058
-     - 11,058
+   * - ``clk`` flops, the 136 spare flops among them
+     - 11,091
+     - 11,091
      -
-     - route-7, own check
+     - build-41, own check
    * - ``clk`` insertion delay to the flops, mean
-     - 253.8 ps
-     - 149.9 ps
+     - 252.8 ps
+     - 148.6 ps
      -
-     - route-7, own check
+     - build-41, own check
    * - ``clk`` insertion delay, earliest to latest flop
-     - 242.6 to 268.4 ps
-     - 140.9 to 164.0 ps
-     -
-     - route-7, own check
-   * - ``clk`` skew over the flops
-     - 25.7 ps
-     - 23.1 ps
-     - 50 ps
-     - route-7, own check
-   * - ``clk`` at the 24 macro clock pins, from the flops' mean
-     - +20.8 to +39.3 ps
-     - +7.4 to +24.0 ps
-     - 60 ps
-     - route-7, own check
+     - 241.9 to 272.7 ps
+     - 141.2 to 162.2 ps
+     - skew 50 ps
+     - build-41, own check
    * - ``ring_clk`` flops and lockup latches
      - 139
      - 139
      -
-     - route-7, own check
+     - build-41, own check
    * - ``ring_clk`` insertion delay to the flops, mean
-     - 105.9 ps
-     - 61.7 ps
+     - 142.6 ps
+     - 85.2 ps
      -
-     - route-7, own check
+     - build-41, own check
    * - ``ring_clk`` insertion delay, earliest to latest flop
-     - 101.2 to 109.0 ps
-     - 59.6 to 62.8 ps
+     - 137.4 to 150.7 ps
+     - 83.6 to 86.4 ps
+     - skew 50 ps
+     - build-41, own check
+   * - ``clk`` mean arrival at the 889 port registers (818 in ``bist``)
+     - 253.6 ps
+     - 152.0 ps
      -
-     - route-7, own check
-   * - ``ring_clk`` skew over the flops
-     - 7.8 ps
-     - 3.2 ps
-     - 50 ps
-     - route-7, own check
-   * - ``clk`` mean arrival at the 891 port registers
-     - 252.5 ps
-     - 150.1 ps
-     -
-     - signoff-18
-   * - ``clk`` spread of the port registers from that mean
-     - 9.7 ps
-     - 9.0 ps
-     - 55.6 ps
-     - signoff-18
+     - signoff-64
    * - ``ring_clk`` mean arrival at the 104 port registers
-     - 105.9 ps
-     - 61.8 ps
+     - 141.9 ps
+     - 85.1 ps
      -
-     - signoff-18
+     - signoff-64
    * - ``ring_clk`` spread of the port registers from that mean
-     - 4.7 ps
-     - 3.6 ps
+     - 3.2 ps
+     - 2.2 ps
      - 250 ps
-     - signoff-18
-   * - Clock skew, as sign-off measures it
-     - 26.1 ps
-     -
-     -
-     - signoff-18
-   * - Worst slew at a clock pin, at TT
-     - 32.0 ps
-     -
-     - 60 ps
-     - signoff-18
+     - signoff-64
+
+The README's targets table gives the ``clk`` skew over the flops and the place of the 24
+macro clock pins against the flops' mean at SS, and the spread of the ``clk`` port registers
+from their mean arrival at SS. At FF the ``clk`` skew is 21.1 ps, the macro clock pins lie
+-9.2 to +16.3 ps from the flops' mean (build-41, own check), and the ``clk`` port registers
+lie within 10.0 ps of their mean (signoff-64), against sign-off's bar of 50 ps at 1 GHz and
+55.6 ps at 900 MHz. The ``ring_clk`` skew over its flops is 13.4 ps at SS and 2.9 ps at FF.
+Sign-off's own clock skew figure is 31.2 ps, and the worst slew at a clock pin is 32.5 ps at
+TT against its bar of 60 ps (signoff-64).
 
 The top balances its registers that talk to the block against the mean
-arrival at the block's port registers, 252.5 ps after the ``clk`` pin at SS
-and 150.1 ps at FF (signoff-18). The timing model carries the insertion delay
+arrival at the block's port registers, 253.6 ps after the ``clk`` pin at SS
+and 152.0 ps at FF (signoff-64). The timing model carries the insertion delay
 of both trees as clock tree paths, so a top that times with the model sees it
 without further setting.
 
 Because the macro clocks run only when a macro is accessed, the block's
-supply current now follows its traffic. The clock pin's load does not change
+supply current follows its traffic. The clock pin's load does not change
 with it, since the gates sit behind the tree, but the macro clock pins, which
-the SRAM views charge 2.4 mW each at 900 MHz and TT whether enabled or not
-(signoff-11, ``runs/power.rst``), can switch on and off from one cycle to the
-next. Between an idle block and one that accesses every macro in every cycle
-the difference is up to 58 mW, which release 1.0 drew at all times. The top's
-supply grid and decoupling must take that step, and a power estimate of the
-block must use its activity (see Power). In shift every macro is clocked.
+the SRAM views charge at TT 2.69 mW each at 1 GHz and 2.42 mW each at 900 MHz in every
+cycle that clocks them (signoff-64 and signoff-65, ``scripts/power_breakdown.py``), can
+switch on and off from one cycle to the next. Between an idle block and one that accesses
+every macro in every cycle the difference on the 24 pins is up to 64.6 mW at 1 GHz and
+58.1 mW at 900 MHz. The top's supply grid and decoupling must take that step, and a power
+estimate of the block must use its activity (see Power). In shift every macro is clocked.
 
 Clock entry of release 3.0
 --------------------------
