@@ -552,21 +552,20 @@ every macro in every cycle the difference on the 24 pins is up to 64.6 mW at 1 G
 58.1 mW at 900 MHz. The top's supply grid and decoupling must take that step, and a power
 estimate of the block must use its activity (see Power). In shift every macro is clocked.
 
-Clock entry of release 3.0
---------------------------
+Clock entry
+-----------
 
-On release 2.0 the ``clk`` port net ran from the pin on the north edge to the root buffer
-near the middle of the die, with 1,780 ohm and 10.85 fF of wire. A Liberty model shows that
-net only as a pin capacitance, and it was the cause of the timing models' 3.5 to 4.3 ps of
-stricter hold on the core ports (``runs/handoff_model.rst``). In release 3.0 a
-``BUFx16f`` is placed in the top row under each clock pin, and the net from it to the root
-of the tree is routed on M5 to M7 with a wider rule. The ``clk`` port net is then 112.5 ohm
-and 0.16 fF (``runs/clock_entry.rst``). ``ring_clk`` enters the same way. The top's clock
-driver sees the buffer's input and a short wire, and the models' core-port hold agrees with
-flat timing within 0.29 ps on the requirements' outline (``runs/release_3.0.rst``). The
-buffer adds about 5 ps to the ``clk`` insertion delay and 30 ps to that of ``ring_clk``. The
-macro clock pins stay within the 60 ps window of the flops, and the pin loads and insertion
-delays of each 3.0 layout are given by its own timing models.
+Each clock pin drives one ``BUFx16f_ASAP7_75t_L``, the clock entry buffer, which the tree
+stage places under the pin at the north edge of the core and fixes there:
+``clk_entry_buffer`` at (131.436, 175.23) um and ``ring_clk_entry_buffer`` at (170.910,
+175.50) um in build-41. The net from each entry buffer to the root buffer of its tree is
+routed on M5 to M7 with a wider rule: 17.5 fF and 382 ohm on ``clk``, whose root buffer
+stands near the middle of the die, and 1.26 fF and 167 ohm on ``ring_clk`` (build-41's
+hand-off extraction). The port net itself, from the pin to the entry buffer, is given under
+Clocks, so the top's clock driver sees the entry buffer's input and a short wire, and the
+timing models' pin capacitance is that load. How closely the models' core-port hold follows
+flat timing is in the README's targets table. The compact and wide derivatives enter their
+clocks the same way, and their own timing models give their pin loads and insertion delays.
 
 Resets
 ======
@@ -1217,13 +1216,14 @@ the east edge hold 1,269 of the die's 3,701 M7 tracks (34.3%). M8 and M9 carry p
 the requirements' outline, with 10 VDD and 10 VSS straps on M9 as the supply pins. The
 static IR drop is in the README's targets table.
 
-Clock entry
------------
+Clock entry and trees
+---------------------
 
-The derivative has the clock entry of release 3.0 (section Clock entry of release 3.0).
-Its ``clk`` tree reaches the flops 262.7 to 288.3 ps after the pin at the slow corner and
-154.7 to 177.4 ps at the fast one (build-41, ``make backend-checks OUTLINE=compact``). The
-skew and the macro clock pins' place against the flops are in the README's targets table.
+The derivative enters its clocks through entry buffers as the requirements' outline does
+(section Clock entry). Its ``clk`` tree reaches the flops 262.7 to 288.3 ps after the pin at
+the slow corner and 154.7 to 177.4 ps at the fast one (build-41, ``make backend-checks
+OUTLINE=compact``). The skew and the macro clock pins' place against the flops are in the
+README's targets table.
 
 Timing models and hold at the west inputs
 -----------------------------------------
