@@ -777,7 +777,7 @@ and M9 for power only. A third of the M7 tracks are kept free for the top's
 flash-channel buses, 64 tracks of every 192. M7 runs north-south at a 64 nm
 pitch, so the buses cross the block from the north to the south edge.
 
-.. list-table:: Reserved M7 bands (route-7)
+.. list-table:: Reserved M7 bands (build-41, ``scf.lef``)
    :header-rows: 1
    :widths: 40 60
 
@@ -787,8 +787,8 @@ pitch, so the buses cross the block from the north to the south edge.
      - 22, each 4.096 um wide, over the whole die height
    * - Position
      - band *k* (0 to 21) from x = 12.288 *k* to 12.288 *k* + 4.096 um
-   * - Tracks
-     - 1,408 of the die's 4,125 M7 tracks (34.1%)
+
+The README's targets table gives the share of the die's M7 tracks that the bands hold.
 
 The bands are blocked in the block's layout and left open in its abstract,
 so the top's router sees them as free. The abstract has no M7 obstruction
@@ -799,20 +799,16 @@ spacing that M4 to M7 ask of a wire beside a wide shape, and no obstruction
 lies on a pin. M8 is obstructed over the block's straps, and the M9 straps
 are the supply pins themselves, with no obstruction on M9.
 
-A trial top checks this with the router (run trial-top-2, on the abstract of
-route-5). It places the block with 17.28 um of room on each side, gives each
-of the 1,090 signal pins a top port on the edge it faces, and runs one bus net
-through each of the 22 bands from the north edge to the south edge. Global
-and detailed routing on M2 to M7 connect every pin and every bus with no
-router violation, and no top wire lies over the block on M1 to M7 outside the
-bands and the pins. The top's M9 straps were laid over the 22 supply pins
-without meeting an obstruction, but no top supply grid, via or drop was tried.
-The trial and the failure of the release 1.0 abstract in it are described in
-the hand-off record (``runs/handoff_views.rst``). The abstracts of route-6
-and route-7 pass the same trial in ``make handoff-checks`` with the same
-margin: all 1,090 pin nets and 22 bus nets routed, no router violation, no top
-wire over the block outside the bands and the pins, and none of the 22 top M9
-straps over an obstruction.
+``make handoff-checks`` checks this with a trial top round build-41's abstract. It places the
+block with 17.28 um of room on each side, 16.37 um of which the densest edge's wires need
+to turn, gives each of the 1,090 signal pins a top port on the edge it faces, and runs one
+bus net through each of the 22 bands from the north edge to the south edge. Global and
+detailed routing on M2 to M7 connect all 1,090 pin nets and 22 bus nets, each bus crosses
+the block's height on M7 inside its band, and no top wire lies over the block on M1 to M7
+outside the bands and the pins. None of the 22 top M9 straps laid over the supply pins lies
+over an obstruction, but no top supply grid, via or drop was tried. The router's violation
+count is in the README's targets table, and the trial's design in the hand-off record
+(``runs/handoff_views.rst``).
 
 Power
 =====
