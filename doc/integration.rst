@@ -816,7 +816,7 @@ Power
 The block has one supply domain. Its power pins are the M9 straps of
 ``VDD`` and ``VSS``, which the top connects from its own grid or bumps.
 
-.. list-table:: Power pins (route-7)
+.. list-table:: Power pins (build-41, ``scf.lef``)
    :header-rows: 1
    :widths: 20 80
 
@@ -853,104 +853,90 @@ corner's power on the sustained workload, adds 2.0 mW on each 256x128 macro
 and 1.0 mW on each other macro (26 mW in all), and holds each of the 11 M9
 straps of a net at the supply over its whole length.
 
-.. list-table:: Static IR drop (signoff-18)
+.. list-table:: Static IR drop of the requirements' outline, in mV of the 0.7 V supply
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 28 18 18 18 18
 
    * - Figure
-     - ``VDD``
-     - ``VSS``
+     - ``VDD``, 1 GHz
+     - ``VSS``, 1 GHz
+     - ``VDD``, 900 MHz
+     - ``VSS``, 900 MHz
    * - Worst drop
-     - 0.84% (5.89 mV)
-     - 0.87% (6.11 mV)
-   * - Where
-     - hold buffer ``hold12342`` on ``ch1_cpl[16]``, at (262.68, 88.83) um
-     - hold buffer ``hold12280`` on ``ch1_cpl[15]``, at (262.63, 88.56) um
+     - 6.09 mV
+     - 5.77 mV
+     - 5.48 mV
+     - 5.21 mV
    * - Limit for the block
-     - 2.5% (17.5 mV)
-     - 2.5% (17.5 mV)
+     - 17.5 mV (2.5%)
+     - 17.5 mV (2.5%)
+     - 17.5 mV (2.5%)
+     - 17.5 mV (2.5%)
    * - Left of the limit
-     - 1.66% (11.61 mV)
-     - 1.63% (11.39 mV)
+     - 11.41 mV (1.63%)
+     - 11.73 mV (1.68%)
+     - 12.02 mV (1.72%)
+     - 12.29 mV (1.76%)
+   * - Run
+     - signoff-64
+     - signoff-64
+     - signoff-65
+     - signoff-65
 
-The top's own drop up to the M9 pins adds to the block's. A top that feeds
-the straps at points (bumps or a coarser grid) adds its drop along the
-straps too. Where the chip holds the same 2.5% from its bumps to every cell,
-the top's part must stay within what the block leaves, the last row of the
-table. The drop was not checked at SS or FF, and it rests on the macros'
-estimated power, so it is an estimate too. The worst spot of route-7 lies
-at the east edge, about 7 um east of the easternmost ``VDD`` strap, among the
-input buffers of channel 1. On route-6 the worst drop was 0.93% on ``VDD``
-and 0.92% on ``VSS`` (signoff-14), at the clock leaf buffer
-``clkbuf_leaf_4_clk``, and on route-5 it was 1.16% and 1.08% (signoff-8), at
-the map queue macro, whose clock is now held still through the whole
-workload window.
+The README's targets table gives the worst rail's drop in percent at each grade. The top's
+own drop up to the M9 pins adds to the block's. A top that feeds the straps at points (bumps
+or a coarser grid) adds its drop along the straps too. Where the chip holds the same 2.5%
+from its bumps to every cell, the top's part must stay within what the block leaves at the
+grade it runs, the row Left of the limit. The drop was not checked at SS or FF, and it rests
+on the macros' estimated power, so it is an estimate too. At both grades the worst spot of
+each rail is a port buffer at the east edge, about 6 um east of the easternmost ``VDD``
+strap, among the port buffers of channels 1 and 2: on ``VDD`` ``input6018``, the buffer of
+``ch2_cpl[12]``, at (262.656, 90.99) um, and on ``VSS`` ``input5979``, the buffer of
+``ch1_cpl[15]``, at (262.656, 87.48) um.
 
 .. list-table:: Power on the sustained workload (TT, ``func``, in mW)
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 52 24 24
 
    * - Part
-     - route-7 (signoff-18)
-     - route-6 (signoff-14)
-     - release 1.0, route-5 (signoff-11)
-   * - Total
-     - 58.07
-     - 57.68
-     - 101.67
+     - 1 GHz (signoff-64)
+     - 900 MHz (signoff-65)
    * - SRAM macros, their Liberty power
-     - 17.23
-     - 17.24
-     - 60.67
+     - 19.08
+     - 17.30
    * - SRAM macros, the specification's 2.0 and 1.0 mW per macro
      - 26.00
      - 26.00
-     - 26.00
    * - Sequential cells
-     - 6.99
-     - 6.86
-     - 7.12
+     - 7.79
+     - 7.02
    * - Clock network, with the clock gates
-     - 3.47
-     - 3.24
-     - 3.53
+     - 3.79
+     - 3.42
    * - Combinational cells
-     - 4.37
-     - 4.34
-     - 4.35
+     - 5.10
+     - 4.58
    * - Leakage, part of the above
-     - 2.36
-     - 2.36
-     - 2.37
+     - 2.38
+     - 2.38
 
-The workload is the first sustained window of the testbench's workload run
-(one host unit a cycle, one invalidation every two cycles, one fold a cycle),
-from 13.38 to 16.71 us of the run, which the bench marks. Its activity comes
-from a simulation without cell delays, so glitch power is left out, and the
-macro power is an estimate because the macros' views are typical only. The
-earlier figure of 99.9 mW (signoff-6, route-4) averaged the whole run, idle
-stretches included.
+The parts add up to the totals in the README's targets table. The workload is the first
+sustained window of the testbench's workload run (one host unit a cycle, one invalidation
+every two cycles, one fold a cycle), 3,000 ``clk`` cycles that the bench marks: 12.06 to
+15.06 us of the run at 1 GHz and 13.38 to 16.71 us at 900 MHz. Its activity comes from a
+simulation without cell delays, so glitch power is left out, and the macro power is an
+estimate because the macros' views are typical only.
 
-Nearly all of the difference comes from the macro clock gates. The kit's SRAM
-views charge each macro clock pin at every edge, enabled or not, so the 24
-pins took 58.06 mW in release 1.0 (signoff-11, ``runs/power.rst``). Gated,
-they take 14.62 mW on the same window, because each pin is now clocked only
-in the cycles that access its port: about 24% of the cycles on the banks, 25
-to 83% on the fold channels' register files, 44% on the age list, and none on
-the program queues and the map queue, which the window never accesses. The
-gates on the fold channels' parked tags take another 0.26 mW off the
-registers, and the 85 clock gates of the block take 0.13 mW themselves. These
-splits come from the sign-off run's own per-instance power of signoff-14
-(``scripts/power_breakdown.py``), and the same script gives 14.62 mW on the
-macro clock pins and 0.13 mW in the gates on signoff-18. A workload that
-accesses the macros more often draws more, up to about release 1.0's figure
-when every port is accessed in every cycle.
-
-The spare cells of release 1.2 add 0.38 mW. The 132 spare flops are clocked
-in every cycle, and their clock pins take 0.14 mW (signoff-18, the same
-script). The rest is in the clock tree, which reaches them and was built
-again on the new placement, so the clock network rises by 0.23 mW. The spare
-gates, whose inputs are tied, add leakage only.
+Most of the macros' Liberty power is at their clock pins: 16.44 mW at 1 GHz and 14.70 mW at
+900 MHz. Each pin is clocked only in the cycles that access its port: about 24% of the
+cycles on the banks, 25% to 90% on the fold channels' register files, 44% on the age list,
+and none on the program queues and the map queue, which the window never accesses. A
+workload that accesses the macros more often draws more, up to the figures under Clock trees
+when every port is accessed in every cycle. The 85 clock gates of the block take 0.14 mW at
+1 GHz and 0.13 mW at 900 MHz. The 136 spare flops and the three scan lockup latches take
+0.17 mW and 0.15 mW, nearly all of it at their clock pins, since the spare flops are clocked
+in every cycle. The spare gates, whose inputs are tied, add leakage only. These splits come
+from ``scripts/power_breakdown.py`` on each sign-off run (``runs/power.rst``).
 
 Test
 ====
