@@ -988,7 +988,7 @@ flop, and both clocks can be pulsed together in shift. Every scan flop
 passes its bit on through its inverting output, so a chain of odd length
 returns its input inverted.
 
-.. list-table:: Scan chains (route-7, ``scan_chains.txt`` and ``final.v``)
+.. list-table:: Scan chains (build-41, ``scan_chains.txt`` and ``final.v``)
    :header-rows: 1
    :widths: 10 14 9 20 29 18
 
@@ -998,51 +998,48 @@ returns its input inverted.
      - Clocks
      - Lockup latch
      - ``scan_out``
-   * - 0 to 8
-     - bits 0 to 8
-     - 700
+   * - 0 to 7
+     - bits 0 to 7
+     - 702
      - ``clk``
      - none
      - as shifted in
+   * - 8
+     - bit 8
+     - 702
+     - ``ring_clk``, then ``clk``
+     - ``scan_lockup_8_0``, after 19 ``ring_clk`` flops
+     - as shifted in
    * - 9
      - bit 9
-     - 700
+     - 702
      - ``ring_clk``, then ``clk``
-     - ``scan_lockup_9_0``, after 35 ``ring_clk`` flops
+     - ``scan_lockup_9_0``, after 74 ``ring_clk`` flops
      - as shifted in
    * - 10
      - bit 10
-     - 699
+     - 702
      - ``ring_clk``, then ``clk``
-     - ``scan_lockup_10_0``, after 66 ``ring_clk`` flops
-     - inverted
-   * - 11
-     - bit 11
-     - 699
-     - ``ring_clk``, then ``clk``
-     - ``scan_lockup_11_0``, after 35 ``ring_clk`` flops
-     - inverted
-   * - 12 to 15
-     - bits 12 to 15
-     - 699
+     - ``scan_lockup_10_0``, after 43 ``ring_clk`` flops
+     - as shifted in
+   * - 11 to 15
+     - bits 11 to 15
+     - 701
      - ``clk``
      - none
      - inverted
 
-The chains hold 11,194 flops, 136 of them on ``ring_clk`` and 132 of them
-spare flops, which are stitched by location like the rest. Chains 6 to 9 grew
-from 691 flops on route-6 to 700, so they now return their input as shifted
-in, where they returned it inverted before. Chains 0 and 3 start on a spare
-flop (``spare_g49_dff_0``, ``spare_g34_dff_0``), and chains 6, 9, 10 and 15
-end on one (``spare_g54_dff_1``, ``spare_g44_dff_1``, ``spare_g45_dff_0``,
-``spare_g52_dff_1``), so these spare flops launch ``scan_out`` bits 6, 9, 10
-and 15. The lockup positions and polarities in the table come from
-``final.v``, following each chain from its ``scan_in`` pin through the buffers
-and inverter pairs on the scan path. No chain ends on the first stage of a
-synchronizer, and every clock gate takes ``scan_en`` on its test enable, so
-every flop shifts and every macro is clocked in shift. A shift simulation of
-the route-7 netlist (``make backend-checks``) moved 708 bits through each of
-the 16 chains with none wrong or unknown.
+The chains hold 11,227 flops, 136 of them on ``ring_clk`` and 136 of them spare flops, which
+are stitched by location like the rest. Chains 0, 3, 4 and 6 start on a spare flop
+(``spare_g50_dff_0``, ``spare_g34_dff_0``, ``spare_g65_dff_0``, ``spare_g57_dff_0``), and
+chains 6 and 15 end on one (``spare_g57_dff_1``, ``spare_g52_dff_1``), so these two spare
+flops launch ``scan_out`` bits 6 and 15. The lockup positions and polarities in the table
+come from ``final.v``, following each chain from its ``scan_in`` pin through the buffers and
+inverters on the scan path to its ``scan_out`` pin. No chain ends on the first stage of a
+synchronizer, and every clock gate takes ``scan_en`` on its test enable, so every flop
+shifts and every macro is clocked in shift. A shift simulation of build-41's netlist (``make
+backend-checks``) compared 710 bits at the ``scan_out`` of each of the 16 chains with what
+went in, with none wrong or unknown, each chain returning its input as the table gives it.
 
 A shift goes as follows, as ``scripts/scan_shift_tb.sv`` does it.
 
@@ -1053,10 +1050,11 @@ A shift goes as follows, as ``scripts/scan_shift_tb.sv`` does it.
 #. Change each ``scan_in[k]`` after a rising edge and let it settle within
    its 444 ps input budget, so that the next rising edge takes it. The
    simulation, which has no delays, changes it at the falling edge.
-#. After as many edges as the chain has flops (700 or 699), ``scan_out[k]``
-   shows ahead of each rising edge the bit that went in that many edges
-   earlier, inverted on chains 10 to 15. The lockup latches add no cycle.
-   Loading or unloading every chain takes 700 edges, 7.00 us.
+#. After as many edges as the chain has flops (702 on chains 0 to 10, 701 on
+   chains 11 to 15), ``scan_out[k]`` shows ahead of each rising edge the bit
+   that went in that many edges earlier, inverted on chains 11 to 15. The
+   lockup latches add no cycle. Loading or unloading every chain takes 702
+   edges, 7.02 us.
 #. Before functional use, set ``scan_en`` and ``test_mode`` to 0 and reset
    the core and the ring, since the flops hold shifted data.
 
