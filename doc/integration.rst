@@ -1064,7 +1064,7 @@ Memory BIST
 BIST runs March C- on all 18 macros at once at the functional ``clk``, and
 is started and read over the register ring (``BIST_CONTROL``,
 ``BIST_STATUS`` and ``BIST_FAIL`` in *SCF register map*). The ``bist`` mode
-times it at 900 MHz with the collars in place. A collar's port enable also
+times it at the grade's core clock, 1 GHz or 900 MHz, with the collars in place. A collar's port enable also
 opens the macro's clock gate, so BIST clocks each macro in the cycles it
 accesses, as functional traffic does. The flits below are those of
 a node strapped to ``ring_node_id`` = 5.
@@ -1093,14 +1093,13 @@ clears the fail bits and runs BIST again.
      - Value
      - Run
    * - Cycles from start to done
-     - 2,564 (2.85 us)
-     - signoff-18, bench (clean run and both stuck-bit runs)
+     - 2,564: 2.56 us at 1 GHz, 2.85 us at 900 MHz
+     - signoff-64 and signoff-65, bench (clean run and both stuck-bit runs)
    * - Limit
      - under 20,000
      -
-   * - Setup slack at SS, ``bist`` mode
-     - +74.8 ps (route-6, signoff-14: +64.7 ps)
-     - signoff-18
+
+The setup slack of the ``bist`` mode at each grade is in the README's targets table.
 
 Simulation models
 =================
