@@ -1114,18 +1114,18 @@ ports.
 Spare cells
 ===========
 
-From release 1.2 the block carries spare cells in its base layers, so that a
-functional change after the masks are made needs new metal and vias only.
-Route-7 has 66 groups, 49 placed where each unit's registers cluster and 17
-more for reach. Each group holds 15 spare gates and flops and two tie cells,
-1,122 cells in all, of which 990 are spares and 132 are tie cells. The mix of
-a group and the reach bound are given in *SCF specification*, section Spare
-cells. Every register lies within reach of a spare of each type. The worst
-distance is 29.7 um, and the flop comes closest to its bound, at 27.1 of
-34.6 um (route-7, ``scripts/spare_distance.py`` in ``make backend-checks``).
+The block carries spare cells in its base layers, so that a functional change after the
+masks are made needs new metal and vias only. Build-41's layout of the requirements'
+outline has 68 groups, 49 placed where each unit's registers cluster and 19 more for reach.
+Each group holds 15 spare gates and flops and two tie cells, 1,156 cells in all, of which
+1,020 are spares and 136 are tie cells. The mix of a group and the reach bound are given in
+*SCF specification*, section Spare cells. Every register lies within reach of a spare of
+each type (``scripts/spare_distance.py`` in ``make backend-checks``). The worst distance to
+a spare of any type is 27.7 um, to an inverter, against a bound of 35.8 um, and the flop
+comes closest to its own bound, as the README's targets table gives it.
 
 The spares do nothing in the base. Every input of a spare gate is tied to its
-group's ``TIELOx1`` and every output is left open. The 132 spare flops are
+group's ``TIELOx1`` and every output is left open. The 136 spare flops are
 clocked from ``clk`` and stitched into the scan chains, with D tied low. The
 spare cells sit inside the block's own rows, so the top sees no change at the
 interface.
