@@ -889,7 +889,10 @@ completion, which can make its exact recheck rule fail wrongly but not pass wron
   proof stands for it. The rate check at the end of ``+test=inv_stream`` has
   no margin beyond the bench's eight-offer allowance.
 * Every path through an SRAM is timed with the macros' typical-only views and
-  a 10% derate, so those slacks are estimates (``runs/critical_paths.rst``).
+  the SRAM corner derates of the constraints (``constraints/clocks.sdc``): late
+  x1.53 at the slow corner and early x0.70 at the fast one, estimated from the
+  kit's flop, and 10% on the other side of each and at the typical corner. So
+  those slacks are estimates (``runs/critical_paths.rst``).
   The macro clock gates' enables are timed against the gates' own views,
   which are the kit's characterized cells.
 * The power figure rests on the SRAM views' clock-pin energy, so the saving of
@@ -965,10 +968,3 @@ completion, which can make its exact recheck rule fail wrongly but not pass wron
   survives in the draws of ``scf_1ghz`` and ``scf_compact``, and the scan wait
   count's bit 2 inverted survives every draw; ``make scan-wait-test`` catches
   it in CI.
-* The integration notes describe the 4.1 layouts in their opening, block figures, port
-  timing, timing model and derivative sections. Their sections on pins, clocks and clock
-  trees, routing over the block, power, test and spare cells still give figures of earlier
-  layouts of the requirements' outline (route-7, route-10, signoff-18), each with its run,
-  and were not rewritten for release 4.1. The open point above on paths through an SRAM
-  still speaks of a 10% derate, where the constraints give each corner its own SRAM
-  derates (``constraints/clocks.sdc``).
