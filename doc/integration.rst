@@ -53,14 +53,11 @@ The three layouts are those of build-41, built from commit 776bb42, and the runs
 their figures are in ``runs/release_4.1.rst``. The README's targets table gives each
 configuration's sign-off figures: slack in every mode, hold, IR drop, power, cell counts,
 starting and placed utilization, scan chains, SLVT share, clock skew, spare reach and how
-closely the timing models follow flat timing. The sections below do not repeat them.
-
-The sections Pins, Clocks, Clock trees, Routing over the block, Power, Test and Spare cells
-still give figures of earlier layouts of the requirements' outline (route-7, route-10,
-signoff-18), each with the run that made it. They describe those layouts, with which the
-4.1 layout shares the outline, pins, M7 bands, supply straps, macro places and the design
-of the clock trees and the supply grid, not their figures. Where a figure rests on the SRAM
-views, which are characterized at the typical corner only, it is marked as an estimate.
+closely the timing models follow flat timing. The sections below do not repeat them. Up to
+the two derivative sections, they give figures of build-41's layout of the requirements'
+outline, each with the run that made it, at both grades where they differ. Where a figure
+rests on the SRAM views, which are characterized at the typical corner only, it is marked as
+an estimate.
 
 .. list-table:: Block figures of the requirements' outline (release 4.1)
    :header-rows: 1
