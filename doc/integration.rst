@@ -410,9 +410,9 @@ Clocks
 
 Both clocks enter on the north edge. Each pin drives one clock entry buffer
 (``BUFx16f_ASAP7_75t_L``) under it and nothing else (section Clock entry). Neither clock is
-divided or generated inside the block, and the two are asynchronous in functional use. The block
-carries its own crossing between them, so the top needs no timed path
-between ``clk`` and ``ring_clk`` at the block's pins.
+divided or generated inside the block, and the two are asynchronous in functional use. The
+block carries its own crossing between them, so the top needs no timed path between ``clk``
+and ``ring_clk`` at the block's pins.
 
 .. list-table:: What the top gives each clock
    :header-rows: 1
@@ -526,11 +526,10 @@ signoff-64 at 1 GHz and signoff-65 at 900 MHz measure the same arrivals.
 
 The README's targets table gives the ``clk`` skew over the flops and the place of the 24
 macro clock pins against the flops' mean at SS, and the spread of the ``clk`` port registers
-from their mean arrival at SS. At FF the ``clk`` skew is 21.1 ps, the macro clock pins lie
--9.2 to +16.3 ps from the flops' mean (build-41, own check), and the ``clk`` port registers
-lie within 10.0 ps of their mean (signoff-64), against sign-off's bar of 50 ps at 1 GHz and
-55.6 ps at 900 MHz. The ``ring_clk`` skew over its flops is 13.4 ps at SS and 2.9 ps at FF.
-Sign-off's own clock skew figure is 31.2 ps, and the worst slew at a clock pin is 32.5 ps at
+from their mean arrival at SS. At FF the macro clock pins lie -9.2 to +16.3 ps from the
+flops' mean (build-41, own check, against 60 ps), and the ``clk`` port registers lie within
+10.0 ps of their mean (signoff-64), against sign-off's bar of 50 ps at 1 GHz and 55.6 ps at
+900 MHz. Sign-off's own clock skew figure is 31.2 ps, and the worst slew at a clock pin is 32.5 ps at
 TT against its bar of 60 ps (signoff-64).
 
 The top balances its registers that talk to the block against the mean
