@@ -120,3 +120,4 @@ signoff-71,776bb42,release sign-off of the wide derivative of build-41,50.2,0,12
 paths-8,0c139a0,critical paths,107.0,0,11.7,,,45742,75448,"scripts/critical_paths.tcl on build-41's layout of the requirements' outline against signoff-64 (1 GHz), equal to sign-off in every session; port groups setup/hold: west in +107.0 (map_ready, SRAM estimate)/+22.5, west out +210.0/+57.1, east in +124.4/+32.8, east out +199.1/+43.2, ring in +2706.0/+11.7, ring out +2501.8/+47.2, scan in +233.7/+20.5, scan out +227.2/+45.7; runs/critical_paths.rst"
 paths-9,0c139a0,critical paths at 900 MHz,214.6,0,11.7,,,45742,75448,"scripts/critical_paths.tcl with CORE_PERIOD_PS=1111 on build-41's layout of the requirements' outline against signoff-65, equal to sign-off in every session; port groups setup: west in +214.6 (map_ready, SRAM estimate), west out +317.6, east in +232.0, east out +306.7, ring in +2706.0, ring out +2501.8, scan in +344.7, scan out +334.8; holds as paths-8; runs/critical_paths.rst"
 ci-403,4bb86be,CI on a clean clone,,,,,,,,".ci/run with an empty HOME after the integration notes were brought to release 4.1: 30 of 30 steps passed in 9 min 42 s; no file that CI reads changed since ci-402"
+ci-404,b3e02f6,CI on a clean clone,,,,,,,,".ci/run with an empty HOME after the remaining sections of the integration notes were brought to build-41: 30 of 30 steps passed in 9 min 46 s (582 s of steps); the change holds documents and run records only"
