@@ -78,7 +78,8 @@ synthesized cells           63,003                the same netlist      55,575
 start utilization           50.8%                 63.6%                 48.9%
 setup, hold at the flow     +102.1 ps, +10.8 ps   +62.0 ps, +10.6 ps    +51.1 ps, +5.4 ps
 router violations           0                     0                     0
-final cells                 75,448                76,159                68,668
+routed cells                75,448                76,159                68,668
+cells after the ECO stage   75,748                76,439                69,033
 spare groups                68                    65                    69
 clock skew at SS            30.8 ps               25.6 ps               29.9 ps
 macro clock pins at SS      -12.2 to +29.8 ps     -30.0 to +34.5 ps     -9.6 to +23.4 ps

@@ -108,16 +108,16 @@ signoff-61,28e830c,release sign-off of the compact derivative,44.5,0,11.6,0,0,36
 signoff-62,28e830c,release sign-off of the wide derivative,53.2,0,11.1,0,0,45742,70434,"signoff run signoff/scf_wide.toml --release -j 8 on the build of signoff-58; SIGNOFF PASS, 29 checks, nothing open; every figure as signoff-58; runs/release_4.0.rst"
 signoff-63,28e830c,release sign-off at 900 MHz,165.1,0,10.9,0,0,45742,75244,"signoff run signoff/scf.toml --release -j 8 on the build of signoff-56, after signoff-60 was killed; SIGNOFF PASS, 29 checks, nothing open; every figure as signoff-56; runs/release_4.0.rst"
 build-41,f117927,layouts of the three outlines,102.1,0,10.8,,0,45742,75448,"make synth and make gds views backend-checks handoff-checks THREADS=8 in a development checkout; figures of the requirements' outline from the flow's last stage; compact +62.0/+10.6 ps, 76159 cells; wide +51.1/+5.4 ps, 68668 cells; starts 50.8%, 63.6% and 48.9%; spare groups 68, 65 and 69; own checks pass but the compact timing model (5.10 ps on host_desc[55] hold at TT); final DEFs a5e579d9..., 974efb46..., f176cfcd...; runs/release_4.1.rst"
-signoff-64,776bb42,sign-off at 1 GHz of build-41 with --record,107.0,0,11.7,,0,45742,75448,"SIGNOFF PASS, 28 checks, record N/A (written); bist +110.8 ps, IR 0.87%, power 61.76 mW, scan 267 cycles, fold 1000; mutants 28 of 30 and 19 of 20; runs/release_4.1.rst"
-signoff-65,776bb42,sign-off at 900 MHz of build-41 with --record,214.6,0,11.7,,0,45742,75448,"SIGNOFF PASS, 28 checks, record N/A (written); IR 0.78%, power 58.31 mW; mutants 29 of 30 and 19 of 20; runs/release_4.1.rst"
-signoff-66,776bb42,sign-off of the wide derivative of build-41 with --record,50.2,0,12.2,,0,45742,68668,"SIGNOFF PASS, 28 checks, record N/A (written); IR 1.01%, power 60.95 mW; mutants 27 of 30 (1 set aside) and 19 of 20; runs/release_4.1.rst"
-signoff-67,776bb42,sign-off of the compact derivative of build-41 with --record,71.5,0,11.6,,0,36498,76159,"SIGNOFF PASS, 28 checks, record N/A (written); IR 0.90%, power 62.13 mW; mutants 28 of 30 and 19 of 20; runs/release_4.1.rst"
+signoff-64,776bb42,sign-off at 1 GHz of build-41 with --record,107.0,0,11.7,,0,45742,75748,"SIGNOFF PASS, 28 checks, record N/A (written); bist +110.8 ps, IR 0.87%, power 61.76 mW, scan 267 cycles, fold 1000; mutants 28 of 30 and 19 of 20; runs/release_4.1.rst"
+signoff-65,776bb42,sign-off at 900 MHz of build-41 with --record,214.6,0,11.7,,0,45742,75748,"SIGNOFF PASS, 28 checks, record N/A (written); IR 0.78%, power 58.31 mW; mutants 29 of 30 and 19 of 20; runs/release_4.1.rst"
+signoff-66,776bb42,sign-off of the wide derivative of build-41 with --record,50.2,0,12.2,,0,45742,69033,"SIGNOFF PASS, 28 checks, record N/A (written); IR 1.01%, power 60.95 mW; mutants 27 of 30 (1 set aside) and 19 of 20; runs/release_4.1.rst"
+signoff-67,776bb42,sign-off of the compact derivative of build-41 with --record,71.5,0,11.6,,0,36498,76439,"SIGNOFF PASS, 28 checks, record N/A (written); IR 0.90%, power 62.13 mW; mutants 28 of 30 and 19 of 20; runs/release_4.1.rst"
 ci-402,b032469,CI on a clean clone,,,,,,,,".ci/run with an empty HOME: 30 of 30 steps passed in 10 min 58 s, beside the critical-path runs of build-41 (bench 612 s, wide bench 585 s); SLVT 3.5%, 4.3% and 3.4%; starts 50.8%, 63.6% and 48.9%; 16 chains (701 to 702 flops, 661 wide); placed DEFs of all three outlines byte-equal to build-41's"
-signoff-68,776bb42,release sign-off of the compact derivative of build-41,71.5,0,11.6,,0,36498,76159,"signoff run signoff/scf_compact.toml --release -j 6 after b032469; SIGNOFF PASS, 29 checks, nothing open, record passes; every figure as signoff-67; runs/release_4.1.rst"
-signoff-69,776bb42,release sign-off at 1 GHz of build-41,107.0,0,11.7,,0,45742,75448,"signoff run signoff/scf_1ghz.toml --release -j 6 after b032469; SIGNOFF PASS, 29 checks, nothing open, record passes; every figure as signoff-64; runs/release_4.1.rst"
-signoff-70,776bb42,release sign-off at 900 MHz of build-41,214.6,0,11.7,,0,45742,75448,"signoff run signoff/scf.toml --release -j 6 after b032469; SIGNOFF PASS, 29 checks, nothing open, record passes; every figure as signoff-65; runs/release_4.1.rst"
-signoff-71,776bb42,release sign-off of the wide derivative of build-41,50.2,0,12.2,,0,45742,68668,"signoff run signoff/scf_wide.toml --release -j 6 after b032469; SIGNOFF PASS, 29 checks, nothing open, record passes; every figure as signoff-66; runs/release_4.1.rst"
-paths-8,0c139a0,critical paths,107.0,0,11.7,,,45742,75448,"scripts/critical_paths.tcl on build-41's layout of the requirements' outline against signoff-64 (1 GHz), equal to sign-off in every session; port groups setup/hold: west in +107.0 (map_ready, SRAM estimate)/+22.5, west out +210.0/+57.1, east in +124.4/+32.8, east out +199.1/+43.2, ring in +2706.0/+11.7, ring out +2501.8/+47.2, scan in +233.7/+20.5, scan out +227.2/+45.7; runs/critical_paths.rst"
-paths-9,0c139a0,critical paths at 900 MHz,214.6,0,11.7,,,45742,75448,"scripts/critical_paths.tcl with CORE_PERIOD_PS=1111 on build-41's layout of the requirements' outline against signoff-65, equal to sign-off in every session; port groups setup: west in +214.6 (map_ready, SRAM estimate), west out +317.6, east in +232.0, east out +306.7, ring in +2706.0, ring out +2501.8, scan in +344.7, scan out +334.8; holds as paths-8; runs/critical_paths.rst"
+signoff-68,776bb42,release sign-off of the compact derivative of build-41,71.5,0,11.6,,0,36498,76439,"signoff run signoff/scf_compact.toml --release -j 6 after b032469; SIGNOFF PASS, 29 checks, nothing open, record passes; every figure as signoff-67; runs/release_4.1.rst"
+signoff-69,776bb42,release sign-off at 1 GHz of build-41,107.0,0,11.7,,0,45742,75748,"signoff run signoff/scf_1ghz.toml --release -j 6 after b032469; SIGNOFF PASS, 29 checks, nothing open, record passes; every figure as signoff-64; runs/release_4.1.rst"
+signoff-70,776bb42,release sign-off at 900 MHz of build-41,214.6,0,11.7,,0,45742,75748,"signoff run signoff/scf.toml --release -j 6 after b032469; SIGNOFF PASS, 29 checks, nothing open, record passes; every figure as signoff-65; runs/release_4.1.rst"
+signoff-71,776bb42,release sign-off of the wide derivative of build-41,50.2,0,12.2,,0,45742,69033,"signoff run signoff/scf_wide.toml --release -j 6 after b032469; SIGNOFF PASS, 29 checks, nothing open, record passes; every figure as signoff-66; runs/release_4.1.rst"
+paths-8,0c139a0,critical paths,107.0,0,11.7,,,45742,75748,"scripts/critical_paths.tcl on build-41's layout of the requirements' outline against signoff-64 (1 GHz), equal to sign-off in every session; port groups setup/hold: west in +107.0 (map_ready, SRAM estimate)/+22.5, west out +210.0/+57.1, east in +124.4/+32.8, east out +199.1/+43.2, ring in +2706.0/+11.7, ring out +2501.8/+47.2, scan in +233.7/+20.5, scan out +227.2/+45.7; runs/critical_paths.rst"
+paths-9,0c139a0,critical paths at 900 MHz,214.6,0,11.7,,,45742,75748,"scripts/critical_paths.tcl with CORE_PERIOD_PS=1111 on build-41's layout of the requirements' outline against signoff-65, equal to sign-off in every session; port groups setup: west in +214.6 (map_ready, SRAM estimate), west out +317.6, east in +232.0, east out +306.7, ring in +2706.0, ring out +2501.8, scan in +344.7, scan out +334.8; holds as paths-8; runs/critical_paths.rst"
 ci-403,4bb86be,CI on a clean clone,,,,,,,,".ci/run with an empty HOME after the integration notes were brought to release 4.1: 30 of 30 steps passed in 9 min 42 s; no file that CI reads changed since ci-402"
 ci-404,b3e02f6,CI on a clean clone,,,,,,,,".ci/run with an empty HOME after the remaining sections of the integration notes were brought to build-41: 30 of 30 steps passed in 9 min 46 s (582 s of steps); the change holds documents and run records only"
