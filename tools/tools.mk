@@ -46,6 +46,14 @@ EQUIVALENCE = cd $$(realpath $(1)) && eqcheck --config job.yaml > run.log 2>&1
 # Simulation (four-state, the project's own short runs)
 SIMULATE = poppy sim
 
+# Lint of the RTL under the chip rules, which refuse among other things an undriven signal, a
+# second driver and a loop. Cells and macros are read as port-only declarations, the clock
+# gate cell as the gate whose inputs must be connected:
+# $(call LINT,top,declarations,clock gate cell) FILES
+LINT = gatesyn lint --top $(1) --rules chip --empty-blackboxes --ours $(2) --gate $(3)
+# The lint's line on an undriven signal, as a pattern for grep: $(call LINT_UNDRIVEN,scope.signal)
+LINT_UNDRIVEN = Wire $(1) is used but has no driver
+
 # RTL unit runs of the project's own tests: $(call SIMULATE_UNIT,top module) FILES
 SIMULATE_UNIT = $(SIMULATE) --top $(1)
 
