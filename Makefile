@@ -41,6 +41,8 @@ help:
 	@echo "make bench      testbench on the RTL through the sign-off command (OUTLINE=wide: the wide"
 	@echo "                derivative's RTL)"
 	@echo "make regs-test  own unit test of the registers: CLEAR against counter events"
+	@echo "make rtl-ports-test  four-state run of the RTL's outputs: scan_out 0, no undriven output"
+	@echo "make lint       lint of the RTL: refuses undriven signals, second drivers and loops"
 	@echo "make place      synthesis, floorplan, scan and global placement"
 	@echo "make ci         the checks that run on every landing"
 	@echo "make wrong-versions  each wrong version in scripts/wrong/ fails its named bench run"
@@ -217,4 +219,73 @@ collar-test-bad:
 	    echo "collar-test-bad: the late collar fails: $$(grep -m1 differences $(BUILD)/collar_test/bad.log)"; \
 	  else \
 	    echo "collar-test-bad: the late collar was not caught (status $$status)"; exit 1; \
+	  fi
+
+# Own checks of the RTL's outputs, on the files of the base and of the wide derivative (both
+# take rtl/scf.v as their top). A four-state run (scripts/rtl_ports_tb.sv) holds scan_out at 0
+# in every sample, as the interface specification gives for the RTL, and finds no output bit
+# that nothing drives (z); the lint's chip rules refuse any undriven signal. The locked bench
+# cannot see an undriven scan_out: it runs in two states, where such an output reads 0, and on
+# the netlists scan_out carries the chains. Each check is seen to fail on its bad input, the
+# top with scan_out's tie removed (tests/cases/rtl_ports/scan_out_untied.patch).
+DESIGN_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+MACRO_MODELS := $(wildcard tb/models/fake*.v)
+CLOCK_GATE_CELL := ICGx1_ASAP7_75t_R
+RTL_PORTS := $(BUILD)/rtl_ports
+RTL_LINT := $(BUILD)/lint
+UNTIED_PATCH := tests/cases/rtl_ports/scan_out_untied.patch
+
+# $(call RTL_PORTS_RUN,name,RTL files): one run into $(RTL_PORTS)/name.log, passed by its PASS line
+RTL_PORTS_RUN = $(call SIMULATE_UNIT,rtl_ports_tb) scripts/rtl_ports_tb.sv $(2) $(wildcard tb/models/*.v) \
+  $(KIT_SEQ_MODEL) > $(RTL_PORTS)/$(1).log 2>&1; \
+  grep -E '^(PASS |FAIL )?rtl_ports_tb' $(RTL_PORTS)/$(1).log | head -8 | sed 's/^/$(1): /'; \
+  grep -q '^PASS rtl_ports_tb' $(RTL_PORTS)/$(1).log
+
+# $(call RTL_LINT_RUN,name,RTL files): the lint into $(RTL_LINT)/name.log, passed by its status
+RTL_LINT_RUN = $(call LINT,scf,$(RTL_LINT)/ports.v,$(CLOCK_GATE_CELL)) $(2) > $(RTL_LINT)/$(1).log 2>&1; \
+  status=$$?; tail -n 8 $(RTL_LINT)/$(1).log | sed 's/^/$(1): /'; \
+  echo "lint $(1): status $$status"; exit $$status
+
+# The top with scan_out's tie removed, patched into $(RTL_PORTS)/scf.v; the patch must apply
+# exactly and change the file
+UNTIED_COPY = cp rtl/scf.v $(RTL_PORTS)/scf.v && patch -s --fuzz=0 $(RTL_PORTS)/scf.v $(UNTIED_PATCH) && \
+  ! cmp -s rtl/scf.v $(RTL_PORTS)/scf.v
+UNTIED_FILES = $(patsubst rtl/scf.v,$(RTL_PORTS)/scf.v,$(call DESIGN_FILES,design.json))
+
+.PHONY: rtl-ports-test rtl-ports-test-bad lint lint-bad
+rtl-ports-test:
+	@mkdir -p $(RTL_PORTS)
+	@$(call RTL_PORTS_RUN,base,$(call DESIGN_FILES,design.json))
+	@$(call RTL_PORTS_RUN,wide,$(call DESIGN_FILES,design_wide.json))
+
+rtl-ports-test-bad:
+	@mkdir -p $(RTL_PORTS)
+	@$(UNTIED_COPY) || { echo "rtl-ports-test-bad: $(UNTIED_PATCH) does not apply exactly"; exit 1; }
+	@$(call SIMULATE_UNIT,rtl_ports_tb) scripts/rtl_ports_tb.sv $(UNTIED_FILES) $(wildcard tb/models/*.v) \
+	  $(KIT_SEQ_MODEL) > $(RTL_PORTS)/untied.log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q '^rtl_ports_tb: scan_out has a z bit' $(RTL_PORTS)/untied.log \
+	    && grep -q '^FAIL rtl_ports_tb' $(RTL_PORTS)/untied.log; then \
+	    echo "rtl-ports-test-bad: the untied scan_out fails: $$(grep -m1 '^FAIL' $(RTL_PORTS)/untied.log)"; \
+	  else \
+	    echo "rtl-ports-test-bad: the untied scan_out was not caught (status $$status)"; exit 1; \
+	  fi
+
+$(RTL_LINT)/ports.v: scripts/port_stubs.py $(MACRO_MODELS) $(KIT_SEQ_MODEL)
+	@mkdir -p $(RTL_LINT)
+	@python3 scripts/port_stubs.py $@ --module $(CLOCK_GATE_CELL) $(basename $(notdir $(MACRO_MODELS))) \
+	  --from $(KIT_SEQ_MODEL) $(MACRO_MODELS)
+
+lint: $(RTL_LINT)/ports.v
+	@$(call RTL_LINT_RUN,base,$(call DESIGN_FILES,design.json))
+	@$(call RTL_LINT_RUN,wide,$(call DESIGN_FILES,design_wide.json))
+
+lint-bad: $(RTL_LINT)/ports.v
+	@mkdir -p $(RTL_PORTS)
+	@$(UNTIED_COPY) || { echo "lint-bad: $(UNTIED_PATCH) does not apply exactly"; exit 1; }
+	@$(call LINT,scf,$(RTL_LINT)/ports.v,$(CLOCK_GATE_CELL)) $(UNTIED_FILES) > $(RTL_LINT)/untied.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q '$(call LINT_UNDRIVEN,scf.scan_out\[15:0\])' $(RTL_LINT)/untied.log; then \
+	    echo "lint-bad: the untied scan_out fails: $$(grep -m1 '$(call LINT_UNDRIVEN,scf.scan_out\[15:0\])' $(RTL_LINT)/untied.log)"; \
+	  else \
+	    echo "lint-bad: the untied scan_out was not caught (status $$status)"; exit 1; \
 	  fi

@@ -26,6 +26,10 @@ wide_bench_lane=(
   "collar test on its bad input:make -s collar-test-bad"
   "scan wait bound against its rule:make -s scan-wait-test"
   "scan wait test on its bad input:make -s scan-wait-test-bad"
+  "RTL outputs in four states:make -s rtl-ports-test"
+  "RTL output test on its bad input:make -s rtl-ports-test-bad"
+  "RTL lint:make -s lint"
+  "RTL lint on its bad input:make -s lint-bad"
 )
 
 layout_lane=(
