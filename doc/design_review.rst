@@ -968,3 +968,11 @@ completion, which can make its exact recheck rule fail wrongly but not pass wron
   survives in the draws of ``scf_1ghz`` and ``scf_compact``, and the scan wait
   count's bit 2 inverted survives every draw; ``make scan-wait-test`` catches
   it in CI.
+* The bench does not judge ``scan_out``. It runs in two states, where an
+  output with no driver reads 0 like the RTL's tied ``scan_out``, and on the
+  netlists ``scan_out`` carries the chains; equivalence takes the port off
+  both sides. With the tie removed from the RTL all 16 bench runs passed
+  (``runs/rtl_ports.rst``). Two landing checks fail on that RTL: ``make
+  rtl-ports-test``, a four-state run of the base and wide RTL that holds
+  ``scan_out`` at 0 and finds no output bit undriven, and ``make lint``,
+  which refuses any undriven signal.

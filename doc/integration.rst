@@ -940,7 +940,8 @@ Test
 The block has three modes, each with its own constraint file
 (``constraints/func.sdc``, ``bist.sdc``, ``shift.sdc``). The scan chains and
 the scan ports are inserted in the layout, so the RTL drives ``scan_out`` 0,
-and sign-off compares the RTL with the netlists at ``scan_en`` = 0.
+which an own four-state run of the RTL checks (``make rtl-ports-test``), and
+sign-off compares the RTL with the netlists at ``scan_en`` = 0.
 
 .. list-table:: Test mode settings
    :header-rows: 1
