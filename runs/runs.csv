@@ -121,3 +121,4 @@ paths-8,0c139a0,critical paths,107.0,0,11.7,,,45742,75748,"scripts/critical_path
 paths-9,0c139a0,critical paths at 900 MHz,214.6,0,11.7,,,45742,75748,"scripts/critical_paths.tcl with CORE_PERIOD_PS=1111 on build-41's layout of the requirements' outline against signoff-65, equal to sign-off in every session; port groups setup: west in +214.6 (map_ready, SRAM estimate), west out +317.6, east in +232.0, east out +306.7, ring in +2706.0, ring out +2501.8, scan in +344.7, scan out +334.8; holds as paths-8; runs/critical_paths.rst"
 ci-403,4bb86be,CI on a clean clone,,,,,,,,".ci/run with an empty HOME after the integration notes were brought to release 4.1: 30 of 30 steps passed in 9 min 42 s; no file that CI reads changed since ci-402"
 ci-404,b3e02f6,CI on a clean clone,,,,,,,,".ci/run with an empty HOME after the remaining sections of the integration notes were brought to build-41: 30 of 30 steps passed in 9 min 46 s (582 s of steps); the change holds documents and run records only"
+ci-405,fe4338f,CI on a clean clone,,,,,,,,".ci/run with an empty HOME after the RTL output checks were added: 34 of 34 steps passed in 10 min 20 s (616 s of steps); the four new steps (rtl-ports-test and lint with their bad inputs) took 1 to 2 s each; runs/rtl_ports.rst"
